@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work, and again later from the plan and
+the requirements alone, by reviewers who had no part in it. Each finding below
+was worked through the plan with a concrete case, and the plan was changed as
+the table states. The last column names the test or run that covers it. Bench
+runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A decoder that joins after the first frame never receives SPS or PPS.
+       Even with them the picture never cleans, because block 5 of a
+       refresh-column MB may take mode 3 or 7, which read the unrefreshed MB
+       above and to the right.
+     - high
+     - The frame in which the refresh column returns to column 0 carries SPS,
+       PPS and a recovery point SEI with recovery_frame_cnt of the width in MBs
+       minus 1. Modes 3 and 7 are barred for block 5 in the refresh column.
+     - Model test that decodes from a recovery point with no reference and
+       gets the model's picture at the recovery frame. Bench run refresh.
+   * - R2
+     - Stage 2 writes the coefficient counts of MB (x, y) into the neighbour
+       SRAM before stage 3 has coded MB (x, y) with those of MB (x, y-1), so
+       nC is wrong and the slice cannot be parsed.
+     - high
+     - Each neighbour SRAM field has one owner that reads and writes it in
+       its own MB order with the byte mask.
+     - Bench runs workload and small, which compare every word over several
+       MB rows with nonzero counts.
+   * - R3
+     - At low QP an MB with about 16 levels near 30 in every block needs about
+       3,640 bits, over the 3,200 bits per macroblock of H.264 Annex A.3.1.
+     - medium
+     - Stage 2 bounds the MB's bits at its decision and sends it as I_PCM above
+       the limit, with the source as reconstruction.
+     - Bench run pcm. Model test on a noise MB at qp_min and a check that no
+       coded MB exceeds 3,200 bits.
+   * - R4
+     - With fewer than nine lanes an MB overhead of 80 cycles gives 464 and 528
+       cycles, against 400 and 460.
+     - medium
+     - MB overhead outside the sixteen slots is at most 12 cycles, giving 332,
+       396 and 460 cycles for 9, 5 to 8, and 3 or 4 lanes.
+     - FIGURE coded_mb_cycles in bench run workload.
+   * - R5
+     - With one IDR frame and only P frames, the picture order count of type 2
+       passes 2^31 after 2^30 frames, 414 days at 30 frames a second.
+     - medium
+     - Every refresh period carries memory_management_control_operation 5,
+       which resets frame_num and the picture order count.
+     - Model test that decodes across several refresh periods. Bench run
+       refresh.
+   * - R6
+     - A toggle synchronizer's sender is reset alone and returns to 0 while
+       the receiver holds 1, so the receiver sees an event or a start that
+       never happened.
+     - high
+     - Each reset is synchronized into the other domain, and both ends of every
+       crossing are held idle while either reset is asserted. The minimum reset
+       length covers that path and a handshake round trip.
+     - Bench runs reset_core, reset_host and reset_both, which check that no
+       spurious start, event or interrupt appears.
+   * - R7
+     - hresetn is released in step with hclk and a master may start a transfer
+       in the next cycle, but a synchronizer would hold the slave in reset two
+       more cycles and the first write would be lost. Credits returned just
+       after reset would be cleared in the through-bus stage.
+     - high
+     - The hclk side takes hresetn directly, timed with recovery and removal
+       checks. The through-bus stage has no reset.
+     - Bench runs reset_host (write and read-back in the first cycle after
+       release) and thru.
+   * - R8
+     - On a 64 x 32 frame of 8 MBs, frame n+1's reference for MB 0 is read
+       while frame n's reconstruction of MB 0 is still in writeback, so skips
+       copy frame n-1 and the decoder drifts.
+     - medium
+     - The minimum frame is 16 MBs, derived from the slots, the pipeline and
+       the DMA read-ahead. A smaller frame is refused at start.
+     - Bench run minframe, at the minimum and below it.
+   * - R9
+     - At QP 0 a Cb step from 16 to 240 gives a chroma DC level of 2,867,
+       beyond the 2,063 that Baseline CAVLC can code.
+     - medium
+     - Levels saturate at plus or minus 2,063 before inverse quantization, so
+       the reconstruction matches the decoder.
+     - Bench run qp0. Model test at QP 0 on full-swing content, decoded by an
+       independent decoder.
+   * - R10
+     - Stage 3 at one level a cycle needs 431 cycles for an MB with every level
+       nonzero, over 400 and over the 424.8 that 1080p30 allows.
+     - high
+     - Stage 3 codes two levels a cycle from one coefficient word, about 260
+       cycles at worst.
+     - Bench run workload, which holds an MB with every level nonzero at
+       qp_min, and FIGURE coded_mb_cycles.
+   * - R11
+     - The outline was sized on the die, so the core's utilization came out at
+       56.4%, and 57.4% with taps.
+     - medium
+     - The core is (cells + taps + macros) / 0.55, and the outline is fixed
+       from the scanned netlist at RTL freeze.
+     - The floorplan check script, which measures utilization on the placed
+       design.
+   * - R12
+     - The SRAMs have a typical view only, so a 10% derate applies, and their
+       address and mask pins carry a 0.04 ns transition limit that no cell
+       meets.
+     - medium
+     - 10% early and late derate on the SRAM instances, 8% aging on top at the
+       slow corner. The pins are held to the SDC's 0.75 ns, and the flow reads a
+       copy of the view without the limit.
+     - The sign-off sdc and electrical checks in every full run.
+   * - R13
+     - Port 0 control and addr0[8:2] sit on the macro's west edge, csb1 and
+       addr1[6:2] on its east edge and addr1[8:7] on its bottom edge, so a
+       macro flush with a west or east core edge blocks them.
+     - medium
+     - Every macro stands at least 44 um from the west and east core edges,
+       orientation follows the real pin map, and the read address is routed to
+       both edges.
+     - The floorplan check script and the first global route's congestion map.
+   * - S1
+     - With memory_management_control_operation 5 in the refresh-start frame
+       itself, the next frame_num is 1 and the SEI's recovery point, frame_num
+       of that frame plus the width minus 1, is never reached or is reached
+       too early.
+     - high
+     - Operation 5 is carried in the last frame of each refresh period. The
+       period then starts at frame_num 1 and recovers at frame_num equal to
+       the width, as the SEI states.
+     - Model test that decodes from a recovery point and checks the frame at
+       which the picture is clean. Bench run refresh.
+   * - S2
+     - An MB found at the end of block 16 to need I_PCM has no path for its
+       source samples to stages 3 and 4 within 400 cycles. Copying 96 words
+       after the decision takes 428 cycles.
+     - high
+     - During the sixteen slots the source is also written to the writeback
+       SRAM as a third candidate. The CAVLC unit and the writeback unit both
+       read it there.
+     - Bench run pcm, with FIGURE coded_mb_cycles from the workload.
+   * - S3
+     - The QP of row r+1 would depend on the bytes of row r, which stage 3 has
+       not finished when stage 2 needs it. Waiting costs about 592 cycles, and
+       not waiting makes the stream depend on output stalls.
+     - high
+     - The QP of row j is set from the bits through the end of row j-2, and
+       stage 2 never runs more than one MB ahead of stage 3.
+     - Bench runs rowqp and stalls, which compare the stream under random
+       stalls with the model's.
+   * - S4
+     - The neighbour SRAM's port 0 can write the word that port 1 reads in the
+       same cycle. The macro does not guarantee such a read, and its
+       simulation model only prints a warning.
+     - high
+     - The arbiter holds a port 0 write back one cycle whenever port 1 reads
+       the same address. Every SRAM wrapper asserts in simulation that the two
+       never meet.
+     - The wrapper assertion in every bench run, and the arbiter's unit test.

@@ -1,0 +1,476 @@
+Interface
+=========
+
+The block ``venc`` encodes 4:2:0 screen content into an H.264 Baseline
+byte stream. You give it frames as source and reference macroblocks (MBs)
+on two 64-bit streams, it returns the reconstruction of every coded MB on the
+writeback stream for the frame store, and it sends the byte stream on a 32-bit
+stream. You configure and start it over an AHB-Lite slave on the fabric clock.
+This page specifies what is seen at the ports and registers, fully enough to
+verify the block from. The encoder decisions behind the stream are in the
+plan (:doc:`plan`, section Encoder decisions).
+
+Ports
+-----
+
+Every port is registered at the block edge, except the clocks, the resets and
+the scan pins. A valid/ready transfer takes place on a rising edge at which
+both are 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 10 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 104 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - core reset, active low, asynchronous
+   * - ``src_valid``, ``src_data``
+     - in
+     - 1, 64
+     - clk
+     - source MB beats
+   * - ``src_ready``
+     - out
+     - 1
+     - clk
+     -
+   * - ``ref_valid``, ``ref_data``
+     - in
+     - 1, 64
+     - clk
+     - reference MB beats (P frames)
+   * - ``ref_ready``
+     - out
+     - 1
+     - clk
+     -
+   * - ``wb_valid``, ``wb_data``, ``wb_last``
+     - out
+     - 1, 64, 1
+     - clk
+     - reconstruction of coded MBs
+   * - ``wb_ready``
+     - in
+     - 1
+     - clk
+     -
+   * - ``bs_valid``, ``bs_data``, ``bs_keep``, ``bs_last``
+     - out
+     - 1, 32, 4, 1
+     - clk
+     - byte stream
+   * - ``bs_ready``
+     - in
+     - 1
+     - clk
+     -
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 100 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - fabric reset, active low, released in step with ``hclk``
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - interrupt, active high, level
+   * - ``cap_wr_in[173:0]``, ``cap_wr_out[173:0]``
+     - in, out
+     - 174
+     - hclk
+     - capture write path, west to east
+   * - ``cap_credit_in[3:0]``, ``cap_credit_out[3:0]``
+     - in, out
+     - 4
+     - hclk
+     - its credit return, east to west
+   * - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``
+     - in
+     -
+     - both
+     - test; held at 0 in functional mode
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - both
+     - test
+
+Streams
+-------
+
+Source and reference
+~~~~~~~~~~~~~~~~~~~~
+
+An MB is 48 beats in raster order inside the MB. Beats 0 to 31 hold luma,
+beat 2r holding pixels 0 to 7 of row r and beat 2r+1 pixels 8 to 15. Beats 32
+to 39 hold the Cb rows 0 to 7 and beats 40 to 47 the Cr rows. Byte i of a beat
+(bits 8i+7 to 8i) is the pixel at the beat's first x position plus i.
+
+MBs arrive in raster order over the frame, with ``mb_x`` running fastest. The
+source stream carries every MB of every frame. The reference stream carries
+every MB of every P frame and nothing in the IDR frame, where ``ref_ready``
+stays 0. In a P frame beat b of both streams is taken in the same cycle, so
+``src_ready`` and ``ref_ready`` are equal and a beat is taken only when both
+valids are 1.
+
+The reference of an MB is the co-located MB of the previous frame's
+reconstruction. The frame store is updated in place, so the DMA must read the
+reference of MB k before it writes the reconstruction of MB k. It does so when
+it keeps the order of its own requests and the frame has at least the minimum
+size given below.
+
+Writeback
+~~~~~~~~~
+
+Each coded MB leaves as one header beat followed by its 48 reconstruction
+beats in the source beat format. ``wb_last`` is 1 on the last of the 48. A
+skipped MB sends nothing and leaves the frame store untouched.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - ``mb_x``
+   * - 15:8
+     - ``mb_y``
+   * - 31:16
+     - frame index, counted from 0 at the IDR frame, modulo 65,536
+   * - 63:32
+     - 0
+
+Byte stream
+~~~~~~~~~~~
+
+The stream is an Annex B byte stream. Every NAL unit starts on a word
+boundary with the start code 00 00 00 01. ``bs_data[31:24]`` is the first
+byte of a word and ``bs_data[7:0]`` the last. ``bs_keep[3]`` marks
+``bs_data[31:24]`` valid, down to ``bs_keep[0]`` for ``bs_data[7:0]``.
+``bs_keep`` is 1111 on every word but the last of a NAL unit, where it is
+1000, 1100, 1110 or 1111. ``bs_last`` is 1 on the last word of each NAL unit.
+
+Through-bus
+~~~~~~~~~~~
+
+``cap_wr_out`` equals ``cap_wr_in`` one ``hclk`` cycle later, and
+``cap_credit_out`` equals ``cap_credit_in`` one cycle later. The stage has no
+reset and keeps running while ``hresetn`` is asserted, so credits returned in
+the cycles right after a reset pass through.
+
+Registers
+---------
+
+The slave decodes 4 KB. A transfer is taken in its address phase when
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1, and its data phase
+follows. Every register is a 32-bit word. Reads and writes complete with no
+wait states, except a write to CTRL, which holds ``ahb_hreadyout`` at 0 until
+the core clock side has taken the command. ``ahb_hrdata`` is 0 outside read
+data phases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x56454E43
+   * - 0x004
+     - CTRL
+     - WO
+     - [0] start, [1] stop; reads as 0
+   * - 0x008
+     - STATUS
+     - RO
+     - [0] busy, [1] config_error, [2] core_in_reset
+   * - 0x00C
+     - IRQ_STATUS
+     - R/W1C
+     - [0] frame_done, [1] config_error
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - [1:0], one bit for each IRQ_STATUS bit
+   * - 0x020
+     - WIDTH
+     - RW, idle
+     - [7:0] picture width in MBs
+   * - 0x024
+     - HEIGHT
+     - RW, idle
+     - [7:0] picture height in MBs
+   * - 0x028
+     - QP
+     - RW, idle
+     - [5:0] qp_init, [13:8] qp_min, [21:16] qp_max
+   * - 0x02C
+     - SKIP_THRESHOLD
+     - RW, idle
+     - [15:0] SAD below which a P-frame MB is skipped
+   * - 0x030
+     - SLICE_ROWS
+     - RW, idle
+     - [7:0] MB rows per slice; 0 acts as 1
+   * - 0x034
+     - SLICE_BUDGET
+     - RW, idle
+     - [23:0] bytes per slice for rate control
+   * - 0x038
+     - FRAME_COUNT
+     - RW, idle
+     - [15:0] frames to encode after a start; 0 runs until stop
+   * - 0x03C
+     - CROP_BOTTOM
+     - RW, idle
+     - [2:0] frame_crop_bottom_offset, in pairs of luma rows
+   * - 0x040
+     - FRAMES_DONE
+     - RO
+     - [15:0] frames completed since the last start
+   * - 0x044
+     - CODED_MBS
+     - RO
+     - coded MBs since the last start
+   * - 0x048
+     - SKIPPED_MBS
+     - RO
+     - skipped MBs since the last start
+   * - 0x04C
+     - BYTES_OUT
+     - RO
+     - byte-stream bytes sent since the last start
+
+Registers marked idle can be written only while STATUS.busy is 0. Their reset
+values are WIDTH 0, HEIGHT 0, QP with qp_init 26, qp_min 10 and qp_max 51,
+SKIP_THRESHOLD 0, SLICE_ROWS 1, SLICE_BUDGET 0, FRAME_COUNT 0 and CROP_BOTTOM 0.
+IRQ_STATUS and IRQ_ENABLE reset to 0. The counters are copies of core clock
+counters that cross as a held register set, so they can lag the streams by a
+few cycles. They return to 0 at each start.
+
+``irq`` is the registered OR of IRQ_STATUS and IRQ_ENABLE, bit by bit.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+The slave answers with the two-cycle ERROR response of AHB-Lite
+(``ahb_hreadyout`` 0 with ``ahb_hresp`` 1, then both 1) and changes nothing
+for these transfers:
+
+* an address that the map does not name,
+* ``ahb_hsize`` other than a word, or an address that is not word aligned,
+* a write to a read-only register,
+* a write to an idle register while STATUS.busy is 1,
+* a write to CTRL while the core is in reset, which STATUS.core_in_reset shows.
+
+Operation
+---------
+
+To encode, write the configuration registers, then write CTRL with start set.
+The core clock side captures the whole configuration at that moment, sets
+STATUS.busy and starts frame 0. Frame 0 is an IDR frame. Every later frame is a
+P frame. The block takes each frame's MBs from the source stream, and in P
+frames from the reference stream too, and sends the stream and the
+reconstructions as they are coded.
+
+A start is refused when WIDTH is 0 or above 120, HEIGHT is 0 or above 68,
+WIDTH times HEIGHT is below 16, qp_min is above qp_max, or qp_init lies outside
+qp_min to qp_max. A refused start encodes nothing, leaves busy at 0 and sets
+STATUS.config_error and IRQ_STATUS.config_error. STATUS.config_error stays set
+until the next start. A start while busy is 1 is ignored.
+
+IRQ_STATUS.frame_done is set once for each frame, when both the frame's last
+byte-stream word and its last writeback beat have been sent. After FRAME_COUNT
+frames, or after the frame in progress when CTRL.stop is written, busy falls
+once the last frame is complete. A frame is in progress from the acceptance of
+its first source beat.
+
+Minimum frame
+~~~~~~~~~~~~~
+
+Between accepting an MB's reference and sending its reconstruction, the block
+holds at most 11 MBs: eight source slots, the MB in the coding stage, the MB in
+the entropy coding stage and the MB in writeback. The DMA may read ahead at most
+four MBs on each stream. Fifteen MBs can therefore be in flight, so a frame must
+have at least 16 MBs for the reference of frame n+1 to be read after the
+reconstruction of frame n has been written. A smaller frame is refused at start.
+
+Byte stream content
+-------------------
+
+The stream follows the Baseline profile of the H.264 standard (ITU-T
+Recommendation H.264). Every slice covers SLICE_ROWS whole MB rows, the last
+slice of a frame fewer if the height requires it. The frame that starts the
+encoding is an IDR frame, preceded by the SPS and the PPS.
+
+Intra refresh
+~~~~~~~~~~~~~
+
+In P frame f the MB column f mod WIDTH is the refresh column, in which no MB
+is skipped. A refresh period starts in each P frame with f mod WIDTH equal to 0.
+That frame is preceded by the SPS, the PPS and a recovery point SEI with
+recovery_frame_cnt equal to WIDTH minus 1. The last frame of each period, f mod
+WIDTH equal to WIDTH minus 1, carries memory_management_control_operation 5. The
+next frame therefore has frame_num 1, and the recovery point falls on
+frame_num WIDTH, the period's last frame, as the SEI states. A decoder that
+joins at a refresh-start frame shows a clean picture from that frame on.
+
+.. list-table:: NAL units
+   :header-rows: 1
+
+   * - NAL unit
+     - First byte
+     - Sent
+   * - SPS
+     - 0x67
+     - before the IDR frame and each refresh-start frame
+   * - PPS
+     - 0x68
+     - after each SPS
+   * - SEI, recovery point
+     - 0x06
+     - after the PPS of a refresh-start frame
+   * - IDR slice
+     - 0x65
+     - frame 0
+   * - P slice
+     - 0x61
+     - later frames
+
+.. list-table:: Fixed syntax elements
+   :header-rows: 1
+
+   * - Element
+     - Value
+   * - profile_idc, constraint_set0_flag, constraint_set1_flag
+     - 66, 1, 1
+   * - level_idc
+     - 40
+   * - log2_max_frame_num_minus4
+     - 4 (MaxFrameNum 256)
+   * - pic_order_cnt_type
+     - 2
+   * - max_num_ref_frames
+     - 1
+   * - frame_cropping_flag
+     - 1 when CROP_BOTTOM is not 0, with only the bottom offset set
+   * - entropy_coding_mode_flag
+     - 0
+   * - deblocking_filter_control_present_flag
+     - 1, with disable_deblocking_filter_idc 1 in every slice
+   * - pic_init_qp_minus26, chroma_qp_index_offset
+     - 0, 0
+   * - slice_type
+     - 7 in the IDR frame, 5 in P frames
+   * - slice_qp_delta
+     - QP of the slice's first row minus 26
+
+Because every MB is intra or P_Skip, the predicted P_Skip motion vector is
+always zero, and a skipped MB's reconstruction is the co-located reference MB.
+Deblocking is disabled, so the reconstruction on the writeback stream is the
+decoder's reference picture.
+
+Every coded MB stays within the 3,200 bits per macroblock that the standard
+allows (H.264 Annex A.3.1). An MB whose bit bound exceeds that is sent as
+I_PCM, with its source as its reconstruction.
+
+Ordering and shared resources
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Where requests meet
+     - Outcome
+   * - AHB write of an idle register against the core
+     - The core reads the configuration only at start, so a write while idle
+       takes effect at the next start. A write while busy is refused with ERROR.
+   * - CTRL write against the crossing
+     - The write completes only when the core side has taken the command. A
+       second CTRL write waits behind the first.
+   * - Counter reads against core updates
+     - A read returns the last held copy. Copies are taken one at a time and
+       each is consistent in itself. Counters from different copies can differ
+       by the MBs coded between them.
+   * - SRAM port 0 write and port 1 read of one word
+     - Never issued. The neighbour SRAM's arbiter holds a write back one cycle
+       when the other port reads the same word, and every other SRAM's owners
+       use disjoint regions (slots, banks, coefficient regions, columns).
+   * - Line-above SRAM at MB x and x+1
+     - MB x writes its bottom row over the entry that MB x+1 still needs as
+       its above-left pixel, so that pixel is read and kept before the write.
+   * - Neighbour SRAM fields
+     - Each field has one owner that reads and writes it in its own MB order
+       with the byte write mask. The coding stage owns the 4x4 modes, the
+       entropy coding stage owns the coefficient counts.
+   * - Stream stalls
+     - A full byte-stream buffer stalls entropy coding, then MB coding, and
+       then ``src_ready`` and ``ref_ready`` fall. A stalled writeback stream
+       stalls MB coding two MBs later. Nothing is dropped.
+
+Resets
+------
+
+``rst_n`` resets the core clock domain. It is asserted asynchronously and
+released through a two-stage synchronizer in ``clk``. ``hresetn`` resets the
+fabric clock side directly, with no synchronizer, so a master can start a
+transfer in the first ``hclk`` cycle after its release. Each reset is also
+synchronized into the other domain, and both ends of every crossing are held
+idle while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The core stops at once and loses the frames in progress. ``src_ready``,
+       ``ref_ready``, ``wb_valid`` and ``bs_valid`` are 0 while it is asserted.
+       The registers keep their values, STATUS.busy reads 0 and
+       STATUS.core_in_reset 1. No frame_done is raised for the lost frames. A
+       CTRL write is refused until the release has been seen in ``hclk``.
+   * - ``hresetn`` alone
+     - The registers, ``irq`` and the slave return to their reset values. The
+       core keeps encoding the frames it was started for. Events raised while
+       ``hresetn`` is asserted are lost, and the counters show the next copy
+       taken after the release. The through-bus keeps running.
+   * - both
+     - Everything but the through-bus stage returns to reset.
+
+Each reset must be asserted for at least 8 cycles of ``clk`` and 8 cycles of
+``hclk``. That covers the two-stage synchronizer into the other domain, which
+must see the reset to clear its end of each crossing, and the toggle
+acknowledge in flight, with margin.

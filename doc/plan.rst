@@ -1,0 +1,496 @@
+Plan
+====
+
+``venc`` is an H.264 Baseline-profile encoder for 4:2:0 screen content up to
+1920 pixels wide, built as one flat hard block on sky130hd with a 104 MHz core
+clock, about 85,000 standard cells and eleven SRAM macros. It sits in a
+KVM-over-IP transmitter that runs for ten years in hot server racks, so timing
+is closed on an aged slow corner. The first frame after a start is an IDR frame
+in which every MB is coded intra. Every later frame is a P frame in which an MB
+whose SAD against the co-located reference stays under a threshold is sent as
+P_Skip, and every other MB is coded as Intra 4x4, Intra 16x16 or I_PCM. One
+column of MBs, which advances by one MB each frame, is never skipped, so a
+decoder that joins late recovers within one sweep. The ports, registers and the
+stream are specified in :doc:`interface`.
+
+Units and MB pipeline
+---------------------
+
+Four stages are decoupled by SRAMs, so that each one works on a different MB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 52 18
+
+   * - Instance
+     - Module
+     - Function
+     - Planned cells
+   * - u_input
+     - venc_input
+     - stream intake, source buffer, SAD and skip decision, refresh column, reference edges
+     - 5,000
+   * - u_intra
+     - venc_intra
+     - intra predictors, LANES SATD lanes (venc_satd_lane), mode costs and decision, neighbour pixels
+     - 38,000
+   * - u_recon
+     - venc_recon
+     - 4x4 integer transform, quantization, inverse quantization and transform, DC transforms, reconstruction
+     - 15,000
+   * - u_cavlc
+     - venc_cavlc
+     - MB headers, CAVLC of coefficients, bit packing
+     - 10,000
+   * - u_rate
+     - venc_rate
+     - QP per MB row, NAL and slice framing, emulation prevention, bitstream buffer and output
+     - 6,000
+   * - u_wb
+     - venc_writeback
+     - writeback stream
+     - 1,500
+   * - u_ctrl
+     - venc_ctrl
+     - frame and MB sequencing, stalls, neighbour SRAM arbiter
+     - 3,000
+   * - u_host
+     - venc_host
+     - AHB-Lite slave, registers, interrupt, clock-domain crossings
+     - 4,500
+   * - u_thru
+     - venc_thru
+     - through-bus pipeline stage
+     - 400
+
+One SATD lane is about 3,600 cells, so the parameter ``LANES`` (legal 3 to 9,
+planned 9) moves the block between about 63,000 and 85,000 cells. With fewer
+than nine lanes the nine 4x4 modes are scored in ceil(9/LANES) passes.
+
+Stage 1 (u_input) takes both streams at one 64-bit beat a cycle and sums the
+SAD over all 384 bytes as the beats arrive. A 32-bit macro takes one word a
+cycle, so the source MB is written across u_src_ram and u_ref_ram side by side,
+which makes the pair one 512 x 64 buffer of eight MB slots. The reference MB is
+not kept, because a coded MB never uses it again. Only its right column and
+bottom row are kept with the slot, because they are a skipped MB's
+contribution to its neighbours. They are gathered in registers and written to
+the slot's spare words in the cycles after the 48 beats, so a skipped MB costs
+64 cycles.
+
+Stage 2 (u_intra and u_recon) codes one MB in at most 332 cycles with nine
+lanes. Stage 3 (u_cavlc and u_rate) codes the MB's headers and coefficients
+while stage 2 works on the next MB. Stage 4 drains the writeback SRAM on the
+writeback stream and the bitstream buffer on the byte stream.
+
+The 4x4 loop
+~~~~~~~~~~~~
+
+Each 4x4 luma block predicts from its neighbours' reconstructed pixels, so
+prediction to reconstruction is one loop per block. It is budgeted at 20
+cycles, with at least one register stage on each line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycles
+     - Step
+   * - 1
+     - neighbour pixels of this block from the previous block's reconstruction
+   * - 4
+     - nine predictions and residual rows, a row a cycle, horizontal Hadamard
+   * - 3
+     - vertical Hadamard, absolute values, 16-input adder tree
+   * - 2
+     - mode cost (SATD plus lambda times mode bits), nine-way compare
+   * - 4
+     - forward transform and quantization of the chosen residual
+   * - 4
+     - inverse quantization and inverse transform
+   * - 1
+     - reconstruction (prediction plus residual, clipped) and neighbour update
+   * - 1
+     - spare
+
+The lanes are busy 4 cycles in 20 and the reconstruction path about 9. The
+Intra 16x16 modes and the chroma modes are scored in the idle lane cycles of
+the first slots, because they predict only from the MB's own neighbours. Their
+residuals are transformed in two passes in the idle reconstruction cycles. The
+first pass collects the DC coefficients and writes the AC levels. The second
+recomputes the same AC levels, adds the dequantized DC and reconstructs. The DC
+term adds exactly to the AC-only inverse transform before its final rounding,
+so the second pass gives the decoder's result. At the end of the sixteenth
+block the MB decision only selects which luma coefficient set and which luma
+reconstruction stand, and no further pass is needed.
+
+MB schedule
+~~~~~~~~~~~
+
+The work outside the sixteen slots takes at most 12 cycles, because the
+neighbour reads for MB x+1 run during MB x and MB x's neighbour writes run
+during the first slot of MB x+1. With ceil(9/LANES) passes the loop takes 20,
+24 or 28 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Loop
+     - Coded MB
+   * - 9
+     - 20
+     - 16 x 20 + 12 = 332
+   * - 5 to 8
+     - 24
+     - 16 x 24 + 12 = 396
+   * - 3 or 4
+     - 28
+     - 16 x 28 + 12 = 460
+
+A coded MB may take at most 400 cycles, which gives 1080p30 with nothing
+skipped (8,160 MBs at 30 frames is 244,800 MBs a second, and 104 MHz allows
+424.8 cycles per MB). Three or four lanes are accepted at 460 cycles. A skipped
+MB takes 64 cycles.
+
+Stage 3 reads one coefficient word, two levels, a cycle and codes both, with
+each block's coeff_token and the header elements packed beside the levels. An
+MB with all 384 levels nonzero then takes about 260 cycles. At one level a
+cycle it would take 384 + 26 + 21 = 431 and hold stage 2 back.
+
+Stage 2 starts MB n+1 only after stage 3 has released MB n-1's coefficient
+regions and writeback has released MB n-1's bank. Stage 2 is therefore at most
+one MB ahead of stage 3, which makes the row QP rule below deterministic.
+
+Encoder decisions
+-----------------
+
+Every bitstream rule is taken from the H.264 standard (ITU-T Recommendation
+H.264), Baseline profile. The decisions below are the encoder's own, and the
+reference model in ``model/`` implements them bit for bit.
+
+Availability
+~~~~~~~~~~~~
+
+The left MB is available when ``mb_x`` is above 0. The MB above is available
+when ``mb_y`` is not the first row of its slice. Above-right needs the MB above
+and ``mb_x`` below WIDTH minus 1, and above-left needs both the left MB and the
+MB above.
+
+Skip
+~~~~
+
+In a P frame an MB is P_Skip when its SAD, the sum over all 384 bytes of the
+absolute difference between source and reference, is below SKIP_THRESHOLD and
+the MB is not in the refresh column.
+
+Mode decision
+~~~~~~~~~~~~~
+
+lambda(QP) is max(1, round(2^((QP - 12)/6))), rounded half up, kept as a
+52-entry table. SATD4 of a 4x4 residual is the sum of the absolute values of
+its 4x4 Hadamard transform, shifted right by one.
+
+For each 4x4 block in decoding order, every mode whose samples are available
+is a candidate (H.264 8.3.1.2, with the standard's substitution of the
+above-right samples). In a P frame, block 5 of an MB in the refresh column
+never takes modes 3 or 7, because those read the unrefreshed MB above and to
+the right. The cost of mode m is SATD4 plus lambda times 1 when m is the
+predicted mode (H.264 8.3.1.1) and lambda times 4 otherwise. The lowest cost
+wins, and ties go to the lower mode number. The Intra 4x4 cost of the MB is the
+sum of the sixteen chosen costs plus 24 times lambda.
+
+The Intra 16x16 modes (H.264 8.3.3) that are available are scored by the sum of
+SATD4 over the sixteen blocks. The MB is coded Intra 16x16 when the best of
+these is below the Intra 4x4 cost. The chroma modes (H.264 8.3.4) are scored by
+the sum of SATD4 over the four Cb and four Cr blocks and chosen independently
+of luma. Ties go to the lower mode number in both.
+
+Quantization
+~~~~~~~~~~~~
+
+The forward core transform is W = Cf X Cf^T. A level is
+sign(W) ((|W| MF + f) >> qbits), with qbits = 15 + QP/6 and f = floor(2^qbits / 3).
+
+.. list-table:: MF by QP mod 6 and position class
+   :header-rows: 1
+
+   * - QP mod 6
+     - both even
+     - both odd
+     - other
+   * - 0
+     - 13107
+     - 5243
+     - 8066
+   * - 1
+     - 11916
+     - 4660
+     - 7490
+   * - 2
+     - 10082
+     - 4194
+     - 6554
+   * - 3
+     - 9362
+     - 3647
+     - 5825
+   * - 4
+     - 8192
+     - 3355
+     - 5243
+   * - 5
+     - 7282
+     - 2893
+     - 4559
+
+The Intra 16x16 DC coefficients form a 4x4 matrix by block position. Its
+Hadamard transform is shifted right by one (arithmetic), and the levels are
+sign (|Y| MF0 + 2f) >> (qbits + 1). The chroma DC coefficients take a 2x2
+Hadamard with no shift and the same rounding, using the chroma QP from Table
+8-15 with chroma_qp_index_offset 0. Every level saturates at plus or minus
+2,063, the largest that Baseline CAVLC codes, before inverse quantization. The
+reconstruction is exactly the decoder's (H.264 8.5, flat scaling lists), so the
+writeback stream equals the decoder's reference picture at any QP.
+
+I_PCM
+~~~~~
+
+After the MB type decision, the bits of the MB are bounded from its levels.
+For a block with N nonzero levels out of maxC, largest level M and
+kmax = 1 + [M > 3] + [M > 6] + [M > 12] + [M > 24] + [M > 48], the bound is
+
+  16 + (17 + 3 min(N, maxC - N) when N < maxC) + the sum over its nonzero
+  levels l of min(28, 2|l| + kmax + 3 [|l| >= 8]).
+
+The terms cover coeff_token, total_zeros with the run_before codes, and each
+level's prefix and suffix at the largest suffix length the block can reach.
+The MB's bound is 128 for the header plus the bounds of its luma blocks (16
+blocks of maxC 16 for Intra 4x4, the DC block of maxC 16 and 16 AC blocks of
+maxC 15 for Intra 16x16) and its chroma blocks (two DC blocks of maxC 4 and
+eight AC blocks of maxC 15). Above 3,200 bits the MB is sent as I_PCM with its
+source as reconstruction. An MB with every level at plus or minus 1 stays at
+1,792 bits and is coded normally.
+
+Rate control
+~~~~~~~~~~~~
+
+QP is set per MB row against the slice budget B (SLICE_BUDGET bytes for S =
+SLICE_ROWS rows). Row 0 of a slice takes the QP of the previous slice's last
+row, or qp_init after a start, and row 1 takes the QP of row 0. For row j of
+two or more, let E be the MB-layer bits of the slice through the end of row
+j - 2, A = E S and T = 8 B (j - 1). The QP rises by one when 8A exceeds 9T, falls
+by one when 8A is below 7T, and is clamped to qp_min and qp_max. Rows j - 1 and
+j are still in flight in stages 3 and 2 when row j starts, which is why the
+rule looks back two rows. The slice QP is the QP of its row 0.
+
+Memories
+--------
+
+Every macro stands behind a wrapper (venc_sram_512x32 or venc_sram_256x32).
+Port 0 is the read-write port and port 1 the read-only port. Read data appears
+after the clock's falling edge, so each macro's read data is registered beside
+it and a read issued in cycle t is used in cycle t + 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - Instance
+     - Macro
+     - Owners (port 0, port 1)
+     - Content
+   * - u_src_ram, u_ref_ram
+     - 512 x 32
+     - u_input, u_intra
+     - eight slots of 64 words, low and high halves of each beat. Words 0 to
+       47 hold the source beats, 48 to 55 the reference edges (luma right
+       column, Cb and Cr right columns, luma bottom row, Cb and Cr bottom rows)
+   * - u_wb_ram
+     - 512 x 32
+     - u_recon, u_wb
+     - two banks of 256 words. Each holds the Intra 4x4 luma (words 0 to 63),
+       Intra 16x16 luma (64 to 127) and source luma (128 to 191), the chroma
+       reconstruction (192 to 223) and the source chroma (224 to 255). The
+       source copy makes I_PCM sendable without a copy after the decision
+   * - u_coef_ram
+     - 512 x 32
+     - u_recon, u_cavlc
+     - three luma regions of 128 words and two chroma regions of 64, two
+       16-bit levels a word in zigzag order, DC levels in the DC positions
+   * - u_above_y_ram
+     - 512 x 32
+     - u_intra, u_intra
+     - bottom luma row of the MB row above, four words a column (480 used)
+   * - u_above_c_ram
+     - 512 x 32
+     - u_intra, u_intra
+     - bottom Cb and Cr rows of the MB row above (480 used)
+   * - u_nbr_ram
+     - 256 x 32
+     - u_ctrl arbiter
+     - two words a column. Word 2x holds the modes of blocks 10, 11, 14 and 15
+       (u_intra) and two Cr counts (u_cavlc). Word 2x + 1 holds four luma and
+       two Cb counts (u_cavlc)
+   * - u_bs_ram0 to u_bs_ram3
+     - 512 x 32
+     - u_rate
+     - bitstream FIFO of 2,048 words
+
+The coefficient SRAM is written at up to 320 words per coded MB through one
+port, so its writer keeps a small queue. Each field of the neighbour SRAM has
+one owner, which reads and writes it in its own MB order through the byte write
+mask. Otherwise stage 2 would overwrite the counts of the MB above before stage
+3 has coded the MB below it. The macros' Liberty is typical only, so every
+SRAM timing figure is an estimate.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Edge
+     - Registers
+   * - clk
+     - 9.615 ns (104 MHz)
+     - north, centre
+     - every unit but u_host's AHB side and u_thru
+   * - hclk
+     - 10.0 ns (100 MHz), asynchronous to clk
+     - south, centre
+     - u_host's AHB side, u_thru
+
+The modes are ``func`` and ``shift``. In shift both clocks run at 40 ns with
+one waveform, scan_en and scan_mode are held at 1 and the eight chains shift.
+In func both are held at 0.
+
+Each clock's tree has a trunk from the port to the first-level gates, which
+are the clock gates and the roots of the leaf trees. The trunk is placed by
+script from clkbuf_16 cells and routed on met4 and met5 only, at twice the
+minimum width and spacing, and the tool builds only the leaf trees below it.
+Every unit has its own clock gates (venc_clock_gate around
+sky130_fd_sc_hd__sdlclkp, test enable on scan_en).
+
+Resets and crossings are described in :doc:`interface`, section Resets.
+Configuration crosses from hclk to clk as a held register set with a request
+synchronized into clk, status and counters cross back the same way, and events
+cross as toggles. Every crossing path and asynchronous input is bounded by
+set_max_delay of 9.6 ns.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.3:1, wider east-west, sized so that standard
+cells, taps and macros fill 55% of the core (R11 of :doc:`design_review`).
+Ten 512 x 32 macros of 683.1 x 416.5 um and one 256 x 32 macro of 479.8 x
+397.5 um give 3.04 mm2. With 1.2 mm2 of cells and 0.07 mm2 of taps the core is
+(1.20 + 0.07 + 3.04) / 0.55 = 7.84 mm2, about 3,200 x 2,450 um, and the die
+about 3,240 x 2,490 um with the core 20 um inside it. The outline is fixed from
+the measured area of the scanned netlist at RTL freeze.
+
+::
+
+                 north: clk rst_n src_* ref_* wb_*
+   +--------------------------------------------------------------+
+   |  port registers, input unit                  writeback unit  |
+   |  [SRC FS] [REF FS]                              [WB N]       |
+   |  [ABOVE_Y]     intra lanes, reconstruction      [COEF]       |
+   |=cap_wr_in=====  through-bus corridor, stage at centre  ======|=cap_wr_out
+   |  [ABOVE_C]     mode decision, CAVLC, rate        [NBR]       |
+   |  [BS0 FS] [BS1 FS] [BS2 FS] [BS3 FS]                         |
+   |  host interface, bitstream output, test                      |
+   +--------------------------------------------------------------+
+                 south: hclk hresetn bs_* ahb_* irq scan_*
+
+A macro's port 0 data sits on its bottom edge and its port 1 data on its top,
+so orientations follow the data. The source pair is flipped so that its write
+port faces the north stream registers and its read port the core. The
+writeback macro is upright, written from the core and read toward the north
+pins. The bitstream row is flipped so that its write port faces u_rate and its
+read port the south pins. The control pins on the west and east macro edges,
+and the two read-address bits on the port 0 edge, need their own escape, so
+every macro stands at least 44 um from the west and east core edges (R13).
+Bands of 110 um along the north and south edges hold the port registers. The
+corridor is 200 um tall at mid-height, with 60 um of pin escape on each side,
+and carries the 178 through-bus nets on met3 with their repeaters and the
+stage registers at the die's centre. Pins on the west and east edges are on
+met3 in the corridor, bit i at the same height on both edges. Macros keep 60 um
+channels between them and stand flush with the north or south core edge or at
+least 14 um from it, because shorter rows get no taps.
+
+The power grid has met1 rails, met4 vertical straps and met5 horizontal
+straps, and a macro grid joins each macro's met4 ring to the met5 straps.
+Power enters at the strap ends on the die edges. Signal routing uses met1 to
+met5.
+
+Sizes and margins
+-----------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers, and every
+port is registered at the edge, so the path inside the block is one buffer
+and one flop. Setup uncertainty is 0.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period
+     - Outside
+     - Inside the block
+   * - src, ref inputs
+     - 9.615
+     - 4.3
+     - 5.0
+   * - src_ready, ref_ready, wb outputs
+     - 9.615
+     - 4.3
+     - 5.0
+   * - bs outputs
+     - 9.615
+     - 3.8
+     - 5.5
+   * - AHB, hresetn, irq
+     - 10.0
+     - 5.0
+     - 4.7
+   * - through-bus inputs to the centre stage
+     - 10.0
+     - 5.5
+     - 4.2
+   * - centre stage to through-bus outputs
+     - 10.0
+     - 5.0
+     - 4.7
+
+The through-bus runs about 1,600 um from each edge to the centre stage.
+Buffered on met3 that is about 1.5 ns at the aged slow corner, well inside 4.2
+ns.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The macro drives read data 0.38 to 0.53 ns (typical view) after the falling
+edge. With the 10% derate of a typical-only view and the 8% aging on top, the
+data reaches the wrapper register about 5.5 ns after the rising edge, which
+leaves about 3.8 ns of the 9.615 ns period. The address and mask setup is
+0.10 ns.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Insertion is at most 4.5 ns at the aged slow corner. The 5% derate applies to
+the uncommon part of launch and capture paths, so a 4.5 ns tree costs up to
+0.2 ns of a cross-die path. Within one unit the common part is most of the
+tree.
+
+IR drop
+~~~~~~~
+
+The static drop is at most 3% of the supply on each rail, 54 mV at 1.8 V,
+with 5 mW added for each SRAM. The straps are fed at their ends on the die
+edges.
