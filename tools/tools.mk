@@ -1,0 +1,20 @@
+# Tool commands of the flow
+# The Makefile and the flow scripts name no tool; they reach them through the
+# variables below.
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Synthesis: the netlist to write, then the RTL files
+synth_run = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2)
+
+# One layout stage: flow/STAGE.tcl, logged to the run folder
+pnr_stage = $(PNR) -exit -no_splash -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl
+
+# A layout script outside the stages, such as a check or a report
+pnr_script = $(PNR) -exit -no_splash -threads $(THREADS) $(1)
+
+# Tool versions for tools/README.rst
+tool_versions = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
