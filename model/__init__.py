@@ -1,0 +1,1 @@
+# Reference model of the venc encoder block
