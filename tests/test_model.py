@@ -1,9 +1,14 @@
 # Reference model against an independent decoder
 
+import pathlib
+import sys
+
 import av
 import av.logging
 import numpy as np
 import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
 
 from model.encoder import Config, Picture, encode
 
