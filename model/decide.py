@@ -54,6 +54,9 @@ class Decision:
     bound_i16: int = 0
     bound_chroma: int = 0
     bound: int = 0
+    # Largest DC level magnitudes before saturation
+    i16_dc_peak: int = 0
+    chroma_dc_peak: int = 0
 
     @property
     def cbp_luma(self):
@@ -196,11 +199,11 @@ def analyse_i16(source, rec_y, x0, y0, avail, qp):
         if best is None or costs[m] < costs[best]:
             best = m
     pred = preds[best]
-    ac_levels, dc_levels, residuals = code_ac_blocks(list(_blocks16(src - pred)), qp, "luma")
+    ac_levels, dc_levels, residuals, dc_peak = code_ac_blocks(list(_blocks16(src - pred)), qp, "luma")
     recon = reconstruct(pred, _place16(residuals))
     ac_scan = [to_scan(levels)[1:] for levels in ac_levels]
     return dict(mode=best, costs=costs, dc_matrix=dc_levels, dc_scan=to_scan(dc_levels),
-                ac_scan=ac_scan, recon=recon, cbp_ac=any(any(s) for s in ac_scan))
+                ac_scan=ac_scan, recon=recon, cbp_ac=any(any(s) for s in ac_scan), dc_peak=dc_peak)
 
 
 def analyse_chroma(sources, rec_c, x0, y0, avail, qp):
@@ -215,9 +218,10 @@ def analyse_chroma(sources, rec_c, x0, y0, avail, qp):
         costs[m] = sum(int(satd4(_blocks8(s - p)).sum()) for s, p in zip(srcs, preds[m]))
         if best is None or costs[m] < costs[best]:
             best = m
-    dc_levels, ac_levels, recon = [], [], []
+    dc_levels, ac_levels, recon, peaks = [], [], [], []
     for s, p in zip(srcs, preds[best]):
-        ac, dc, residuals = code_ac_blocks(list(_blocks8(s - p)), qpc, "chroma")
+        ac, dc, residuals, peak = code_ac_blocks(list(_blocks8(s - p)), qpc, "chroma")
+        peaks.append(peak)
         dc_levels.append([int(v) for v in dc.reshape(4)])
         ac_levels.append([to_scan(levels)[1:] for levels in ac])
         recon.append(reconstruct(p, _place8(residuals)))
@@ -227,7 +231,7 @@ def analyse_chroma(sources, rec_c, x0, y0, avail, qp):
         cbp = 1
     else:
         cbp = 0
-    return dict(mode=best, costs=costs, dc=dc_levels, ac=ac_levels, recon=recon, cbp=cbp)
+    return dict(mode=best, costs=costs, dc=dc_levels, ac=ac_levels, recon=recon, cbp=cbp, dc_peak=max(peaks))
 
 
 def decide_intra(src_mb, rec, x0, y0, avail, qp, neighbour_mode, refresh_mb):
@@ -242,6 +246,7 @@ def decide_intra(src_mb, rec, x0, y0, avail, qp, neighbour_mode, refresh_mb):
     d.i16_mode, d.i16_costs, d.i16_recon = i16["mode"], i16["costs"], i16["recon"]
     d.i16_dc_levels, d.i16_ac_levels, d.cbp_i16_ac = i16["dc_scan"], i16["ac_scan"], i16["cbp_ac"]
     d.i16_dc_matrix = i16["dc_matrix"]
+    d.i16_dc_peak, d.chroma_dc_peak = i16["dc_peak"], chroma["dc_peak"]
     d.chroma_mode, d.chroma_costs, d.chroma_recon = chroma["mode"], chroma["costs"], chroma["recon"]
     d.chroma_dc_levels, d.chroma_ac_levels, d.cbp_chroma = chroma["dc"], chroma["ac"], chroma["cbp"]
 

@@ -23,18 +23,26 @@ def _saturate(levels):
     return np.clip(levels, -LEVEL_LIMIT, LEVEL_LIMIT)
 
 
-def quant4x4(coefficients, qp):
+def quant4x4_unsaturated(coefficients, qp):
     qbits = 15 + qp // 6
     offset = (1 << qbits) // 3
     magnitude = (np.abs(coefficients) * MF_4X4[qp % 6] + offset) >> qbits
-    return _saturate(np.sign(coefficients) * magnitude)
+    return np.sign(coefficients) * magnitude
 
 
-def quant_dc(coefficients, qp):
+def quant_dc_unsaturated(coefficients, qp):
     qbits = 15 + qp // 6
     offset = (1 << qbits) // 3
     magnitude = (np.abs(coefficients) * MF[qp % 6][0] + 2 * offset) >> (qbits + 1)
-    return _saturate(np.sign(coefficients) * magnitude)
+    return np.sign(coefficients) * magnitude
+
+
+def quant4x4(coefficients, qp):
+    return _saturate(quant4x4_unsaturated(coefficients, qp))
+
+
+def quant_dc(coefficients, qp):
+    return _saturate(quant_dc_unsaturated(coefficients, qp))
 
 
 def luma_dc_forward(dc_coefficients):
@@ -118,7 +126,7 @@ def code_ac_blocks(residuals, qp, dc_path):
     residuals is a list of 4x4 blocks (luma in blkIdx order, chroma in
     raster order of the 2x2) and qp the luma QP or the chroma QPc.
     Returns (ac levels per block with position 0 cleared, DC level matrix,
-    reconstructed residual per block).
+    reconstructed residual per block, largest DC level magnitude before saturation).
     """
     coefficients = [forward4x4(r) for r in residuals]
     ac_levels = []
@@ -129,13 +137,15 @@ def code_ac_blocks(residuals, qp, dc_path):
     if dc_path == "luma":
         dc_matrix = np.array([[coefficients[BLOCK_AT[(j, i)]][0, 0] for j in range(4)] for i in range(4)],
                              dtype=np.int64)
-        dc_levels = quant_dc(luma_dc_forward(dc_matrix), qp)
+        unsaturated = quant_dc_unsaturated(luma_dc_forward(dc_matrix), qp)
+        dc_levels = _saturate(unsaturated)
         dc_values = luma_dc_dequant(dc_levels, qp)
         dc_of_block = [dc_values[BLOCK_XY[b][1], BLOCK_XY[b][0]] for b in range(16)]
     else:
         dc_matrix = np.array([[coefficients[2 * i + j][0, 0] for j in range(2)] for i in range(2)],
                              dtype=np.int64)
-        dc_levels = quant_dc(chroma_dc_forward(dc_matrix), qp)
+        unsaturated = quant_dc_unsaturated(chroma_dc_forward(dc_matrix), qp)
+        dc_levels = _saturate(unsaturated)
         dc_values = chroma_dc_dequant(dc_levels, qp)
         dc_of_block = [dc_values[k // 2, k % 2] for k in range(4)]
     recon_residuals = []
@@ -143,5 +153,5 @@ def code_ac_blocks(residuals, qp, dc_path):
         d = dequant4x4(levels, qp)
         d[0, 0] = dc
         recon_residuals.append(inverse4x4(d))
-    return ac_levels, dc_levels, recon_residuals
+    return ac_levels, dc_levels, recon_residuals, int(np.abs(unsaturated).max())
 

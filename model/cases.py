@@ -1,0 +1,133 @@
+# Named encoder cases (configuration and source frames)
+
+import numpy as np
+
+from . import content
+from .encoder import Config, encode
+
+WORKLOAD_QP = 20
+
+
+def _workload():
+    width, height = 120, 2
+    config = Config(width=width, height=height, qp_init=WORKLOAD_QP, qp_min=WORKLOAD_QP, qp_max=51,
+                    skip_threshold=1200, slice_rows=2, slice_budget=20000, frame_count=2)
+    _, special = content.find_all_nonzero_mb(WORKLOAD_QP)
+    frames = []
+    for f in range(2):
+        picture = content.blank(width, height)
+        content.gradient(picture, 320, 0, 320, 32)
+        content.text(picture, 640, 0, 640, 32, seed=7)
+        content.fill(picture, 1280, 0, 32, 32, (200, 110, 140))
+        content.window(picture, 1360 + 40 * f, 2, 256, 28, seed=11)
+        if f == 1:
+            # Type one glyph into the document
+            content.fill(picture, 960 + 4, 16 + 3, 4, 8, (20, 128, 128))
+        content.place_mb(picture, 10, 0, special)
+        content.noise(picture, 1824, 16, 32, 16, seed=5, amplitude=6)
+        frames.append(picture)
+    return config, frames
+
+
+def _small():
+    width, height = 4, 4
+    config = Config(width=width, height=height, qp_init=24, qp_min=10, qp_max=40, skip_threshold=900,
+                    slice_rows=2, slice_budget=300, frame_count=3)
+    frames = []
+    for f in range(3):
+        picture = content.blank(width, height, (100, 140, 120))
+        content.text(picture, 0, 0, 32, 32, seed=3)
+        content.gradient(picture, 32, 0, 32, 32)
+        content.noise(picture, 0, 32, 32, 32, seed=4, amplitude=20)
+        content.fill(picture, 36 + 6 * f, 36, 12, 12, (230, 60, 200))
+        content.noise(picture, 48, 48, 16, 16, seed=6 + f, amplitude=90)
+        frames.append(picture)
+    return config, frames
+
+
+def _refresh():
+    width, height = 4, 4
+    config = Config(width=width, height=height, qp_init=28, qp_min=20, qp_max=40, skip_threshold=1500,
+                    slice_rows=1, frame_count=10)
+    frames = []
+    for f in range(10):
+        picture = content.blank(width, height, (150, 128, 128))
+        content.gradient(picture, 0, 0, 64, 16)
+        content.text(picture, 0, 16, 64, 32, seed=9)
+        content.fill(picture, 4 * f, 50, 10, 10, (30, 200, 60))
+        frames.append(picture)
+    return config, frames
+
+
+def _pcm():
+    width, height = 4, 4
+    config = Config(width=width, height=height, qp_init=10, qp_min=10, qp_max=51, skip_threshold=0,
+                    slice_rows=4, frame_count=2)
+    frames = []
+    for f in range(2):
+        picture = content.blank(width, height)
+        content.noise(picture, 0, 0, 64, 32, seed=20 + f, amplitude=40)
+        content.text(picture, 0, 32, 32, 32, seed=21)
+        frames.append(picture)
+    return config, frames
+
+
+def _qp0():
+    width, height = 4, 4
+    config = Config(width=width, height=height, qp_init=0, qp_min=0, qp_max=0, skip_threshold=0,
+                    slice_rows=1, frame_count=2)
+    frames = []
+    for f in range(2):
+        picture = content.blank(width, height, (0, 16, 16))
+        for mb_y in range(height):
+            for mb_x in range(width):
+                if (mb_x + mb_y + f) % 2:
+                    content.fill(picture, 16 * mb_x, 16 * mb_y, 16, 16, (255, 240, 240))
+        content.fill(picture, 0, 56, 64, 8, (255, 16, 240))
+        frames.append(picture)
+    return config, frames
+
+
+def _minframe():
+    width, height = 8, 2
+    config = Config(width=width, height=height, qp_init=30, qp_min=20, qp_max=40, skip_threshold=800,
+                    slice_rows=1, frame_count=2)
+    frames = []
+    for f in range(2):
+        picture = content.blank(width, height)
+        content.text(picture, 0, 0, 64, 32, seed=13)
+        content.gradient(picture, 64, 0, 64, 32)
+        content.fill(picture, 70 + 8 * f, 8, 16, 16, (40, 90, 220))
+        frames.append(picture)
+    return config, frames
+
+
+def _rowqp():
+    width, height = 8, 6
+    config = Config(width=width, height=height, qp_init=22, qp_min=18, qp_max=40, skip_threshold=0,
+                    slice_rows=6, slice_budget=300, frame_count=1)
+    picture = content.blank(width, height)
+    content.text(picture, 0, 0, 128, 96, seed=17)
+    content.noise(picture, 0, 0, 128, 96, seed=18, amplitude=8)
+    return config, [picture]
+
+
+CASES = {
+    "workload": _workload,
+    "small": _small,
+    "refresh": _refresh,
+    "pcm": _pcm,
+    "qp0": _qp0,
+    "minframe": _minframe,
+    "rowqp": _rowqp,
+}
+
+
+def case(name):
+    """(Config, source Pictures) of a named case."""
+    return CASES[name]()
+
+
+def run_case(name):
+    config, frames = case(name)
+    return encode(config, frames)
