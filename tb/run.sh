@@ -62,7 +62,8 @@ for name in sys.argv[2:]:
     for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)', cell):
         body = group(cell, pin.end())
         direction = re.search(r'direction\s*:\s*"?(\w+)"?', body)[1]
-        function = re.search(r'(?:state_)?function\s*:\s*"([^"]+)"', body)
+        function = (re.search(r'(?<![\w])function\s*:\s*"([^"]+)"', body)
+                    or re.search(r'(?<![\w])state_function\s*:\s*"([^"]+)"', body))
         if direction == "internal":
             continue
         pins.append(f"{direction} wire {pin[1]}")
