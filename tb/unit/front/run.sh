@@ -66,6 +66,16 @@ if build_bench ctrl venc_ctrl_tb "$rtl/venc_ctrl_nbr_arbiter.sv" "${ctrl_files[@
   run_bench ctrl arbiter +arbiter
 fi
 
+# Host interface with the control unit behind it, from random start states
+if build_bench host venc_host_tb --x-assign unique --x-initial unique \
+    "$rtl/venc_clock_gate.sv" "$rtl/venc_sync.sv" "$rtl/venc_reset_sync.sv" \
+    "$rtl/venc_host_regs.sv" "$rtl/venc_host_core.sv" "$rtl/venc_host.sv" \
+    "$rtl/venc_ctrl_nbr_arbiter.sv" "$rtl/venc_ctrl.sv" "$bench/venc_host_tb.sv"; then
+  for seed in 1 2 3; do
+    run_bench host "seed$seed" +verilator+rand+reset+2 +verilator+seed+$seed
+  done
+fi
+
 # Break the same-address rule in a copy and expect the arbiter's assertion
 broken=$build/broken_rtl
 mkdir -p "$broken"
