@@ -82,6 +82,15 @@ module venc_rate_header
   logic [1:0]  sei_size;
   logic [31:0] lit_bits;
   logic [5:0]  lit_len;
+  logic        step_field;
+  logic        held_free;
+  logic        advance;
+  logic        held_valid;
+  logic [31:0] held_bits;
+  logic [5:0]  held_len;
+  logic        held_align;
+  logic        held_end;
+  logic [1:0]  held_flags;
 
   // Most significant set bit
   function automatic logic [3:0] top_bit(input logic [15:0] value);
@@ -202,26 +211,38 @@ module venc_rate_header
     endcase
   end
 
-  // Drive the accumulator from the header steps or the slice data
-  always_comb begin
-    field_valid = 1'b1;
-    field_bits = (use_ue) ? {16'd0, ue_code} : lit_bits;
-    field_len = (use_ue) ? {1'b0, ue_top, 1'b1} : lit_len;
-    field_align = (state == H_SPS_TRAIL) | (state == H_SEI_ALIGN) | (state == H_TRAIL);
-    field_end = (state == H_SPS_TRAIL) | (state == H_PPS) | (state == H_SEI_TRAIL) | (state == H_TRAIL);
-    field_flags = (state == H_TRAIL) ? {slice_frame_end, slice_idr} : 2'd0;
-    cv_ready = 1'b0;
-    if (state == H_DATA) begin
-      field_valid = cv_valid;
-      field_bits = cv_bits;
-      field_len = cv_len;
-      cv_ready = field_ready;
-    end else if ((state == H_IDLE) | (state == H_MULTIPLY)) begin
-      field_valid = 1'b0;
+  // Register each header field ahead of the accumulator
+  assign step_field = (state != H_IDLE) & (state != H_MULTIPLY) & (state != H_DATA);
+  assign held_free = ~held_valid | field_ready;
+  assign advance = step_field & held_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (held_free) begin
+      held_valid <= step_field;
     end
   end
 
-  assign chunk_taken = (state == H_DATA) & cv_valid & field_ready;
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      held_bits <= (use_ue) ? {16'd0, ue_code} : lit_bits;
+      held_len <= (use_ue) ? {1'b0, ue_top, 1'b1} : lit_len;
+      held_align <= (state == H_SPS_TRAIL) | (state == H_SEI_ALIGN) | (state == H_TRAIL);
+      held_end <= (state == H_SPS_TRAIL) | (state == H_PPS) | (state == H_SEI_TRAIL) | (state == H_TRAIL);
+      held_flags <= (state == H_TRAIL) ? {slice_frame_end, slice_idr} : 2'd0;
+    end
+  end
+
+  // Pass the slice data once the last header field has gone
+  assign cv_ready = (state == H_DATA) & ~held_valid & field_ready;
+  assign chunk_taken = cv_valid & cv_ready;
+  assign field_valid = held_valid | ((state == H_DATA) & cv_valid);
+  assign field_bits = (held_valid) ? held_bits : cv_bits;
+  assign field_len = (held_valid) ? held_len : cv_len;
+  assign field_align = held_valid & held_align;
+  assign field_end = held_valid & held_end;
+  assign field_flags = held_flags;
 
   // Step through the NAL units of a slice start
   always_comb begin
@@ -260,7 +281,7 @@ module venc_rate_header
     if (!rst_n) begin
       state <= H_IDLE;
       step <= 3'd0;
-    end else if ((state == H_IDLE) | (state == H_MULTIPLY) | field_ready) begin
+    end else if ((state == H_IDLE) | (state == H_MULTIPLY) | advance | chunk_taken) begin
       state <= state_next;
       step <= (state == H_MULTIPLY) ? step + 3'd1 : 3'd0;
     end

@@ -55,6 +55,9 @@ module venc_writeback
   logic [7:0]  word_addr;
   logic        issue;
   logic        take;
+  logic        start;
+  logic        next_valid;
+  wb_desc_t    next_desc;
 
   logic        rd1_valid;
   logic        rd1_header;
@@ -79,9 +82,26 @@ module venc_writeback
   logic        out_clk;
   logic        out_frame_last;
 
-  // Take the next descriptor with the last word of the MB
-  assign wbd_ready = (state == WB_IDLE) | (issue & word_end);
-  assign take = wbd_valid & wbd_ready;
+  // Hold the next descriptor until the last word of the MB is issued
+  assign wbd_ready = ~next_valid;
+  assign take = wbd_valid & ~next_valid;
+  assign start = next_valid & ((state == WB_IDLE) | (issue & word_end));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (take) begin
+      next_valid <= 1'b1;
+    end else if (start) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      next_desc <= wbd;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,7 +111,7 @@ module venc_writeback
       if (issue) begin
         word <= word + 7'd1;
       end
-      if (take) begin
+      if (start) begin
         word <= 7'd0;
       end
       case (state)
@@ -101,11 +121,11 @@ module venc_writeback
           end
         end
         default: begin
-          if (take & ~wbd.tag.skip) begin
+          if (start & ~next_desc.tag.skip) begin
             state <= WB_READ;
-          end else if (take & wbd.tag.last_mb) begin
+          end else if (start & next_desc.tag.last_mb) begin
             state <= WB_FLUSH;
-          end else if (take | (issue & word_end)) begin
+          end else if (start | (issue & word_end)) begin
             state <= WB_IDLE;
           end
         end
@@ -114,14 +134,14 @@ module venc_writeback
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      mb_x <= wbd.tag.mb_x;
-      mb_y <= wbd.tag.mb_y;
-      frame_index <= wbd.tag.frame_index;
-      frame_last <= wbd.tag.last_mb;
-      bank <= wbd.bank;
-      chroma_src <= wbd.chroma_src;
-      case (wbd.luma_sel)
+    if (start) begin
+      mb_x <= next_desc.tag.mb_x;
+      mb_y <= next_desc.tag.mb_y;
+      frame_index <= next_desc.tag.frame_index;
+      frame_last <= next_desc.tag.last_mb;
+      bank <= next_desc.bank;
+      chroma_src <= next_desc.chroma_src;
+      case (next_desc.luma_sel)
         LUMA_I16: luma_base <= 2'd1;
         LUMA_SRC: luma_base <= 2'd2;
         default: luma_base <= 2'd0;
@@ -260,8 +280,8 @@ module venc_writeback
       wb_bank_release <= rd2_end;
       wb_frame_done <= (wb_valid & wb_ready & wb_last & out_frame_last)
                      | ((state == WB_FLUSH) & ~wb_valid & (slot_count == 3'd0) & (inflight == 2'd0));
-      if (take & wbd.tag.last_mb) begin
-        wb_frame_index <= wbd.tag.frame_index;
+      if (start & next_desc.tag.last_mb) begin
+        wb_frame_index <= next_desc.tag.frame_index;
       end
     end
   end
