@@ -48,12 +48,13 @@ def _small():
 def _refresh():
     width, height = 4, 4
     config = Config(width=width, height=height, qp_init=28, qp_min=20, qp_max=40, skip_threshold=1500,
-                    slice_rows=1, frame_count=10)
+                    slice_rows=2, frame_count=10)
     frames = []
     for f in range(10):
         picture = content.blank(width, height, (150, 128, 128))
-        content.gradient(picture, 0, 0, 64, 16)
-        content.text(picture, 0, 16, 64, 32, seed=9)
+        content.stripes(picture, 0, 0, 64, 32)
+        content.text(picture, 0, 32, 64, 16, seed=9)
+        content.gradient(picture, 0, 48, 64, 16)
         content.fill(picture, 4 * f, 50, 10, 10, (30, 200, 60))
         frames.append(picture)
     return config, frames
@@ -66,7 +67,8 @@ def _pcm():
     frames = []
     for f in range(2):
         picture = content.blank(width, height)
-        content.noise(picture, 0, 0, 64, 32, seed=20 + f, amplitude=40)
+        content.noise(picture, 0, 0, 32, 32, seed=20 + f, amplitude=40)
+        content.noise(picture, 32, 0, 32, 32, seed=30 + f, amplitude=120)
         content.text(picture, 0, 32, 32, 32, seed=21)
         frames.append(picture)
     return config, frames

@@ -31,6 +31,13 @@ def gradient(picture, x, y, w, h):
     picture.cr[y // 2:(y + h) // 2, x // 2:(x + w) // 2] = np.clip(192 - chroma, 0, 255).astype(np.uint8)
 
 
+def stripes(picture, x, y, w, h, period=7, amplitude=50):
+    """Stripes along the down-left diagonal, which Intra 4x4 modes 3 and 7 predict well."""
+    phase = np.add.outer(np.arange(y, y + h), np.arange(x, x + w))
+    values = 128 + np.rint(amplitude * np.sin(2 * np.pi * phase / period))
+    picture.y[y:y + h, x:x + w] = np.clip(values, 0, 255).astype(np.uint8)
+
+
 def text(picture, x, y, w, h, seed, ink=20, paper=235):
     """Glyph-like strokes on paper, in cells of 8x12 pixels."""
     rng = np.random.default_rng(seed)
