@@ -25,67 +25,7 @@ bench=(tb/venc_tb_ahb_master.sv tb/venc_tb_stream_sink.sv tb/venc_tb.sv)
 
 # Write models of the SRAM macros and kit cells that the RTL uses, as the sign-off build does
 models=$build/models.sv
-sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
-liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-{
-  echo '`default_nettype wire'
-  echo '`timescale 1ns/1ps'
-  for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
-    # Silence the models' access messages
-    sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' "$sram/$macro.v"
-  done
-  cells=$(cat "${design[@]}" | grep -o 'sky130_fd_sc_hd__[a-z0-9_]*' | sort -u || true)
-  python3 - "$liberty" $cells <<'PYTHON'
-import re, sys
-
-text = open(sys.argv[1]).read()
-
-def group(body, start):
-    depth, index = 0, body.index("{", start)
-    for position in range(index, len(body)):
-        depth += {"{": 1, "}": -1}.get(body[position], 0)
-        if depth == 0:
-            return body[index + 1:position]
-    raise SystemExit("unbalanced Liberty group")
-
-def expression(liberty_text):
-    if "'" in liberty_text:
-        raise SystemExit(f"postfix inversion not handled: {liberty_text}")
-    return liberty_text.replace("!", "~").replace("*", " & ").replace("+", " | ")
-
-for name in sys.argv[2:]:
-    found = re.search(r'\bcell\s*\(\s*"?%s"?\s*\)' % re.escape(name), text)
-    if not found:
-        raise SystemExit(f"cell {name} is not in {sys.argv[1]}")
-    cell = group(text, found.end())
-    pins, lines = [], []
-    for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)', cell):
-        body = group(cell, pin.end())
-        direction = re.search(r'direction\s*:\s*"?(\w+)"?', body)[1]
-        function = (re.search(r'(?<![\w])function\s*:\s*"([^"]+)"', body)
-                    or re.search(r'(?<![\w])state_function\s*:\s*"([^"]+)"', body))
-        if direction == "internal":
-            continue
-        pins.append(f"{direction} wire {pin[1]}")
-        if direction == "output":
-            if not function:
-                raise SystemExit(f"cell {name}: output {pin[1]} has no function")
-            lines.append(f"assign {pin[1]} = {expression(function[1])};")
-    for table in re.finditer(r'\bstatetable\s*\(\s*"([^"]+)"\s*,\s*"(\w+)"\s*\)', cell):
-        inputs, node = table[1].split(), table[2]
-        rows = re.search(r'table\s*:\s*"([^"]+)"', group(cell, table.end()))[1]
-        branches = []
-        for row in rows.replace("\\\n", " ").split(","):
-            levels, _, result = (part.split() for part in row.split(":"))
-            terms = [("~" if level == "L" else "") + pin for pin, level in zip(inputs, levels) if level != "-"]
-            action = ";" if result[0] == "N" else f"{node} = 1'b{int(result[0] == 'H')};"
-            branches.append(f"if ({' & '.join(terms) or '1'}) {action}")
-        lines.insert(0, f"logic {node}; always_latch " + " else ".join(branches))
-    if re.search(r'\b(ff|latch)\s*\(', cell):
-        raise SystemExit(f"cell {name}: flip-flop and latch groups are not handled")
-    print(f"module {name}({', '.join(pins)});\n  " + "\n  ".join(lines) + "\nendmodule")
-PYTHON
-} > "$models"
+python3 tb/kit_models.py "${design[@]}" > "$models"
 
 # Build as the sign-off bench check does
 echo "run.sh: building the bench from ${#design[@]} design files"
