@@ -41,6 +41,9 @@ CASES = [
     ("tiny_nals", "--width 16 --height 2 --frames 8 --skip 0.99 --stall 0 --gap 0"),
 ]
 
+# Reference-model cases, checked against their bs.mem
+MODEL_CASES = ["small", "refresh", "pcm", "qp0", "minframe", "rowqp", "workload"]
+
 # Deliberately wrong goldens that the bench must reject
 BAD = ["data", "keep", "last", "qp", "count"]
 
@@ -84,6 +87,28 @@ def main():
         passed += ok
         failed += not ok
 
+    for name in MODEL_CASES:
+        if args.only and f"model_{name}" not in args.only:
+            continue
+        if not os.path.exists(os.path.join(ROOT, "tests", "cases", name, "bs.mem")):
+            print(f"FAIL model_{name}: tests/cases/{name}/bs.mem is missing", flush=True)
+            failed += 1
+            continue
+        case_dir = os.path.join(args.build, "cases", f"model_{name}")
+        gen = run([sys.executable, os.path.join(HERE, "gen_model_case.py"), "--case", name, "--out", case_dir,
+                   "--seed", str(args.seed)])
+        if gen.returncode != 0:
+            print(f"FAIL model_{name}: {gen.stdout.strip()} {gen.stderr.strip()[-500:]}", flush=True)
+            failed += 1
+            continue
+        sim = run([binary, f"+case={case_dir}", f"+verilator+seed+{args.seed}"], timeout=600)
+        ok = sim.returncode == 0 and "BENCH PASS" in sim.stdout and "BENCH FAIL" not in sim.stdout
+        summary = [line for line in sim.stdout.splitlines() if " cycles" in line or "ERROR" in line][:3]
+        print(f"{'PASS' if ok else 'FAIL'} model_{name}: {gen.stdout.strip().split(': ', 1)[-1]} | "
+              f"{' | '.join(summary)}", flush=True)
+        passed += ok
+        failed += not ok
+
     # Every check must reject a wrong golden
     if not args.only:
         for corrupt in BAD:
@@ -97,6 +122,15 @@ def main():
             print(f"{'PASS' if rejected else 'FAIL'} bad_{corrupt} rejected: {first}", flush=True)
             passed += rejected
             failed += not rejected
+        case_dir = os.path.join(args.build, "cases", "bad_model")
+        run([sys.executable, os.path.join(HERE, "gen_model_case.py"), "--case", "small", "--out", case_dir,
+             "--corrupt"])
+        sim = run([binary, f"+case={case_dir}"], timeout=600)
+        rejected = "BENCH FAIL" in sim.stdout and "BENCH PASS" not in sim.stdout
+        first = next((line for line in sim.stdout.splitlines() if "ERROR" in line), "no error printed")
+        print(f"{'PASS' if rejected else 'FAIL'} bad_model rejected: {first}", flush=True)
+        passed += rejected
+        failed += not rejected
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
