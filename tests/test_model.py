@@ -12,7 +12,8 @@ import pytest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
 
 from model import content  # noqa: E402
-from model.bits import split_nal_units, unescape  # noqa: E402
+from model.bits import BitWriter, split_nal_units, unescape  # noqa: E402
+from model.cavlc import block_bound, write_residual_block  # noqa: E402
 from model.cases import CASES, run_case  # noqa: E402
 from model.decide import I4, I16, PCM, SKIP  # noqa: E402
 from model.encoder import Config, Picture, encode  # noqa: E402
@@ -218,6 +219,25 @@ def test_mb_bits_within_limit(name):
         for bits in frame.slice_bits:
             assert bits <= PCM_BIT_LIMIT * mbs_per_slice
     print(f"  largest macroblock layer {worst} bits")
+
+
+def test_bound_covers_random_blocks():
+    rng = np.random.default_rng(5)
+    smallest = {}
+    for _ in range(30000):
+        max_coeff = int(rng.choice([16, 15, 4]))
+        levels = [0] * max_coeff
+        scale = int(rng.choice([1, 2, 4, 10, 30, 100, LEVEL_LIMIT]))
+        for position in rng.choice(max_coeff, int(rng.integers(0, max_coeff + 1)), replace=False):
+            magnitude = 1 if rng.random() < 0.3 else int(rng.integers(1, scale + 1))
+            levels[position] = magnitude if rng.random() < 0.5 else -magnitude
+        nc = -1 if max_coeff == 4 else int(rng.choice([0, 1, 2, 3, 4, 6, 8, 16]))
+        writer = BitWriter()
+        write_residual_block(writer, levels, nc, max_coeff)
+        margin = block_bound(levels, max_coeff) - writer.length
+        assert margin >= 0, f"{writer.length} bits above the bound for {levels} at nC {nc}"
+        smallest[max_coeff] = min(smallest.get(max_coeff, margin), margin)
+    print(f"  smallest margin by block size {dict(sorted(smallest.items()))}")
 
 
 def test_coverage_streams_decode_equal():
