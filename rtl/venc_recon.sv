@@ -340,17 +340,16 @@ module venc_recon
     .level_sel         (dc_select(stage_kind[4])),
     .mag               (mag),
     .sign              (sign),
-    .read_level_chroma (stage_kind[4] == K_CH_REC),
-    .read_level_blk    (stage_blk[4]),
+    .read_load         (stage_valid[4] & is_rec(stage_kind[4])),
+    .read_chroma       (stage_kind[4] == K_CH_REC),
+    .read_blk          (stage_blk[4]),
     .read_mag          (dc_mag),
     .read_sign         (dc_sign),
-    .scale_load        (stage_valid[8] & is_dc(stage_kind[8])),
-    .scale_sel         (dc_select(stage_kind[8])),
+    .value_load        (stage_valid[8] & is_dc(stage_kind[8])),
+    .value_sel         (dc_select(stage_kind[8])),
     .residual          (residual),
     .q6_luma           (q6_luma),
     .q6_chroma         (q6_chroma),
-    .read_value_chroma (stage_kind[5] == K_CH_REC),
-    .read_value_blk    (stage_blk[5]),
     .read_value        (dc_value)
   );
 

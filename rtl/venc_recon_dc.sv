@@ -14,17 +14,16 @@ module venc_recon_dc (
   input  logic [1:0]        level_sel,
   input  logic [15:0][11:0] mag,
   input  logic [15:0]       sign,
-  input  logic              read_level_chroma,
-  input  logic [3:0]        read_level_blk,
+  input  logic              read_load,
+  input  logic              read_chroma,
+  input  logic [3:0]        read_blk,
   output logic [11:0]       read_mag,
   output logic              read_sign,
-  input  logic              scale_load,
-  input  logic [1:0]        scale_sel,
+  input  logic              value_load,
+  input  logic [1:0]        value_sel,
   input  logic [15:0][20:0] residual,
   input  logic [3:0]        q6_luma,
   input  logic [3:0]        q6_chroma,
-  input  logic              read_value_chroma,
-  input  logic [3:0]        read_value_blk,
   output logic [19:0]       read_value
 );
 
@@ -36,16 +35,17 @@ module venc_recon_dc (
   logic [3:0][14:0]  cr_acc;
   logic [15:0][12:0] luma_level;
   logic [7:0][12:0]  chroma_level;
-  logic [15:0][19:0] luma_value;
-  logic [7:0][17:0]  chroma_value;
-  logic [15:0][19:0] luma_scaled;
-  logic [3:0][17:0]  chroma_scaled;
+  logic [15:0][20:0] luma_value;
+  logic [7:0][18:0]  chroma_value;
+  logic [20:0]       value_q;
+  logic              value_chroma_q;
   logic              gclk_luma_acc;
   logic              gclk_chroma_acc;
   logic              gclk_luma_level;
   logic              gclk_chroma_level;
   logic              gclk_luma_value;
   logic              gclk_chroma_value;
+  logic              gclk_read;
 
   // Raster position of a luma block in the 4x4 grid of blocks
   function automatic logic [3:0] position(input logic [3:0] blk);
@@ -162,71 +162,77 @@ module venc_recon_dc (
 
   always_comb begin
     logic [12:0] level;
-    if (read_level_chroma) begin
-      level = chroma_level[read_level_blk[2:0]];
+    if (read_chroma) begin
+      level = chroma_level[read_blk[2:0]];
     end else begin
-      level = luma_level[position(read_level_blk)];
+      level = luma_level[position(read_blk)];
     end
     read_sign = level[12];
     read_mag = level[11:0];
   end
 
-  // Scale the inverse DC transform as the decoder does
-  // Luma: (g * 2^(q6 + 4) + 32) >> 6. Chroma: (g * 2^q6) >> 1.
-  always_comb begin
-    for (int p = 0; p < 16; p++) begin
-      logic signed [26:0] g;
-      g = 27'(signed'(residual[p]));
-      case (q6_luma)
-        4'd0: luma_scaled[p] = 20'((g + 27'sd2) >>> 2);
-        4'd1: luma_scaled[p] = 20'((g + 27'sd1) >>> 1);
-        default: luma_scaled[p] = 20'(g <<< (q6_luma - 4'd2));
-      endcase
-    end
-    for (int k = 0; k < 4; k++) begin
-      logic signed [26:0] g;
-      g = 27'(signed'(residual[8 * (k / 2) + 2 * (k % 2)]));
-      if (q6_chroma == 4'd0) begin
-        chroma_scaled[k] = 18'(g >>> 1);
-      end else begin
-        chroma_scaled[k] = 18'(g <<< (q6_chroma - 4'd1));
-      end
-    end
-  end
-
+  // Keep the inverse DC transforms; each is scaled when a block of the second pass reads it
   venc_clock_gate u_gate_luma_value (
     .clk         (clk),
-    .enable      (scale_load && (scale_sel == SEL_LUMA)),
+    .enable      (value_load && (value_sel == SEL_LUMA)),
     .test_enable (scan_en),
     .gclk        (gclk_luma_value)
   );
 
   always_ff @(posedge gclk_luma_value) begin
-    luma_value <= luma_scaled;
+    luma_value <= residual;
   end
 
   venc_clock_gate u_gate_chroma_value (
     .clk         (clk),
-    .enable      (scale_load && (scale_sel != SEL_LUMA)),
+    .enable      (value_load && (value_sel != SEL_LUMA)),
     .test_enable (scan_en),
     .gclk        (gclk_chroma_value)
   );
 
   always_ff @(posedge gclk_chroma_value) begin
     for (int k = 0; k < 4; k++) begin
-      if (scale_sel == SEL_CB) begin
-        chroma_value[k] <= chroma_scaled[k];
+      if (value_sel == SEL_CB) begin
+        chroma_value[k] <= residual[8 * (k / 2) + 2 * (k % 2)][18:0];
       end else begin
-        chroma_value[4 + k] <= chroma_scaled[k];
+        chroma_value[4 + k] <= residual[8 * (k / 2) + 2 * (k % 2)][18:0];
       end
     end
   end
 
-  always_comb begin
-    if (read_value_chroma) begin
-      read_value = 20'(signed'(chroma_value[read_value_blk[2:0]]));
+  venc_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gclk        (gclk_read)
+  );
+
+  always_ff @(posedge gclk_read) begin
+    if (read_chroma) begin
+      value_q <= 21'(signed'(chroma_value[read_blk[2:0]]));
     end else begin
-      read_value = luma_value[position(read_value_blk)];
+      value_q <= luma_value[position(read_blk)];
+    end
+    value_chroma_q <= read_chroma;
+  end
+
+  // Scale the value as the decoder does
+  // Luma: (g * 2^(q6 + 4) + 32) >> 6. Chroma: (g * 2^q6) >> 1.
+  always_comb begin
+    logic signed [26:0] g;
+    g = 27'(signed'(value_q));
+    if (value_chroma_q) begin
+      if (q6_chroma == 4'd0) begin
+        read_value = 20'(g >>> 1);
+      end else begin
+        read_value = 20'(g <<< (q6_chroma - 4'd1));
+      end
+    end else begin
+      case (q6_luma)
+        4'd0: read_value = 20'((g + 27'sd2) >>> 2);
+        4'd1: read_value = 20'((g + 27'sd1) >>> 1);
+        default: read_value = 20'(g <<< (q6_luma - 4'd2));
+      endcase
     end
   end
 

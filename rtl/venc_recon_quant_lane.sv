@@ -12,75 +12,33 @@ module venc_recon_quant_lane (
   output logic        sign
 );
 
-  localparam int W = 29;
+  logic [14:0] ones;
+  logic [6:0]  low_extra;
+  logic [6:0]  high_extra;
+  logic [25:0] low_q;
+  logic [21:0] high_q;
+  logic        sign_q;
+  logic [28:0] product;
+  logic [13:0] scaled;
 
-  logic [15:0][W-1:0] rows;
-  logic [10:0][W-1:0] level1;
-  logic [7:0][W-1:0]  level2;
-  logic [5:0][W-1:0]  level3;
-  logic [3:0][W-1:0]  level4;
-  logic [2:0][W-1:0]  level5;
-  logic [1:0][W-1:0]  level6;
-  logic [W-1:0]       sum_q;
-  logic [W-1:0]       carry_q;
-  logic               sign_q;
-  logic [W-1:0]       product;
-  logic [13:0]        scaled;
-
-  function automatic logic [1:0][W-1:0] compress(input logic [W-1:0] a, input logic [W-1:0] b,
-                                                 input logic [W-1:0] c);
-    logic [1:0][W-1:0] out;
-    logic [W-1:0]      majority;
-    majority = (a & b) | (a & c) | (b & c);
-    out[0] = a ^ b ^ c;
-    out[1] = {majority[W-2:0], 1'b0};
-    return out;
-  endfunction
-
-  // Form the partial products of |coef| * mf
-  // |coef| is taken as (coef ^ sign) + sign, so the sign adds one more row of mf.
+  // Multiply |coef| by both halves of mf, with the rounding in the low half
+  // |coef| is taken as (coef ^ sign) + sign, so a negative coefficient adds one more
+  // row of each half of mf.
   always_comb begin
-    logic [14:0] ones;
     ones = coef[14:0] ^ {15{coef[15]}};
-    for (int k = 0; k < 14; k++) begin
-      rows[k] = mf[k] ? (W'(ones) << k) : '0;
-    end
-    rows[14] = coef[15] ? W'(mf) : '0;
-    rows[15] = W'(round);
-  end
-
-  // Reduce the rows to sum and carry
-  always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      level1[2 * i +: 2] = compress(rows[3 * i], rows[3 * i + 1], rows[3 * i + 2]);
-    end
-    level1[10] = rows[15];
-    for (int i = 0; i < 3; i++) begin
-      level2[2 * i +: 2] = compress(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
-    end
-    level2[6] = level1[9];
-    level2[7] = level1[10];
-    for (int i = 0; i < 2; i++) begin
-      level3[2 * i +: 2] = compress(level2[3 * i], level2[3 * i + 1], level2[3 * i + 2]);
-    end
-    level3[4] = level2[6];
-    level3[5] = level2[7];
-    level4[1:0] = compress(level3[0], level3[1], level3[2]);
-    level4[3:2] = compress(level3[3], level3[4], level3[5]);
-    level5[1:0] = compress(level4[0], level4[1], level4[2]);
-    level5[2] = level4[3];
-    level6 = compress(level5[0], level5[1], level5[2]);
+    low_extra = coef[15] ? mf[6:0] : '0;
+    high_extra = coef[15] ? mf[13:7] : '0;
   end
 
   always_ff @(posedge clk_product) begin
-    sum_q <= level6[0];
-    carry_q <= level6[1];
+    low_q <= 26'(ones) * 26'(mf[6:0]) + 26'(low_extra) + 26'(round);
+    high_q <= 22'(ones) * 22'(mf[13:7]) + 22'(high_extra);
     sign_q <= coef[15];
   end
 
-  // Add, shift by qbits and saturate
+  // Add the halves, shift by qbits and saturate
   always_comb begin
-    product = sum_q + carry_q;
+    product = 29'(low_q) + {high_q, 7'd0};
     scaled = 14'(product >> shift);
   end
 
