@@ -319,6 +319,18 @@ def test_frame_num_across_refresh_periods():
     assert_decodes_equal(run)
 
 
+def test_single_column_frame():
+    config = Config(width=1, height=16, qp_init=28, skip_threshold=3000)
+    sources = [noise_picture(1, 16, 0, 3) for _ in range(4)]
+    run = encode(config, sources)
+    frame_nums = [slice_headers(frame)[0]["frame_num"] for frame in run.frames]
+    assert frame_nums == [0, 1, 1, 1]
+    assert all(slice_headers(frame)[0]["mmco"] == [5] for frame in run.frames[1:])
+    assert all(nal_types(frame)[:3] == [7, 8, 6] for frame in run.frames[1:])
+    assert all(record.kind != SKIP for record in run.records())
+    assert_decodes_equal(run)
+
+
 def test_qp0_levels_saturate():
     run = case_run("qp0")
     def peak(record):
