@@ -209,16 +209,17 @@ module venc_ctrl
         fr_info.frame_index <= index_next;
         fr_info.last_frame <= (frame_count != 16'd0) & (index_after == frame_count);
       end else begin
-        fr_valid <= busy & ~stop_req & ~all_issued;
+        fr_valid <= busy & ~stop_req & ~all_issued & ~(cmd_valid & cmd_stop);
       end
     end
   end
 
   // Pair the bitstream and writeback ends of each frame
   // Either end may run frames ahead of the other, so each keeps its own count
-  // and a frame is done once both counts have passed it.
-  assign frame_complete = busy & (rate_frames != frames_done) & (wb_frames != frames_done);
-  assign finish = busy & (stop_req | all_issued) & (frames_done == fr_info.frame_index) & ~frame_complete;
+  // and a frame is done once both counts have passed it. No frame is done
+  // that was never issued.
+  assign frame_complete = busy & (rate_frames != frames_done) & (wb_frames != frames_done) & (frames_done != fr_info.frame_index);
+  assign finish = busy & (stop_req | all_issued) & (frames_done == fr_info.frame_index);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -576,6 +576,7 @@ module venc_host_tb;
       fail("CTRL write accepted in core reset");
     end
     wait_hclk(8);
+    pending = 0;
     rst_n = 1'b1;
 
     // A command in the first cycle after release may be refused once
