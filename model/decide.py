@@ -25,6 +25,7 @@ class Availability:
 class Decision:
     kind: int
     qp: int
+    luma_choice: int = None
     sad: int = None
     # Intra 4x4
     i4_modes: list = field(default_factory=list)
@@ -241,6 +242,7 @@ def decide_intra(src_mb, rec, x0, y0, avail, qp, neighbour_mode, refresh_mb):
     chroma = analyse_chroma(src_mb[1:], rec[1:], x0 // 2, y0 // 2, avail, qp)
 
     d = Decision(kind=I16 if min(i16["costs"].values()) < i4["cost"] else I4, qp=qp)
+    d.luma_choice = d.kind
     d.i4_modes, d.i4_pred_modes, d.i4_costs = i4["modes"], i4["pred_modes"], i4["costs"]
     d.i4_levels, d.i4_recon, d.cost_i4, d.cbp_i4 = i4["levels"], i4["recon"], i4["cost"], i4["cbp"]
     d.i16_mode, d.i16_costs, d.i16_recon = i16["mode"], i16["costs"], i16["recon"]

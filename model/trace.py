@@ -2,7 +2,7 @@
 
 import json
 
-from .decide import I4, I16, KIND_NAMES, PCM, SKIP
+from .decide import I4, I16, KIND_NAMES, SKIP
 from .tables import BLOCK_XY, LAMBDA
 
 
@@ -39,6 +39,7 @@ def mb_trace(record):
                        cb=_rows(d.chroma_recon[0]), cr=_rows(d.chroma_recon[1])),
             cbp=dict(i4=d.cbp_i4, i16_ac=int(d.cbp_i16_ac), chroma=d.cbp_chroma,
                      luma=d.cbp_luma if d.kind in (I4, I16) else None),
+            luma_choice=KIND_NAMES[d.luma_choice],
             bound=dict(i4=d.bound_i4, i16=d.bound_i16, chroma=d.bound_chroma, total=d.bound),
             dc_peak=dict(i16=d.i16_dc_peak, chroma=d.chroma_dc_peak),
         )
