@@ -381,11 +381,12 @@ def pack_pix(pix):
     return [(value >> (32 * w)) & 0xffffffff for w in range(4)]
 
 
-def write_vectors(mbs, folder, corrupt):
+def write_vectors(mbs, folder, corrupt, expected=None):
+    """Write the MBs; expected gives each MB's results, else this golden does."""
     os.makedirs(folder, exist_ok=True)
     mb_lines, job_lines, mem_lines = [], [], []
     for index, mb in enumerate(mbs):
-        expect = code_mb(mb)
+        expect = expected[index] if expected else code_mb(mb)
         if corrupt and index == corrupt - 1:
             expect['coef'][5] ^= 1
         jobs = [(KIND_I4, b) for b in range(16)] + mb['order']

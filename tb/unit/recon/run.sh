@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Build and run the reconstruction unit bench
 #
-# Usage: tb/unit/recon/run.sh [--corrupt N] [--seed N]
+# Usage: tb/unit/recon/run.sh [--corrupt N] [--seed N] [--model]
 #   --corrupt N  flips one expected level bit of MB N, to see the checker fail
+#   --model      takes the blocks and expected results of the reference model's cases
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -10,18 +11,25 @@ here=$root/tb/unit/recon
 build=$root/build/recon/bench
 seed=1
 corrupt=0
+source=golden
 while [[ $# -gt 0 ]]; do
   case $1 in
     --seed) seed=$2; shift 2 ;;
     --corrupt) corrupt=$2; shift 2 ;;
+    --model) source=model; shift ;;
     *) echo "unknown option $1" >&2; exit 2 ;;
   esac
 done
 mkdir -p "$build"
 
 # Write the vectors
-echo "run.sh: golden vectors, seed $seed"
-python3 "$here/recon_golden.py" --out "$build/vec" --seed "$seed" --corrupt "$corrupt"
+if [[ $source == model ]]; then
+  echo "run.sh: vectors of the reference model's cases"
+  python3 "$here/model_vectors.py" --out "$build/vec"
+else
+  echo "run.sh: golden vectors, seed $seed"
+  python3 "$here/recon_golden.py" --out "$build/vec" --seed "$seed" --corrupt "$corrupt"
+fi
 
 # Build the bench
 echo "run.sh: building"
