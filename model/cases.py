@@ -106,12 +106,14 @@ def _minframe():
 
 def _rowqp():
     width, height = 8, 6
-    config = Config(width=width, height=height, qp_init=22, qp_min=18, qp_max=40, skip_threshold=0,
-                    slice_rows=6, slice_budget=300, frame_count=1)
+    config = Config(width=width, height=height, qp_init=22, qp_min=18, qp_max=40, skip_threshold=4000,
+                    slice_rows=6, slice_budget=3000, frame_count=2)
     picture = content.blank(width, height)
     content.text(picture, 0, 0, 128, 96, seed=17)
     content.noise(picture, 0, 0, 128, 96, seed=18, amplitude=8)
-    return config, [picture]
+
+    # Repeat the frame, so that mostly skipped rows bring the QP down again
+    return config, [picture, picture.copy()]
 
 
 CASES = {

@@ -365,12 +365,18 @@ def test_all_nonzero_mb_is_cavlc_coded():
 
 def test_row_qp_moves_inside_slice():
     run = case_run("rowqp")
-    headers = slice_headers(run.frames[0])
-    assert len(headers) == 1
-    row_qps = [run.frames[0].mbs[row * run.config.width].row_qp for row in range(run.config.height)]
+    rows = run.config.height
+    row_qps = []
+    for frame in run.frames:
+        headers = slice_headers(frame)
+        assert len(headers) == 1
+        qps = [frame.mbs[row * run.config.width].row_qp for row in range(rows)]
+        assert headers[0]["slice_qp"] == qps[0]
+        row_qps.append(qps)
     print(f"  row QPs {row_qps}")
-    assert len(set(row_qps)) > 1
-    assert headers[0]["slice_qp"] == row_qps[0]
+    steps = [b - a for qps in row_qps for a, b in zip(qps, qps[1:])]
+    assert 1 in steps and -1 in steps
+    assert row_qps[1][0] == row_qps[0][-1]
     assert_decodes_equal(run)
 
 
