@@ -81,6 +81,11 @@ module venc_cavlc
   mb_tag_t     tag_store [2];
   logic [7:0]  row;
   logic [7:0]  row_next;
+  logic        row_next_last;
+  logic        row_last;
+  logic        row_before_last;
+  logic        single_row;
+  logic [7:0]  width_last;
   logic        first_in_slice;
   logic        last_in_slice_next;
   logic [12:0] mb_count;
@@ -90,6 +95,7 @@ module venc_cavlc
   logic [5:0]  qp_prev;
   logic [2:0]  bit_position;
   logic [2:0]  header_position;
+  logic [2:0]  written_len;
   logic        header_start;
   logic        header_done;
   logic        qp_coded;
@@ -132,19 +138,37 @@ module venc_cavlc
   assign accept = mbd_valid & mbd_ready;
 
   // Find the slice row; a slice is cfg_slice_rows whole MB rows
-  always_comb begin
-    if (mbd.tag.first_mb) begin
-      row_next = 8'd0;
-    end else if (mbd.tag.mb_x == 8'd0) begin
-      row_next = (row == cfg_slice_rows - 8'd1) ? 8'd0 : row + 8'd1;
+  // The row comparisons are registered, since the configuration is static while
+  // the block is busy and the descriptor arrives late in the cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_last <= 1'b0;
+      row_before_last <= 1'b0;
+      single_row <= 1'b0;
+      width_last <= 8'd0;
     end else begin
-      row_next = row;
+      row_last <= row == cfg_slice_rows - 8'd1;
+      row_before_last <= row + 8'd1 == cfg_slice_rows - 8'd1;
+      single_row <= cfg_slice_rows <= 8'd1;
+      width_last <= cfg_width - 8'd1;
     end
   end
 
-  assign first_in_slice = (mbd.tag.mb_x == 8'd0) & (row_next == 8'd0);
-  assign last_in_slice_next = (mbd.tag.mb_x == cfg_width - 8'd1) &
-                              ((row_next == cfg_slice_rows - 8'd1) | mbd.tag.last_mb);
+  always_comb begin
+    if (mbd.tag.first_mb) begin
+      row_next = 8'd0;
+      row_next_last = single_row;
+    end else if (mbd.tag.mb_x == 8'd0) begin
+      row_next = row_last ? 8'd0 : row + 8'd1;
+      row_next_last = row_last ? single_row : row_before_last;
+    end else begin
+      row_next = row;
+      row_next_last = row_last;
+    end
+  end
+
+  assign first_in_slice = (mbd.tag.mb_x == 8'd0) & (mbd.tag.first_mb | row_last);
+  assign last_in_slice_next = (mbd.tag.mb_x == width_last) & (row_next_last | mbd.tag.last_mb);
   assign mb_address = mbd.tag.first_mb ? 13'd0 : mb_count;
   assign skip_base = first_in_slice ? 13'd0 : skip_count;
 
@@ -302,13 +326,19 @@ module venc_cavlc
   end
 
   // Bit position in the slice NAL unit, modulo 8
+  // The length of each piece is added a cycle after it is written, to keep the
+  // block coder's length outputs off this adder; the header adds the piece in flight.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      written_len <= 3'd0;
       bit_position <= 3'd0;
-    end else if (accept && first_in_slice) begin
-      bit_position <= header_position;
-    end else if (piece_write) begin
-      bit_position <= bit_position + piece_a_len[2:0] + piece_b_len[2:0];
+    end else begin
+      written_len <= piece_write ? (piece_a_len[2:0] + piece_b_len[2:0]) : 3'd0;
+      if (accept && first_in_slice) begin
+        bit_position <= header_position;
+      end else begin
+        bit_position <= bit_position + written_len;
+      end
     end
   end
 
@@ -704,7 +734,7 @@ module venc_cavlc
     .cbp_chroma    (cbp_chroma),
     .qp            (qp),
     .qp_prev       (qp_prev),
-    .bit_position  (bit_position),
+    .bit_position  (bit_position + written_len),
     .piece_ready   (piece_ready),
     .piece_valid   (header_valid),
     .piece_a_bits  (header_a_bits),

@@ -62,11 +62,17 @@ module venc_cavlc_block (
   logic              b_zeros;
   logic [2:0]        suffix_init;
   logic [2:0]        suffix_a;
-  logic [2:0]        suffix_b;
   logic [2:0]        suffix_after_a;
   logic [2:0]        suffix_after_b;
-  logic [2:0]        suffix_mid;
   logic [2:0]        suffix_end;
+  logic [2:0]        suffix_least;
+  logic [2:0]        suffix_grown;
+  logic [2:0][2:0]   suffix_option;
+  logic              a_adapts;
+  logic [1:0]        pick;
+  logic [2:0][4:0]   option_len;
+  logic [2:0][12:0]  option_bits;
+  logic [2:0][2:0]   option_next;
 
   logic [4:0]        token_len;
   logic [15:0]       token_bits;
@@ -132,7 +138,7 @@ module venc_cavlc_block (
   assign zeros_len = {2'd0, zeros_code_len} + {1'b0, run_len};
 
   // Levels, the second one with the suffixLength that the first one leaves
-  assign suffix_init = (total_coeff > 5'd10 && trailing_ones != 2'd3) ? 3'd1 : 3'd0;
+  assign suffix_init = (block_total_coeff > 5'd10 && block_trailing_ones != 2'd3) ? 3'd1 : 3'd0;
   assign suffix_a = suffix_length;
 
   venc_cavlc_level u_level_a (
@@ -145,20 +151,30 @@ module venc_cavlc_block (
     .suffix_next   (suffix_after_a)
   );
 
-  assign suffix_mid = (a_level && rank_a >= {3'd0, trailing_ones}) ? suffix_after_a : suffix_a;
-  assign suffix_b = a_token ? suffix_init : suffix_mid;
+  // The second level is coded for each suffixLength that the first can leave,
+  // then picked, which keeps the first level's coder off the second one's path.
+  assign suffix_grown = (suffix_least == 3'd6) ? 3'd6 : suffix_least + 3'd1;
+  assign suffix_least = (suffix_a == 3'd0) ? 3'd1 : suffix_a;
+  assign suffix_option = {suffix_grown, suffix_least, suffix_a};
+  assign a_adapts = a_level & (rank_a >= {3'd0, trailing_ones});
+  assign pick = ~a_adapts ? 2'd0 : (suffix_after_a == suffix_least) ? 2'd1 : 2'd2;
 
-  venc_cavlc_level u_level_b (
-    .magnitude     (entry_b[19:8]),
-    .negative      (entry_b[20]),
-    .first_adjust  ((rank_b == {3'd0, trailing_ones}) && (trailing_ones != 2'd3)),
-    .suffix_length (suffix_b),
-    .code_len      (level_b_len),
-    .code_bits     (level_b_bits),
-    .suffix_next   (suffix_after_b)
-  );
+  for (genvar i = 0; i < 3; i++) begin : g_level_b
+    venc_cavlc_level u_level_b (
+      .magnitude     (entry_b[19:8]),
+      .negative      (entry_b[20]),
+      .first_adjust  ((rank_b == {3'd0, trailing_ones}) && (trailing_ones != 2'd3)),
+      .suffix_length (suffix_option[i]),
+      .code_len      (option_len[i]),
+      .code_bits     (option_bits[i]),
+      .suffix_next   (option_next[i])
+    );
+  end
 
-  assign suffix_end = (b_level && rank_b >= {3'd0, trailing_ones}) ? suffix_after_b : suffix_b;
+  assign level_b_len = option_len[pick];
+  assign level_b_bits = option_bits[pick];
+  assign suffix_after_b = option_next[pick];
+  assign suffix_end = (b_level && rank_b >= {3'd0, trailing_ones}) ? suffix_after_b : suffix_option[pick];
 
   // Trailing ones are sign bits
   assign coeff_a_len = (rank_a < {3'd0, trailing_ones}) ? 6'd1 : {1'b0, level_a_len};
@@ -234,7 +250,7 @@ module venc_cavlc_block (
       if (block_take) begin
         busy <= 1'b1;
         step <= 4'd0;
-        suffix_length <= 3'd0;
+        suffix_length <= suffix_init;
         run_bits <= 25'd0;
         run_len <= 5'd0;
         total_coeff <= block_total_coeff;
