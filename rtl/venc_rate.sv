@@ -119,6 +119,7 @@ module venc_rate
   venc_rate_qp u_qp (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .cfg_width        (cfg_width),
     .cfg_slice_rows   (cfg_slice_rows),
     .cfg_qp_init      (cfg_qp_init),
@@ -141,6 +142,7 @@ module venc_rate
   venc_rate_header u_header (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
     .cfg_crop_bottom (cfg_crop_bottom),
@@ -197,6 +199,7 @@ module venc_rate
   venc_rate_wordpack u_wordpack (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .avail      (byte_count),
     .in_ready   (byte_ready),
     .in_count   (safe_count),

@@ -122,12 +122,28 @@ module venc_rate_fifo #(
   assign read_is_last = (mark_count != '0) & (mark_addr[mark_rd] == read_ptr[10:0]);
   assign mark_pop = read & read_is_last;
 
-  always_ff @(posedge clk) begin
-    if (mark_push) begin
-      mark_addr[mark_wr] <= write_ptr[10:0];
-      mark_keep[mark_wr] <= word_keep;
-      mark_flags[mark_wr] <= word_flags;
+  for (genvar i = 0; i < MARKS; i++) begin : g_mark
+    logic        mark_clk;
+    logic [10:0] addr;
+    logic [1:0]  keep;
+    logic [1:0]  flags;
+
+    venc_clock_gate u_mark_gate (
+      .clk         (clk),
+      .enable      (mark_push & (mark_wr == i)),
+      .test_enable (scan_en),
+      .gclk        (mark_clk)
+    );
+
+    always_ff @(posedge mark_clk) begin
+      addr <= write_ptr[10:0];
+      keep <= word_keep;
+      flags <= word_flags;
     end
+
+    assign mark_addr[i] = addr;
+    assign mark_keep[i] = keep;
+    assign mark_flags[i] = flags;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

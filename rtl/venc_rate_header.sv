@@ -5,6 +5,7 @@ module venc_rate_header
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [7:0]  cfg_width,
   input  logic [7:0]  cfg_height,
@@ -74,7 +75,6 @@ module venc_rate_header
   logic        crop;
 
   logic        use_ue;
-  logic [14:0] ue_value;
   logic [15:0] ue_code;
   logic [3:0]  ue_top;
   logic [6:0]  qp_delta;
@@ -86,6 +86,7 @@ module venc_rate_header
   logic        held_free;
   logic        advance;
   logic        held_valid;
+  logic        held_clk;
   logic [31:0] held_bits;
   logic [5:0]  held_len;
   logic        held_align;
@@ -111,24 +112,24 @@ module venc_rate_header
   // payloadSize of the recovery point: ue(W-1) plus four flag bits, rounded up
   assign sei_size = 2'((({2'd0, top_bit({8'd0, cfg_width})} << 1) + 6'd12) >> 3);
 
-  // Exp-Golomb code of the selected value
+  // Exp-Golomb code of the selected value, which is the value plus one
+  // W-1 and H-1 are coded straight from W and H to keep an adder off the path.
   always_comb begin
     use_ue = 1'b1;
     case (state)
-      H_SPS_WIDTH: ue_value = {7'd0, cfg_width - 8'd1};
-      H_SPS_HEIGHT: ue_value = {7'd0, cfg_height - 8'd1};
-      H_SPS_CROP: ue_value = {12'd0, cfg_crop_bottom};
-      H_SEI_COUNT: ue_value = {7'd0, cfg_width - 8'd1};
-      H_SLICE_FIRST_MB: ue_value = first_mb;
-      H_SLICE_QP: ue_value = {9'd0, qp_code};
+      H_SPS_WIDTH: ue_code = {8'd0, cfg_width};
+      H_SPS_HEIGHT: ue_code = {8'd0, cfg_height};
+      H_SPS_CROP: ue_code = {12'd0, {1'b0, cfg_crop_bottom} + 4'd1};
+      H_SEI_COUNT: ue_code = {8'd0, cfg_width};
+      H_SLICE_FIRST_MB: ue_code = {1'b0, first_mb} + 16'd1;
+      H_SLICE_QP: ue_code = {9'd0, {1'b0, qp_code} + 7'd1};
       default: begin
         use_ue = 1'b0;
-        ue_value = 15'd0;
+        ue_code = 16'd0;
       end
     endcase
   end
 
-  assign ue_code = {1'b0, ue_value} + 16'd1;
   assign ue_top = top_bit(ue_code);
 
   // Fixed fields of each step
@@ -224,14 +225,19 @@ module venc_rate_header
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      held_bits <= (use_ue) ? {16'd0, ue_code} : lit_bits;
-      held_len <= (use_ue) ? {1'b0, ue_top, 1'b1} : lit_len;
-      held_align <= (state == H_SPS_TRAIL) | (state == H_SEI_ALIGN) | (state == H_TRAIL);
-      held_end <= (state == H_SPS_TRAIL) | (state == H_PPS) | (state == H_SEI_TRAIL) | (state == H_TRAIL);
-      held_flags <= (state == H_TRAIL) ? {slice_frame_end, slice_idr} : 2'd0;
-    end
+  venc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_bits <= (use_ue) ? {16'd0, ue_code} : lit_bits;
+    held_len <= (use_ue) ? {1'b0, ue_top, 1'b1} : lit_len;
+    held_align <= (state == H_SPS_TRAIL) | (state == H_SEI_ALIGN) | (state == H_TRAIL);
+    held_end <= (state == H_SPS_TRAIL) | (state == H_PPS) | (state == H_SEI_TRAIL) | (state == H_TRAIL);
+    held_flags <= (state == H_TRAIL) ? {slice_frame_end, slice_idr} : 2'd0;
   end
 
   // Pass the slice data once the last header field has gone

@@ -5,6 +5,7 @@ module venc_rate_qp
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [7:0]  cfg_width,
   input  logic [7:0]  cfg_slice_rows,
@@ -47,6 +48,16 @@ module venc_rate_qp
   logic [1:0]  done_frame;
   logic        done_valid;
   logic        row_end;
+  logic        taken;
+  logic [5:0]  taken_len;
+  logic        taken_mb_end;
+  logic        taken_slice_end;
+  logic        taken_row_last;
+  logic [7:0]  taken_y;
+  logic [1:0]  taken_frame;
+  logic        snapshot_clk;
+  logic        arith_load;
+  logic        arith_clk;
 
   logic [7:0]  row_in_slice;
   logic [7:0]  req_row;
@@ -62,17 +73,43 @@ module venc_rate_qp
   logic [7:0]  factor_rows;
   logic [7:0]  factor_budget;
   logic [24:0] multiplicand;
+  logic [23:0] budget;
   logic [2:0]  step;
   logic [35:0] budget_high;
   logic [35:0] budget_low;
   logic [5:0]  qp_up;
   logic [5:0]  qp_down;
 
+  // Take each chunk into a register first
+  // Counting one cycle later changes no decision, and it keeps the chunk
+  // inputs off the 25-bit adders.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+      taken_len <= 6'd0;
+      taken_mb_end <= 1'b0;
+      taken_slice_end <= 1'b0;
+      taken_row_last <= 1'b0;
+      taken_y <= 8'd0;
+      taken_frame <= 2'd0;
+    end else begin
+      taken <= chunk_taken;
+      if (chunk_taken) begin
+        taken_len <= chunk_len;
+        taken_mb_end <= chunk_mb_end;
+        taken_slice_end <= chunk_slice_end;
+        taken_row_last <= (chunk_tag.mb_x == cfg_width - 8'd1);
+        taken_y <= chunk_tag.mb_y;
+        taken_frame <= chunk_tag.frame_index[1:0];
+      end
+    end
+  end
+
   // Count the MB-layer bits of the slice
   // A row ends at the MB end of its last column. A trailing skip run can come
   // as a second chunk of that MB, which must not push the snapshots again.
-  assign row_end = chunk_taken & chunk_mb_end & (chunk_tag.mb_x == cfg_width - 8'd1)
-                 & ~(done_valid & (done_y == chunk_tag.mb_y) & (done_frame == chunk_tag.frame_index[1:0]));
+  assign row_end = taken & taken_mb_end & taken_row_last
+                 & ~(done_valid & (done_y == taken_y) & (done_frame == taken_frame));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,25 +117,30 @@ module venc_rate_qp
       done_valid <= 1'b0;
       done_y <= 8'd0;
       done_frame <= 2'd0;
-    end else if (chunk_taken) begin
-      if (chunk_slice_end) begin
+    end else if (taken) begin
+      if (taken_slice_end) begin
         slice_bits <= 25'd0;
       end else begin
-        slice_bits <= slice_bits + {19'd0, chunk_len};
+        slice_bits <= slice_bits + {19'd0, taken_len};
       end
       if (row_end) begin
         done_valid <= 1'b1;
-        done_y <= chunk_tag.mb_y;
-        done_frame <= chunk_tag.frame_index[1:0];
+        done_y <= taken_y;
+        done_frame <= taken_frame;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_end) begin
-      row_bits_prev <= row_bits_last;
-      row_bits_last <= slice_bits + {19'd0, chunk_len};
-    end
+  venc_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (row_end),
+    .test_enable (scan_en),
+    .gclk        (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    row_bits_prev <= row_bits_last;
+    row_bits_last <= slice_bits + {19'd0, taken_len};
   end
 
   // Number the requested row inside its slice
@@ -189,16 +231,26 @@ module venc_rate_qp
   end
 
   // Shift and add, most significant factor bit first
-  always_ff @(posedge clk) begin
+  assign arith_load = ((state == QP_WAIT) & row_ready) | (state == QP_MULTIPLY) | (state == QP_SCALE);
+
+  venc_clock_gate u_arith_gate (
+    .clk         (clk),
+    .enable      (arith_load),
+    .test_enable (scan_en),
+    .gclk        (arith_clk)
+  );
+
+  always_ff @(posedge arith_clk) begin
     if (state == QP_WAIT) begin
       multiplicand <= row_bits;
+      budget <= cfg_slice_budget;
       factor_rows <= cfg_slice_rows;
       factor_budget <= req_row - 8'd1;
       product_bits <= 33'd0;
       product_budget <= 32'd0;
     end else if (state == QP_MULTIPLY) begin
       product_bits <= {product_bits[31:0], 1'b0} + ((factor_rows[7]) ? {8'd0, multiplicand} : 33'd0);
-      product_budget <= {product_budget[30:0], 1'b0} + ((factor_budget[7]) ? {8'd0, cfg_slice_budget} : 32'd0);
+      product_budget <= {product_budget[30:0], 1'b0} + ((factor_budget[7]) ? {8'd0, budget} : 32'd0);
       factor_rows <= {factor_rows[6:0], 1'b0};
       factor_budget <= {factor_budget[6:0], 1'b0};
     end else if (state == QP_SCALE) begin

@@ -3,6 +3,7 @@
 module venc_rate_wordpack (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Bytes after emulation prevention
   input  logic [1:0]  avail,
@@ -33,6 +34,7 @@ module venc_rate_wordpack (
   logic [47:0] joined;
 
   logic        word_load;
+  logic        word_clk;
   logic [31:0] load_data;
   logic        load_last;
   logic [1:0]  load_keep;
@@ -81,13 +83,18 @@ module venc_rate_wordpack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_load) begin
-      word_data <= load_data;
-      word_last <= load_last;
-      word_keep <= load_keep;
-      word_flags <= load_flags;
-    end
+  venc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_data <= load_data;
+    word_last <= load_last;
+    word_keep <= load_keep;
+    word_flags <= load_flags;
   end
 
   // Keep the bytes left over

@@ -57,6 +57,8 @@ module venc_writeback
   logic        take;
   logic        start;
   logic        next_valid;
+  logic        next_clk;
+  logic        desc_clk;
   wb_desc_t    next_desc;
 
   logic        rd1_valid;
@@ -97,10 +99,15 @@ module venc_writeback
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      next_desc <= wbd;
-    end
+  venc_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_desc <= wbd;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -133,12 +140,26 @@ module venc_writeback
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      mb_x <= next_desc.tag.mb_x;
-      mb_y <= next_desc.tag.mb_y;
-      frame_index <= next_desc.tag.frame_index;
-      frame_last <= next_desc.tag.last_mb;
+  venc_clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    mb_x <= next_desc.tag.mb_x;
+    mb_y <= next_desc.tag.mb_y;
+    frame_index <= next_desc.tag.frame_index;
+    frame_last <= next_desc.tag.last_mb;
+  end
+
+  always_ff @(posedge desc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank <= 1'b0;
+      chroma_src <= 1'b0;
+      luma_base <= 2'd0;
+    end else begin
       bank <= next_desc.bank;
       chroma_src <= next_desc.chroma_src;
       case (next_desc.luma_sel)
@@ -191,7 +212,7 @@ module venc_writeback
   for (genvar i = 0; i < 6; i++) begin : g_slot
     logic [31:0] data;
 
-    assign slot_load[i] = rd2_valid & (write_entry == i / 2) & (write_half == i % 2);
+    assign slot_load[i] = rd2_valid & (write_entry == 2'(i / 2)) & (write_half == 1'(i % 2));
 
     venc_clock_gate u_slot_gate (
       .clk         (clk),
