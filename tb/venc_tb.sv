@@ -673,21 +673,26 @@ module venc_tb;
     note($sformatf("case %s matches: %0d bitstream words, %0d writeback beats", case_name, bs_total, wb_total));
   endtask
 
-  task automatic do_check_counters(input int frames, input logic [31:0] coded, input logic [31:0] skipped, input logic [31:0] bytes);
-    logic [31:0] value;
-    int polls;
-    polls = 0;
-    reg_read(REG_FRAMES_DONE, value);
-    while (value !== 32'(frames)) begin
-      polls++;
-      if (polls > 50)
-        fail($sformatf("FRAMES_DONE reads %0d, expected %0d", value, frames));
+  // Poll the counters until they all match; they cross as a held set and may lag a few cycles
+  task automatic do_check_counters(input int frames, input logic [31:0] coded, input logic [31:0] skipped,
+                                   input logic [31:0] bytes);
+    logic [31:0] value [4];
+    logic [31:0] expected [4];
+    bit matched;
+    expected = '{32'(frames), coded, skipped, bytes};
+    for (int poll = 0; poll <= 50; poll++) begin
+      matched = 1;
+      for (int i = 0; i < 4; i++) begin
+        reg_read(REG_FRAMES_DONE + 12'(4 * i), value[i]);
+        matched &= value[i] === expected[i];
+      end
+      if (matched)
+        break;
       wait_hclk(4);
-      reg_read(REG_FRAMES_DONE, value);
     end
-    reg_expect(REG_CODED_MBS, coded);
-    reg_expect(REG_SKIPPED_MBS, skipped);
-    reg_expect(REG_BYTES_OUT, bytes);
+    if (!matched)
+      fail($sformatf("FRAMES_DONE, CODED_MBS, SKIPPED_MBS, BYTES_OUT read %0d %0d %0d %0d, expected %0d %0d %0d %0d",
+                     value[0], value[1], value[2], value[3], expected[0], expected[1], expected[2], expected[3]));
   endtask
 
   // Sequence agent
