@@ -1,7 +1,11 @@
 # Environment of both modes
 
 # Drive every input from a buf_4 and load every output with 10 fF
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The hand-off timing views are written without the drivers, because a parent
+# counts its own drivers into the paths.
+if {![info exists ::env(VIEW_WITHOUT_DRIVERS)]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Transition limits of the specification
