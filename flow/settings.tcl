@@ -6,7 +6,14 @@ set kit_cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set cell_gds $platform_dir/gds/sky130_fd_sc_hd.gds
-set rc_rules $platform_dir/rcx_patterns.rules
+
+# Extraction rules by corner, the kit's own from its calibre-derived sets,
+# which sign-off also reads
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules [dict create \
+    slow $rcx_dir/rules.openrcx.sky130A.max.calibre \
+    typical $rcx_dir/rules.openrcx.sky130A.nom.calibre \
+    fast $rcx_dir/rules.openrcx.sky130A.min.calibre]
 
 # SRAM views made at build time by the view targets of the Makefile
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}

@@ -63,6 +63,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--scale", type=float, default=1.0, help="factor on cell_rise and cell_fall")
     parser.add_argument("--drop-pin-transition", type=float, help="pin max_transition value to remove")
+    parser.add_argument("--rename", help="suffix for the library's name, where two copies share a session")
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
@@ -70,6 +71,16 @@ def main():
     with open(args.source) as handle:
         lines = handle.readlines()
     out, tables, dropped = convert(lines, args.scale, args.drop_pin_transition)
+
+    # Rename the library, so that the flow can read both copies of one macro
+    if args.rename:
+        for index, line in enumerate(out):
+            match = re.match(r"(\s*library\s*\(\s*\"?)([^\")]+)(.*)", line, re.S)
+            if match:
+                out[index] = match.group(1) + match.group(2) + args.rename + match.group(3)
+                break
+        else:
+            sys.exit("age_liberty: no library group in %s" % args.source)
 
     # Refuse a result that changed nothing that was asked for
     if args.scale != 1.0 and tables == 0:
