@@ -1,0 +1,110 @@
+# VENC block build
+
+include tools/tools.mk
+include flow/config.mk
+export FLOW_DIR NETLIST CORE_AREA_UM2
+
+.PHONY: all libs synth floorplan place cts route final gds views signoff early \
+	check-floorplan clock-report trunk-report picture pin-order tool-versions clean-flow
+
+all: final gds views
+
+# Aged slow corner for sign-off and the flow, and the flow's run-time SRAM views
+libs: $(LIB_DIR)/.done
+$(LIB_DIR)/.done: flow/scripts/age_liberty.py flow/scripts/sram_lef.py
+	mkdir -p $(LIB_DIR)/aged $(LIB_DIR)/runtime/ss $(LIB_DIR)/runtime/tt
+	python3 flow/scripts/age_liberty.py --scale 1.08 $(KIT)/sky130_fd_sc_hd/lib/$(SLOW_CELLS).lib $(LIB_DIR)/aged/$(SLOW_CELLS).lib
+	for sram in $(SRAMS); do \
+	  lib=$(KIT)/sky130_sram_macros/lib/$${sram}_TT_1p8V_25C.lib; \
+	  python3 flow/scripts/age_liberty.py --scale 1.08 $$lib $(LIB_DIR)/aged/$${sram}_TT_1p8V_25C.lib || exit 1; \
+	  python3 flow/scripts/age_liberty.py --scale 1.08 --drop-pin-transition 0.04 --rename _aged $$lib $(LIB_DIR)/runtime/ss/$${sram}_TT_1p8V_25C.lib || exit 1; \
+	  python3 flow/scripts/age_liberty.py --drop-pin-transition 0.04 $$lib $(LIB_DIR)/runtime/tt/$${sram}_TT_1p8V_25C.lib || exit 1; \
+	  python3 flow/scripts/sram_lef.py $(KIT)/sky130_sram_macros/lef/$$sram.lef $(LIB_DIR)/runtime/$$sram.lef || exit 1; \
+	done
+	touch $@
+
+# Synthesis
+synth: $(NETLIST)
+$(NETLIST): $(RTL) design.json tools/synth.tcl flow/settings.tcl constraints/venc_func.sdc constraints/venc_environment.sdc $(LIB_DIR)/.done
+	mkdir -p $(SYNTH_DIR)
+	$(call synth_run,$@,$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
+
+# Layout stages, each from the database of the one before
+STAGE_COMMON := flow/open.tcl flow/settings.tcl constraints/venc_func.sdc constraints/venc_environment.sdc $(LIB_DIR)/.done
+
+$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/pin_order.tcl flow/scan_map.tcl $(STAGE_COMMON)
+	mkdir -p $(FLOW_DIR)/logs
+	$(call pnr_stage,floorplan)
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl
+	$(call pnr_stage,pdn)
+$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl flow/scan_map.tcl
+	$(call pnr_stage,scan_swap)
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan_swap.odb flow/place.tcl
+	$(call pnr_stage,place)
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl
+	$(call pnr_stage,scan_stitch)
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/cts.tcl
+	$(call pnr_stage,cts)
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb flow/route.tcl
+	$(call pnr_stage,route)
+$(FLOW_DIR)/8_eco_func.odb: $(FLOW_DIR)/7_route.odb flow/eco.tcl
+	ECO_MODE=func $(call pnr_stage,eco,eco_func)
+$(FLOW_DIR)/8_eco_shift.odb: $(FLOW_DIR)/8_eco_func.odb flow/eco.tcl constraints/venc_shift.sdc
+	ECO_MODE=shift $(call pnr_stage,eco,eco_shift)
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco_shift.odb flow/final.tcl
+	$(call pnr_stage,final)
+
+floorplan: $(FLOW_DIR)/3_scan_swap.odb
+place: $(FLOW_DIR)/5_scan_stitch.odb
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/8_eco_shift.odb
+final: $(FLOW_DIR)/9_final.odb
+
+# GDS: the routed DEF merged with the cells' and SRAMs' layouts
+gds: $(FLOW_DIR)/venc.gds
+$(FLOW_DIR)/venc.gds: $(FLOW_DIR)/9_final.odb flow/scripts/merge_gds.py
+	klayout -zz -r flow/scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/9_final.def -rd out=$@ \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach s,$(SRAMS),$(LIB_DIR)/runtime/$(s).lef)" \
+	  -rd gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach s,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(s).gds)" \
+	  -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+views: $(VIEW_DIR)/.done
+$(VIEW_DIR)/.done: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/venc.gds flow/views.tcl
+	mkdir -p $(VIEW_DIR)
+	for corner in slow typical fast; do \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(call pnr_script,flow/views.tcl) > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_DIR)/venc.gds $(VIEW_DIR)/venc.gds
+	cp constraints/venc_func.sdc constraints/venc_shift.sdc constraints/venc_environment.sdc $(VIEW_DIR)/
+	touch $@
+
+# Project checks of the floorplan, scan, clock insertion and trunks
+check-floorplan: $(FLOW_DIR)/5_scan_stitch.odb
+	FLOOR_DB=$(FLOW_DIR)/5_scan_stitch.odb $(call pnr_script,flow/check_floorplan.tcl)
+clock-report: $(FLOW_DIR)/9_final.odb
+	CLOCK_DB=$(FLOW_DIR)/9_final.odb $(call pnr_script,flow/scripts/clock_report.tcl)
+trunk-report: $(FLOW_DIR)/9_final.odb
+	TRUNK_DB=$(FLOW_DIR)/9_final.odb $(call pnr_script,flow/scripts/trunk_report.tcl)
+
+# Sign-off before routing, on the placed DEF, and in full
+early: $(FLOW_DIR)/5_scan_stitch.odb
+	signoff run signoff/venc.toml --early $(FLOW_DIR)/5_scan_stitch.def
+signoff: final gds views
+	signoff run signoff/venc.toml
+
+# Layout picture for the README and runs/
+picture: $(FLOW_DIR)/9_final.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/9_final.def PICTURE_PNG=runs/venc_layout.png \
+	  PICTURE_WIDTH=800 openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+
+# Edge pin order from the RTL's ports; the output is committed
+pin-order:
+	python3 flow/scripts/write_pin_order.py rtl/venc.sv flow/pin_order.tcl
+
+tool-versions:
+	$(tool_versions)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
