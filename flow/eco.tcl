@@ -1,0 +1,52 @@
+# Timing repair on the routed design of venc
+
+# One pass a mode, each in a session of its own, since a second SDC read into
+# a session keeps what the first set and the second leaves out: functional
+# setup and hold first, then hold in shift mode, which times the chains and
+# the crossings between clk and hclk as one synchronous tester clock.
+set mode $::env(ECO_MODE)
+set stage_input [dict get {func 7_route shift 8_eco_func} $mode]
+set stage_sdc constraints/venc_$mode.sdc
+set clock_tree_built 1
+source flow/open.tcl
+set_routing_layers -signal met1-met5 -clock met4-met5
+
+# Hold the trunk nets to met4 and met5 through the tools' own hook, where the
+# router takes a layer range for each net
+source $flow_dir/clock_trunk.tcl
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)/trunk_layers.tcl
+}
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# Time the extracted wires at both corners, maximum RC at the slow one and
+# minimum RC at the fast one
+proc extract_for_timing {name} {
+    global flow_dir rc_rules
+    foreach corner {slow fast} {
+        extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+        write_spef $flow_dir/${name}_$corner.spef
+        read_spef -corner $corner $flow_dir/${name}_$corner.spef
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+extract_for_timing 8_eco_${mode}_before
+
+# Repair, legalize and update the global routes of the changed nets
+global_route -start_incremental
+if {$mode eq "func"} {
+    repair_timing -setup -setup_margin 0.02
+}
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+
+# Route the changed nets and time the result again
+detailed_route -output_drc $flow_dir/reports/eco_${mode}_drc.rpt -verbose 1
+extract_for_timing 8_eco_$mode
+
+# Save the stage
+write_db $flow_dir/8_eco_$mode.odb
+write_def $flow_dir/8_eco_$mode.def

@@ -1,0 +1,47 @@
+# Routing of venc
+
+set stage_input 6_cts
+set clock_tree_built 1
+source flow/open.tcl
+set_routing_layers -signal met1-met5 -clock met4-met5
+
+# Hold the trunk nets to met4 and met5 through the tools' own hook, where the
+# router takes a layer range for each net
+source $flow_dir/clock_trunk.tcl
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)/trunk_layers.tcl
+}
+
+# Derate the lower layers' capacity
+# A flat block with SRAMs routed clean with these; the stock 0.2 on every layer
+# left the pin rows of met1 and met2 too full for the detailed router.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met5 0.10
+
+# Keep conb_1 a site away from its neighbours in every legalization
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# Route globally and repair on the routes' parasitics
+global_route -congestion_report_file $flow_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.03
+repair_timing -hold -hold_margin 0.08
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Protect the long wires into gates, SRAM pins included, with diodes
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+
+# Route in detail
+detailed_route -output_drc $flow_dir/reports/route_drc.rpt -verbose 1
+report_worst_slack -max
+report_worst_slack -min
+
+# Save the stage
+write_db $flow_dir/7_route.odb
+write_def $flow_dir/7_route.def
