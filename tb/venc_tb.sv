@@ -869,6 +869,9 @@ module venc_tb;
     int gap;
     bit all_coded;
     bit all_skipped;
+
+    // The capture front end writes through the block while it encodes, so the through-bus carries traffic
+    thru_random = 1;
     power_on();
     encode_case("workload");
 
