@@ -65,8 +65,6 @@ module venc_recon
 
   localparam int STAGES = 9;
 
-  localparam int ZIGZAG [16] = '{0, 1, 4, 8, 5, 2, 3, 6, 9, 12, 13, 10, 7, 11, 14, 15};
-
   function automatic logic is_chroma(input logic [2:0] k);
     return (k == K_CH_FWD) || (k == K_CH_REC) || (k == K_DC_CB) || (k == K_DC_CR);
   endfunction
@@ -143,13 +141,9 @@ module venc_recon
   logic [15:0][20:0]  residual;
   logic [127:0]       pred;
   logic [127:0]       recon;
-  logic [11:0]        dc_mag;
-  logic               dc_sign;
   logic [19:0]        dc_value;
 
   logic [8:0]         coef_base;
-  logic [15:0][11:0]  scan_mag;
-  logic [15:0]        scan_sign;
   logic [1:0]         bound_set;
   logic [1:0]         bound_max_class;
 
@@ -161,7 +155,7 @@ module venc_recon
     dc_hold = luma_dc_pending | cb_dc_pending | cr_dc_pending;
     rj_ready = (job_kind == K_I4)
              | (job_fwd & !coef_full & !dc_hold)
-             | (job_rec & !coef_full & !wb_full & !dc_hold
+             | (job_rec & !wb_full & !dc_hold
                 & ((job_kind == K_I16_REC) ? luma_dc_ready : chroma_dc_ready));
     accept = rj_valid & rj_ready;
   end
@@ -336,15 +330,9 @@ module venc_recon
     .w00               (coef[0]),
     .inject_sel        (dc_select(inject_kind)),
     .inject_coef       (inject_coef),
-    .level_load        (stage_valid[4] & is_dc(stage_kind[4])),
-    .level_sel         (dc_select(stage_kind[4])),
-    .mag               (mag),
-    .sign              (sign),
     .read_load         (stage_valid[4] & is_rec(stage_kind[4])),
     .read_chroma       (stage_kind[4] == K_CH_REC),
     .read_blk          (stage_blk[4]),
-    .read_mag          (dc_mag),
-    .read_sign         (dc_sign),
     .value_load        (stage_valid[8] & is_dc(stage_kind[8])),
     .value_sel         (dc_select(stage_kind[8])),
     .residual          (residual),
@@ -404,19 +392,11 @@ module venc_recon
     rr_blk = stage_blk[9];
   end
 
-  // Order the levels by scan and place the block in its region
+  // Place the block in its region
   always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      scan_mag[k] = mag[ZIGZAG[k]];
-      scan_sign[k] = sign[ZIGZAG[k]];
-    end
-    if (is_rec(stage_kind[4])) begin
-      scan_mag[0] = dc_mag;
-      scan_sign[0] = dc_sign;
-    end
     case (stage_kind[4])
       K_I4: coef_base = {i4_region, stage_blk[4], 3'd0};
-      K_I16_FWD, K_I16_REC: coef_base = {i16_region, stage_blk[4], 3'd0};
+      K_I16_FWD: coef_base = {i16_region, stage_blk[4], 3'd0};
       default: coef_base = {2'b11, chroma_region, stage_blk[4][2:0], 3'd0};
     endcase
   end
@@ -425,15 +405,20 @@ module venc_recon
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .alloc         (accept & (job_fwd | job_rec)),
+    .clear         (rm_start),
+    .i16_region    (i16_region),
+    .chroma_region (chroma_region),
+    .alloc         (accept & job_fwd),
     .full          (coef_full),
-    .load          (stage_valid[4] & !is_dc(stage_kind[4])),
+    .load          (stage_valid[4] & ((stage_kind[4] == K_I4) | is_fwd(stage_kind[4]))),
     .load_i4       (stage_kind[4] == K_I4),
+    .load_chroma   (stage_kind[4] == K_CH_FWD),
     .load_base     (coef_base),
-    .load_first    (is_fwd(stage_kind[4]) ? 3'd1 : 3'd0),
-    .load_last     (is_rec(stage_kind[4]) ? 3'd0 : 3'd7),
-    .load_mag      (scan_mag),
-    .load_sign     (scan_sign),
+    .dc_load       (stage_valid[4] & is_dc(stage_kind[4])),
+    .dc_sel        (dc_select(stage_kind[4])),
+    .blk           (stage_blk[4]),
+    .mag           (mag),
+    .sign          (sign),
     .idle          (coef_idle),
     .coef_p0_en    (coef_p0_en),
     .coef_p0_we    (coef_p0_we),

@@ -10,15 +10,9 @@ module venc_recon_dc (
   input  logic [15:0]       w00,
   input  logic [1:0]        inject_sel,
   output logic [15:0][15:0] inject_coef,
-  input  logic              level_load,
-  input  logic [1:0]        level_sel,
-  input  logic [15:0][11:0] mag,
-  input  logic [15:0]       sign,
   input  logic              read_load,
   input  logic              read_chroma,
   input  logic [3:0]        read_blk,
-  output logic [11:0]       read_mag,
-  output logic              read_sign,
   input  logic              value_load,
   input  logic [1:0]        value_sel,
   input  logic [15:0][20:0] residual,
@@ -33,16 +27,12 @@ module venc_recon_dc (
   logic [15:0][16:0] luma_acc;
   logic [3:0][14:0]  cb_acc;
   logic [3:0][14:0]  cr_acc;
-  logic [15:0][12:0] luma_level;
-  logic [7:0][12:0]  chroma_level;
   logic [15:0][20:0] luma_value;
   logic [7:0][18:0]  chroma_value;
   logic [20:0]       value_q;
   logic              value_chroma_q;
   logic              gclk_luma_acc;
   logic              gclk_chroma_acc;
-  logic              gclk_luma_level;
-  logic              gclk_chroma_level;
   logic              gclk_luma_value;
   logic              gclk_chroma_value;
   logic              gclk_read;
@@ -125,50 +115,6 @@ module venc_recon_dc (
         inject_coef[4 * (k / 2) + (k % 2)] = 16'(signed'(cr_acc[k]));
       end
     end
-  end
-
-  // Keep the DC levels for the coefficient words of the second pass
-  venc_clock_gate u_gate_luma_level (
-    .clk         (clk),
-    .enable      (level_load && (level_sel == SEL_LUMA)),
-    .test_enable (scan_en),
-    .gclk        (gclk_luma_level)
-  );
-
-  always_ff @(posedge gclk_luma_level) begin
-    for (int p = 0; p < 16; p++) begin
-      luma_level[p] <= {sign[p], mag[p]};
-    end
-  end
-
-  venc_clock_gate u_gate_chroma_level (
-    .clk         (clk),
-    .enable      (level_load && (level_sel != SEL_LUMA)),
-    .test_enable (scan_en),
-    .gclk        (gclk_chroma_level)
-  );
-
-  always_ff @(posedge gclk_chroma_level) begin
-    for (int k = 0; k < 4; k++) begin
-      int p;
-      p = 4 * (k / 2) + (k % 2);
-      if (level_sel == SEL_CB) begin
-        chroma_level[k] <= {sign[p], mag[p]};
-      end else begin
-        chroma_level[4 + k] <= {sign[p], mag[p]};
-      end
-    end
-  end
-
-  always_comb begin
-    logic [12:0] level;
-    if (read_chroma) begin
-      level = chroma_level[read_blk[2:0]];
-    end else begin
-      level = luma_level[position(read_blk)];
-    end
-    read_sign = level[12];
-    read_mag = level[11:0];
   end
 
   // Keep the inverse DC transforms; each is scaled when a block of the second pass reads it

@@ -30,30 +30,37 @@ module venc_recon_wb_writer (
   localparam logic [1:0] AREA_I16 = 2'd1;
   localparam logic [1:0] AREA_CHROMA = 2'd2;
 
-  // Entry 0 serves Intra 4x4 blocks only; entries 1 and 2 are a queue of second-pass blocks.
+  localparam int ENTRIES = 4;
+
+  // Entry 0 serves Intra 4x4 blocks only; entries 1 to 3 are a queue of second-pass blocks.
   // An entry holds the prediction from acceptance and the reconstruction after it.
-  logic [2:0][127:0] pix;
-  logic [2:0][1:0]   area;
-  logic [2:0][3:0]   blk;
-  logic [2:0][1:0]   row;
-  logic [2:0]        ready;
-  logic [1:0]        allocated;
-  logic              alloc_slot;
-  logic              recon_slot;
-  logic              head;
-  logic [1:0]        alloc_target;
-  logic [1:0]        recon_target;
-  logic              issue;
-  logic [1:0]        source;
-  logic              finish;
-  logic [7:0]        offset;
-  logic [2:0]        gclk_entry;
+  logic [ENTRIES-1:0][127:0] pix;
+  logic [ENTRIES-1:0][1:0]   area;
+  logic [ENTRIES-1:0][3:0]   blk;
+  logic [ENTRIES-1:0][1:0]   row;
+  logic [ENTRIES-1:0]        ready;
+  logic [1:0]                allocated;
+  logic [1:0]                alloc_slot;
+  logic [1:0]                recon_slot;
+  logic [1:0]                head;
+  logic [1:0]                alloc_target;
+  logic [1:0]                recon_target;
+  logic                      issue;
+  logic [1:0]                source;
+  logic                      finish;
+  logic [7:0]                offset;
+  logic [ENTRIES-1:0]        gclk_entry;
+
+  // Step a queue slot 1, 2, 3, 1, ...
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'd3) ? 2'd1 : slot + 2'd1;
+  endfunction
 
   always_comb begin
-    alloc_target = alloc_i4 ? 2'd0 : 2'd1 + 2'(alloc_slot);
-    recon_target = recon_i4 ? 2'd0 : 2'd1 + 2'(recon_slot);
+    alloc_target = alloc_i4 ? 2'd0 : alloc_slot;
+    recon_target = recon_i4 ? 2'd0 : recon_slot;
     pred = pix[recon_target];
-    full = allocated == 2'd2;
+    full = allocated == 2'd3;
   end
 
   // Pick the block to write: Intra 4x4 first, then the head of the queue
@@ -62,9 +69,9 @@ module venc_recon_wb_writer (
     source = 2'd0;
     if (ready[0]) begin
       issue = 1'b1;
-    end else if (ready[2'd1 + 2'(head)]) begin
+    end else if (ready[head]) begin
       issue = 1'b1;
-      source = 2'd1 + 2'(head);
+      source = head;
     end
     finish = issue && (row[source] == 2'd3);
     sc_ready = !issue;
@@ -83,7 +90,7 @@ module venc_recon_wb_writer (
   end
 
   // Hold the prediction, then the reconstruction
-  for (genvar e = 0; e < 3; e++) begin : g_entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic take_pred;
     logic take_recon;
 
@@ -122,9 +129,9 @@ module venc_recon_wb_writer (
       ready <= '0;
       row <= '0;
       allocated <= '0;
-      alloc_slot <= 1'b0;
-      recon_slot <= 1'b0;
-      head <= 1'b0;
+      alloc_slot <= 2'd1;
+      recon_slot <= 2'd1;
+      head <= 2'd1;
     end else begin
       if (issue) begin
         row[source] <= row[source] + 2'd1;
@@ -137,13 +144,13 @@ module venc_recon_wb_writer (
         row[recon_target] <= 2'd0;
       end
       if (alloc && !alloc_i4) begin
-        alloc_slot <= ~alloc_slot;
+        alloc_slot <= next_slot(alloc_slot);
       end
       if (recon_load && !recon_i4) begin
-        recon_slot <= ~recon_slot;
+        recon_slot <= next_slot(recon_slot);
       end
       if (finish && (source != 2'd0)) begin
-        head <= ~head;
+        head <= next_slot(head);
       end
       allocated <= allocated + 2'(alloc && !alloc_i4) - 2'(finish && (source != 2'd0));
     end

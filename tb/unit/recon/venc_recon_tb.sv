@@ -83,6 +83,12 @@ module venc_recon_tb;
   logic        rs_seen = 1'b0;
   int unsigned seed = 1;
   int unsigned max_mb_cycles = 0;
+  int unsigned last_fwd = 0;
+  int unsigned first_rec = 0;
+  int unsigned last_rec = 0;
+  int unsigned last_i4 = 0;
+  int unsigned coef_writes = 0;
+  int unsigned wb_writes = 0;
   int unsigned total_cycles = 0;
 
   function automatic int job_word(int m, int j, int w);
@@ -120,6 +126,7 @@ module venc_recon_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (coef_p0_en && coef_p0_we) begin
+      coef_writes <= coef_writes + 1;
       for (int b = 0; b < 4; b++) begin
         if (coef_p0_wmask[b]) begin
           coef_mem[coef_p0_addr][8 * b +: 8] <= coef_p0_wdata[8 * b +: 8];
@@ -127,6 +134,7 @@ module venc_recon_tb;
       end
     end
     if (wbram_p0_en && wbram_p0_we) begin
+      wb_writes <= wb_writes + 1;
       for (int b = 0; b < 4; b++) begin
         if (wbram_p0_wmask[b]) begin
           wb_mem[wbram_p0_addr][8 * b +: 8] <= wbram_p0_wdata[8 * b +: 8];
@@ -163,7 +171,17 @@ module venc_recon_tb;
         if (rj_kind == JOB_I4 || rj_kind == JOB_I16_REC || rj_kind == JOB_CH_REC) begin
           rr_queue.push_back(j);
         end
+        if (rj_kind == JOB_I16_FWD || rj_kind == JOB_CH_FWD) begin
+          last_fwd <= cycle;
+        end
+        if (rj_kind == JOB_I16_REC || rj_kind == JOB_CH_REC) begin
+          if (first_rec == 0) begin
+            first_rec <= cycle;
+          end
+          last_rec <= cycle;
+        end
         if (rj_kind == JOB_I4) begin
+          last_i4 <= cycle;
           i4_next <= i4_next + 1;
           i4_due <= cycle + i4_spacing;
         end else begin
@@ -314,7 +332,12 @@ module venc_recon_tb;
       fail($sformatf("%0d reconstructed blocks missing", rr_queue.size()));
     end
     check_mb(m);
-    $display("MB %0d qp %0d: %0d cycles, %0d errors so far", m, mb_field(m, 0), length, errors);
+    $display("MB %0d qp %0d: %0d cycles (last I4 %0d, last first pass %0d, second passes %0d to %0d, %0d level and %0d writeback words), %0d errors so far",
+             m, mb_field(m, 0), length, last_i4 - start, last_fwd - start, first_rec - start, last_rec - start,
+             coef_writes, wb_writes, errors);
+    first_rec = 0;
+    coef_writes = 0;
+    wb_writes = 0;
     rs_seen = 1'b0;
     rr_queue.delete();
     i4_next = 0;
