@@ -283,7 +283,7 @@ module venc_cavlc
   assign header_start = accept;
   assign body_done = (kind == MB_PCM) ? (pcm_count == 7'd96)
                                       : ((read_state == READ_IDLE) & (blocks_done == blocks_issued));
-  assign flush_done = piece_ready & write_idle;
+  assign flush_done = piece_ready & write_idle & above_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -776,7 +776,7 @@ module venc_cavlc
         end
       end
       MB_FLUSH: begin
-        piece_valid = write_idle;
+        piece_valid = write_idle & above_ready;
         piece_mb_end = 1'b1;
       end
       default: begin

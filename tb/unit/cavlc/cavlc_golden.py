@@ -264,6 +264,10 @@ def random_mb(rng, desc, profile):
     else:
         desc["cbp_luma"] = rng.randrange(16)
     desc["cbp_chroma"] = 2 if profile == "full" else rng.randrange(3)
+    if kind == I4 and profile != "full" and rng.random() < 0.1:
+        desc["cbp_luma"] = 0
+        desc["cbp_chroma"] = 0
+        luma = garbage[:16]
     if kind in (I4, I16) and desc["cbp_chroma"] < 2:
         for k in range(8):
             dc = chroma[k][0] if desc["cbp_chroma"] == 1 else garbage[16 + k][0]

@@ -26,7 +26,15 @@ stimulus[wide]="--profile mixed --width 120 --height 2 --slice-rows 1 --frames 2
 plusargs[wide]="+ready=80 +seed=16"
 stimulus[wrong]="--profile mixed --width 5 --height 4 --slice-rows 2 --frames 2 --seed 12 --flip-bit 3000"
 plusargs[wrong]=""
+# Cases of the reference model: its trace and stream give the levels and the expected bits
+model_cases=(small pcm qp0 refresh rowqp minframe workload)
+for name in "${model_cases[@]}"; do
+  plusargs[model_$name]="+ready=70 +grant=60 +seed=3"
+done
 order=(i4 mixed full stalls column wide wrong)
+for name in "${model_cases[@]}"; do
+  order+=("model_$name")
+done
 if [[ $# -gt 0 ]]; then
   order=("$@")
 fi
@@ -48,8 +56,18 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module ve
 failed=0
 for name in "${order[@]}"; do
   echo "run.sh: case $name"
-  # shellcheck disable=SC2086
-  python3 "$here/gen_stimulus.py" ${stimulus[$name]} -o "$build/$name.hex"
+  if [[ $name == model_* ]]; then
+    case_name=${name#model_}
+    python3 -m model trace "$case_name" --out "$build/model" > /dev/null
+    python3 -m model stream "$case_name" --out "$build/model" > /dev/null
+    if ! python3 "$here/model_stimulus.py" --case "$case_name" --dir "$build/model" -o "$build/$name.hex"; then
+      echo "run.sh: case $name: the golden differs from the model"
+      failed=1
+    fi
+  else
+    # shellcheck disable=SC2086
+    python3 "$here/gen_stimulus.py" ${stimulus[$name]} -o "$build/$name.hex"
+  fi
   # shellcheck disable=SC2086
   "$build/obj/Vvenc_cavlc_tb" +stim="$build/$name.hex" ${plusargs[$name]} > "$build/$name.log" 2>&1 || true
   grep -E "^(venc_cavlc_tb|ERROR|BENCH)" "$build/$name.log" | grep -v "MBs checked" | head -8
