@@ -39,6 +39,9 @@ CASES = [
     ("pcm_rate", "--width 8 --height 2 --frames 2 --big 1.0 --skip 0 --stall 0 --gap 0 --zeros 0.3"),
     ("full_fifo", "--width 8 --height 4 --frames 2 --big 0.5 --stall 97 --gap 0"),
     ("tiny_nals", "--width 16 --height 2 --frames 8 --skip 0.99 --stall 0 --gap 0"),
+    ("reset_early", "--width 4 --height 4 --slice-rows 2 --frames 2", "+reset_at=12"),
+    ("reset_mid", "--width 6 --height 11 --slice-rows 5 --frames 3 --budget 90 --skip 0.5", "+reset_at=700"),
+    ("reset_full", "--width 8 --height 4 --frames 2 --big 0.5 --stall 97 --gap 0", "+reset_at=30000"),
 ]
 
 # Reference-model cases, checked against their bs.mem
@@ -72,13 +75,13 @@ def main():
 
     passed = 0
     failed = 0
-    for name, options in CASES:
+    for name, options, *plusargs in CASES:
         if args.only and name not in args.only:
             continue
         case_dir = os.path.join(args.build, "cases", name)
         gen = run([sys.executable, os.path.join(HERE, "gen_rate_case.py"), "--out", case_dir,
                    "--seed", str(args.seed)] + options.split())
-        sim = run([binary, f"+case={case_dir}", f"+verilator+seed+{args.seed}"], timeout=600)
+        sim = run([binary, f"+case={case_dir}", f"+verilator+seed+{args.seed}"] + plusargs, timeout=600)
         lines = sim.stdout.strip().splitlines()
         ok = sim.returncode == 0 and "BENCH PASS" in sim.stdout and "BENCH FAIL" not in sim.stdout
         summary = [line for line in lines if " cycles" in line or "ERROR" in line or "BENCH" in line][:4]

@@ -191,24 +191,8 @@ module venc_rate_tb;
     $display("case %s: %0d chunks, %0d rows, %0d words, %0d frames", dir, chunk_count, row_count, word_count, frame_count);
   end
 
-  // Reset
-  initial begin
-    qp_req = 1'b0;
-    qp_req_tag = '0;
-    cv_valid = 1'b0;
-    cv_bits = '0;
-    cv_len = '0;
-    cv_mb_end = 1'b0;
-    cv_slice_end = 1'b0;
-    cv_tag = '0;
-    bs_ready = 1'b0;
-    repeat (8) @(posedge clk);
-    #1 rst_n = 1'b1;
-  end
-
   // Request row QPs like stage 2, at most lookahead rows ahead of the chunks
-  initial begin
-    @(posedge rst_n);
+  task automatic request_rows();
     for (int r = 0; r < row_count; r++) begin
       while (lookahead != 0 && fed_row < r - lookahead) begin
         @(posedge clk);
@@ -228,11 +212,10 @@ module venc_rate_tb;
       qp_req = 1'b0;
       repeat ($urandom_range(3, 0)) @(posedge clk);
     end
-  end
+  endtask
 
   // Feed the chunks, each row only after its QP has been answered
-  initial begin
-    @(posedge rst_n);
+  task automatic feed_chunks();
     for (int c = 0; c < chunk_count; c++) begin
       while (acked_rows <= int'(chunks[c][103:88])) begin
         @(posedge clk);
@@ -255,11 +238,73 @@ module venc_rate_tb;
       cv_valid = 1'b0;
       cv_bits = 32'hdead_beef;
     end
+  endtask
+
+  // Hold the reset for 8 cycles with the inputs idle; no port may offer a transfer
+  task automatic apply_reset();
+    #1;
+    rst_n = 1'b0;
+    qp_req = 1'b0;
+    qp_req_tag = '0;
+    cv_valid = 1'b0;
+    cv_bits = '0;
+    cv_len = '0;
+    cv_mb_end = 1'b0;
+    cv_slice_end = 1'b0;
+    cv_tag = '0;
+    repeat (8) begin
+      @(posedge clk);
+      if (bs_valid !== 1'b0 || cv_ready !== 1'b0 || qp_ack !== 1'b0) begin
+        $display("ERROR: bs_valid %b, cv_ready %b, qp_ack %b during reset", bs_valid, cv_ready, qp_ack);
+        errors++;
+      end
+    end
+    received = 0;
+    sent_words = 0;
+    frames_seen = 0;
+    expected_index = 0;
+    acked_rows = 0;
+    fed_row = -1;
+    #1;
+    rst_n = 1'b1;
+  endtask
+
+  // Run the case, cut it once by a reset when asked, then run it whole
+  initial begin
+    int reset_at;
+    reset_at = 0;
+    void'($value$plusargs("reset_at=%d", reset_at));
+    bs_ready = 1'b0;
+    apply_reset();
+    if (reset_at != 0) begin
+      fork
+        request_rows();
+        feed_chunks();
+      join_none
+      repeat (reset_at) @(posedge clk);
+      disable fork;
+      $display("reset after %0d cycles with %0d words out, %0d rows answered, chunks up to row %0d fed", reset_at, received, acked_rows, fed_row);
+      apply_reset();
+    end
+    fork
+      request_rows();
+      feed_chunks();
+    join_none
+    while (cycle < 64'd4000000 && !(received >= word_count && acked_rows >= row_count)) begin
+      @(posedge clk);
+    end
+    finish_run();
   end
 
   // Take the stream with random stalls and compare it word by word
   always @(posedge clk) begin
     if (rst_n) begin
+      if ($isunknown({cv_ready, qp_ack, bs_valid, bs_keep, bs_last, bs_word_sent, frame_bs_done, ram_p0_en[0],
+                      ram_p0_en[1], ram_p0_en[2], ram_p0_en[3], ram_p1_en[0], ram_p1_en[1], ram_p1_en[2],
+                      ram_p1_en[3], ram_p0_addr[0], ram_p1_addr[0]})) begin
+        $display("ERROR: unknown control output at cycle %0d", cycle);
+        errors++;
+      end
       if (bs_valid && bs_ready) begin
         if (received >= word_count) begin
           $display("ERROR: extra word %08x", bs_data);
@@ -271,18 +316,18 @@ module venc_rate_tb;
           end
           errors++;
         end
-        received <= received + 1;
+        received = received + 1;
       end
       if (bs_word_sent) begin
-        sent_words <= sent_words + 1;
+        sent_words = sent_words + 1;
       end
       if (frame_bs_done) begin
         if (int'(frame_bs_index) != expected_index) begin
           $display("ERROR: frame done index %0d, expected %0d", frame_bs_index, expected_index);
           errors++;
         end
-        expected_index <= expected_index + 1;
-        frames_seen <= frames_seen + 1;
+        expected_index = expected_index + 1;
+        frames_seen = frames_seen + 1;
       end
       bs_ready <= ($urandom_range(99, 0) >= stall);
       if (int'(dut.u_fifo.used) > fifo_peak) begin
@@ -291,12 +336,8 @@ module venc_rate_tb;
     end
   end
 
-  // Stop on completion or at the watchdog
-  initial begin
-    @(posedge rst_n);
-    while (cycle < 64'd4000000 && !(received >= word_count && acked_rows >= row_count)) begin
-      @(posedge clk);
-    end
+  // Final checks
+  task automatic finish_run();
     repeat (50) @(posedge clk);
     if (received != word_count) begin
       $display("ERROR: %0d words received, expected %0d", received, word_count);
@@ -318,6 +359,6 @@ module venc_rate_tb;
       $display("BENCH FAIL: %0d errors", errors);
     end
     $finish;
-  end
+  endtask
 
 endmodule

@@ -238,6 +238,11 @@ module venc_writeback_tb;
   // Take the beats with random stalls
   always @(posedge clk) begin
     if (rst_n) begin
+      if ($isunknown({wbd_ready, p1_en, p1_addr, pcm_rd_gnt, wb_valid, wb_last, wb_bank_release, wb_frame_done,
+                      wb_frame_index})) begin
+        $display("ERROR: unknown control output at cycle %0d", cycle);
+        errors++;
+      end
       if (wb_valid && wb_ready) begin
         logic [64:0] want;
         if (expected.size() == 0) begin
