@@ -1,0 +1,2016 @@
+// Intra prediction and mode decision
+
+module venc_intra
+  import venc_pkg::*;
+#(
+  parameter int LANES = 9
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic [7:0]  cfg_width,
+  input  logic [7:0]  cfg_slice_rows,
+
+  input  logic        slot_valid,
+  input  logic [2:0]  slot_num,
+  input  mb_tag_t     slot_tag,
+  output logic        slot_release,
+
+  output logic        src_p1_en,
+  output logic [8:0]  src_p1_addr,
+  input  logic [63:0] src_p1_rdata,
+
+  output logic        above_y_p0_en,
+  output logic        above_y_p0_we,
+  output logic [3:0]  above_y_p0_wmask,
+  output logic [8:0]  above_y_p0_addr,
+  output logic [31:0] above_y_p0_wdata,
+  output logic        above_y_p1_en,
+  output logic [8:0]  above_y_p1_addr,
+  input  logic [31:0] above_y_p1_rdata,
+  output logic        above_c_p0_en,
+  output logic        above_c_p0_we,
+  output logic [3:0]  above_c_p0_wmask,
+  output logic [8:0]  above_c_p0_addr,
+  output logic [31:0] above_c_p0_wdata,
+  output logic        above_c_p1_en,
+  output logic [8:0]  above_c_p1_addr,
+  input  logic [31:0] above_c_p1_rdata,
+
+  output logic        nbr_s2_rd_req,
+  input  logic        nbr_s2_rd_gnt,
+  output logic [7:0]  nbr_s2_rd_addr,
+  output logic        nbr_s2_wr_req,
+  input  logic        nbr_s2_wr_gnt,
+  output logic [7:0]  nbr_s2_wr_addr,
+  output logic [31:0] nbr_s2_wr_data,
+  output logic [3:0]  nbr_s2_wr_mask,
+  input  logic [31:0] nbr_rdata,
+
+  output logic        qp_req,
+  output mb_tag_t     qp_req_tag,
+  input  logic        qp_ack,
+  input  logic [5:0]  qp_value,
+
+  output logic        rm_start,
+  output logic [5:0]  rm_qp,
+  output logic [1:0]  rm_i4_region,
+  output logic [1:0]  rm_i16_region,
+  output logic        rm_chroma_region,
+  output logic        rm_bank,
+  output logic        rm_done,
+
+  output logic        rj_valid,
+  input  logic        rj_ready,
+  output job_kind_t   rj_kind,
+  output logic [3:0]  rj_blk,
+  output logic [127:0] rj_pred,
+  output logic [143:0] rj_resid,
+
+  input  logic        rr_valid,
+  input  job_kind_t   rr_kind,
+  input  logic [3:0]  rr_blk,
+  input  logic [127:0] rr_pix,
+
+  output logic        sc_valid,
+  input  logic        sc_ready,
+  output logic [7:0]  sc_addr,
+  output logic [31:0] sc_data,
+
+  input  logic        rs_valid,
+  input  logic [3:0]  rs_cbp_i4,
+  input  logic        rs_cbp_i16_ac,
+  input  logic [1:0]  rs_cbp_chroma,
+  input  logic [12:0] rs_bound_i4,
+  input  logic [12:0] rs_bound_i16,
+  input  logic [12:0] rs_bound_chroma,
+
+  output logic        mbd_valid,
+  input  logic        mbd_ready,
+  output mb_desc_t    mbd,
+  output logic        wbd_valid,
+  input  logic        wbd_ready,
+  output wb_desc_t    wbd,
+
+  input  logic        cv_region_release,
+  input  logic        wb_bank_release
+);
+
+  // Loop geometry: passes over the nine modes, slot length, compare and job cycles
+  localparam int PASSES = (LANES >= 9) ? 1 : ((LANES >= 5) ? 2 : 3);
+  localparam int SLOT_LEN = 16 + 4 * PASSES;
+  localparam int S_CMP = 5 + 4 * PASSES;
+  localparam int S_JOB = 6 + 4 * PASSES;
+  localparam int S_WIN = 4 * PASSES;
+  localparam int TASKS = (LANES >= 8) ? 8 : ((LANES >= 4) ? 4 : 3);
+  localparam int GROUPS = (TASKS == 8) ? 1 : ((TASKS == 4) ? 2 : 3);
+  localparam int SCORE_ITEMS = 12 * GROUPS;
+  localparam int LUMA_ITEMS = 8 * GROUPS;
+
+  typedef enum logic [3:0] {
+    ST_IDLE,
+    ST_QP,
+    ST_WAIT,
+    ST_INIT,
+    ST_RUN,
+    ST_DECIDE,
+    ST_EDGE,
+    ST_WRITE
+  } state_t;
+
+  // Lambda per QP, max(1, round(2^((QP-12)/6)))
+  function automatic logic [6:0] lambda_of(input logic [5:0] qp);
+    logic [6:0] table_value [52];
+    table_value = '{7'd1, 7'd1, 7'd1, 7'd1, 7'd1, 7'd1, 7'd1, 7'd1, 7'd1, 7'd1,
+                    7'd1, 7'd1, 7'd1, 7'd1, 7'd1, 7'd1, 7'd2, 7'd2, 7'd2, 7'd2,
+                    7'd3, 7'd3, 7'd3, 7'd4, 7'd4, 7'd4, 7'd5, 7'd6, 7'd6, 7'd7,
+                    7'd8, 7'd9, 7'd10, 7'd11, 7'd13, 7'd14, 7'd16, 7'd18, 7'd20, 7'd23,
+                    7'd25, 7'd29, 7'd32, 7'd36, 7'd40, 7'd45, 7'd51, 7'd57, 7'd64, 7'd72,
+                    7'd81, 7'd91};
+    if (qp > 6'd51) begin
+      return 7'd91;
+    end
+    return table_value[qp];
+  endfunction
+
+  function automatic logic [3:0] block_index(input logic [1:0] x, input logic [1:0] y);
+    return {y[1], x[1], y[0], x[0]};
+  endfunction
+
+  // ------------------------------------------------------------------
+  // MB state
+  // ------------------------------------------------------------------
+  state_t      state;
+  mb_tag_t     tag;
+  logic [2:0]  slot;
+  logic [7:0]  row_mod;
+  logic        avail_left;
+  logic        avail_above;
+  logic        avail_above_right;
+  logic [5:0]  row_qp;
+  logic [6:0]  lambda;
+  logic        qp_pending;
+
+  logic        next_needs_fetch;
+  logic [7:0]  next_x;
+  logic        next_above_right;
+
+  logic        accept;
+  logic        start_mb;
+  logic        resources_ok;
+
+  // Neighbour pixels of the MB
+  logic [15:0][7:0]     mb_above_y;
+  logic [3:0][7:0]      mb_above_right;
+  logic [15:0][7:0]     mb_left_y;
+  logic [7:0]           mb_corner_y;
+  logic [1:0][7:0][7:0] mb_above_c;
+  logic [1:0][7:0][7:0] mb_left_c;
+  logic [1:0][7:0]      mb_corner_c;
+  logic [3:0][3:0]      left_modes;
+  logic [3:0][3:0]      above_modes;
+
+  // Running 4x4 neighbours and edges of the candidates
+  logic [15:0][7:0]     work_top;
+  logic [15:0][7:0]     work_left;
+  logic [8:0][7:0]      block_corner;
+  logic [15:0][7:0]     edge_bottom_y;
+  logic [15:0][7:0]     edge_right_y;
+  logic                 left_from_edge;
+
+  // Prefetch of the next MB's neighbours
+  logic [15:0][7:0]     pf_above_y;
+  logic [3:0][7:0]      pf_above_right;
+  logic [1:0][7:0][7:0] pf_above_c;
+  logic [15:0]          pf_modes;
+  logic                 pf_ready;
+  logic                 pf_busy;
+  logic [2:0]           pf_step;
+  logic [7:0]           pf_x;
+  logic                 pf_right;
+  logic [2:0]           pf_y_pipe [2];
+  logic [1:0]           pf_y_valid;
+  logic [1:0]           pf_c_valid;
+  logic                 pf_nbr_wait;
+  logic [1:0]           pf_nbr_pipe;
+  logic                 pf_nbr_done;
+  logic                 writes_done;
+
+  // Slot counter
+  logic [4:0]  blk;
+  logic [4:0]  sc;
+  logic        hold;
+  logic        slot_end;
+  logic        advance_ok;
+  logic        i4_active;
+  logic [1:0]  bx;
+  logic [1:0]  by;
+
+  assign bx = {blk[2], blk[0]};
+  assign by = {blk[3], blk[1]};
+  assign i4_active = (state == ST_RUN) && !hold && (blk < 5'd16);
+  assign slot_end = (sc == 5'(SLOT_LEN - 1));
+
+  // ------------------------------------------------------------------
+  // Clock gates for the large register groups
+  // ------------------------------------------------------------------
+  logic gclk_run;
+  logic gclk_nbr;
+  logic gclk_pf;
+  logic nbr_enable;
+  logic pf_enable;
+
+  venc_clock_gate u_gate_run (
+    .clk(clk),
+    .enable(state == ST_RUN),
+    .test_enable(scan_en),
+    .gclk(gclk_run)
+  );
+
+  venc_clock_gate u_gate_nbr (
+    .clk(clk),
+    .enable(nbr_enable),
+    .test_enable(scan_en),
+    .gclk(gclk_nbr)
+  );
+
+  venc_clock_gate u_gate_pf (
+    .clk(clk),
+    .enable(pf_enable),
+    .test_enable(scan_en),
+    .gclk(gclk_pf)
+  );
+
+  // ------------------------------------------------------------------
+  // 4x4 edge and filters (cycle 0 of each slot)
+  // ------------------------------------------------------------------
+  logic                 rr_i4;
+  logic                 rr_i16;
+  logic                 rr_ch;
+  logic [12:0][7:0]     edge_now;
+  logic [12:0][7:0]     tap3_now;
+  logic [9:0][7:0]      tap2_now;
+  logic [9:0]           sum_above_now;
+  logic [9:0]           sum_left_now;
+  logic                 blk_above;
+  logic                 blk_left;
+  logic                 blk_corner_ok;
+  logic                 blk_right;
+  logic [3:0]           mode_a;
+  logic [3:0]           mode_b;
+  logic [3:0]           pred_mode_now;
+  logic [8:0]           cand_now;
+
+  logic [12:0][7:0]     edge_reg;
+  logic [12:0][7:0]     tap3_reg;
+  logic [9:0][7:0]      tap2_reg;
+  logic [9:0]           sum_above_reg;
+  logic [9:0]           sum_left_reg;
+  logic                 dc_above;
+  logic                 dc_left;
+  logic [3:0]           pred_mode;
+  logic [8:0]           cand;
+  logic [7:0]           dc4;
+
+  logic [15:0][3:0]     blk_mode;
+  logic [15:0]          prev_flag;
+  logic [15:0][2:0]     rem_mode;
+
+  assign rr_i4 = rr_valid && (rr_kind == JOB_I4);
+  assign rr_i16 = rr_valid && (rr_kind == JOB_I16_REC);
+  assign rr_ch = rr_valid && (rr_kind == JOB_CH_REC);
+
+  always_comb begin
+    logic bypass_left;
+    logic bypass_right;
+    bypass_left = rr_i4 && blk[0];
+    bypass_right = rr_i4 && (blk[1:0] == 2'b10) && !blk[4];
+    blk_above = (by != 2'd0) || avail_above;
+    blk_left = (bx != 2'd0) || avail_left;
+    if (bx != 2'd0 && by != 2'd0) begin
+      blk_corner_ok = 1'b1;
+    end else if (by == 2'd0 && bx != 2'd0) begin
+      blk_corner_ok = avail_above;
+    end else if (bx == 2'd0 && by != 2'd0) begin
+      blk_corner_ok = avail_left;
+    end else begin
+      blk_corner_ok = avail_above && avail_left;
+    end
+    if (by == 2'd0) begin
+      blk_right = (bx == 2'd3) ? avail_above_right : avail_above;
+    end else begin
+      blk_right = !(blk[3:0] == 4'd3 || blk[3:0] == 4'd7 || blk[3:0] == 4'd11 ||
+                    blk[3:0] == 4'd13 || blk[3:0] == 4'd15);
+    end
+
+    // Left column, bottom sample first
+    for (int k = 0; k < 4; k++) begin
+      edge_now[3 - k] = bypass_left ? rr_pix[8*(4*k + 3) +: 8] : work_left[{by, 2'(k)}];
+    end
+
+    // Above-left sample
+    if (bx == 2'd0 && by == 2'd0) begin
+      edge_now[4] = mb_corner_y;
+    end else if (by == 2'd0) begin
+      edge_now[4] = mb_above_y[{bx, 2'd0} - 4'd1];
+    end else if (bx == 2'd0) begin
+      edge_now[4] = mb_left_y[{by, 2'd0} - 4'd1];
+    end else begin
+      edge_now[4] = block_corner[3 * (by - 2'd1) + 4'(bx - 2'd1)];
+    end
+
+    // Above row, then above-right with substitution
+    for (int k = 0; k < 4; k++) begin
+      edge_now[5 + k] = work_top[{bx, 2'(k)}];
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!blk_right) begin
+        edge_now[9 + k] = work_top[{bx, 2'd3}];
+      end else if (by == 2'd0 && bx == 2'd3) begin
+        edge_now[9 + k] = mb_above_right[k];
+      end else if (bypass_right) begin
+        edge_now[9 + k] = rr_pix[8*(12 + k) +: 8];
+      end else begin
+        edge_now[9 + k] = work_top[{bx + 2'd1, 2'(k)}];
+      end
+    end
+
+    // Filtered forms
+    tap3_now[0] = 8'(({2'd0, edge_now[0]} * 10'd3 + {2'd0, edge_now[1]} + 10'd2) >> 2);
+    for (int i = 1; i < 12; i++) begin
+      tap3_now[i] = 8'(({2'd0, edge_now[i - 1]} + {1'b0, edge_now[i], 1'b0} + {2'd0, edge_now[i + 1]} + 10'd2) >> 2);
+    end
+    tap3_now[12] = 8'(({2'd0, edge_now[11]} + {2'd0, edge_now[12]} * 10'd3 + 10'd2) >> 2);
+    for (int i = 0; i < 10; i++) begin
+      tap2_now[i] = 8'(({1'b0, edge_now[i]} + {1'b0, edge_now[i + 1]} + 9'd1) >> 1);
+    end
+    sum_above_now = ({2'd0, edge_now[5]} + {2'd0, edge_now[6]}) + ({2'd0, edge_now[7]} + {2'd0, edge_now[8]});
+    sum_left_now = ({2'd0, edge_now[0]} + {2'd0, edge_now[1]}) + ({2'd0, edge_now[2]} + {2'd0, edge_now[3]});
+
+    // Predicted mode from the left and above blocks
+    mode_a = (bx != 2'd0) ? blk_mode[block_index(bx - 2'd1, by)] : left_modes[by];
+    mode_b = (by != 2'd0) ? blk_mode[block_index(bx, by - 2'd1)] : above_modes[bx];
+    if (!blk_left || !blk_above) begin
+      pred_mode_now = 4'd2;
+    end else begin
+      pred_mode_now = (mode_a < mode_b) ? mode_a : mode_b;
+    end
+
+    // Candidate modes
+    cand_now[0] = blk_above;
+    cand_now[1] = blk_left;
+    cand_now[2] = 1'b1;
+    cand_now[3] = blk_above && !(tag.refresh_mb && blk[3:0] == 4'd5);
+    cand_now[4] = blk_above && blk_left && blk_corner_ok;
+    cand_now[5] = blk_above && blk_left && blk_corner_ok;
+    cand_now[6] = blk_above && blk_left && blk_corner_ok;
+    cand_now[7] = blk_above && !(tag.refresh_mb && blk[3:0] == 4'd5);
+    cand_now[8] = blk_left;
+  end
+
+  always_ff @(posedge gclk_run) begin
+    if (i4_active && sc == 5'd0) begin
+      edge_reg <= edge_now;
+      tap3_reg <= tap3_now;
+      tap2_reg <= tap2_now;
+      sum_above_reg <= sum_above_now;
+      sum_left_reg <= sum_left_now;
+      dc_above <= blk_above;
+      dc_left <= blk_left;
+      pred_mode <= pred_mode_now;
+      cand <= cand_now;
+    end
+  end
+
+  // DC of the block
+  always_comb begin
+    if (dc_above && dc_left) begin
+      dc4 = 8'(({1'b0, sum_above_reg} + {1'b0, sum_left_reg} + 11'd4) >> 3);
+    end else if (dc_left) begin
+      dc4 = 8'((sum_left_reg + 10'd2) >> 2);
+    end else if (dc_above) begin
+      dc4 = 8'((sum_above_reg + 10'd2) >> 2);
+    end else begin
+      dc4 = 8'd128;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Predictions of the nine modes
+  // ------------------------------------------------------------------
+  logic [8:0][15:0][7:0] pred_all;
+
+  for (genvar m = 0; m < 9; m++) begin : g_pred
+    venc_intra_pred4 u_pred (
+      .mode(4'(m)),
+      .edge_pix(edge_reg),
+      .tap3(tap3_reg),
+      .tap2(tap2_reg),
+      .dc(dc4),
+      .pred(pred_all[m])
+    );
+  end
+
+  // ------------------------------------------------------------------
+  // Source rows of the current block
+  // ------------------------------------------------------------------
+  logic [3:0][31:0] src_buf;
+  logic             src_row_live;
+  logic [1:0]       src_row_index;
+  logic [31:0]      src_row_now;
+
+  assign src_row_live = i4_active && (sc >= 5'd2) && (sc <= 5'd5);
+  assign src_row_index = 2'(sc - 5'd2);
+  assign src_row_now = bx[0] ? src_p1_rdata[63:32] : src_p1_rdata[31:0];
+
+  always_ff @(posedge gclk_run) begin
+    if (src_row_live) begin
+      src_buf[src_row_index] <= src_row_now;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Side windows (16x16 and chroma scoring and jobs)
+  // ------------------------------------------------------------------
+  typedef struct packed {
+    logic       valid;
+    logic       score;
+    logic [1:0] kind;
+    logic [2:0] pair;
+    logic [1:0] row;
+    logic [1:0] group;
+    logic       rec;
+    logic       buffer;
+  } window_t;
+
+  window_t     win_now;
+  window_t     win_d1;
+  window_t     win_d2;
+  window_t     win_issue;
+  window_t     win_hold;
+  logic        win_start;
+  logic [1:0]  win_row;
+  logic        win_active;
+  logic [5:0]  score_item;
+  logic [4:0]  job_item;
+  logic        score_ok;
+  logic        job_ok;
+  window_t     score_pick;
+  window_t     job_pick;
+
+  // Scoring and job bookkeeping
+  logic        luma_ready;
+  logic        chroma_ready;
+  logic        i16_decided;
+  logic        ch_decided;
+  logic [1:0]  i16_mode;
+  logic [1:0]  ch_mode;
+  logic [19:0] i16_cost;
+  logic [3:0][19:0] acc16;
+  logic [3:0][19:0] accc;
+  logic [4:0]  luma_scored;
+  logic [4:0]  chroma_scored;
+  logic        i16_decide_now;
+  logic        ch_decide_now;
+
+  // Pair buffers
+  logic [1:0]                 pb_full;
+  logic [1:0]                 pb_busy;
+  logic [1:0][1:0]            pb_kind;
+  logic [1:0][2:0]            pb_pair;
+  logic [1:0]                 pb_rec;
+  logic [1:0][3:0][7:0][7:0]  pb_src;
+  logic [1:0][3:0][7:0][7:0]  pb_pred;
+  logic                       pb_head;
+  logic                       pb_tail;
+  logic                       pb_half;
+  logic [3:0]                 pb_sc_count;
+  logic                       side_job_valid;
+  logic                       side_job_take;
+  logic                       pb_release;
+  logic                       pb_release_wait;
+  logic [5:0]                 side_jobs_taken;
+  logic [4:0]                 side_rr_count;
+
+  always_comb begin
+    logic [1:0] kind;
+    logic [2:0] pair;
+    logic [1:0] group;
+    int item;
+    int pair_item;
+    item = int'(score_item);
+    pair_item = item / GROUPS;
+    group = 2'(item % GROUPS);
+    if (pair_item < 8) begin
+      kind = 2'd0;
+      pair = 3'(pair_item);
+    end else begin
+      kind = (pair_item >= 10) ? 2'd2 : 2'd1;
+      pair = 3'((pair_item - 8) % 2);
+    end
+    score_pick = '0;
+    score_pick.valid = 1'b1;
+    score_pick.score = 1'b1;
+    score_pick.kind = kind;
+    score_pick.pair = pair;
+    score_pick.group = group;
+    score_ok = (item < SCORE_ITEMS) && ((pair_item < 8) ? luma_ready : chroma_ready);
+  end
+
+  always_comb begin
+    int item;
+    item = int'(job_item);
+    job_pick = '0;
+    job_pick.valid = 1'b1;
+    job_pick.buffer = pb_tail;
+    if (item < 8) begin
+      job_pick.kind = 2'd0;
+      job_pick.pair = 3'(item);
+      job_ok = i16_decided;
+    end else if (item < 12) begin
+      job_pick.kind = (item >= 10) ? 2'd2 : 2'd1;
+      job_pick.pair = 3'((item - 8) % 2);
+      job_ok = ch_decided;
+    end else if (item < 20) begin
+      job_pick.kind = 2'd0;
+      job_pick.pair = 3'(item - 12);
+      job_pick.rec = 1'b1;
+      job_ok = i16_decided;
+    end else begin
+      job_pick.kind = (item >= 22) ? 2'd2 : 2'd1;
+      job_pick.pair = 3'((item - 20) % 2);
+      job_pick.rec = 1'b1;
+      job_ok = ch_decided && (item < 24);
+    end
+    job_ok = job_ok && !pb_busy[pb_tail];
+  end
+
+  // Pick the work of a window at its first cycle and repeat it for four rows
+  assign win_start = (state == ST_RUN) && !hold &&
+                     ((sc == 5'(S_WIN)) || (sc == 5'(S_WIN + 4)) ||
+                      (sc == 5'(S_WIN + 8)) || (sc == 5'(S_WIN + 12)));
+
+  always_comb begin
+    win_issue = '0;
+    if (win_start) begin
+      if (score_ok) begin
+        win_issue = score_pick;
+      end else if (job_ok) begin
+        win_issue = job_pick;
+      end
+    end
+    win_now = win_start ? win_issue : win_hold;
+    win_now.row = win_start ? 2'd0 : win_row;
+    if (!win_active && !win_start) begin
+      win_now.valid = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_hold <= '0;
+      win_row <= 2'd0;
+      win_active <= 1'b0;
+      win_d1 <= '0;
+      win_d2 <= '0;
+    end else begin
+      win_d1 <= win_now;
+      win_d2 <= win_d1;
+      if (win_start) begin
+        win_hold <= win_issue;
+        win_row <= win_issue.valid ? 2'd1 : 2'd0;
+        win_active <= win_issue.valid;
+      end else if (win_active) begin
+        win_row <= win_row + 2'd1;
+        if (win_row == 2'd3) begin
+          win_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Set-up of the MB's 16x16 and chroma predictors
+  logic [7:0]              dc_y;
+  logic signed [15:0]      base_y;
+  logic signed [11:0]      slope_x_y;
+  logic signed [11:0]      slope_y_y;
+  logic [1:0][3:0][7:0]    dc_c;
+  logic [1:0][15:0]        base_c;
+  logic [1:0][11:0]        slope_x_c;
+  logic [1:0][11:0]        slope_y_c;
+  logic                    setup_start;
+  logic [3:0][7:0][7:0]    side_pred;
+
+  venc_intra_setup u_setup (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .start(setup_start),
+    .avail_above(avail_above),
+    .avail_left(avail_left),
+    .above_y(mb_above_y),
+    .left_y(mb_left_y),
+    .corner_y(mb_corner_y),
+    .above_c(mb_above_c),
+    .left_c(mb_left_c),
+    .corner_c(mb_corner_c),
+    .luma_ready(luma_ready),
+    .chroma_ready(chroma_ready),
+    .dc_y(dc_y),
+    .base_y(base_y),
+    .slope_x_y(slope_x_y),
+    .slope_y_y(slope_y_y),
+    .dc_c(dc_c),
+    .base_c(base_c),
+    .slope_x_c(slope_x_c),
+    .slope_y_c(slope_y_c)
+  );
+
+  venc_intra_predside u_predside (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .row_valid(win_now.valid),
+    .row_kind(win_now.kind),
+    .row_pair(win_now.pair),
+    .row_index(win_now.row),
+    .above_y(mb_above_y),
+    .left_y(mb_left_y),
+    .above_c(mb_above_c),
+    .left_c(mb_left_c),
+    .dc_y(dc_y),
+    .base_y(base_y),
+    .slope_x_y(slope_x_y),
+    .slope_y_y(slope_y_y),
+    .dc_c(dc_c),
+    .base_c(base_c),
+    .slope_x_c(slope_x_c),
+    .slope_y_c(slope_y_c),
+    .pred(side_pred)
+  );
+
+  // ------------------------------------------------------------------
+  // SATD lanes
+  // ------------------------------------------------------------------
+  logic [LANES-1:0][16:0]  lane_cost;
+  logic [8:0][16:0]        cost_store;
+  logic                    score_feed;
+
+  assign score_feed = win_d2.valid && win_d2.score;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic        task_ok;
+    logic        task_half;
+    logic [1:0]  task_mode;
+    logic        i4_feed;
+    logic [3:0]  i4_mode_l1;
+    logic [3:0]  i4_mode_l4;
+    logic        i4_l4;
+    logic [31:0] i4_row;
+    logic        row_valid;
+    logic [1:0]  row_index;
+    logic [31:0] row_src;
+    logic [31:0] row_pred;
+    logic [10:0] extra;
+
+    // Task of this lane in a scoring window
+    always_comb begin
+      int t;
+      t = int'(win_d2.group) * TASKS + i;
+      task_ok = (i < TASKS) && (t < 8);
+      task_half = (t >= 4);
+      task_mode = 2'(t % 4);
+    end
+
+    // Row of this lane's 4x4 mode, one cycle ahead of the lane
+    always_ff @(posedge gclk_run) begin
+      if (i4_active && sc >= 5'd1 && sc <= 5'(4 * PASSES)) begin
+        for (int p = 0; p < PASSES; p++) begin
+          if (int'(sc) - 1 >= 4 * p && int'(sc) - 1 < 4 * p + 4 && p * LANES + i < 9) begin
+            i4_row <= pred_all[p * LANES + i][4 * ((int'(sc) - 1) % 4) +: 4];
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      i4_mode_l1 = 4'(((int'(sc) - 2) / 4) * LANES + i);
+      i4_feed = i4_active && (sc >= 5'd2) && (sc <= 5'(4 * PASSES + 1)) && (i4_mode_l1 < 4'd9);
+      i4_l4 = 1'b0;
+      i4_mode_l4 = 4'd0;
+      for (int p = 0; p < PASSES; p++) begin
+        if (int'(sc) == 8 + 4 * p && p * LANES + i < 9) begin
+          i4_l4 = (state == ST_RUN) && (blk < 5'd16);
+          i4_mode_l4 = 4'(p * LANES + i);
+        end
+      end
+    end
+
+    always_comb begin
+      if (score_feed && task_ok) begin
+        row_valid = 1'b1;
+        row_index = win_d2.row;
+        row_src = task_half ? src_p1_rdata[63:32] : src_p1_rdata[31:0];
+        row_pred = task_half ? side_pred[task_mode][7:4] : side_pred[task_mode][3:0];
+      end else begin
+        row_valid = i4_feed;
+        row_index = 2'(sc - 5'd2);
+        row_src = (sc <= 5'd5) ? src_row_now : src_buf[2'(sc - 5'd2)];
+        row_pred = i4_row;
+      end
+      if (i4_l4) begin
+        extra = (i4_mode_l4 == pred_mode) ? {3'd0, lambda, 1'b0} : {1'b0, lambda, 3'd0};
+      end else begin
+        extra = 11'd0;
+      end
+    end
+
+    venc_satd_lane u_lane (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .row_valid(row_valid),
+      .row_index(row_index),
+      .row_src(row_src),
+      .row_pred(row_pred),
+      .cost_extra(extra),
+      .cost(lane_cost[i])
+    );
+  end
+
+  // Keep the costs of earlier passes
+  always_ff @(posedge gclk_run) begin
+    for (int p = 0; p < PASSES - 1; p++) begin
+      if (int'(sc) == 9 + 4 * p) begin
+        for (int i = 0; i < LANES; i++) begin
+          if (p * LANES + i < 9) begin
+            cost_store[p * LANES + i] <= lane_cost[i];
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // 4x4 mode decision and job
+  // ------------------------------------------------------------------
+  logic [8:0][16:0] mode_cost;
+  logic [2:0][16:0] group_cost;
+  logic [2:0][3:0]  group_mode;
+  logic [2:0]       group_ok;
+  logic [2:0][16:0] group_cost_reg;
+  logic [2:0][3:0]  group_mode_reg;
+  logic [2:0]       group_ok_reg;
+  logic [2:0][15:0][7:0] group_pred;
+  logic [3:0]       best_mode;
+  logic [16:0]      best_cost;
+  logic [15:0][7:0] best_pred;
+  logic [19:0]      cost_i4;
+
+  always_comb begin
+    for (int m = 0; m < 9; m++) begin
+      if (m >= (PASSES - 1) * LANES) begin
+        mode_cost[m] = lane_cost[m - (PASSES - 1) * LANES];
+      end else begin
+        mode_cost[m] = cost_store[m];
+      end
+    end
+    for (int g = 0; g < 3; g++) begin
+      if (cand[3 * g] && (!cand[3 * g + 1] || mode_cost[3 * g] <= mode_cost[3 * g + 1]) &&
+          (!cand[3 * g + 2] || mode_cost[3 * g] <= mode_cost[3 * g + 2])) begin
+        group_cost[g] = mode_cost[3 * g];
+        group_mode[g] = 4'(3 * g);
+      end else if (cand[3 * g + 1] && (!cand[3 * g + 2] || mode_cost[3 * g + 1] <= mode_cost[3 * g + 2])) begin
+        group_cost[g] = mode_cost[3 * g + 1];
+        group_mode[g] = 4'(3 * g + 1);
+      end else begin
+        group_cost[g] = mode_cost[3 * g + 2];
+        group_mode[g] = 4'(3 * g + 2);
+      end
+      group_ok[g] = cand[3 * g] || cand[3 * g + 1] || cand[3 * g + 2];
+    end
+  end
+
+  always_ff @(posedge gclk_run) begin
+    if (i4_active && sc == 5'(S_CMP)) begin
+      group_cost_reg <= group_cost;
+      group_mode_reg <= group_mode;
+      group_ok_reg <= group_ok;
+    end
+  end
+
+  for (genvar g = 0; g < 3; g++) begin : g_group_pred
+    venc_intra_pred4 u_pred (
+      .mode(group_mode_reg[g]),
+      .edge_pix(edge_reg),
+      .tap3(tap3_reg),
+      .tap2(tap2_reg),
+      .dc(dc4),
+      .pred(group_pred[g])
+    );
+  end
+
+  always_comb begin
+    logic [16:0] c0;
+    logic [16:0] c1;
+    logic [16:0] c2;
+    logic v0;
+    logic v1;
+    logic v2;
+    c0 = group_cost_reg[0];
+    c1 = group_cost_reg[1];
+    c2 = group_cost_reg[2];
+    v0 = group_ok_reg[0];
+    v1 = group_ok_reg[1];
+    v2 = group_ok_reg[2];
+    if (v0 && (!v1 || c0 <= c1) && (!v2 || c0 <= c2)) begin
+      best_mode = group_mode_reg[0];
+      best_cost = c0;
+      best_pred = group_pred[0];
+    end else if (v1 && (!v2 || c1 <= c2)) begin
+      best_mode = group_mode_reg[1];
+      best_cost = c1;
+      best_pred = group_pred[1];
+    end else begin
+      best_mode = group_mode_reg[2];
+      best_cost = c2;
+      best_pred = group_pred[2];
+    end
+  end
+
+  // I4 job register
+  logic              i4_job_valid;
+  logic [3:0]        i4_job_blk;
+  logic [127:0]      i4_job_pred;
+  logic [143:0]      i4_job_resid;
+  logic              i4_job_take;
+  logic [4:0]        i4_jobs_taken;
+  logic [4:0]        i4_rr_count;
+
+  assign i4_job_take = i4_job_valid && rj_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      i4_job_valid <= 1'b0;
+    end else if (i4_active && sc == 5'(S_JOB)) begin
+      i4_job_valid <= 1'b1;
+    end else if (i4_job_take) begin
+      i4_job_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk_run) begin
+    if (i4_active && sc == 5'(S_JOB)) begin
+      i4_job_blk <= blk[3:0];
+      for (int k = 0; k < 16; k++) begin
+        i4_job_pred[8*k +: 8] <= best_pred[k];
+        i4_job_resid[9*k +: 9] <= 9'({1'b0, src_buf[k / 4][8*(k % 4) +: 8]}) - 9'({1'b0, best_pred[k]});
+      end
+      blk_mode[blk[3:0]] <= best_mode;
+      prev_flag[blk[3:0]] <= (best_mode == pred_mode);
+      rem_mode[blk[3:0]] <= (best_mode < pred_mode) ? best_mode[2:0] : 3'(best_mode - 4'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == ST_INIT) begin
+      cost_i4 <= 20'(lambda) * 20'd24;
+    end else if (i4_active && sc == 5'(S_JOB)) begin
+      cost_i4 <= cost_i4 + {3'd0, best_cost};
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Side scoring accumulation and the 16x16 and chroma decisions
+  // ------------------------------------------------------------------
+  window_t score_pipe [4];
+  window_t score_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 4; n++) begin
+        score_pipe[n] <= '0;
+      end
+    end else begin
+      score_pipe[0] <= (score_feed && win_d2.row == 2'd3) ? win_d2 : '0;
+      for (int n = 1; n < 4; n++) begin
+        score_pipe[n] <= score_pipe[n - 1];
+      end
+    end
+  end
+
+  assign score_done = score_pipe[3];
+
+  // Sum the lanes that scored each mode in the finished window
+  logic [3:0][19:0] score_add;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      score_add[m] = 20'd0;
+      for (int i = 0; i < LANES; i++) begin
+        if (i < TASKS && int'(score_done.group) * TASKS + i < 8 &&
+            ((int'(score_done.group) * TASKS + i) % 4) == m) begin
+          score_add[m] = score_add[m] + {3'd0, lane_cost[i]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == ST_INIT) begin
+      acc16 <= '0;
+      accc <= '0;
+    end else if (score_done.valid) begin
+      for (int m = 0; m < 4; m++) begin
+        if (score_done.kind == 2'd0) begin
+          acc16[m] <= acc16[m] + score_add[m];
+        end else begin
+          accc[m] <= accc[m] + score_add[m];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_scored <= 5'd0;
+      chroma_scored <= 5'd0;
+    end else if (state == ST_INIT) begin
+      luma_scored <= 5'd0;
+      chroma_scored <= 5'd0;
+    end else if (score_done.valid) begin
+      if (score_done.kind == 2'd0) begin
+        luma_scored <= luma_scored + 5'd1;
+      end else begin
+        chroma_scored <= chroma_scored + 5'd1;
+      end
+    end
+  end
+
+  assign i16_decide_now = !i16_decided && (luma_scored == 5'(LUMA_ITEMS)) && (state == ST_RUN);
+  assign ch_decide_now = !ch_decided && (chroma_scored == 5'(SCORE_ITEMS - LUMA_ITEMS)) && (state == ST_RUN);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      i16_decided <= 1'b0;
+      ch_decided <= 1'b0;
+    end else if (state == ST_INIT) begin
+      i16_decided <= 1'b0;
+      ch_decided <= 1'b0;
+    end else begin
+      if (i16_decide_now) begin
+        i16_decided <= 1'b1;
+      end
+      if (ch_decide_now) begin
+        ch_decided <= 1'b1;
+      end
+    end
+  end
+
+  // Lowest cost among the candidates, ties to the lower mode
+  always_ff @(posedge clk) begin
+    if (i16_decide_now) begin
+      logic [3:0] ok;
+      logic [1:0] pick;
+      logic [19:0] cost;
+      ok = {avail_above && avail_left, 1'b1, avail_left, avail_above};
+      pick = 2'd2;
+      cost = acc16[2];
+      for (int m = 0; m < 4; m++) begin
+        if (ok[m] && (acc16[m] < cost || (acc16[m] == cost && 2'(m) < pick))) begin
+          pick = 2'(m);
+          cost = acc16[m];
+        end
+      end
+      i16_mode <= pick;
+      i16_cost <= cost;
+    end
+    if (ch_decide_now) begin
+      logic [3:0] ok;
+      logic [1:0] pick;
+      logic [19:0] cost;
+      ok = {avail_above && avail_left, avail_above, avail_left, 1'b1};
+      pick = 2'd0;
+      cost = accc[0];
+      for (int m = 1; m < 4; m++) begin
+        if (ok[m] && accc[m] < cost) begin
+          pick = 2'(m);
+          cost = accc[m];
+        end
+      end
+      ch_mode <= pick;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Pair buffers and side jobs
+  // ------------------------------------------------------------------
+  logic       gclk_pb;
+  logic       job_feed;
+  logic [1:0] job_mode_now;
+
+  assign job_feed = win_d2.valid && !win_d2.score;
+  assign job_mode_now = (win_d2.kind == 2'd0) ? i16_mode : ch_mode;
+
+  venc_clock_gate u_gate_pb (
+    .clk(clk),
+    .enable(job_feed),
+    .test_enable(scan_en),
+    .gclk(gclk_pb)
+  );
+
+  always_ff @(posedge gclk_pb) begin
+    if (job_feed) begin
+      pb_src[win_d2.buffer][win_d2.row] <= src_p1_rdata;
+      pb_pred[win_d2.buffer][win_d2.row] <= side_pred[job_mode_now];
+      pb_kind[win_d2.buffer] <= win_d2.kind;
+      pb_pair[win_d2.buffer] <= win_d2.pair;
+      pb_rec[win_d2.buffer] <= win_d2.rec;
+    end
+  end
+
+  // Chroma source words of a forward chroma pair go out on the copy port
+  logic       pb_needs_sc;
+  logic       pb_sc_done;
+  logic       luma_sc_busy;
+  logic [2:0] luma_sc_count;
+  logic       sc_luma_take;
+  logic       sc_chroma_take;
+
+  assign pb_needs_sc = pb_full[pb_head] && (pb_kind[pb_head] != 2'd0) && !pb_rec[pb_head];
+  assign pb_sc_done = !pb_needs_sc || (pb_sc_count == 4'd8);
+  assign side_job_valid = pb_full[pb_head] && !i4_job_valid && !pb_release_wait;
+  assign side_job_take = side_job_valid && rj_ready;
+
+  assign pb_release = pb_full[pb_head] && pb_release_wait && pb_sc_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pb_full <= 2'b00;
+      pb_busy <= 2'b00;
+      pb_head <= 1'b0;
+      pb_tail <= 1'b0;
+      pb_half <= 1'b0;
+      pb_release_wait <= 1'b0;
+      pb_sc_count <= 4'd0;
+    end else if (state == ST_INIT) begin
+      pb_full <= 2'b00;
+      pb_busy <= 2'b00;
+      pb_head <= 1'b0;
+      pb_tail <= 1'b0;
+      pb_half <= 1'b0;
+      pb_release_wait <= 1'b0;
+      pb_sc_count <= 4'd0;
+    end else begin
+      if (win_start && !score_ok && job_ok) begin
+        pb_busy[pb_tail] <= 1'b1;
+        pb_tail <= !pb_tail;
+      end
+      if (job_feed && win_d2.row == 2'd3) begin
+        pb_full[win_d2.buffer] <= 1'b1;
+      end
+      if (side_job_take) begin
+        pb_half <= !pb_half;
+        if (pb_half) begin
+          pb_release_wait <= 1'b1;
+        end
+      end
+      if (sc_chroma_take) begin
+        pb_sc_count <= pb_sc_count + 4'd1;
+      end
+      if (pb_release) begin
+        pb_full[pb_head] <= 1'b0;
+        pb_busy[pb_head] <= 1'b0;
+        pb_head <= !pb_head;
+        pb_release_wait <= 1'b0;
+        pb_sc_count <= 4'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_item <= 6'd0;
+      job_item <= 5'd0;
+    end else if (state == ST_INIT) begin
+      score_item <= 6'd0;
+      job_item <= 5'd0;
+    end else if (win_start) begin
+      if (score_ok) begin
+        score_item <= score_item + 6'd1;
+      end else if (job_ok) begin
+        job_item <= job_item + 5'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Job output
+  // ------------------------------------------------------------------
+  logic [127:0] side_pred_out;
+  logic [143:0] side_resid_out;
+  job_kind_t    side_kind;
+  logic [3:0]   side_blk;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        logic [7:0] p;
+        logic [7:0] s;
+        p = pb_pred[pb_head][r][4 * pb_half + c];
+        s = pb_src[pb_head][r][4 * pb_half + c];
+        side_pred_out[8*(4*r + c) +: 8] = p;
+        side_resid_out[9*(4*r + c) +: 9] = 9'({1'b0, s}) - 9'({1'b0, p});
+      end
+    end
+    if (pb_kind[pb_head] == 2'd0) begin
+      side_kind = pb_rec[pb_head] ? JOB_I16_REC : JOB_I16_FWD;
+      side_blk = {pb_pair[pb_head], pb_half};
+    end else begin
+      side_kind = pb_rec[pb_head] ? JOB_CH_REC : JOB_CH_FWD;
+      side_blk = {1'b0, pb_kind[pb_head] == 2'd2, pb_pair[pb_head][0], pb_half};
+    end
+  end
+
+  assign rj_valid = i4_job_valid || side_job_valid;
+  assign rj_kind = i4_job_valid ? JOB_I4 : side_kind;
+  assign rj_blk = i4_job_valid ? i4_job_blk : side_blk;
+  assign rj_pred = i4_job_valid ? i4_job_pred : side_pred_out;
+  assign rj_resid = i4_job_valid ? i4_job_resid : side_resid_out;
+
+  // ------------------------------------------------------------------
+  // Source copy for I_PCM
+  // ------------------------------------------------------------------
+  logic [3:0] luma_sc_blk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_sc_busy <= 1'b0;
+      luma_sc_count <= 3'd0;
+      luma_sc_blk <= 4'd0;
+    end else if (i4_active && sc == 5'd6) begin
+      luma_sc_busy <= 1'b1;
+      luma_sc_count <= 3'd0;
+      luma_sc_blk <= blk[3:0];
+    end else if (sc_luma_take) begin
+      luma_sc_count <= luma_sc_count + 3'd1;
+      if (luma_sc_count == 3'd3) begin
+        luma_sc_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [1:0] lx;
+    logic [1:0] ly;
+    logic [2:0] chroma_word;
+    lx = {luma_sc_blk[2], luma_sc_blk[0]};
+    ly = {luma_sc_blk[3], luma_sc_blk[1]};
+    chroma_word = pb_sc_count[2:0];
+    sc_luma_take = 1'b0;
+    sc_chroma_take = 1'b0;
+    if (luma_sc_busy) begin
+      sc_valid = 1'b1;
+      sc_addr = 8'd128 + {2'd0, ly, luma_sc_count[1:0], lx};
+      sc_data = src_buf[luma_sc_count[1:0]];
+      sc_luma_take = sc_ready;
+    end else if (pb_needs_sc && pb_sc_count != 4'd8) begin
+      sc_valid = 1'b1;
+      sc_addr = 8'd224 + {3'd0, pb_kind[pb_head] == 2'd2, pb_pair[pb_head][0], chroma_word};
+      sc_data = pb_src[pb_head][chroma_word[2:1]][4 * chroma_word[0] +: 4];
+      sc_chroma_take = sc_ready;
+    end else begin
+      sc_valid = 1'b0;
+      sc_addr = 8'd0;
+      sc_data = 32'd0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Reconstructed neighbours
+  // ------------------------------------------------------------------
+  logic        skip_mb;
+  logic        edge_busy;
+  logic [5:0]  edge_step;
+  logic        edge_last;
+  logic [5:0]  edge_pipe [2];
+  logic [1:0]  edge_pipe_valid;
+  logic [5:0]  edge_beat;
+  logic [63:0] edge_data;
+
+  assign nbr_enable = rr_valid || (state == ST_INIT) || edge_pipe_valid[1];
+
+  always_ff @(posedge gclk_nbr) begin
+    if (rr_i4) begin
+      for (int k = 0; k < 4; k++) begin
+        work_top[{rr_blk[2], rr_blk[0], 2'(k)}] <= rr_pix[8*(12 + k) +: 8];
+        work_left[{rr_blk[3], rr_blk[1], 2'(k)}] <= rr_pix[8*(4*k + 3) +: 8];
+      end
+      if ({rr_blk[2], rr_blk[0]} != 2'd3 && {rr_blk[3], rr_blk[1]} != 2'd3) begin
+        block_corner[3 * {rr_blk[3], rr_blk[1]} + 4'({rr_blk[2], rr_blk[0]})] <= rr_pix[8*15 +: 8];
+      end
+    end
+    if (rr_i16) begin
+      if ({rr_blk[3], rr_blk[1]} == 2'd3) begin
+        for (int k = 0; k < 4; k++) begin
+          edge_bottom_y[{rr_blk[2], rr_blk[0], 2'(k)}] <= rr_pix[8*(12 + k) +: 8];
+        end
+      end
+      if ({rr_blk[2], rr_blk[0]} == 2'd3) begin
+        for (int k = 0; k < 4; k++) begin
+          edge_right_y[{rr_blk[3], rr_blk[1], 2'(k)}] <= rr_pix[8*(4*k + 3) +: 8];
+        end
+      end
+    end
+    if (rr_ch && rr_blk[0]) begin
+      for (int k = 0; k < 4; k++) begin
+        mb_left_c[rr_blk[2]][{rr_blk[1], 2'(k)}] <= rr_pix[8*(4*k + 3) +: 8];
+      end
+    end
+    if (state == ST_INIT) begin
+      work_top <= mb_above_y;
+      work_left <= left_from_edge ? edge_right_y : work_left;
+      mb_left_y <= left_from_edge ? edge_right_y : work_left;
+    end
+
+    // Edges of skipped and I_PCM MBs read back from the slot
+    if (edge_pipe_valid[1]) begin
+      if (skip_mb) begin
+        case (edge_pipe[1][2:0])
+          3'd0: edge_right_y[7:0] <= edge_data;
+          3'd1: edge_right_y[15:8] <= edge_data;
+          3'd2: mb_left_c[0] <= edge_data;
+          3'd3: mb_left_c[1] <= edge_data;
+          3'd4: edge_bottom_y[7:0] <= edge_data;
+          3'd5: edge_bottom_y[15:8] <= edge_data;
+          3'd6: work_top[7:0] <= edge_data;
+          default: work_top[15:8] <= edge_data;
+        endcase
+      end else if (edge_pipe[1] < 6'd32) begin
+        if (edge_pipe[1][0]) begin
+          edge_right_y[edge_pipe[1][4:1]] <= edge_data[63:56];
+        end
+        if (edge_pipe[1] == 6'd30) begin
+          edge_bottom_y[7:0] <= edge_data;
+        end
+        if (edge_pipe[1] == 6'd31) begin
+          edge_bottom_y[15:8] <= edge_data;
+        end
+      end else begin
+        mb_left_c[edge_pipe[1][3]][edge_pipe[1][2:0]] <= edge_data[63:56];
+        if (edge_pipe[1] == 6'd39) begin
+          work_top[7:0] <= edge_data;
+        end
+        if (edge_pipe[1] == 6'd47) begin
+          work_top[15:8] <= edge_data;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Slot counter
+  // ------------------------------------------------------------------
+  logic        jobs_done;
+  logic        sc_all_done;
+  logic [6:0]  sc_count;
+  logic        rm_done_sent;
+  logic        rs_seen;
+  logic [3:0]  rs_cbp_i4_reg;
+  logic        rs_cbp_i16_reg;
+  logic [1:0]  rs_cbp_chroma_reg;
+  logic [14:0] bound_sum;
+  logic        run_done;
+
+  assign jobs_done = (i4_jobs_taken == 5'd16) && (side_jobs_taken == 6'd48);
+  assign sc_all_done = (sc_count == 7'd96);
+  assign advance_ok = !luma_sc_busy;
+  assign run_done = rm_done_sent && rs_seen && (i4_rr_count == 5'd16) && (side_rr_count == 5'd24);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blk <= 5'd0;
+      sc <= 5'd0;
+      hold <= 1'b0;
+    end else if (state == ST_INIT) begin
+      blk <= 5'd0;
+      sc <= 5'd0;
+      hold <= 1'b0;
+    end else if (state == ST_RUN) begin
+      if (hold || slot_end) begin
+        if (advance_ok) begin
+          hold <= 1'b0;
+          sc <= 5'd0;
+          blk <= (blk == 5'd31) ? blk : blk + 5'd1;
+        end else begin
+          hold <= 1'b1;
+        end
+      end else begin
+        sc <= sc + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      i4_jobs_taken <= 5'd0;
+      i4_rr_count <= 5'd0;
+      side_jobs_taken <= 6'd0;
+      side_rr_count <= 5'd0;
+      sc_count <= 7'd0;
+      rm_done_sent <= 1'b0;
+      rm_done <= 1'b0;
+      rs_seen <= 1'b0;
+    end else if (state == ST_INIT) begin
+      i4_jobs_taken <= 5'd0;
+      i4_rr_count <= 5'd0;
+      side_jobs_taken <= 6'd0;
+      side_rr_count <= 5'd0;
+      sc_count <= 7'd0;
+      rm_done_sent <= 1'b0;
+      rm_done <= 1'b0;
+      rs_seen <= 1'b0;
+    end else begin
+      rm_done <= 1'b0;
+      if (i4_job_take) begin
+        i4_jobs_taken <= i4_jobs_taken + 5'd1;
+      end
+      if (rr_i4) begin
+        i4_rr_count <= i4_rr_count + 5'd1;
+      end
+      if (side_job_take) begin
+        side_jobs_taken <= side_jobs_taken + 6'd1;
+      end
+      if (rr_i16 || rr_ch) begin
+        side_rr_count <= side_rr_count + 5'd1;
+      end
+      if (sc_valid && sc_ready) begin
+        sc_count <= sc_count + 7'd1;
+      end
+      if (state == ST_RUN && jobs_done && sc_all_done && !rm_done_sent) begin
+        rm_done <= 1'b1;
+        rm_done_sent <= 1'b1;
+      end
+      if (rs_valid && state == ST_RUN) begin
+        rs_seen <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rs_valid && state == ST_RUN) begin
+      rs_cbp_i4_reg <= rs_cbp_i4;
+      rs_cbp_i16_reg <= rs_cbp_i16_ac;
+      rs_cbp_chroma_reg <= rs_cbp_chroma;
+      bound_sum <= 15'd128 + ((i16_cost < cost_i4) ? {2'd0, rs_bound_i16} : {2'd0, rs_bound_i4})
+                 + {2'd0, rs_bound_chroma};
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // MB sequencing
+  // ------------------------------------------------------------------
+  mb_kind_t    kind;
+  logic [1:0]  i4_region;
+  logic [1:0]  i16_region;
+  logic        chroma_region;
+  logic        bank;
+  logic [2:0]  luma_busy;
+  logic [1:0]  chroma_busy;
+  logic [1:0]  bank_busy;
+  logic [1:0]  cv_count;
+  logic [1:0]  wb_count;
+  logic [1:0][4:0] cv_queue;
+  logic [1:0]  wb_queue;
+  logic        cv_push;
+  logic        wb_push;
+  logic [4:0]  cv_entry;
+  logic        luma_write_busy;
+  logic [2:0]  luma_write_step;
+  logic        luma_write_done;
+  logic        chroma_write_busy;
+  logic [2:0]  chroma_write_step;
+  logic        chroma_write_done;
+  logic        modes_write_pending;
+  logic        modes_write_done;
+  logic        desc_done;
+  logic        early_write;
+  logic        early_started;
+  logic        i16_wins;
+  logic        desc_load;
+  logic        desc_loaded;
+
+  assign i16_wins = i16_cost < cost_i4;
+  assign resources_ok = (cv_count <= 2'd1) && (wb_count <= 2'd1);
+  assign accept = (state == ST_IDLE) && slot_valid && (!next_needs_fetch || pf_ready);
+  assign start_mb = (state == ST_WAIT) && resources_ok && !qp_pending;
+  assign setup_start = (state == ST_RUN) && (blk == 5'd0) && (sc == 5'd0) && !hold;
+
+  // Start the luma line write once both candidates' bottom rows are final
+  assign early_write = (state == ST_RUN) && !early_started && (i4_rr_count == 5'd16) &&
+                       (side_rr_count == 5'd24) && i16_decided;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= ST_IDLE;
+      tag <= '0;
+      slot <= 3'd0;
+      row_mod <= 8'd0;
+      avail_left <= 1'b0;
+      avail_above <= 1'b0;
+      avail_above_right <= 1'b0;
+      next_needs_fetch <= 1'b0;
+      next_x <= 8'd0;
+      next_above_right <= 1'b0;
+      skip_mb <= 1'b0;
+      kind <= MB_I4;
+      slot_release <= 1'b0;
+      rm_start <= 1'b0;
+      early_started <= 1'b0;
+      left_from_edge <= 1'b0;
+    end else begin
+      slot_release <= 1'b0;
+      rm_start <= 1'b0;
+      case (state)
+        ST_IDLE: begin
+          if (accept) begin
+            logic [7:0] mod_now;
+            tag <= slot_tag;
+            slot <= slot_num;
+            skip_mb <= slot_tag.skip;
+            if (slot_tag.first_mb) begin
+              mod_now = 8'd0;
+            end else if (slot_tag.mb_x == 8'd0) begin
+              mod_now = (row_mod + 8'd1 >= cfg_slice_rows) ? 8'd0 : row_mod + 8'd1;
+            end else begin
+              mod_now = row_mod;
+            end
+            row_mod <= mod_now;
+            avail_left <= (slot_tag.mb_x != 8'd0);
+            avail_above <= (mod_now != 8'd0);
+            avail_above_right <= (mod_now != 8'd0) && (slot_tag.mb_x + 8'd1 < cfg_width);
+            // Predict the next MB for the neighbour prefetch
+            if (slot_tag.last_mb) begin
+              next_needs_fetch <= 1'b0;
+              next_x <= 8'd0;
+              next_above_right <= 1'b0;
+            end else if (slot_tag.mb_x + 8'd1 >= cfg_width) begin
+              logic [7:0] mod_next;
+              mod_next = (mod_now + 8'd1 >= cfg_slice_rows) ? 8'd0 : mod_now + 8'd1;
+              next_x <= 8'd0;
+              next_needs_fetch <= (mod_next != 8'd0);
+              next_above_right <= (mod_next != 8'd0) && (cfg_width > 8'd1);
+            end else begin
+              next_x <= slot_tag.mb_x + 8'd1;
+              next_needs_fetch <= (mod_now != 8'd0);
+              next_above_right <= (mod_now != 8'd0) && (slot_tag.mb_x + 8'd2 < cfg_width);
+            end
+            state <= ST_QP;
+          end
+        end
+        ST_QP: begin
+          if (!qp_pending) begin
+            state <= skip_mb ? ST_EDGE : ST_WAIT;
+          end
+        end
+        ST_WAIT: begin
+          if (start_mb) begin
+            state <= ST_INIT;
+            rm_start <= 1'b1;
+          end
+        end
+        ST_INIT: begin
+          state <= ST_RUN;
+          early_started <= 1'b0;
+        end
+        ST_RUN: begin
+          if (early_write) begin
+            early_started <= 1'b1;
+          end
+          if (run_done && early_started && luma_write_done && modes_write_done) begin
+            state <= ST_DECIDE;
+          end
+        end
+        ST_DECIDE: begin
+          if (bound_sum > 15'(PCM_BIT_LIMIT)) begin
+            kind <= MB_PCM;
+            state <= ST_EDGE;
+          end else begin
+            kind <= i16_wins ? MB_I16 : MB_I4;
+            left_from_edge <= i16_wins;
+            slot_release <= 1'b1;
+            state <= ST_WRITE;
+          end
+        end
+        ST_EDGE: begin
+          if (edge_last) begin
+            slot_release <= 1'b1;
+            left_from_edge <= 1'b1;
+            if (skip_mb) begin
+              kind <= MB_SKIP;
+            end
+            state <= ST_WRITE;
+          end
+        end
+        ST_WRITE: begin
+          if (luma_write_done && chroma_write_done && modes_write_done && desc_done) begin
+            state <= ST_IDLE;
+          end
+        end
+        default: begin
+          state <= ST_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Edge reads of skipped and I_PCM MBs: 8 edge words, or 33 source beats
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_busy <= 1'b0;
+      edge_step <= 6'd0;
+      edge_pipe_valid <= 2'b00;
+      edge_pipe[0] <= 6'd0;
+      edge_pipe[1] <= 6'd0;
+    end else begin
+      edge_pipe_valid <= {edge_pipe_valid[0], edge_busy};
+      edge_pipe[1] <= edge_pipe[0];
+      edge_pipe[0] <= edge_beat;
+      if (state != ST_EDGE) begin
+        edge_busy <= 1'b0;
+        edge_step <= 6'd0;
+      end else if (!edge_busy && !edge_last && edge_step == 6'd0 && !edge_pipe_valid[0] && !edge_pipe_valid[1]) begin
+        edge_busy <= 1'b1;
+      end else if (edge_busy) begin
+        edge_step <= edge_step + 6'd1;
+        if (edge_step == (skip_mb ? 6'd7 : 6'd32)) begin
+          edge_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (skip_mb) begin
+      edge_beat = 6'd48 + {3'd0, edge_step[2:0]};
+    end else if (edge_step < 6'd16) begin
+      edge_beat = {1'b0, edge_step[3:0], 1'b1};
+    end else if (edge_step == 6'd16) begin
+      edge_beat = 6'd30;
+    end else begin
+      edge_beat = 6'd32 + (edge_step - 6'd17);
+    end
+  end
+
+  assign edge_data = src_p1_rdata;
+  assign edge_last = (state == ST_EDGE) && !edge_busy && edge_pipe_valid[1] && !edge_pipe_valid[0];
+
+  // Source port: block rows, window rows, edge reads
+  always_comb begin
+    src_p1_en = 1'b0;
+    src_p1_addr = {slot, 6'd0};
+    if (i4_active && sc <= 5'd3) begin
+      src_p1_en = 1'b1;
+      src_p1_addr = {slot, 1'b0, by, 2'(sc), bx[1]};
+    end else if (win_now.valid) begin
+      src_p1_en = 1'b1;
+      if (win_now.kind == 2'd0) begin
+        src_p1_addr = {slot, 1'b0, win_now.pair[2], win_now.pair[0], win_now.row, win_now.pair[1]};
+      end else begin
+        src_p1_addr = {slot, 2'b10, win_now.kind == 2'd2, win_now.pair[0], win_now.row};
+      end
+    end else if (edge_busy) begin
+      src_p1_en = 1'b1;
+      src_p1_addr = {slot, edge_beat};
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Line-above writes and the neighbour mode word
+  // ------------------------------------------------------------------
+  logic        luma_write_start;
+  logic        chroma_write_start;
+  logic [15:0][7:0] luma_bottom;
+
+  assign luma_write_start = early_write || (state == ST_EDGE && edge_last);
+  assign chroma_write_start = (state == ST_EDGE && edge_last);
+  assign luma_bottom = (state == ST_RUN && !i16_wins) ? work_top : edge_bottom_y;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_write_busy <= 1'b0;
+      luma_write_step <= 3'd0;
+      luma_write_done <= 1'b0;
+      chroma_write_busy <= 1'b0;
+      chroma_write_step <= 3'd0;
+      chroma_write_done <= 1'b0;
+    end else begin
+      if (state == ST_INIT || (state == ST_QP && skip_mb) || (state == ST_DECIDE && bound_sum > 15'(PCM_BIT_LIMIT))) begin
+        luma_write_done <= 1'b0;
+      end else if (luma_write_start) begin
+        luma_write_busy <= 1'b1;
+        luma_write_step <= 3'd0;
+        luma_write_done <= 1'b0;
+      end else if (luma_write_busy) begin
+        luma_write_step <= luma_write_step + 3'd1;
+        if (luma_write_step == 3'd3) begin
+          luma_write_busy <= 1'b0;
+          luma_write_done <= 1'b1;
+        end
+      end
+      if (state == ST_INIT) begin
+        chroma_write_done <= 1'b1;
+      end else if (state == ST_QP && skip_mb) begin
+        chroma_write_done <= 1'b0;
+      end else if (state == ST_DECIDE && bound_sum > 15'(PCM_BIT_LIMIT)) begin
+        chroma_write_done <= 1'b0;
+      end else if (chroma_write_start) begin
+        chroma_write_busy <= 1'b1;
+        chroma_write_step <= 3'd0;
+      end else if (chroma_write_busy) begin
+        chroma_write_step <= chroma_write_step + 3'd1;
+        if (chroma_write_step == 3'd3) begin
+          chroma_write_busy <= 1'b0;
+          chroma_write_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    above_y_p0_en = luma_write_busy;
+    above_y_p0_we = luma_write_busy;
+    above_y_p0_wmask = 4'hF;
+    above_y_p0_addr = {tag.mb_x[6:0], luma_write_step[1:0]};
+    above_y_p0_wdata = luma_bottom[4 * luma_write_step[1:0] +: 4];
+    above_c_p0_wmask = 4'hF;
+    if (chroma_write_busy) begin
+      above_c_p0_en = 1'b1;
+      above_c_p0_we = 1'b1;
+      above_c_p0_addr = {tag.mb_x[6:0], chroma_write_step[1:0]};
+      above_c_p0_wdata = work_top[4 * chroma_write_step[1:0] +: 4];
+    end else begin
+      above_c_p0_en = rr_ch && rr_blk[1];
+      above_c_p0_we = rr_ch && rr_blk[1];
+      above_c_p0_addr = {tag.mb_x[6:0], rr_blk[2], rr_blk[0]};
+      above_c_p0_wdata = rr_pix[127:96];
+    end
+  end
+
+  // Neighbour SRAM writes of the bottom blocks' modes
+  logic [15:0] modes_word;
+  logic        modes_i4;
+
+  assign modes_i4 = (state == ST_RUN) && !i16_wins;
+  assign modes_word = modes_i4 ? {blk_mode[15], blk_mode[14], blk_mode[11], blk_mode[10]} : 16'h2222;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      modes_write_pending <= 1'b0;
+      modes_write_done <= 1'b0;
+    end else begin
+      if (state == ST_INIT || (state == ST_QP && skip_mb) || (state == ST_DECIDE && bound_sum > 15'(PCM_BIT_LIMIT))) begin
+        modes_write_done <= 1'b0;
+        modes_write_pending <= 1'b0;
+      end else if (early_write || (state == ST_EDGE && edge_last)) begin
+        modes_write_pending <= 1'b1;
+      end else if (modes_write_pending && nbr_s2_wr_gnt) begin
+        modes_write_pending <= 1'b0;
+        modes_write_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (early_write || (state == ST_EDGE && edge_last)) begin
+      nbr_s2_wr_data <= {16'd0, (early_write ? modes_word : 16'h2222)};
+    end
+  end
+
+  assign nbr_s2_wr_req = modes_write_pending;
+  assign nbr_s2_wr_addr = {tag.mb_x[6:0], 1'b0};
+  assign nbr_s2_wr_mask = 4'b0011;
+
+  // Modes of the right column for the next MB
+  always_ff @(posedge clk) begin
+    if (state == ST_WRITE) begin
+      if (kind == MB_I4) begin
+        left_modes <= {blk_mode[15], blk_mode[13], blk_mode[7], blk_mode[5]};
+      end else begin
+        left_modes <= 16'h2222;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Neighbour prefetch for the next MB
+  // ------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    PF_OFF,
+    PF_ARMED,
+    PF_READ,
+    PF_WAIT,
+    PF_READY
+  } pf_state_t;
+
+  pf_state_t pf_state;
+  logic      pf_trigger;
+
+  assign pf_ready = (pf_state == PF_READY);
+  assign pf_busy = (pf_state == PF_READ);
+  assign writes_done = (state == ST_IDLE);
+
+  // Narrow frames read the line above only after the previous MB has written it
+  assign pf_trigger = (pf_state == PF_ARMED) && ((cfg_width > 8'd2) || writes_done);
+  assign pf_enable = pf_y_valid[1] || pf_c_valid[1] || pf_nbr_pipe[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pf_state <= PF_OFF;
+      pf_step <= 3'd0;
+      pf_x <= 8'd0;
+      pf_right <= 1'b0;
+      pf_y_valid <= 2'b00;
+      pf_c_valid <= 2'b00;
+      pf_y_pipe[0] <= 3'd0;
+      pf_y_pipe[1] <= 3'd0;
+      pf_nbr_wait <= 1'b0;
+      pf_nbr_pipe <= 2'b00;
+      pf_nbr_done <= 1'b0;
+    end else begin
+      pf_y_valid <= {pf_y_valid[0], pf_busy && (pf_step < 3'd4 || pf_right)};
+      pf_c_valid <= {pf_c_valid[0], pf_busy && pf_step < 3'd4};
+      pf_y_pipe[1] <= pf_y_pipe[0];
+      pf_y_pipe[0] <= pf_step;
+      pf_nbr_pipe <= {pf_nbr_pipe[0], pf_nbr_wait && nbr_s2_rd_gnt};
+      if (pf_nbr_wait && nbr_s2_rd_gnt) begin
+        pf_nbr_wait <= 1'b0;
+      end
+      if (pf_nbr_pipe[1]) begin
+        pf_nbr_done <= 1'b1;
+      end
+      case (pf_state)
+        PF_OFF: begin
+          if (state == ST_QP && next_needs_fetch) begin
+            pf_state <= PF_ARMED;
+            pf_x <= next_x;
+            pf_right <= next_above_right;
+          end
+        end
+        PF_ARMED: begin
+          if (pf_trigger) begin
+            pf_state <= PF_READ;
+            pf_step <= 3'd0;
+            pf_nbr_wait <= 1'b1;
+            pf_nbr_done <= 1'b0;
+          end
+        end
+        PF_READ: begin
+          pf_step <= pf_step + 3'd1;
+          if (pf_step == 3'd4) begin
+            pf_state <= PF_WAIT;
+          end
+        end
+        PF_WAIT: begin
+          if (pf_y_valid == 2'b00 && pf_c_valid == 2'b00 && (pf_nbr_done || pf_nbr_pipe[1])) begin
+            pf_state <= PF_READY;
+          end
+        end
+        default: begin
+          if (accept) begin
+            pf_state <= PF_OFF;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign above_y_p1_en = pf_busy && (pf_step < 3'd4 || pf_right);
+  assign above_y_p1_addr = {pf_x[6:0], 2'b00} + {6'd0, pf_step};
+  assign above_c_p1_en = pf_busy && pf_step < 3'd4;
+  assign above_c_p1_addr = {pf_x[6:0], pf_step[1:0]};
+  assign nbr_s2_rd_req = pf_nbr_wait;
+  assign nbr_s2_rd_addr = {pf_x[6:0], 1'b0};
+
+  always_ff @(posedge gclk_pf) begin
+    if (pf_y_valid[1]) begin
+      if (pf_y_pipe[1] == 3'd4) begin
+        pf_above_right <= above_y_p1_rdata;
+      end else begin
+        pf_above_y[4 * pf_y_pipe[1][1:0] +: 4] <= above_y_p1_rdata;
+      end
+    end
+    if (pf_c_valid[1]) begin
+      pf_above_c[pf_y_pipe[1][1]][4 * pf_y_pipe[1][0] +: 4] <= above_c_p1_rdata;
+    end
+    if (pf_nbr_pipe[1]) begin
+      pf_modes <= nbr_rdata[15:0];
+    end
+  end
+
+  // Take the prefetched row over at accept; the old last pixel is the new corner
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      mb_corner_y <= mb_above_y[15];
+      mb_corner_c[0] <= mb_above_c[0][7];
+      mb_corner_c[1] <= mb_above_c[1][7];
+      mb_above_y <= pf_above_y;
+      mb_above_right <= pf_above_right;
+      mb_above_c <= pf_above_c;
+      above_modes <= pf_modes;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Row QP
+  // ------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      qp_pending <= 1'b0;
+      qp_req_tag <= '0;
+      row_qp <= 6'd26;
+      lambda <= 7'd5;
+    end else begin
+      if (accept && slot_tag.mb_x == 8'd0) begin
+        qp_pending <= 1'b1;
+        qp_req_tag <= slot_tag;
+      end else if (qp_pending && qp_ack) begin
+        qp_pending <= 1'b0;
+        row_qp <= qp_value;
+        lambda <= lambda_of(qp_value);
+      end
+    end
+  end
+
+  assign qp_req = qp_pending;
+
+  // ------------------------------------------------------------------
+  // Regions and banks
+  // ------------------------------------------------------------------
+  always_comb begin
+    cv_entry = {kind != MB_PCM, (kind == MB_I16) ? i16_region : i4_region, kind != MB_PCM, chroma_region};
+  end
+
+  assign cv_push = (state == ST_WRITE) && !skip_mb && desc_load;
+  assign wb_push = cv_push;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_busy <= 3'b000;
+      chroma_busy <= 2'b00;
+      bank_busy <= 2'b00;
+      cv_count <= 2'd0;
+      wb_count <= 2'd0;
+      cv_queue <= '0;
+      wb_queue <= 2'b00;
+      i4_region <= 2'd0;
+      i16_region <= 2'd1;
+      chroma_region <= 1'b0;
+      bank <= 1'b0;
+    end else begin
+      logic [2:0] luma_next;
+      logic [1:0] chroma_next;
+      logic [1:0] bank_next;
+      logic [1:0][4:0] cv_queue_next;
+      logic [1:0] wb_queue_next;
+      logic [1:0] cv_count_next;
+      logic [1:0] wb_count_next;
+      luma_next = luma_busy;
+      chroma_next = chroma_busy;
+      bank_next = bank_busy;
+      cv_queue_next = cv_queue;
+      wb_queue_next = wb_queue;
+      cv_count_next = cv_count;
+      wb_count_next = wb_count;
+
+      // Releases free the oldest entries
+      if (cv_region_release && cv_count != 2'd0) begin
+        if (cv_queue[0][4]) begin
+          luma_next[cv_queue[0][3:2]] = 1'b0;
+        end
+        if (cv_queue[0][1]) begin
+          chroma_next[cv_queue[0][0]] = 1'b0;
+        end
+        cv_queue_next[0] = cv_queue[1];
+        cv_count_next = cv_count_next - 2'd1;
+      end
+      if (wb_bank_release && wb_count != 2'd0) begin
+        bank_next[wb_queue[0]] = 1'b0;
+        wb_queue_next[0] = wb_queue[1];
+        wb_count_next = wb_count_next - 2'd1;
+      end
+
+      // Allocation at the start of a coded MB
+      if (start_mb) begin
+        logic [1:0] first;
+        logic [1:0] second;
+        first = !luma_busy[0] ? 2'd0 : 2'd1;
+        second = (!luma_busy[2] && first != 2'd2) ? 2'd2 : ((!luma_busy[1] && first != 2'd1) ? 2'd1 : 2'd0);
+        i4_region <= first;
+        i16_region <= second;
+        luma_next[first] = 1'b1;
+        luma_next[second] = 1'b1;
+        chroma_region <= chroma_busy[0] ? 1'b1 : 1'b0;
+        chroma_next[chroma_busy[0] ? 1 : 0] = 1'b1;
+        bank <= bank_busy[0] ? 1'b1 : 1'b0;
+        bank_next[bank_busy[0] ? 1 : 0] = 1'b1;
+      end
+
+      // The decision frees the losing luma set, I_PCM frees both and the chroma region
+      if (state == ST_DECIDE) begin
+        if (bound_sum > 15'(PCM_BIT_LIMIT)) begin
+          luma_next[i4_region] = 1'b0;
+          luma_next[i16_region] = 1'b0;
+          chroma_next[chroma_region] = 1'b0;
+        end else if (i16_wins) begin
+          luma_next[i4_region] = 1'b0;
+        end else begin
+          luma_next[i16_region] = 1'b0;
+        end
+      end
+
+      if (cv_push) begin
+        cv_queue_next[cv_count_next[0]] = cv_entry;
+        cv_count_next = cv_count_next + 2'd1;
+      end
+      if (wb_push) begin
+        wb_queue_next[wb_count_next[0]] = bank;
+        wb_count_next = wb_count_next + 2'd1;
+      end
+
+      luma_busy <= luma_next;
+      chroma_busy <= chroma_next;
+      bank_busy <= bank_next;
+      cv_queue <= cv_queue_next;
+      wb_queue <= wb_queue_next;
+      cv_count <= cv_count_next;
+      wb_count <= wb_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_mb) begin
+      rm_qp <= row_qp;
+    end
+  end
+
+  assign rm_i4_region = i4_region;
+  assign rm_i16_region = i16_region;
+  assign rm_chroma_region = chroma_region;
+  assign rm_bank = bank;
+
+  // ------------------------------------------------------------------
+  // Descriptors
+  // ------------------------------------------------------------------
+
+  assign desc_load = (state == ST_WRITE) && !desc_loaded && (!mbd_valid || mbd_ready) &&
+                     (skip_mb || !wbd_valid || wbd_ready);
+  assign desc_done = desc_loaded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_loaded <= 1'b0;
+      mbd_valid <= 1'b0;
+      wbd_valid <= 1'b0;
+    end else begin
+      if (state != ST_WRITE) begin
+        desc_loaded <= 1'b0;
+      end else if (desc_load) begin
+        desc_loaded <= 1'b1;
+      end
+      if (desc_load) begin
+        mbd_valid <= 1'b1;
+      end else if (mbd_ready) begin
+        mbd_valid <= 1'b0;
+      end
+      if (desc_load && !skip_mb) begin
+        wbd_valid <= 1'b1;
+      end else if (wbd_ready) begin
+        wbd_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_load) begin
+      mbd.tag <= tag;
+      mbd.kind <= kind;
+      mbd.i16_mode <= i16_mode;
+      mbd.chroma_mode <= ch_mode;
+      mbd.i4_prev_flag <= prev_flag;
+      mbd.i4_rem <= rem_mode;
+      mbd.cbp_luma <= (kind == MB_I16) ? {4{rs_cbp_i16_reg}} : rs_cbp_i4_reg;
+      mbd.cbp_chroma <= rs_cbp_chroma_reg;
+      mbd.qp <= row_qp;
+      mbd.luma_region <= (kind == MB_I16) ? i16_region : i4_region;
+      mbd.chroma_region <= chroma_region;
+      mbd.wb_bank <= bank;
+      wbd.tag <= tag;
+      wbd.luma_sel <= (kind == MB_PCM) ? LUMA_SRC : ((kind == MB_I16) ? LUMA_I16 : LUMA_I4);
+      wbd.chroma_src <= (kind == MB_PCM);
+      wbd.bank <= bank;
+    end
+  end
+
+endmodule
