@@ -31,7 +31,7 @@ model_cases=(small pcm qp0 refresh rowqp minframe workload)
 for name in "${model_cases[@]}"; do
   plusargs[model_$name]="+ready=70 +grant=60 +seed=3"
 done
-order=(i4 mixed full stalls column wide wrong)
+order=(tables tables_wrong i4 mixed full stalls column wide wrong)
 for name in "${model_cases[@]}"; do
   order+=("model_$name")
 done
@@ -48,15 +48,24 @@ for f in "${rtl[@]}"; do
   files+=("$root/rtl/$f")
 done
 files+=("$here/venc_cavlc_tb.sv")
-echo "run.sh: building the bench"
+echo "run.sh: building the benches"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module venc_cavlc_tb \
   -Mdir "$build/obj" "${files[@]}" > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
+tables=("$root/rtl/venc_cavlc_coeff_token.sv" "$root/rtl/venc_cavlc_total_zeros.sv"
+        "$root/rtl/venc_cavlc_run_before.sv" "$root/rtl/venc_cavlc_level.sv" "$here/venc_cavlc_tables_tb.sv")
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module venc_cavlc_tables_tb \
+  -Mdir "$build/obj_tables" "${tables[@]}" > "$build/build_tables.log" 2>&1 || { tail -20 "$build/build_tables.log"; exit 1; }
 
-# Run each case; the case "wrong" has one inverted expected bit and must fail
+# Run each case; the cases "wrong" and "tables_wrong" have one inverted expected bit and must fail
 failed=0
 for name in "${order[@]}"; do
   echo "run.sh: case $name"
-  if [[ $name == model_* ]]; then
+  if [[ $name == tables* ]]; then
+    flip=-1
+    [[ $name == tables_wrong ]] && flip=777
+    python3 "$here/gen_tables.py" --flip $flip -o "$build/$name.hex"
+    "$build/obj_tables/Vvenc_cavlc_tables_tb" +tables="$build/$name.hex" > "$build/$name.log" 2>&1 || true
+  elif [[ $name == model_* ]]; then
     case_name=${name#model_}
     python3 -m model trace "$case_name" --out "$build/model" > /dev/null
     python3 -m model stream "$case_name" --out "$build/model" > /dev/null
@@ -68,11 +77,13 @@ for name in "${order[@]}"; do
     # shellcheck disable=SC2086
     python3 "$here/gen_stimulus.py" ${stimulus[$name]} -o "$build/$name.hex"
   fi
-  # shellcheck disable=SC2086
-  "$build/obj/Vvenc_cavlc_tb" +stim="$build/$name.hex" ${plusargs[$name]} > "$build/$name.log" 2>&1 || true
-  grep -E "^(venc_cavlc_tb|ERROR|BENCH)" "$build/$name.log" | grep -v "MBs checked" | head -8
+  if [[ $name != tables* ]]; then
+    # shellcheck disable=SC2086
+    "$build/obj/Vvenc_cavlc_tb" +stim="$build/$name.hex" ${plusargs[$name]} > "$build/$name.log" 2>&1 || true
+  fi
+  grep -E "^(venc_cavlc_|ERROR|BENCH)" "$build/$name.log" | grep -v "MBs checked" | head -8
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$build/$name.log" | tail -1 || true)
-  if [[ $name == wrong ]]; then
+  if [[ $name == wrong || $name == tables_wrong ]]; then
     if [[ $verdict == "BENCH FAIL"* ]]; then
       echo "run.sh: case $name failed, as it must"
     else
