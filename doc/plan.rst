@@ -243,7 +243,8 @@ sign(W) ((|W| MF + f) >> qbits), with qbits = 15 + QP/6 and f = floor(2^qbits / 
      - 2893
      - 4559
 
-The Intra 16x16 DC coefficients form a 4x4 matrix by block position. Its
+The Intra 16x16 DC coefficients form a 4x4 matrix by block position, the
+element at block row i and column j coming from the block at that place. Its
 Hadamard transform is shifted right by one (arithmetic), and the levels are
 sign (|Y| MF0 + 2f) >> (qbits + 1). The chroma DC coefficients take a 2x2
 Hadamard with no shift and the same rounding, using the chroma QP from Table
@@ -269,7 +270,8 @@ blocks of maxC 16 for Intra 4x4, the DC block of maxC 16 and 16 AC blocks of
 maxC 15 for Intra 16x16) and its chroma blocks (two DC blocks of maxC 4 and
 eight AC blocks of maxC 15). Above 3,200 bits the MB is sent as I_PCM with its
 source as reconstruction. An MB with every level at plus or minus 1 stays at
-1,792 bits and is coded normally.
+1,792 bits and is coded normally. The limit applies to macroblock_layer(), so
+the mb_skip_run in front of an MB is not counted.
 
 Rate control
 ~~~~~~~~~~~~
@@ -282,6 +284,12 @@ j - 2, A = E S and T = 8 B (j - 1). The QP rises by one when 8A exceeds 9T, fall
 by one when 8A is below 7T, and is clamped to qp_min and qp_max. Rows j - 1 and
 j are still in flight in stages 3 and 2 when row j starts, which is why the
 rule looks back two rows. The slice QP is the QP of its row 0.
+
+E counts every bit that the entropy coder emits for the slice's MBs, including
+mb_skip_run codes where they are emitted and the pcm_alignment_zero_bits of
+I_PCM MBs, and excludes the slice header. S stays SLICE_ROWS for a shorter last
+slice. With SLICE_ROWS of 1 or 2 no row reaches j = 2, so the QP stays at
+qp_init. Choose three or more rows per slice when rate control is wanted.
 
 Memories
 --------
