@@ -76,6 +76,7 @@ module venc_cavlc
 
   // MB order and slices
   logic        accept;
+  logic        out_of_reset;
   logic        parity;
   logic [1:0]  tag_free;
   mb_tag_t     tag_store [2];
@@ -110,6 +111,7 @@ module venc_cavlc
   logic [4:0]  blocks_done;
   logic        block_done;
   logic        chunk_parity;
+  logic        above_ready;
   logic        piece_valid;
   logic [31:0] piece_a_bits;
   logic [5:0]  piece_a_len;
@@ -134,7 +136,16 @@ module venc_cavlc
   logic        wb_bank;
   logic        desc_clk;
 
-  assign mbd_ready = (state == MB_IDLE) & tag_free[parity];
+  // Take no descriptor while in reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_of_reset <= 1'b0;
+    end else begin
+      out_of_reset <= 1'b1;
+    end
+  end
+
+  assign mbd_ready = out_of_reset & (state == MB_IDLE) & tag_free[parity];
   assign accept = mbd_valid & mbd_ready;
 
   // Find the slice row; a slice is cfg_slice_rows whole MB rows
@@ -613,7 +624,6 @@ module venc_cavlc
   logic              block_full;
   logic              block_take;
   logic              block_free;
-  logic              above_ready;
   logic [15:0][20:0] block_entry;
   logic [4:0]        block_total_coeff;
   logic [1:0]        block_trailing_ones;

@@ -35,7 +35,6 @@ module venc_cavlc_context (
 );
 
   localparam int KIND_DC = 0;
-  localparam int KIND_AC = 1;
   localparam int KIND_CHROMA = 2;
 
   // Counts of this MB: luma by blkIdx, then Cb and Cr blocks 0..3
@@ -58,7 +57,7 @@ module venc_cavlc_context (
   logic [1:0]       write_left;
   logic [31:0]      write_luma_word;
   logic [31:0]      write_chroma_word;
-  logic [7:0]       write_column;
+  logic [6:0]       write_column;
 
   // Start an MB: PCM counts are 16, skipped and uncoded blocks 0
   always_ff @(posedge clk or negedge rst_n) begin
@@ -133,11 +132,11 @@ module venc_cavlc_context (
       write_left <= 2'd0;
       write_luma_word <= 32'd0;
       write_chroma_word <= 32'd0;
-      write_column <= 8'd0;
+      write_column <= 7'd0;
     end else begin
       if (mb_end) begin
         write_left <= 2'd2;
-        write_column <= column;
+        write_column <= column[6:0];
         write_luma_word <= {2'd0, count[19], count[18], count[15], count[14], count[11], count[10]};
         write_chroma_word <= {6'd0, count[23], count[22], 16'd0};
       end else if (nbr_wr_req && nbr_wr_gnt) begin
@@ -147,7 +146,7 @@ module venc_cavlc_context (
   end
 
   assign nbr_wr_req = write_left != 2'd0;
-  assign nbr_wr_addr = {write_column[6:0], write_left == 2'd2};
+  assign nbr_wr_addr = {write_column, write_left == 2'd2};
   assign nbr_wr_data = (write_left == 2'd2) ? write_luma_word : write_chroma_word;
   assign nbr_wr_mask = (write_left == 2'd2) ? 4'b1111 : 4'b1100;
   assign write_idle = write_left == 2'd0;
@@ -159,7 +158,7 @@ module venc_cavlc_context (
   logic [4:0]  count_b;
   logic        available_a;
   logic        available_b;
-  logic [5:0]  sum;
+  logic [4:0]  mean;
   logic [4:0]  nc;
 
   always_comb begin
@@ -210,11 +209,11 @@ module venc_cavlc_context (
     luma_block = {1'b0, y[1], x[1], y[0], x[0]};
   endfunction
 
-  assign sum = {1'b0, count_a} + {1'b0, count_b} + 6'd1;
+  assign mean = 5'(({1'b0, count_a} + {1'b0, count_b} + 6'd1) >> 1);
 
   always_comb begin
     if (available_a && available_b) begin
-      nc = sum[5:1];
+      nc = mean;
     end else if (available_a) begin
       nc = count_a;
     end else if (available_b) begin

@@ -40,8 +40,8 @@ module venc_cavlc_header (
   logic       last_step;
   logic       advance;
 
-  // Exp-Golomb code of a value below 2^14 - 1
-  function automatic logic [32:0] exp_golomb(input logic [13:0] value);
+  // Exp-Golomb code of a value below 2^14 - 1: length, then the code
+  function automatic logic [19:0] exp_golomb(input logic [13:0] value);
     logic [13:0] code;
     logic [4:0]  width;
     code = value + 14'd1;
@@ -51,11 +51,11 @@ module venc_cavlc_header (
         width = 5'(2 * i + 1);
       end
     end
-    exp_golomb = {1'b0, width, 13'd0, code};
+    exp_golomb = {1'b0, width, code};
   endfunction
 
-  // Prediction mode fields of four 4x4 blocks
-  function automatic logic [21:0] mode_fields(input logic [3:0] flag, input logic [3:0][2:0] rem);
+  // Prediction mode fields of four 4x4 blocks: length, then the bits
+  function automatic logic [20:0] mode_fields(input logic [3:0] flag, input logic [3:0][2:0] rem);
     logic [15:0] bits;
     logic [4:0]  width;
     bits = 16'd0;
@@ -69,7 +69,7 @@ module venc_cavlc_header (
         width = width + 5'd4;
       end
     end
-    mode_fields = {1'b0, width, bits};
+    mode_fields = {width, bits};
   endfunction
 
   // codeNum of an Intra coded_block_pattern (Table 9-4)
@@ -131,13 +131,13 @@ module venc_cavlc_header (
   logic [6:0]  qp_wrapped;
   logic [5:0]  qp_code;
   logic        coded_cbp;
-  logic [32:0] skip_field;
-  logic [32:0] type_field;
-  logic [32:0] chroma_field;
-  logic [32:0] cbp_field;
-  logic [32:0] qp_field;
-  logic [21:0] modes_low;
-  logic [21:0] modes_high;
+  logic [19:0] skip_field;
+  logic [19:0] type_field;
+  logic [19:0] chroma_field;
+  logic [19:0] cbp_field;
+  logic [19:0] qp_field;
+  logic [20:0] modes_low;
+  logic [20:0] modes_high;
   logic        skip_coded;
 
   // mb_type, five more in P slices
@@ -185,10 +185,10 @@ module venc_cavlc_header (
     case (step)
       3'd0: begin
         if (skip_coded) begin
-          {piece_a_len, piece_a_bits} = {skip_field[32:27], 18'd0, skip_field[13:0]};
+          {piece_a_len, piece_a_bits} = {skip_field[19:14], 18'd0, skip_field[13:0]};
         end
         if (kind != MB_SKIP) begin
-          {piece_b_len, piece_b_bits} = {type_field[32:27], 27'd0, type_field[4:0]};
+          {piece_b_len, piece_b_bits} = {type_field[19:14], 18'd0, type_field[13:0]};
         end
         last_step = kind == MB_SKIP;
         step_next = (kind == MB_I16) ? 3'd3 : 3'd1;
@@ -207,17 +207,17 @@ module venc_cavlc_header (
         {piece_b_len, piece_b_bits} = {1'b0, modes_high[20:16], 16'd0, modes_high[15:0]};
       end
       3'd3: begin
-        {piece_a_len, piece_a_bits} = {chroma_field[32:27], 29'd0, chroma_field[2:0]};
+        {piece_a_len, piece_a_bits} = {chroma_field[19:14], 18'd0, chroma_field[13:0]};
         if (kind == MB_I4) begin
-          {piece_b_len, piece_b_bits} = {cbp_field[32:27], 26'd0, cbp_field[5:0]};
+          {piece_b_len, piece_b_bits} = {cbp_field[19:14], 18'd0, cbp_field[13:0]};
           last_step = ~coded_cbp;
         end else begin
-          {piece_b_len, piece_b_bits} = {qp_field[32:27], 26'd0, qp_field[5:0]};
+          {piece_b_len, piece_b_bits} = {qp_field[19:14], 18'd0, qp_field[13:0]};
           last_step = 1'b1;
         end
       end
       default: begin
-        {piece_a_len, piece_a_bits} = {qp_field[32:27], 26'd0, qp_field[5:0]};
+        {piece_a_len, piece_a_bits} = {qp_field[19:14], 18'd0, qp_field[13:0]};
         last_step = 1'b1;
       end
     endcase

@@ -76,7 +76,7 @@ module venc_cavlc_packer (
   logic [6:0]  count_after;
   logic [6:0]  piece_len;
   logic [63:0] piece_bits;
-  logic [95:0] word_shift;
+  logic [31:0] word_shift;
   logic [31:0] chunk_bits;
   logic [5:0]  chunk_len;
   logic        acc_clk;
@@ -122,11 +122,11 @@ module venc_cavlc_packer (
   end
 
   // Oldest 32 bits, or the tail of the MB
-  assign word_shift = acc >> (count - 7'd32);
+  assign word_shift = 32'(acc >> (count - 7'd32));
 
   always_comb begin
     if (emit_word) begin
-      chunk_bits = word_shift[31:0];
+      chunk_bits = word_shift;
       chunk_len = 6'd32;
     end else begin
       chunk_bits = acc[31:0] & ~(32'hffffffff << count[4:0]);

@@ -117,7 +117,7 @@ module venc_cavlc_tb;
   logic [7:0]  nbr_addr_q;
   int          errors;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     coef_read_q <= coef_p1_en;
     coef_addr_q <= coef_p1_addr;
     if (coef_read_q) begin
@@ -136,7 +136,7 @@ module venc_cavlc_tb;
   end
 
   // Arbiters: random grants, writes through the byte mask
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     pcm_rd_gnt <= chance(grant_percent);
     nbr_rd_gnt <= chance(grant_percent);
     nbr_wr_gnt <= chance(grant_percent);
@@ -164,7 +164,7 @@ module venc_cavlc_tb;
   longint end_cycle [MAX_MBS];
   longint cycle;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cv_region_release) begin
       released <= released + 1;
@@ -303,7 +303,7 @@ module venc_cavlc_tb;
     end
   endtask
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && cv_valid && cv_ready) begin
       if (cv_len > 6'd32 || (cv_len == 6'd0 && !cv_mb_end)) begin
         $display("ERROR: chunk of %0d bits", cv_len);
@@ -365,7 +365,6 @@ module venc_cavlc_tb;
     $display("venc_cavlc_tb: %0d MBs, width %0d, %0d rows a slice, ready %0d%%, grant %0d%%",
              mb_total, width, slice_rows, ready_percent, grant_percent);
     errors = 0;
-    cycle = 0;
     repeat (8) @(posedge clk);
     rst_n <= 1'b1;
     fork
