@@ -5,7 +5,7 @@ include flow/config.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts route final gds views signoff early \
-	check-floorplan clock-report trunk-report picture pin-order tool-versions clean-flow
+	check-floorplan check-floorplan-fault clock-report trunk-report picture pin-order tool-versions clean-flow
 
 all: final gds views
 
@@ -86,7 +86,13 @@ check-floorplan: $(FLOW_DIR)/5_scan_stitch.odb
 clock-report: $(FLOW_DIR)/9_final.odb
 	CLOCK_DB=$(FLOW_DIR)/9_final.odb $(call pnr_script,flow/scripts/clock_report.tcl)
 trunk-report: $(FLOW_DIR)/9_final.odb
-	TRUNK_DB=$(FLOW_DIR)/9_final.odb $(call pnr_script,flow/scripts/trunk_report.tcl)
+	python3 flow/scripts/trunk_report.py --def $(FLOW_DIR)/9_final.def --trunk $(FLOW_DIR)/clock_trunk.tcl \
+	  | tee $(FLOW_DIR)/reports/trunk_report.txt
+
+# The floorplan check on a damaged copy of the placed design, which must fail
+check-floorplan-fault: $(FLOW_DIR)/5_scan_stitch.odb
+	FLOOR_DB=$(FLOW_DIR)/5_scan_stitch.odb FAULT_DB=$(FLOW_DIR)/fault_floorplan.odb $(call pnr_script,flow/scripts/floorplan_fault.tcl)
+	! FLOOR_DB=$(FLOW_DIR)/fault_floorplan.odb $(call pnr_script,flow/check_floorplan.tcl)
 
 # Sign-off before routing, on the placed DEF, and in full
 early: $(FLOW_DIR)/5_scan_stitch.odb

@@ -80,16 +80,30 @@ set ram_width 683.1
 set ram_height 416.54
 set nbr_width 479.78
 set mid_y [expr {$core_height / 2}]
-set row_a [expr {$core_height - $band - $ram_height}]
-set row_b [expr {$row_a - $channel - $ram_height}]
-set row_d $band
-set row_c [expr {$row_d + $ram_height + $channel}]
-if {$row_b < $mid_y + $corridor / 2 + $escape || $row_c + $ram_height > $mid_y - $corridor / 2 - $escape} {
+
+# Put each row's top edge 1.2 um above a 6.9 um line of the routing grid,
+# where SRAM pins routed without overflow; rows above the corridor move down
+# and rows below it move up, and each row counts from the one before, so that
+# no channel or band shrinks
+set gcell 6.9
+proc grid_top {top direction} {
+    global gcell
+    set lines [expr {($top - 1.2) / $gcell}]
+    set lines [expr {$direction eq "down" ? floor($lines) : ceil($lines)}]
+    expr {$lines * $gcell + 1.2}
+}
+set top_a [grid_top [expr {$core_y0 + $core_height - $band}] down]
+set top_b [grid_top [expr {$top_a - $ram_height - $channel}] down]
+set top_d [grid_top [expr {$core_y0 + $band + $ram_height}] up]
+set bottom_c [expr {$top_d + $channel}]
+if {$top_b - $ram_height < $core_y0 + $mid_y + $corridor / 2 + $escape || \
+        [grid_top [expr {$bottom_c + $ram_height}] up] > $core_y0 + $mid_y - $corridor / 2 - $escape} {
     error "floorplan: a core $core_height um tall cannot hold four SRAM rows around the corridor"
 }
 set east_x [expr {$core_width - $side - $ram_width}]
-set bs_row_width [expr {4 * $ram_width + 3 * $channel}]
-set bs_x [expr {($core_width - $bs_row_width) / 2}]
+set ram_pitch [expr {ceil(($ram_width + $channel) / $site_width) * $site_width}]
+set bs_row_width [expr {3 * $ram_pitch + $ram_width}]
+set bs_x [expr {round(($core_width - $bs_row_width) / 2 / $site_width) * $site_width}]
 
 # Place each SRAM by its wrapper instance
 # Port 0 (din0, dout0, wmask0) lies on the bottom edge and port 1 (dout1) on the
@@ -101,39 +115,30 @@ set bs_x [expr {($core_width - $bs_row_width) / 2}]
 # the open floor beside the corridor, and the bitstream row (MX) is written
 # from the rate unit above and read to the south pins.
 set ram_places {
-    u_src_ram      side                         row_a MX
-    u_ref_ram      {side + ram_width + channel} row_a MX
-    u_wb_ram       east_x                       row_a R0
-    u_above_y_ram  side                         row_b R0
-    u_coef_ram     east_x                       row_b MX
-    u_above_c_ram  side                         row_c MX
-    u_nbr_ram      {core_width - side - nbr_width} row_c MX
-    u_bs_ram0      bs_x                         row_d MX
-    u_bs_ram1      {bs_x + ram_width + channel} row_d MX
-    u_bs_ram2      {bs_x + 2 * (ram_width + channel)} row_d MX
-    u_bs_ram3      {bs_x + 3 * (ram_width + channel)} row_d MX
+    u_src_ram      side                         a MX
+    u_ref_ram      {side + ram_pitch}           a MX
+    u_wb_ram       east_x                       a R0
+    u_above_y_ram  side                         b R0
+    u_coef_ram     east_x                       b MX
+    u_above_c_ram  side                         c MX
+    u_nbr_ram      {core_width - side - nbr_width} c MX
+    u_bs_ram0      bs_x                         d MX
+    u_bs_ram1      {bs_x + ram_pitch}           d MX
+    u_bs_ram2      {bs_x + 2 * ram_pitch}       d MX
+    u_bs_ram3      {bs_x + 3 * ram_pitch}       d MX
 }
 
-# Snap each SRAM to the site grid, with its top edge 1.2 um above a 6.9 um
-# line of the routing grid, where its pins routed without overflow
-# Rows above the corridor move down and rows below it move up, so no channel
-# shrinks below 60 um.
-set gcell 6.9
+# Snap each SRAM up to the site grid, which keeps the channels at 60 um or more
 set macros {}
-foreach {wrapper x_expr y_var orient} $ram_places {
+foreach {wrapper x_expr row orient} $ram_places {
     set x [expr [regsub -all {([a-z_]+)} $x_expr {$\1}]]
-    set y [set $y_var]
     set inst [$block findInst $wrapper.u_macro]
     if {$inst eq "NULL"} {
         error "floorplan: no SRAM instance $wrapper.u_macro"
     }
-    set master [$inst getMaster]
-    set height [expr {[$master getHeight] / double($dbu)}]
-    set die_x [expr {round(($core_x0 + $x) / $site_width) * $site_width}]
-    set top [expr {$core_y0 + $y + $height}]
-    set lines [expr {($top - 1.2) / $gcell}]
-    set lines [expr {$y > $mid_y ? floor($lines) : ceil($lines)}]
-    set top [expr {$lines * $gcell + 1.2}]
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set top [expr {$row eq "c" ? [grid_top [expr {$bottom_c + $height}] up] : [set top_$row]}]
+    set die_x [expr {ceil(($core_x0 + $x) / $site_width - 1e-6) * $site_width}]
     set die_y [expr {$top - $height}]
     $inst setOrient $orient
     $inst setLocation [expr {round($die_x * $dbu)}] [expr {round($die_y * $dbu)}]
