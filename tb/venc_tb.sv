@@ -319,7 +319,6 @@ module venc_tb;
   bit  src_restart = 0;
   bit  src_random = 0;
   int  src_gap = 0;
-  int  ref_gap = 0;
   int  src_sent = 0;
   int  ref_sent = 0;
   bit  src_seen = 0;
@@ -368,28 +367,23 @@ module venc_tb;
         fail("reference beat taken beyond the case");
 
       // Offer the next beats, holding an offered one until it is taken
+      // In a P frame beat b of both streams is offered together, as the DMA reads them side by side.
       if (src_random) begin
         src_valid <= 1'($urandom);
         src_data <= {$urandom, $urandom};
-      end else if (src_valid && !src_ready && src_enable) begin
+        ref_valid <= 1'($urandom);
+        ref_data <= {$urandom, $urandom};
+      end else if (src_valid && !src_fire && src_enable) begin
         src_valid <= 1'b1;
+        ref_valid <= ref_valid;
       end else if (src_enable && src_sent < src_total && $urandom_range(99) >= src_gap) begin
         src_valid <= 1'b1;
         src_data <= src_mem[src_sent];
+        ref_valid <= src_sent >= frame_beats;
+        ref_data <= src_sent >= frame_beats ? ref_mem[src_sent - frame_beats] : {$urandom, $urandom};
       end else begin
         src_valid <= 1'b0;
         src_data <= {$urandom, $urandom};
-      end
-
-      if (src_random) begin
-        ref_valid <= 1'($urandom);
-        ref_data <= {$urandom, $urandom};
-      end else if (ref_valid && !ref_ready && src_enable) begin
-        ref_valid <= 1'b1;
-      end else if (src_enable && ref_sent < ref_total && $urandom_range(99) >= ref_gap) begin
-        ref_valid <= 1'b1;
-        ref_data <= ref_mem[ref_sent];
-      end else begin
         ref_valid <= 1'b0;
         ref_data <= {$urandom, $urandom};
       end
@@ -402,7 +396,6 @@ module venc_tb;
   always @(posedge clk) begin
     if (stall_phases && clk_cycle % 1500 == 0) begin
       src_gap <= $urandom_range(3) * 30;
-      ref_gap <= $urandom_range(3) * 30;
       u_bs_sink.stall_percent <= $urandom_range(4) * 22;
       u_bs_sink.stall_hold <= $urandom_range(2) * 20;
       u_wb_sink.stall_percent <= $urandom_range(4) * 22;
@@ -425,11 +418,13 @@ module venc_tb;
       fail($sformatf("watchdog: run longer than %0d clk cycles", watchdog_cycles));
   end
 
+  string waiting_for = "stream progress";
+
   task automatic check_progress();
     if (clk_cycle - last_progress_cycle > progress_limit)
-      fail($sformatf("no stream progress for %0d clk cycles (source %0d/%0d, reference %0d/%0d, bitstream %0d/%0d, writeback %0d/%0d)",
-                     progress_limit, src_sent, src_total, ref_sent, ref_total, u_bs_sink.received, bs_total,
-                     u_wb_sink.received, wb_total));
+      fail($sformatf("no %s after %0d clk cycles without a stream transfer (source %0d/%0d, reference %0d/%0d, bitstream %0d/%0d, writeback %0d/%0d, %0d of %0d frames finished on the streams)",
+                     waiting_for, progress_limit, src_sent, src_total, ref_sent, ref_total, u_bs_sink.received, bs_total,
+                     u_wb_sink.received, wb_total, frames_finished(), case_frames));
   endtask
 
   // Nothing moves while the core is in reset
@@ -643,6 +638,7 @@ module venc_tb;
   task automatic do_wait_frames(input int first, input int count);
     logic [31:0] status;
     for (int n = first; n < count; n++) begin
+      waiting_for = $sformatf("frame_done interrupt for frame %0d", n);
       while (irq !== 1'b1) begin
         @(negedge hclk);
         check_progress();
@@ -657,6 +653,7 @@ module venc_tb;
       note($sformatf("frame %0d done: source %0d, bitstream %0d, writeback %0d", n, src_sent,
                      u_bs_sink.received, u_wb_sink.received));
     end
+    waiting_for = "stream progress";
   endtask
 
   // Wait for busy to fall, then check every count
@@ -907,7 +904,6 @@ module venc_tb;
     u_wb_sink.stall_percent = 40;
     u_wb_sink.stall_hold = 30;
     src_gap = 30;
-    ref_gap = 30;
     encode_case("small");
   endtask
 
