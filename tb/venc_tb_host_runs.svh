@@ -124,6 +124,19 @@
     check_bus_traffic();
     check_interrupts();
 
+    // CTRL is refused while the core is in reset
+    core_reset_assert();
+    wait_hclk(3);
+    reg_read(REG_STATUS, value);
+    if (value[2] !== 1'b1 || value[0] !== 1'b0)
+      fail($sformatf("STATUS %h while rst_n is asserted", value));
+    reg_write_error(REG_CTRL, 32'h1);
+    reg_write_error(REG_CTRL, 32'h2);
+    core_reset_release_minimum();
+    wait_status(2, 1'b0, 20);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    note("CTRL writes refused while the core is in reset");
+
     // Encode with writes that a busy core refuses or ignores
     load_case("minframe");
     begin_encode(case_config[6]);
