@@ -455,12 +455,16 @@ module venc_tb;
   int          thru_edges = 0;
   logic [177:0] thru_previous = '0;
 
+  int          thru_checked = 0;
+
   always @(posedge hclk) begin
+    if (thru_edges >= 2)
+      thru_checked++;
     if (thru_edges >= 2 && {cap_wr_out, cap_credit_out} !== thru_previous)
       fail($sformatf("through-bus out %h credit %h, expected %h credit %h", cap_wr_out, cap_credit_out,
                      thru_previous[177:4], thru_previous[3:0]));
     thru_previous = {cap_wr_in, cap_credit_in};
-    thru_edges++;
+    thru_edges = scan_en ? 0 : thru_edges + 1;
     if (thru_random) begin
       cap_wr_in <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       cap_credit_in <= 4'($urandom);

@@ -261,14 +261,35 @@
     core_reset_release_minimum();
     wait_hclk(100);
 
+    // Test mode pins, with a core reset that then bypasses its synchronizer
+    // A netlist shifts its scan chains meanwhile, so no output is judged until both resets have acted.
+    u_bs_sink.ignore = 1;
+    u_wb_sink.ignore = 1;
+    u_ahb.check_idle_slave = 0;
+    idle_check = 0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    wait_hclk(20);
+    core_reset_assert();
+    core_reset_release_minimum();
+    wait_hclk(20);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+
     // Both together
     core_reset_assert();
     host_reset_assert();
-    wait_clk(10);
+    wait_clk(2);
+    idle_check = 1;
+    wait_clk(8);
     host_reset_release();
     core_reset_release();
+    u_bs_sink.ignore = 0;
+    u_wb_sink.ignore = 0;
+    u_ahb.check_idle_slave = 1;
     wait_hclk(200);
+    check_reset_values(1);
     thru_random = 0;
     wait_hclk(5);
-    note($sformatf("through-bus checked over %0d hclk cycles", thru_edges));
+    note($sformatf("through-bus checked in %0d hclk cycles", thru_checked));
   endtask
