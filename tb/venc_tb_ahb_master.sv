@@ -218,6 +218,9 @@ module venc_tb_ahb_master (
     item_wdata[index] = wdata;
     item_count[index] = count;
     result_done[index] = 0;
+    result_error[index] = 0;
+    result_data[index] = '0;
+    result_waits[index] = 0;
     tail++;
   endtask
 
