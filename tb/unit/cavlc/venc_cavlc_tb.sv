@@ -106,49 +106,66 @@ module venc_cavlc_tb;
   );
 
   // Memory models with two cycles of read latency
+  // The bench samples the DUT and changes its inputs on the falling edge only,
+  // so that gate-level models, whose flops change in the active region, see no race.
+  // What the DUT shows in cycle t is sampled on that cycle's falling edge and
+  // judged on the next one, with the grants and cv_ready drawn for cycle t;
+  // a read in cycle t returns on the falling edge in cycle t + 2.
   logic [31:0] coef_mem [512];
   logic [31:0] wb_mem [512];
   logic [31:0] nbr_mem [256];
-  logic        coef_read_q;
-  logic [8:0]  coef_addr_q;
+  logic [1:0]  coef_read_q;
+  logic [1:0][8:0] coef_addr_q;
+  logic        pcm_req_q;
   logic        pcm_read_q;
-  logic [8:0]  pcm_addr_q;
+  logic [1:0][8:0] pcm_addr_q;
+  logic        nbr_req_q;
   logic        nbr_read_q;
-  logic [7:0]  nbr_addr_q;
+  logic [1:0][7:0] nbr_addr_q;
+  logic        write_req_q;
+  logic [7:0]  write_addr_q;
+  logic [31:0] write_data_q;
+  logic [3:0]  write_mask_q;
   int          errors;
 
-  always @(posedge clk) begin
-    coef_read_q <= coef_p1_en;
-    coef_addr_q <= coef_p1_addr;
-    if (coef_read_q) begin
-      coef_p1_rdata <= coef_mem[coef_addr_q];
+  always @(negedge clk) begin
+    if (coef_read_q[1]) begin
+      coef_p1_rdata <= coef_mem[coef_addr_q[1]];
     end
-    pcm_read_q <= pcm_rd_req & pcm_rd_gnt;
-    pcm_addr_q <= pcm_rd_addr;
+    coef_read_q <= {coef_read_q[0], coef_p1_en};
+    coef_addr_q <= {coef_addr_q[0], coef_p1_addr};
     if (pcm_read_q) begin
-      wbram_p1_rdata <= wb_mem[pcm_addr_q];
+      wbram_p1_rdata <= wb_mem[pcm_addr_q[1]];
     end
-    nbr_read_q <= nbr_rd_req & nbr_rd_gnt;
-    nbr_addr_q <= nbr_rd_addr;
+    pcm_read_q <= pcm_req_q & pcm_rd_gnt;
+    pcm_req_q <= pcm_rd_req;
+    pcm_addr_q <= {pcm_addr_q[0], pcm_rd_addr};
     if (nbr_read_q) begin
-      nbr_rdata <= nbr_mem[nbr_addr_q];
+      nbr_rdata <= nbr_mem[nbr_addr_q[1]];
     end
+    nbr_read_q <= nbr_req_q & nbr_rd_gnt;
+    nbr_req_q <= nbr_rd_req;
+    nbr_addr_q <= {nbr_addr_q[0], nbr_rd_addr};
   end
 
   // Arbiters: random grants, writes through the byte mask
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     pcm_rd_gnt <= chance(grant_percent);
     nbr_rd_gnt <= chance(grant_percent);
     nbr_wr_gnt <= chance(grant_percent);
     cv_ready <= chance(ready_percent);
-    if (nbr_wr_req && nbr_wr_gnt) begin
-      if (nbr_wr_mask != (nbr_wr_addr[0] ? 4'b1111 : 4'b1100)) begin
-        $display("ERROR: neighbour write to %0d with mask %b", nbr_wr_addr, nbr_wr_mask);
+    write_req_q <= nbr_wr_req;
+    write_addr_q <= nbr_wr_addr;
+    write_data_q <= nbr_wr_data;
+    write_mask_q <= nbr_wr_mask;
+    if (write_req_q && nbr_wr_gnt) begin
+      if (write_mask_q != (write_addr_q[0] ? 4'b1111 : 4'b1100)) begin
+        $display("ERROR: neighbour write to %0d with mask %b", write_addr_q, write_mask_q);
         errors++;
       end
       for (int i = 0; i < 4; i++) begin
-        if (nbr_wr_mask[i]) begin
-          nbr_mem[nbr_wr_addr][8 * i +: 8] <= nbr_wr_data[8 * i +: 8];
+        if (write_mask_q[i]) begin
+          nbr_mem[write_addr_q][8 * i +: 8] <= write_data_q[8 * i +: 8];
         end
       end
     end else if (scribble != 0 && chance(20)) begin
@@ -166,6 +183,9 @@ module venc_cavlc_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  always @(negedge clk) begin
     if (cv_region_release) begin
       released <= released + 1;
     end
@@ -245,10 +265,10 @@ module venc_cavlc_tb;
         @(negedge clk);
       end
       mbd_valid = 1'b1;
-      @(posedge clk);
       while (!mbd_ready) begin
-        @(posedge clk);
+        @(negedge clk);
       end
+      @(posedge clk);
       accept_cycle[n] = cycle;
       accepted = n + 1;
       @(negedge clk);
@@ -303,25 +323,41 @@ module venc_cavlc_tb;
     end
   endtask
 
-  always @(posedge clk) begin
-    if (rst_n && cv_valid && cv_ready) begin
-      if (cv_len > 6'd32 || (cv_len == 6'd0 && !cv_mb_end)) begin
-        $display("ERROR: chunk of %0d bits", cv_len);
+  logic        chunk_valid_q;
+  logic [31:0] chunk_bits_q;
+  logic [5:0]  chunk_len_q;
+  logic        chunk_mb_end_q;
+  logic        chunk_slice_end_q;
+  mb_tag_t     chunk_tag_q;
+
+  always @(negedge clk) begin
+    chunk_valid_q <= rst_n & cv_valid;
+    chunk_bits_q <= cv_bits;
+    chunk_len_q <= cv_len;
+    chunk_mb_end_q <= cv_mb_end;
+    chunk_slice_end_q <= cv_slice_end;
+    chunk_tag_q <= cv_tag;
+  end
+
+  always @(negedge clk) begin
+    if (chunk_valid_q && cv_ready) begin
+      if (chunk_len_q > 6'd32 || (chunk_len_q == 6'd0 && !chunk_mb_end_q)) begin
+        $display("ERROR: chunk of %0d bits", chunk_len_q);
         errors++;
       end
-      if (cv_slice_end && !cv_mb_end) begin
+      if (chunk_slice_end_q && !chunk_mb_end_q) begin
         $display("ERROR: slice end without MB end");
         errors++;
       end
       for (int k = 0; k < 32; k++) begin
-        if (k < int'(cv_len)) begin
-          got[(bit_count + k) / 32][31 - (bit_count + k) % 32] = cv_bits[int'(cv_len) - 1 - k];
+        if (k < int'(chunk_len_q)) begin
+          got[(bit_count + k) / 32][31 - (bit_count + k) % 32] = chunk_bits_q[int'(chunk_len_q) - 1 - k];
         end
       end
-      bit_count = bit_count + int'(cv_len);
+      bit_count = bit_count + int'(chunk_len_q);
       chunks++;
-      if (cv_mb_end) begin
-        check_mb(mb_seen, cv_slice_end, cv_tag);
+      if (chunk_mb_end_q) begin
+        check_mb(mb_seen, chunk_slice_end_q, chunk_tag_q);
         end_cycle[mb_seen] = cycle;
         mb_seen++;
         bit_count = 0;
@@ -366,7 +402,8 @@ module venc_cavlc_tb;
              mb_total, width, slice_rows, ready_percent, grant_percent);
     errors = 0;
     repeat (8) @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     fork
       begin
         wait (mb_seen == mb_total);
