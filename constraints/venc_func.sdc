@@ -62,13 +62,26 @@ set through_outputs [get_ports {cap_wr_out[*] cap_credit_out[*]}]
 set_output_delay {*}$fabric_edge -max 5.0 $through_outputs
 set_output_delay {*}$fabric_edge -min 0.0 $through_outputs
 
-# Scan inputs, timed here only while the flow leaves the test pins free
-# Chain 0 starts with the hclk flops, the other chains with clk flops.
-set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core_edge -max 5.0 $core_scan_inputs
-set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
-set_input_delay {*}$fabric_edge -max 5.0 [get_ports {scan_in[0]}]
-set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[0]}]
+# Scan inputs, held to the chains' clocks in the flow and bounded in sign-off
+# The flow leaves the test pins free and times scan_in against the clock of
+# each chain's first flop, chain 0 against hclk, so that the scan paths get
+# their hold repair. With scan enable held low no flop takes its scan input,
+# so sign-off bounds scan_in like an asynchronous input, with no hold check.
+if {[info exists ::env(TEST_PINS)] && $::env(TEST_PINS) eq "held"} {
+    # Bound scan_in, which no flop takes while scan enable is low
+    set_max_delay 9.6 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+} else {
+    set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    set_input_delay {*}$core_edge -max 5.0 $core_scan_inputs
+    set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
+    set_input_delay {*}$fabric_edge -max 5.0 [get_ports {scan_in[0]}]
+    set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[0]}]
+}
+
+# Scan outputs, timed against clk like the other outputs of the chains' last flops
+set_output_delay {*}$core_edge -max 5.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
 
 # scan_out carries the last flop of each chain, which only the tester reads,
 # and only in shift mode, so it is no functional output.
