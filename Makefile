@@ -5,7 +5,7 @@ include flow/config.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts route final gds views signoff early \
-	check-floorplan check-floorplan-fault clock-report trunk-report picture pin-order tool-versions clean-flow
+	check-floorplan check-floorplan-fault clock-report trunk-report picture pin-order power-sources tool-versions clean-flow
 
 all: final gds views
 
@@ -84,7 +84,7 @@ $(VIEW_DIR)/.done: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/venc.gds flow/views.tcl
 check-floorplan: $(FLOW_DIR)/5_scan_stitch.odb
 	FLOOR_DB=$(FLOW_DIR)/5_scan_stitch.odb $(call pnr_script,flow/check_floorplan.tcl)
 clock-report: $(FLOW_DIR)/9_final.odb
-	CLOCK_DB=$(FLOW_DIR)/9_final.odb $(call pnr_script,flow/scripts/clock_report.tcl)
+	CLOCK_DB=$(FLOW_DIR)/9_final.odb CLOCK_SPEF=$(FLOW_DIR)/9_final_slow.spef $(call pnr_script,flow/scripts/clock_report.tcl)
 trunk-report: $(FLOW_DIR)/9_final.odb
 	python3 flow/scripts/trunk_report.py --def $(FLOW_DIR)/9_final.def --trunk $(FLOW_DIR)/clock_trunk.tcl \
 	  | tee $(FLOW_DIR)/reports/trunk_report.txt
@@ -104,6 +104,11 @@ signoff: final gds views
 picture: $(FLOW_DIR)/9_final.odb flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/9_final.def PICTURE_PNG=runs/venc_layout.png \
 	  PICTURE_WIDTH=800 openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+
+# Supply feed points for sign-off from the grid's strap ends; written into
+# signoff/venc.toml, which is committed
+power-sources: $(FLOW_DIR)/2_pdn.odb
+	python3 flow/scripts/power_sources.py $(FLOW_DIR)/2_pdn.def signoff/venc.toml
 
 # Edge pin order from the RTL's ports; the output is committed
 pin-order:

@@ -7,6 +7,7 @@ if {![info exists stage_sdc]} {
     set stage_sdc constraints/venc_func.sdc
 }
 set flow_dir $::env(FLOW_DIR)
+file mkdir $flow_dir/reports
 
 # Read the two corners that the flow repairs at
 # The slow corner is the aged one; hold is also repaired at the fast one.

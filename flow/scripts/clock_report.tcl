@@ -1,7 +1,7 @@
 # Clock insertion delay and skew report of venc
 
-# Reads the final database at the aged slow corner alone, with its extracted
-# parasitics, and times the clock's late arrival at every register and SRAM
+# Reads a database at the aged slow corner alone, with its extracted
+# parasitics (CLOCK_SPEF) or estimated ones, and times the clock's late arrival at every register and SRAM
 # clock pin. Exits 1 if any pin is later than 4.5 ns or has no clock.
 source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
@@ -13,7 +13,13 @@ read_db $::env(CLOCK_DB)
 set clock_tree_built 1
 read_sdc constraints/venc_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/9_final_slow.spef
+# Read the extracted parasitics, or estimate them on a stage before routing
+if {[info exists ::env(CLOCK_SPEF)]} {
+    read_spef $::env(CLOCK_SPEF)
+} else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # Collect the register and SRAM clock pins
 set pins [all_registers -clock_pins]
