@@ -57,6 +57,7 @@ if build_bench input venc_input_tb "$rtl/venc_clock_gate.sv" "$rtl/venc_input_sa
   run_bench input random
   run_bench input stalls +stalls
   run_bench input skips +skips
+  run_bench input full +full
 fi
 
 # Control unit and neighbour arbiter

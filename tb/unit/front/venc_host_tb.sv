@@ -225,11 +225,54 @@ module venc_host_tb;
     count_coded <= pipeline_on && busy;
   end
 
+  // Count every event and start at both ends of its crossing
+  // An end must never see more than the other sent, whatever the resets do.
+  int hclk_frame_events = 0;
+  int hclk_error_events = 0;
+  int error_events = 0;
+  int ctrl_starts = 0;
+  logic counting = 1'b0;
+
+  always @(posedge hclk) begin
+    if (counting && dut.u_regs.events[0]) begin
+      hclk_frame_events++;
+      if (hclk_frame_events > frame_events) begin
+        fail("frame_done event that the core never raised");
+      end
+    end
+    if (counting && dut.u_regs.events[1]) begin
+      hclk_error_events++;
+      if (hclk_error_events > error_events) begin
+        fail("config_error event that the core never raised");
+      end
+    end
+    if (ahb_hsel && ahb_htrans[1] && ahb_hready_seen && ahb_hwrite && ahb_haddr == A_CTRL) begin
+      ctrl_writes_pending = 1'b1;
+    end
+    if (ctrl_writes_pending && ahb_hreadyout && !ahb_hsel) begin
+      ctrl_writes_pending = 1'b0;
+      if (ahb_hwdata[0]) begin
+        ctrl_starts++;
+      end
+    end
+  end
+
+  logic ahb_hready_seen;
+  logic ctrl_writes_pending = 1'b0;
+
+  assign ahb_hready_seen = ahb_hreadyout;
+
   always @(posedge clk) begin
+    if (ev_config_error) begin
+      error_events++;
+    end
+    if (counting && cmd_valid && cmd_start && start_pulses >= ctrl_starts + 1) begin
+      fail("start that no CTRL write asked for");
+    end
     if (ev_frame_done) begin
       frame_events++;
     end
-    if (cmd_valid && cmd_start) begin
+    if (counting && cmd_valid && cmd_start) begin
       start_pulses++;
     end
   end
@@ -579,6 +622,14 @@ module venc_host_tb;
     pending = 0;
     rst_n = 1'b1;
 
+    // STATUS never shows the old run after release
+    for (int i = 0; i < 20; i++) begin
+      read_value(A_STATUS, value);
+      if (value[0]) begin
+        fail("STATUS.busy after a core reset of an idle core");
+      end
+    end
+
     // A command in the first cycle after release may be refused once
     command(32'h0, error_seen, wait_count);
     wait_hclk(4);
@@ -604,7 +655,7 @@ module venc_host_tb;
     int   wait_count;
     logic [31:0] value;
     int   done_before;
-    configure(4, 4, 4);
+    configure(4, 4, 0);
     command(32'h1, error_seen, wait_count);
     done_before = frames_done;
     wait_hclk(50);
@@ -633,10 +684,23 @@ module venc_host_tb;
     read_expect(A_SKIP, 32'h4321);
     read_expect(A_WIDTH, 32'h0);
     read_expect(A_IRQ_ENABLE, 32'h0);
+    wait_hclk(200);
+    if (!busy) begin
+      fail("core stopped after a host reset");
+    end
+    read_expect(A_STATUS, 32'h1);
+    read_value(A_FRAMES_DONE, value);
+    if (value > 32'(frames_done) || value + 1 < 32'(frames_done) || value == 0) begin
+      fail($sformatf("FRAMES_DONE %0d after a host reset, core %0d", value, frames_done));
+    end
+    command(32'h2, error_seen, wait_count);
     wait (!busy);
     wait_hclk(30);
     read_expect(A_STATUS, 32'h0);
-    read_expect(A_FRAMES_DONE, 32'd4);
+    read_value(A_FRAMES_DONE, value);
+    if (value != 32'(frames_done)) begin
+      fail("FRAMES_DONE differs from the core after the stop");
+    end
     $display("host reset alone checked");
   endtask
 
@@ -793,6 +857,7 @@ module venc_host_tb;
     #1;
     hresetn = 1'b1;
     wait_hclk(4);
+    counting = 1'b1;
     test_map();
     test_run();
     test_core_reset();

@@ -82,6 +82,8 @@ module venc_input_tb;
   logic [31:0] mem_high [512];
   int          errors = 0;
   int          released = 0;
+  int          started = 0;
+  int          full_seen = 0;
   int          coded_pulses = 0;
   int          skipped_pulses = 0;
   int          expect_skipped = 0;
@@ -212,6 +214,14 @@ module venc_input_tb;
           end
           if (b == 0) begin
             first_beat_cycle[n] = int'(cycle);
+            started++;
+            if (started - released > 8) begin
+              $display("ERROR MB %0d taken with eight slots in use", n);
+              errors++;
+            end
+            if (started - released == 8) begin
+              full_seen++;
+            end
           end
         end
       end
@@ -342,6 +352,9 @@ module venc_input_tb;
     if ($test$plusargs("skips")) begin
       mode = 1;
     end
+    if ($test$plusargs("full")) begin
+      hold_max = 400;
+    end
     build_frames();
     repeat (10) @(posedge clk);
     rst_n = 1'b1;
@@ -367,6 +380,11 @@ module venc_input_tb;
       end
     end
     $display("FIGURE input_p_mb_cycles %0d", worst);
+    $display("all eight slots in use at %0d MB starts", full_seen);
+    if ($test$plusargs("full") && full_seen == 0) begin
+      $display("ERROR the slots never filled");
+      errors++;
+    end
     if (mode == 1 && worst > 64) begin
       $display("ERROR P-frame MB takes %0d cycles at the input", worst);
       errors++;
