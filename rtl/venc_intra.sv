@@ -111,10 +111,8 @@ module venc_intra
   typedef enum logic [3:0] {
     ST_IDLE,
     ST_QP,
-    ST_WAIT,
     ST_INIT,
     ST_RUN,
-    ST_DECIDE,
     ST_EDGE,
     ST_WRITE
   } state_t;
@@ -158,6 +156,13 @@ module venc_intra
 
   logic        accept;
   logic        start_mb;
+  logic        start_fast;
+  logic        start_slow;
+  logic        init_now;
+  logic        writes_ready;
+  logic        mb_exit;
+  logic        pcm_now;
+  logic        accepted;
   logic        resources_ok;
 
   // Neighbour pixels of the MB
@@ -272,6 +277,7 @@ module venc_intra
   logic [3:0]           pred_mode;
   logic [8:0]           cand;
   logic [7:0]           dc4;
+  logic                 c0_on_time;
 
   logic [15:0][3:0]     blk_mode;
   logic [15:0]          prev_flag;
@@ -284,8 +290,8 @@ module venc_intra
   always_comb begin
     logic bypass_left;
     logic bypass_right;
-    bypass_left = rr_i4 && blk[0];
-    bypass_right = rr_i4 && (blk[1:0] == 2'b10) && !blk[4];
+    bypass_left = c0_on_time && blk[0];
+    bypass_right = c0_on_time && (blk[1:0] == 2'b10);
     blk_above = (by != 2'd0) || avail_above;
     blk_left = (bx != 2'd0) || avail_left;
     if (bx != 2'd0 && by != 2'd0) begin
@@ -420,8 +426,8 @@ module venc_intra
   logic [1:0]       src_row_index;
   logic [31:0]      src_row_now;
 
-  assign src_row_live = i4_active && (sc >= 5'd2) && (sc <= 5'd5);
-  assign src_row_index = 2'(sc - 5'd2);
+  assign src_row_live = i4_active && (sc >= 5'd1) && (sc <= 5'd4);
+  assign src_row_index = 2'(sc - 5'd1);
   assign src_row_now = bx[0] ? src_p1_rdata[63:32] : src_p1_rdata[31:0];
 
   always_ff @(posedge gclk_run) begin
@@ -441,7 +447,8 @@ module venc_intra
     logic [1:0] row;
     logic [1:0] group;
     logic       rec;
-    logic       buffer;
+    logic       copy;
+    logic       second;
   } window_t;
 
   window_t     win_now;
@@ -453,11 +460,18 @@ module venc_intra
   logic [1:0]  win_row;
   logic        win_active;
   logic [5:0]  score_item;
-  logic [4:0]  job_item;
+  logic [3:0]  fwd_item;
+  logic [3:0]  rec_item;
+  logic [2:0]  copy_item;
   logic        score_ok;
-  logic        job_ok;
+  logic        fwd_ok;
+  logic        rec_ok;
+  logic        copy_ok;
+  logic        rec_into_fwd;
+  window_t     copy_pick;
   window_t     score_pick;
-  window_t     job_pick;
+  window_t     fwd_pick;
+  window_t     rec_pick;
 
   // Scoring and job bookkeeping
   logic        luma_ready;
@@ -474,23 +488,14 @@ module venc_intra
   logic        i16_decide_now;
   logic        ch_decide_now;
 
-  // Pair buffers
-  logic [1:0]                 pb_full;
-  logic [1:0]                 pb_busy;
-  logic [1:0][1:0]            pb_kind;
-  logic [1:0][2:0]            pb_pair;
-  logic [1:0]                 pb_rec;
-  logic [1:0][3:0][7:0][7:0]  pb_src;
-  logic [1:0][3:0][7:0][7:0]  pb_pred;
-  logic                       pb_head;
-  logic                       pb_tail;
-  logic                       pb_half;
-  logic [3:0]                 pb_sc_count;
+  // Pair buffers: first passes in one, second passes in the other
+  logic                       fwd_busy;
+  logic                       rec_busy;
   logic                       side_job_valid;
   logic                       side_job_take;
-  logic                       pb_release;
-  logic                       pb_release_wait;
   logic [5:0]                 side_jobs_taken;
+  logic [4:0]                 i16_fwd_taken;
+  logic [3:0]                 ch_fwd_taken;
   logic [4:0]                 side_rr_count;
 
   always_comb begin
@@ -507,7 +512,7 @@ module venc_intra
       pair = 3'(pair_item);
     end else begin
       kind = (pair_item >= 10) ? 2'd2 : 2'd1;
-      pair = 3'((pair_item - 8) % 2);
+      pair = 3'(pair_item % 2);
     end
     score_pick = '0;
     score_pick.valid = 1'b1;
@@ -518,53 +523,68 @@ module venc_intra
     score_ok = (item < SCORE_ITEMS) && ((pair_item < 8) ? luma_ready : chroma_ready);
   end
 
+  // Job pairs in order: eight luma pairs, then Cb and Cr, in each buffer
   always_comb begin
-    int item;
-    item = int'(job_item);
-    job_pick = '0;
-    job_pick.valid = 1'b1;
-    job_pick.buffer = pb_tail;
-    if (item < 8) begin
-      job_pick.kind = 2'd0;
-      job_pick.pair = 3'(item);
-      job_ok = i16_decided;
-    end else if (item < 12) begin
-      job_pick.kind = (item >= 10) ? 2'd2 : 2'd1;
-      job_pick.pair = 3'((item - 8) % 2);
-      job_ok = ch_decided;
-    end else if (item < 20) begin
-      job_pick.kind = 2'd0;
-      job_pick.pair = 3'(item - 12);
-      job_pick.rec = 1'b1;
-      job_ok = i16_decided;
+    fwd_pick = '0;
+    fwd_pick.valid = 1'b1;
+    rec_pick = '0;
+    rec_pick.valid = 1'b1;
+    rec_pick.rec = 1'b1;
+    if (fwd_item < 4'd8) begin
+      fwd_pick.kind = 2'd0;
+      fwd_pick.pair = fwd_item[2:0];
+      fwd_ok = i16_decided;
     end else begin
-      job_pick.kind = (item >= 22) ? 2'd2 : 2'd1;
-      job_pick.pair = 3'((item - 20) % 2);
-      job_pick.rec = 1'b1;
-      job_ok = ch_decided && (item < 24);
+      fwd_pick.kind = fwd_item[1] ? 2'd2 : 2'd1;
+      fwd_pick.pair = {2'd0, fwd_item[0]};
+      fwd_ok = ch_decided && (fwd_item < 4'd12);
     end
-    job_ok = job_ok && !pb_busy[pb_tail];
+    if (rec_item < 4'd8) begin
+      rec_pick.kind = 2'd0;
+      rec_pick.pair = rec_item[2:0];
+      rec_ok = (i16_fwd_taken == 5'd16);
+    end else begin
+      rec_pick.kind = rec_item[1] ? 2'd2 : 2'd1;
+      rec_pick.pair = {2'd0, rec_item[0]};
+      rec_ok = (ch_fwd_taken == 4'd8) && (rec_item < 4'd12);
+    end
+    // Second passes also take the first-pass buffer once every first pass has left it
+    rec_into_fwd = rec_busy && (fwd_item == 4'd12) && !fwd_busy;
+    rec_pick.second = rec_into_fwd;
+    fwd_ok = fwd_ok && !fwd_busy;
+    rec_ok = rec_ok && (!rec_busy || rec_into_fwd);
+
+    // Chroma source rows for the I_PCM copy, through the second-pass buffer while it is idle
+    copy_pick = '0;
+    copy_pick.valid = 1'b1;
+    copy_pick.copy = 1'b1;
+    copy_pick.rec = 1'b1;
+    copy_pick.kind = copy_item[1] ? 2'd2 : 2'd1;
+    copy_pick.pair = {2'd0, copy_item[0]};
+    copy_ok = (copy_item < 3'd4) && !rec_busy;
   end
 
-  // Pick the work of a window at its first cycle and repeat it for four rows
+  // Pick the work of a window in the cycle before its first read, then repeat it for four rows
   assign win_start = (state == ST_RUN) && !hold &&
-                     ((sc == 5'(S_WIN)) || (sc == 5'(S_WIN + 4)) ||
-                      (sc == 5'(S_WIN + 8)) || (sc == 5'(S_WIN + 12)));
+                     ((sc == 5'(S_WIN - 2)) || (sc == 5'(S_WIN + 2)) ||
+                      (sc == 5'(S_WIN + 6)) || (sc == 5'(S_WIN + 10)));
 
   always_comb begin
     win_issue = '0;
     if (win_start) begin
-      if (score_ok) begin
+      if (fwd_ok) begin
+        win_issue = fwd_pick;
+      end else if (rec_ok) begin
+        win_issue = rec_pick;
+      end else if (score_ok) begin
         win_issue = score_pick;
-      end else if (job_ok) begin
-        win_issue = job_pick;
+      end else if (copy_ok) begin
+        win_issue = copy_pick;
       end
     end
-    win_now = win_start ? win_issue : win_hold;
-    win_now.row = win_start ? 2'd0 : win_row;
-    if (!win_active && !win_start) begin
-      win_now.valid = 1'b0;
-    end
+    win_now = win_hold;
+    win_now.row = win_row;
+    win_now.valid = win_active;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -579,7 +599,7 @@ module venc_intra
       win_d2 <= win_d1;
       if (win_start) begin
         win_hold <= win_issue;
-        win_row <= win_issue.valid ? 2'd1 : 2'd0;
+        win_row <= 2'd0;
         win_active <= win_issue.valid;
       end else if (win_active) begin
         win_row <= win_row + 2'd1;
@@ -654,6 +674,8 @@ module venc_intra
   // SATD lanes
   // ------------------------------------------------------------------
   logic [LANES-1:0][16:0]  lane_cost;
+  logic [31:0]             lane_src_lo;
+  logic [31:0]             lane_src_hi;
   logic [8:0][16:0]        cost_store;
   logic                    score_feed;
 
@@ -663,16 +685,16 @@ module venc_intra
     logic        task_ok;
     logic        task_half;
     logic [1:0]  task_mode;
-    logic        i4_feed;
-    logic [3:0]  i4_mode_l1;
-    logic [3:0]  i4_mode_l4;
-    logic        i4_l4;
+    logic        i4_load;
+    logic [3:0]  i4_mode_load;
+    logic        i4_extra_now;
+    logic [3:0]  i4_mode_extra;
     logic [31:0] i4_row;
-    logic        row_valid;
-    logic [1:0]  row_index;
-    logic [31:0] row_src;
-    logic [31:0] row_pred;
+    logic        feed_valid;
+    logic        feed_half;
+    logic [1:0]  feed_index;
     logic [10:0] extra;
+    logic [31:0] row_src;
 
     // Task of this lane in a scoring window
     always_comb begin
@@ -683,60 +705,74 @@ module venc_intra
       task_mode = 2'(t % 4);
     end
 
-    // Row of this lane's 4x4 mode, one cycle ahead of the lane
-    always_ff @(posedge gclk_run) begin
-      if (i4_active && sc >= 5'd1 && sc <= 5'(4 * PASSES)) begin
-        for (int p = 0; p < PASSES; p++) begin
-          if (int'(sc) - 1 >= 4 * p && int'(sc) - 1 < 4 * p + 4 && p * LANES + i < 9) begin
-            i4_row <= pred_all[p * LANES + i][4 * ((int'(sc) - 1) % 4) +: 4];
-          end
-        end
-      end
-    end
-
+    // Rows of this lane's 4x4 modes and the cost stage of each pass
     always_comb begin
-      i4_mode_l1 = 4'(((int'(sc) - 2) / 4) * LANES + i);
-      i4_feed = i4_active && (sc >= 5'd2) && (sc <= 5'(4 * PASSES + 1)) && (i4_mode_l1 < 4'd9);
-      i4_l4 = 1'b0;
-      i4_mode_l4 = 4'd0;
+      i4_load = 1'b0;
+      i4_mode_load = 4'd0;
+      i4_extra_now = 1'b0;
+      i4_mode_extra = 4'd0;
       for (int p = 0; p < PASSES; p++) begin
-        if (int'(sc) == 8 + 4 * p && p * LANES + i < 9) begin
-          i4_l4 = (state == ST_RUN) && (blk < 5'd16);
-          i4_mode_l4 = 4'(p * LANES + i);
+        if (int'(sc) - 1 >= 4 * p && int'(sc) - 1 < 4 * p + 4 && p * LANES + i < 9) begin
+          i4_load = i4_active;
+          i4_mode_load = 4'(p * LANES + i);
+        end
+        if (int'(sc) == 7 + 4 * p && p * LANES + i < 9) begin
+          i4_extra_now = (state == ST_RUN) && (blk < 5'd16);
+          i4_mode_extra = 4'(p * LANES + i);
         end
       end
     end
 
-    always_comb begin
+    // Load the lane's row registers one cycle ahead of the lane
+    always_ff @(posedge gclk_run) begin
       if (score_feed && task_ok) begin
-        row_valid = 1'b1;
-        row_index = win_d2.row;
-        row_src = task_half ? src_p1_rdata[63:32] : src_p1_rdata[31:0];
-        row_pred = task_half ? side_pred[task_mode][7:4] : side_pred[task_mode][3:0];
-      end else begin
-        row_valid = i4_feed;
-        row_index = 2'(sc - 5'd2);
-        row_src = (sc <= 5'd5) ? src_row_now : src_buf[2'(sc - 5'd2)];
-        row_pred = i4_row;
-      end
-      if (i4_l4) begin
-        extra = (i4_mode_l4 == pred_mode) ? {3'd0, lambda, 1'b0} : {1'b0, lambda, 3'd0};
-      end else begin
-        extra = 11'd0;
+        i4_row <= task_half ? side_pred[task_mode][7:4] : side_pred[task_mode][3:0];
+      end else if (i4_load) begin
+        i4_row <= pred_all[i4_mode_load][4 * ((int'(sc) - 1) % 4) +: 4];
       end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        feed_valid <= 1'b0;
+      end else begin
+        feed_valid <= (score_feed && task_ok) || i4_load;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      feed_index <= (score_feed && task_ok) ? win_d2.row : 2'(sc - 5'd1);
+      feed_half <= score_feed && task_ok && task_half;
+      if (i4_extra_now) begin
+        extra <= (i4_mode_extra == pred_mode) ? {3'd0, lambda, 1'b0} : {1'b0, lambda, 3'd0};
+      end else begin
+        extra <= 11'd0;
+      end
+    end
+
+    assign row_src = feed_half ? lane_src_hi : lane_src_lo;
 
     venc_satd_lane u_lane (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .row_valid(row_valid),
-      .row_index(row_index),
+      .row_valid(feed_valid),
+      .row_index(feed_index),
       .row_src(row_src),
-      .row_pred(row_pred),
+      .row_pred(i4_row),
       .cost_extra(extra),
       .cost(lane_cost[i])
     );
+  end
+
+  // Source rows shared by the lanes: a window's two halves, or the block's row
+  always_ff @(posedge gclk_run) begin
+    if (score_feed) begin
+      lane_src_lo <= src_p1_rdata[31:0];
+      lane_src_hi <= src_p1_rdata[63:32];
+    end else if (i4_active && sc >= 5'd1 && sc <= 5'(4 * PASSES)) begin
+      lane_src_lo <= (sc <= 5'd4) ? src_row_now : src_buf[2'(sc - 5'd1)];
+    end
   end
 
   // Keep the costs of earlier passes
@@ -756,18 +792,17 @@ module venc_intra
   // 4x4 mode decision and job
   // ------------------------------------------------------------------
   logic [8:0][16:0] mode_cost;
-  logic [2:0][16:0] group_cost;
-  logic [2:0][3:0]  group_mode;
-  logic [2:0]       group_ok;
-  logic [2:0][16:0] group_cost_reg;
-  logic [2:0][3:0]  group_mode_reg;
-  logic [2:0]       group_ok_reg;
-  logic [2:0][15:0][7:0] group_pred;
+  logic [8:0][16:0] cost_reg;
+  logic [8:0][8:0]  beats_now;
+  logic [8:0][8:0]  beats;
+  logic [8:0]       winner;
   logic [3:0]       best_mode;
   logic [16:0]      best_cost;
   logic [15:0][7:0] best_pred;
   logic [19:0]      cost_i4;
+  logic             gclk_cmp;
 
+  // Compare every pair of modes at once; a candidate beats a later mode on a tie
   always_comb begin
     for (int m = 0; m < 9; m++) begin
       if (m >= (PASSES - 1) * LANES) begin
@@ -776,66 +811,43 @@ module venc_intra
         mode_cost[m] = cost_store[m];
       end
     end
-    for (int g = 0; g < 3; g++) begin
-      if (cand[3 * g] && (!cand[3 * g + 1] || mode_cost[3 * g] <= mode_cost[3 * g + 1]) &&
-          (!cand[3 * g + 2] || mode_cost[3 * g] <= mode_cost[3 * g + 2])) begin
-        group_cost[g] = mode_cost[3 * g];
-        group_mode[g] = 4'(3 * g);
-      end else if (cand[3 * g + 1] && (!cand[3 * g + 2] || mode_cost[3 * g + 1] <= mode_cost[3 * g + 2])) begin
-        group_cost[g] = mode_cost[3 * g + 1];
-        group_mode[g] = 4'(3 * g + 1);
-      end else begin
-        group_cost[g] = mode_cost[3 * g + 2];
-        group_mode[g] = 4'(3 * g + 2);
+    for (int m = 0; m < 9; m++) begin
+      for (int n = 0; n < 9; n++) begin
+        if (m == n) begin
+          beats_now[m][n] = cand[m];
+        end else if (m < n) begin
+          beats_now[m][n] = cand[m] && (!cand[n] || mode_cost[m] <= mode_cost[n]);
+        end else begin
+          beats_now[m][n] = cand[m] && (!cand[n] || mode_cost[m] < mode_cost[n]);
+        end
       end
-      group_ok[g] = cand[3 * g] || cand[3 * g + 1] || cand[3 * g + 2];
     end
   end
 
-  always_ff @(posedge gclk_run) begin
-    if (i4_active && sc == 5'(S_CMP)) begin
-      group_cost_reg <= group_cost;
-      group_mode_reg <= group_mode;
-      group_ok_reg <= group_ok;
-    end
+  venc_clock_gate u_gate_cmp (
+    .clk(clk),
+    .enable(i4_active && sc == 5'(S_CMP)),
+    .test_enable(scan_en),
+    .gclk(gclk_cmp)
+  );
+
+  always_ff @(posedge gclk_cmp) begin
+    beats <= beats_now;
+    cost_reg <= mode_cost;
   end
 
-  for (genvar g = 0; g < 3; g++) begin : g_group_pred
-    venc_intra_pred4 u_pred (
-      .mode(group_mode_reg[g]),
-      .edge_pix(edge_reg),
-      .tap3(tap3_reg),
-      .tap2(tap2_reg),
-      .dc(dc4),
-      .pred(group_pred[g])
-    );
-  end
-
+  // Select the winner's cost and prediction one-hot
   always_comb begin
-    logic [16:0] c0;
-    logic [16:0] c1;
-    logic [16:0] c2;
-    logic v0;
-    logic v1;
-    logic v2;
-    c0 = group_cost_reg[0];
-    c1 = group_cost_reg[1];
-    c2 = group_cost_reg[2];
-    v0 = group_ok_reg[0];
-    v1 = group_ok_reg[1];
-    v2 = group_ok_reg[2];
-    if (v0 && (!v1 || c0 <= c1) && (!v2 || c0 <= c2)) begin
-      best_mode = group_mode_reg[0];
-      best_cost = c0;
-      best_pred = group_pred[0];
-    end else if (v1 && (!v2 || c1 <= c2)) begin
-      best_mode = group_mode_reg[1];
-      best_cost = c1;
-      best_pred = group_pred[1];
-    end else begin
-      best_mode = group_mode_reg[2];
-      best_cost = c2;
-      best_pred = group_pred[2];
+    best_mode = 4'd0;
+    best_cost = 17'd0;
+    best_pred = '0;
+    for (int m = 0; m < 9; m++) begin
+      winner[m] = &beats[m];
+      if (winner[m]) begin
+        best_mode = best_mode | 4'(m);
+        best_cost = best_cost | cost_reg[m];
+        best_pred = best_pred | pred_all[m];
+      end
     end
   end
 
@@ -873,34 +885,39 @@ module venc_intra
     end
   end
 
+  logic [16:0] best_cost_reg;
+
   always_ff @(posedge clk) begin
-    if (state == ST_INIT) begin
+    if (i4_active && sc == 5'(S_JOB)) begin
+      best_cost_reg <= best_cost;
+    end
+    if (init_now) begin
       cost_i4 <= 20'(lambda) * 20'd24;
-    end else if (i4_active && sc == 5'(S_JOB)) begin
-      cost_i4 <= cost_i4 + {3'd0, best_cost};
+    end else if (i4_active && sc == 5'(S_JOB + 1)) begin
+      cost_i4 <= cost_i4 + {3'd0, best_cost_reg};
     end
   end
 
   // ------------------------------------------------------------------
   // Side scoring accumulation and the 16x16 and chroma decisions
   // ------------------------------------------------------------------
-  window_t score_pipe [4];
+  window_t score_pipe [5];
   window_t score_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int n = 0; n < 4; n++) begin
+      for (int n = 0; n < 5; n++) begin
         score_pipe[n] <= '0;
       end
     end else begin
       score_pipe[0] <= (score_feed && win_d2.row == 2'd3) ? win_d2 : '0;
-      for (int n = 1; n < 4; n++) begin
+      for (int n = 1; n < 5; n++) begin
         score_pipe[n] <= score_pipe[n - 1];
       end
     end
   end
 
-  assign score_done = score_pipe[3];
+  assign score_done = score_pipe[4];
 
   // Sum the lanes that scored each mode in the finished window
   logic [3:0][19:0] score_add;
@@ -917,16 +934,33 @@ module venc_intra
     end
   end
 
+  // Register the window's sums, then accumulate them
+  logic             score_sum_valid;
+  logic             score_sum_luma;
+  logic [3:0][19:0] score_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_sum_valid <= 1'b0;
+    end else begin
+      score_sum_valid <= score_done.valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (state == ST_INIT) begin
+    if (score_done.valid) begin
+      score_sum <= score_add;
+      score_sum_luma <= (score_done.kind == 2'd0);
+    end
+    if (init_now) begin
       acc16 <= '0;
       accc <= '0;
-    end else if (score_done.valid) begin
+    end else if (score_sum_valid) begin
       for (int m = 0; m < 4; m++) begin
-        if (score_done.kind == 2'd0) begin
-          acc16[m] <= acc16[m] + score_add[m];
+        if (score_sum_luma) begin
+          acc16[m] <= acc16[m] + score_sum[m];
         end else begin
-          accc[m] <= accc[m] + score_add[m];
+          accc[m] <= accc[m] + score_sum[m];
         end
       end
     end
@@ -936,11 +970,11 @@ module venc_intra
     if (!rst_n) begin
       luma_scored <= 5'd0;
       chroma_scored <= 5'd0;
-    end else if (state == ST_INIT) begin
+    end else if (init_now) begin
       luma_scored <= 5'd0;
       chroma_scored <= 5'd0;
-    end else if (score_done.valid) begin
-      if (score_done.kind == 2'd0) begin
+    end else if (score_sum_valid) begin
+      if (score_sum_luma) begin
         luma_scored <= luma_scored + 5'd1;
       end else begin
         chroma_scored <= chroma_scored + 5'd1;
@@ -948,143 +982,208 @@ module venc_intra
     end
   end
 
-  assign i16_decide_now = !i16_decided && (luma_scored == 5'(LUMA_ITEMS)) && (state == ST_RUN);
-  assign ch_decide_now = !ch_decided && (chroma_scored == 5'(SCORE_ITEMS - LUMA_ITEMS)) && (state == ST_RUN);
+  assign i16_decide_now = !i16_decided && !i16_pair_valid && (luma_scored == 5'(LUMA_ITEMS)) && (state == ST_RUN);
+  assign ch_decide_now = !ch_decided && !ch_pair_valid && (chroma_scored == 5'(SCORE_ITEMS - LUMA_ITEMS)) && (state == ST_RUN);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       i16_decided <= 1'b0;
       ch_decided <= 1'b0;
-    end else if (state == ST_INIT) begin
+      i16_pair_valid <= 1'b0;
+      ch_pair_valid <= 1'b0;
+    end else if (init_now) begin
       i16_decided <= 1'b0;
       ch_decided <= 1'b0;
+      i16_pair_valid <= 1'b0;
+      ch_pair_valid <= 1'b0;
     end else begin
-      if (i16_decide_now) begin
+      i16_pair_valid <= i16_decide_now;
+      ch_pair_valid <= ch_decide_now;
+      if (i16_pair_valid) begin
         i16_decided <= 1'b1;
       end
-      if (ch_decide_now) begin
+      if (ch_pair_valid) begin
         ch_decided <= 1'b1;
       end
     end
   end
 
-  // Lowest cost among the candidates, ties to the lower mode
+  // Lowest cost among the candidates, ties to the lower mode, in two steps
+  logic [3:0]       i16_ok;
+  logic [3:0]       ch_ok;
+  logic [1:0][1:0]  i16_pair_mode;
+  logic [1:0][19:0] i16_pair_cost;
+  logic [1:0]       i16_pair_ok;
+  logic [1:0][1:0]  ch_pair_mode;
+  logic [1:0][19:0] ch_pair_cost;
+  logic [1:0]       ch_pair_ok;
+  logic             i16_pair_valid;
+  logic             ch_pair_valid;
+
+  assign i16_ok = {avail_above && avail_left, 1'b1, avail_left, avail_above};
+  assign ch_ok = {avail_above && avail_left, avail_above, avail_left, 1'b1};
+
   always_ff @(posedge clk) begin
-    if (i16_decide_now) begin
-      logic [3:0] ok;
-      logic [1:0] pick;
-      logic [19:0] cost;
-      ok = {avail_above && avail_left, 1'b1, avail_left, avail_above};
-      pick = 2'd2;
-      cost = acc16[2];
-      for (int m = 0; m < 4; m++) begin
-        if (ok[m] && (acc16[m] < cost || (acc16[m] == cost && 2'(m) < pick))) begin
-          pick = 2'(m);
-          cost = acc16[m];
+    for (int h = 0; h < 2; h++) begin
+      if (i16_decide_now) begin
+        if (i16_ok[2 * h] && (!i16_ok[2 * h + 1] || acc16[2 * h] <= acc16[2 * h + 1])) begin
+          i16_pair_mode[h] <= 2'(2 * h);
+          i16_pair_cost[h] <= acc16[2 * h];
+        end else begin
+          i16_pair_mode[h] <= 2'(2 * h + 1);
+          i16_pair_cost[h] <= acc16[2 * h + 1];
         end
+        i16_pair_ok[h] <= i16_ok[2 * h] || i16_ok[2 * h + 1];
       end
-      i16_mode <= pick;
-      i16_cost <= cost;
+      if (ch_decide_now) begin
+        if (ch_ok[2 * h] && (!ch_ok[2 * h + 1] || accc[2 * h] <= accc[2 * h + 1])) begin
+          ch_pair_mode[h] <= 2'(2 * h);
+          ch_pair_cost[h] <= accc[2 * h];
+        end else begin
+          ch_pair_mode[h] <= 2'(2 * h + 1);
+          ch_pair_cost[h] <= accc[2 * h + 1];
+        end
+        ch_pair_ok[h] <= ch_ok[2 * h] || ch_ok[2 * h + 1];
+      end
     end
-    if (ch_decide_now) begin
-      logic [3:0] ok;
-      logic [1:0] pick;
-      logic [19:0] cost;
-      ok = {avail_above && avail_left, avail_above, avail_left, 1'b1};
-      pick = 2'd0;
-      cost = accc[0];
-      for (int m = 1; m < 4; m++) begin
-        if (ok[m] && accc[m] < cost) begin
-          pick = 2'(m);
-          cost = accc[m];
-        end
+    if (i16_pair_valid) begin
+      if (i16_pair_ok[0] && (!i16_pair_ok[1] || i16_pair_cost[0] <= i16_pair_cost[1])) begin
+        i16_mode <= i16_pair_mode[0];
+        i16_cost <= i16_pair_cost[0];
+      end else begin
+        i16_mode <= i16_pair_mode[1];
+        i16_cost <= i16_pair_cost[1];
       end
-      ch_mode <= pick;
+    end
+    if (ch_pair_valid) begin
+      if (ch_pair_ok[0] && (!ch_pair_ok[1] || ch_pair_cost[0] <= ch_pair_cost[1])) begin
+        ch_mode <= ch_pair_mode[0];
+      end else begin
+        ch_mode <= ch_pair_mode[1];
+      end
     end
   end
 
   // ------------------------------------------------------------------
   // Pair buffers and side jobs
   // ------------------------------------------------------------------
-  logic       gclk_pb;
-  logic       job_feed;
-  logic [1:0] job_mode_now;
+  logic         job_feed;
+  logic [63:0]  job_pred_row;
+  logic         fwd_job_valid;
+  job_kind_t    fwd_job_kind;
+  logic [3:0]   fwd_job_blk;
+  logic [127:0] fwd_job_pred;
+  logic [143:0] fwd_job_resid;
+  logic         rec_job_valid;
+  job_kind_t    rec_job_kind;
+  logic [3:0]   rec_job_blk;
+  logic [127:0] rec_job_pred;
+  logic [143:0] rec_job_resid;
+  logic         rec_offer;
+  logic         pick_rec;
+  logic         prefer_rec;
+  logic         fwd_take;
+  logic         rec_take;
+  logic         rec_sc_valid;
+  logic [7:0]   rec_sc_addr;
+  logic [31:0]  rec_sc_data;
+  logic         fwd_load;
+  logic         rec_load;
+  window_t      fwd_load_pick;
+  logic         luma_sc_busy;
+  logic [2:0]   luma_sc_count;
+  logic         sc_luma_take;
+  logic         sc_chroma_take;
 
   assign job_feed = win_d2.valid && !win_d2.score;
-  assign job_mode_now = (win_d2.kind == 2'd0) ? i16_mode : ch_mode;
 
-  venc_clock_gate u_gate_pb (
+  // Buffer of each job window
+  assign fwd_load = win_start && (fwd_ok || (!fwd_ok && rec_ok && rec_into_fwd));
+  assign fwd_load_pick = fwd_ok ? fwd_pick : rec_pick;
+  assign rec_load = win_start && !fwd_ok && ((rec_ok && !rec_into_fwd) || (!rec_ok && !score_ok && copy_ok));
+  assign job_pred_row = side_pred[(win_d2.kind == 2'd0) ? i16_mode : ch_mode];
+
+  venc_intra_pairbuf u_fwd_buffer (
     .clk(clk),
-    .enable(job_feed),
-    .test_enable(scan_en),
-    .gclk(gclk_pb)
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clear(init_now),
+    .load(fwd_load),
+    .load_kind(fwd_load_pick.kind),
+    .load_pair(fwd_load_pick.pair),
+    .load_rec(fwd_load_pick.rec),
+    .load_copy(1'b0),
+    .row_write(job_feed && (!win_d2.rec || win_d2.second)),
+    .row_index(win_d2.row),
+    .row_src(src_p1_rdata),
+    .row_pred(job_pred_row),
+    .busy(fwd_busy),
+    .job_valid(fwd_job_valid),
+    .job_kind(fwd_job_kind),
+    .job_blk(fwd_job_blk),
+    .job_pred(fwd_job_pred),
+    .job_resid(fwd_job_resid),
+    .job_take(fwd_take),
+    .sc_valid(),
+    .sc_addr(),
+    .sc_data(),
+    .sc_take(1'b0)
   );
 
-  always_ff @(posedge gclk_pb) begin
-    if (job_feed) begin
-      pb_src[win_d2.buffer][win_d2.row] <= src_p1_rdata;
-      pb_pred[win_d2.buffer][win_d2.row] <= side_pred[job_mode_now];
-      pb_kind[win_d2.buffer] <= win_d2.kind;
-      pb_pair[win_d2.buffer] <= win_d2.pair;
-      pb_rec[win_d2.buffer] <= win_d2.rec;
-    end
-  end
+  venc_intra_pairbuf u_rec_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clear(init_now),
+    .load(rec_load),
+    .load_kind(win_issue.kind),
+    .load_pair(win_issue.pair),
+    .load_rec(1'b1),
+    .load_copy(win_issue.copy),
+    .row_write(job_feed && win_d2.rec && !win_d2.second),
+    .row_index(win_d2.row),
+    .row_src(src_p1_rdata),
+    .row_pred(job_pred_row),
+    .busy(rec_busy),
+    .job_valid(rec_job_valid),
+    .job_kind(rec_job_kind),
+    .job_blk(rec_job_blk),
+    .job_pred(rec_job_pred),
+    .job_resid(rec_job_resid),
+    .job_take(rec_take),
+    .sc_valid(rec_sc_valid),
+    .sc_addr(rec_sc_addr),
+    .sc_data(rec_sc_data),
+    .sc_take(sc_chroma_take)
+  );
 
-  // Chroma source words of a forward chroma pair go out on the copy port
-  logic       pb_needs_sc;
-  logic       pb_sc_done;
-  logic       luma_sc_busy;
-  logic [2:0] luma_sc_count;
-  logic       sc_luma_take;
-  logic       sc_chroma_take;
-
-  assign pb_needs_sc = pb_full[pb_head] && (pb_kind[pb_head] != 2'd0) && !pb_rec[pb_head];
-  assign pb_sc_done = !pb_needs_sc || (pb_sc_count == 4'd8);
-  assign side_job_valid = pb_full[pb_head] && !i4_job_valid && !pb_release_wait;
+  // Offer the two buffers in turn while both wait: each has its own bottleneck in
+  // the reconstruction unit, so a refused job in one must not hold up the other
+  assign rec_offer = rec_job_valid;
+  assign pick_rec = rec_offer && (!fwd_job_valid || prefer_rec);
+  assign side_job_valid = (fwd_job_valid || rec_offer) && !i4_job_valid;
   assign side_job_take = side_job_valid && rj_ready;
-
-  assign pb_release = pb_full[pb_head] && pb_release_wait && pb_sc_done;
+  assign fwd_take = side_job_take && !pick_rec;
+  assign rec_take = side_job_take && pick_rec;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pb_full <= 2'b00;
-      pb_busy <= 2'b00;
-      pb_head <= 1'b0;
-      pb_tail <= 1'b0;
-      pb_half <= 1'b0;
-      pb_release_wait <= 1'b0;
-      pb_sc_count <= 4'd0;
-    end else if (state == ST_INIT) begin
-      pb_full <= 2'b00;
-      pb_busy <= 2'b00;
-      pb_head <= 1'b0;
-      pb_tail <= 1'b0;
-      pb_half <= 1'b0;
-      pb_release_wait <= 1'b0;
-      pb_sc_count <= 4'd0;
+      prefer_rec <= 1'b0;
+      i16_fwd_taken <= 5'd0;
+      ch_fwd_taken <= 4'd0;
+    end else if (init_now) begin
+      prefer_rec <= 1'b0;
+      i16_fwd_taken <= 5'd0;
+      ch_fwd_taken <= 4'd0;
     end else begin
-      if (win_start && !score_ok && job_ok) begin
-        pb_busy[pb_tail] <= 1'b1;
-        pb_tail <= !pb_tail;
+      if (!side_job_take) begin
+        prefer_rec <= !prefer_rec;
       end
-      if (job_feed && win_d2.row == 2'd3) begin
-        pb_full[win_d2.buffer] <= 1'b1;
+      if (fwd_take && fwd_job_kind == JOB_I16_FWD) begin
+        i16_fwd_taken <= i16_fwd_taken + 5'd1;
       end
-      if (side_job_take) begin
-        pb_half <= !pb_half;
-        if (pb_half) begin
-          pb_release_wait <= 1'b1;
-        end
-      end
-      if (sc_chroma_take) begin
-        pb_sc_count <= pb_sc_count + 4'd1;
-      end
-      if (pb_release) begin
-        pb_full[pb_head] <= 1'b0;
-        pb_busy[pb_head] <= 1'b0;
-        pb_head <= !pb_head;
-        pb_release_wait <= 1'b0;
-        pb_sc_count <= 4'd0;
+      if (fwd_take && fwd_job_kind == JOB_CH_FWD) begin
+        ch_fwd_taken <= ch_fwd_taken + 4'd1;
       end
     end
   end
@@ -1092,52 +1191,32 @@ module venc_intra
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       score_item <= 6'd0;
-      job_item <= 5'd0;
-    end else if (state == ST_INIT) begin
+      fwd_item <= 4'd0;
+      rec_item <= 4'd0;
+      copy_item <= 3'd0;
+    end else if (init_now) begin
       score_item <= 6'd0;
-      job_item <= 5'd0;
+      fwd_item <= 4'd0;
+      rec_item <= 4'd0;
+      copy_item <= 3'd0;
     end else if (win_start) begin
-      if (score_ok) begin
+      if (fwd_ok) begin
+        fwd_item <= fwd_item + 4'd1;
+      end else if (rec_ok) begin
+        rec_item <= rec_item + 4'd1;
+      end else if (score_ok) begin
         score_item <= score_item + 6'd1;
-      end else if (job_ok) begin
-        job_item <= job_item + 5'd1;
+      end else if (copy_ok) begin
+        copy_item <= copy_item + 3'd1;
       end
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Job output
-  // ------------------------------------------------------------------
-  logic [127:0] side_pred_out;
-  logic [143:0] side_resid_out;
-  job_kind_t    side_kind;
-  logic [3:0]   side_blk;
-
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      for (int c = 0; c < 4; c++) begin
-        logic [7:0] p;
-        logic [7:0] s;
-        p = pb_pred[pb_head][r][4 * pb_half + c];
-        s = pb_src[pb_head][r][4 * pb_half + c];
-        side_pred_out[8*(4*r + c) +: 8] = p;
-        side_resid_out[9*(4*r + c) +: 9] = 9'({1'b0, s}) - 9'({1'b0, p});
-      end
-    end
-    if (pb_kind[pb_head] == 2'd0) begin
-      side_kind = pb_rec[pb_head] ? JOB_I16_REC : JOB_I16_FWD;
-      side_blk = {pb_pair[pb_head], pb_half};
-    end else begin
-      side_kind = pb_rec[pb_head] ? JOB_CH_REC : JOB_CH_FWD;
-      side_blk = {1'b0, pb_kind[pb_head] == 2'd2, pb_pair[pb_head][0], pb_half};
     end
   end
 
   assign rj_valid = i4_job_valid || side_job_valid;
-  assign rj_kind = i4_job_valid ? JOB_I4 : side_kind;
-  assign rj_blk = i4_job_valid ? i4_job_blk : side_blk;
-  assign rj_pred = i4_job_valid ? i4_job_pred : side_pred_out;
-  assign rj_resid = i4_job_valid ? i4_job_resid : side_resid_out;
+  assign rj_kind = i4_job_valid ? JOB_I4 : (pick_rec ? rec_job_kind : fwd_job_kind);
+  assign rj_blk = i4_job_valid ? i4_job_blk : (pick_rec ? rec_job_blk : fwd_job_blk);
+  assign rj_pred = i4_job_valid ? i4_job_pred : (pick_rec ? rec_job_pred : fwd_job_pred);
+  assign rj_resid = i4_job_valid ? i4_job_resid : (pick_rec ? rec_job_resid : fwd_job_resid);
 
   // ------------------------------------------------------------------
   // Source copy for I_PCM
@@ -1149,7 +1228,7 @@ module venc_intra
       luma_sc_busy <= 1'b0;
       luma_sc_count <= 3'd0;
       luma_sc_blk <= 4'd0;
-    end else if (i4_active && sc == 5'd6) begin
+    end else if (i4_active && sc == 5'd5) begin
       luma_sc_busy <= 1'b1;
       luma_sc_count <= 3'd0;
       luma_sc_blk <= blk[3:0];
@@ -1161,29 +1240,20 @@ module venc_intra
     end
   end
 
+  // Luma words first, because the block's source buffer is reloaded at the next slot
   always_comb begin
-    logic [1:0] lx;
-    logic [1:0] ly;
-    logic [2:0] chroma_word;
-    lx = {luma_sc_blk[2], luma_sc_blk[0]};
-    ly = {luma_sc_blk[3], luma_sc_blk[1]};
-    chroma_word = pb_sc_count[2:0];
     sc_luma_take = 1'b0;
     sc_chroma_take = 1'b0;
     if (luma_sc_busy) begin
       sc_valid = 1'b1;
-      sc_addr = 8'd128 + {2'd0, ly, luma_sc_count[1:0], lx};
+      sc_addr = 8'd128 + {2'd0, luma_sc_blk[3], luma_sc_blk[1], luma_sc_count[1:0], luma_sc_blk[2], luma_sc_blk[0]};
       sc_data = src_buf[luma_sc_count[1:0]];
       sc_luma_take = sc_ready;
-    end else if (pb_needs_sc && pb_sc_count != 4'd8) begin
-      sc_valid = 1'b1;
-      sc_addr = 8'd224 + {3'd0, pb_kind[pb_head] == 2'd2, pb_pair[pb_head][0], chroma_word};
-      sc_data = pb_src[pb_head][chroma_word[2:1]][4 * chroma_word[0] +: 4];
-      sc_chroma_take = sc_ready;
     end else begin
-      sc_valid = 1'b0;
-      sc_addr = 8'd0;
-      sc_data = 32'd0;
+      sc_valid = rec_sc_valid;
+      sc_addr = rec_sc_addr;
+      sc_data = rec_sc_data;
+      sc_chroma_take = rec_sc_valid && sc_ready;
     end
   end
 
@@ -1199,7 +1269,7 @@ module venc_intra
   logic [5:0]  edge_beat;
   logic [63:0] edge_data;
 
-  assign nbr_enable = rr_valid || (state == ST_INIT) || edge_pipe_valid[1];
+  assign nbr_enable = rr_valid || init_now || edge_pipe_valid[1];
 
   always_ff @(posedge gclk_nbr) begin
     if (rr_i4) begin
@@ -1228,8 +1298,8 @@ module venc_intra
         mb_left_c[rr_blk[2]][{rr_blk[1], 2'(k)}] <= rr_pix[8*(4*k + 3) +: 8];
       end
     end
-    if (state == ST_INIT) begin
-      work_top <= mb_above_y;
+    if (init_now) begin
+      work_top <= start_fast ? pf_above_y : mb_above_y;
       work_left <= left_from_edge ? edge_right_y : work_left;
       mb_left_y <= left_from_edge ? edge_right_y : work_left;
     end
@@ -1288,12 +1358,21 @@ module venc_intra
   assign advance_ok = !luma_sc_busy;
   assign run_done = rm_done_sent && rs_seen && (i4_rr_count == 5'd16) && (side_rr_count == 5'd24);
 
+  // A block that starts right at the end of the slot takes its neighbour from the reconstruction port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c0_on_time <= 1'b0;
+    end else begin
+      c0_on_time <= (state == ST_RUN) && slot_end && !hold && advance_ok && (blk < 5'd15);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blk <= 5'd0;
       sc <= 5'd0;
       hold <= 1'b0;
-    end else if (state == ST_INIT) begin
+    end else if (init_now) begin
       blk <= 5'd0;
       sc <= 5'd0;
       hold <= 1'b0;
@@ -1322,7 +1401,7 @@ module venc_intra
       rm_done_sent <= 1'b0;
       rm_done <= 1'b0;
       rs_seen <= 1'b0;
-    end else if (state == ST_INIT) begin
+    end else if (init_now) begin
       i4_jobs_taken <= 5'd0;
       i4_rr_count <= 5'd0;
       side_jobs_taken <= 6'd0;
@@ -1404,7 +1483,15 @@ module venc_intra
   assign i16_wins = i16_cost < cost_i4;
   assign resources_ok = (cv_count <= 2'd1) && (wb_count <= 2'd1);
   assign accept = (state == ST_IDLE) && slot_valid && (!next_needs_fetch || pf_ready);
-  assign start_mb = (state == ST_WAIT) && resources_ok && !qp_pending;
+  assign writes_ready = luma_write_done && chroma_write_done && modes_write_done;
+
+  // A coded MB that needs no row QP starts in the cycle it is taken
+  assign start_fast = accept && !slot_tag.skip && (slot_tag.mb_x != 8'd0) && resources_ok && writes_ready;
+  assign start_slow = (state == ST_QP) && !qp_pending && !skip_mb && resources_ok && writes_ready;
+  assign start_mb = start_fast || start_slow;
+  assign init_now = start_fast || (state == ST_INIT);
+  assign mb_exit = (state == ST_RUN) && run_done;
+  assign pcm_now = (bound_sum > 15'(PCM_BIT_LIMIT));
   assign setup_start = (state == ST_RUN) && (blk == 5'd0) && (sc == 5'd0) && !hold;
 
   // Start the luma line write once both candidates' bottom rows are final
@@ -1466,16 +1553,19 @@ module venc_intra
               next_needs_fetch <= (mod_now != 8'd0);
               next_above_right <= (mod_now != 8'd0) && (slot_tag.mb_x + 8'd2 < cfg_width);
             end
-            state <= ST_QP;
+            if (start_fast) begin
+              state <= ST_RUN;
+              rm_start <= 1'b1;
+              early_started <= 1'b0;
+            end else begin
+              state <= ST_QP;
+            end
           end
         end
         ST_QP: begin
-          if (!qp_pending) begin
-            state <= skip_mb ? ST_EDGE : ST_WAIT;
-          end
-        end
-        ST_WAIT: begin
-          if (start_mb) begin
+          if (!qp_pending && skip_mb) begin
+            state <= ST_EDGE;
+          end else if (start_slow) begin
             state <= ST_INIT;
             rm_start <= 1'b1;
           end
@@ -1488,19 +1578,16 @@ module venc_intra
           if (early_write) begin
             early_started <= 1'b1;
           end
-          if (run_done && early_started && luma_write_done && modes_write_done) begin
-            state <= ST_DECIDE;
-          end
-        end
-        ST_DECIDE: begin
-          if (bound_sum > 15'(PCM_BIT_LIMIT)) begin
-            kind <= MB_PCM;
-            state <= ST_EDGE;
-          end else begin
-            kind <= i16_wins ? MB_I16 : MB_I4;
-            left_from_edge <= i16_wins;
-            slot_release <= 1'b1;
-            state <= ST_WRITE;
+          if (mb_exit) begin
+            if (pcm_now) begin
+              kind <= MB_PCM;
+              state <= ST_EDGE;
+            end else begin
+              kind <= i16_wins ? MB_I16 : MB_I4;
+              left_from_edge <= i16_wins;
+              slot_release <= 1'b1;
+              state <= ST_WRITE;
+            end
           end
         end
         ST_EDGE: begin
@@ -1566,13 +1653,28 @@ module venc_intra
   assign edge_data = src_p1_rdata;
   assign edge_last = (state == ST_EDGE) && !edge_busy && edge_pipe_valid[1] && !edge_pipe_valid[0];
 
+  // First row of the next block, read in the cycle that starts it
+  logic       first_row_read;
+  logic [3:0] next_blk;
+  logic [1:0] next_bx;
+  logic [1:0] next_by;
+
+  assign first_row_read = init_now ||
+                          ((state == ST_RUN) && (slot_end || hold) && advance_ok && (blk < 5'd15));
+  assign next_blk = init_now ? 4'd0 : blk[3:0] + 4'd1;
+  assign next_bx = {next_blk[2], next_blk[0]};
+  assign next_by = {next_blk[3], next_blk[1]};
+
   // Source port: block rows, window rows, edge reads
   always_comb begin
     src_p1_en = 1'b0;
     src_p1_addr = {slot, 6'd0};
-    if (i4_active && sc <= 5'd3) begin
+    if (first_row_read) begin
       src_p1_en = 1'b1;
-      src_p1_addr = {slot, 1'b0, by, 2'(sc), bx[1]};
+      src_p1_addr = {(state == ST_IDLE) ? slot_num : slot, 1'b0, next_by, 2'd0, next_bx[1]};
+    end else if (i4_active && sc <= 5'd2) begin
+      src_p1_en = 1'b1;
+      src_p1_addr = {slot, 1'b0, by, 2'(sc + 5'd1), bx[1]};
     end else if (win_now.valid) begin
       src_p1_en = 1'b1;
       if (win_now.kind == 2'd0) begin
@@ -1592,21 +1694,30 @@ module venc_intra
   logic        luma_write_start;
   logic        chroma_write_start;
   logic [15:0][7:0] luma_bottom;
+  logic        luma_from_work;
 
   assign luma_write_start = early_write || (state == ST_EDGE && edge_last);
   assign chroma_write_start = (state == ST_EDGE && edge_last);
-  assign luma_bottom = (state == ST_RUN && !i16_wins) ? work_top : edge_bottom_y;
+  assign luma_bottom = luma_from_work ? work_top : edge_bottom_y;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_from_work <= 1'b0;
+    end else if (luma_write_start) begin
+      luma_from_work <= early_write && !i16_wins;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       luma_write_busy <= 1'b0;
       luma_write_step <= 3'd0;
-      luma_write_done <= 1'b0;
+      luma_write_done <= 1'b1;
       chroma_write_busy <= 1'b0;
       chroma_write_step <= 3'd0;
-      chroma_write_done <= 1'b0;
+      chroma_write_done <= 1'b1;
     end else begin
-      if (state == ST_INIT || (state == ST_QP && skip_mb) || (state == ST_DECIDE && bound_sum > 15'(PCM_BIT_LIMIT))) begin
+      if (init_now || (accept && slot_tag.skip) || (mb_exit && pcm_now)) begin
         luma_write_done <= 1'b0;
       end else if (luma_write_start) begin
         luma_write_busy <= 1'b1;
@@ -1619,11 +1730,9 @@ module venc_intra
           luma_write_done <= 1'b1;
         end
       end
-      if (state == ST_INIT) begin
+      if (init_now) begin
         chroma_write_done <= 1'b1;
-      end else if (state == ST_QP && skip_mb) begin
-        chroma_write_done <= 1'b0;
-      end else if (state == ST_DECIDE && bound_sum > 15'(PCM_BIT_LIMIT)) begin
+      end else if ((accept && slot_tag.skip) || (mb_exit && pcm_now)) begin
         chroma_write_done <= 1'b0;
       end else if (chroma_write_start) begin
         chroma_write_busy <= 1'b1;
@@ -1668,9 +1777,9 @@ module venc_intra
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       modes_write_pending <= 1'b0;
-      modes_write_done <= 1'b0;
+      modes_write_done <= 1'b1;
     end else begin
-      if (state == ST_INIT || (state == ST_QP && skip_mb) || (state == ST_DECIDE && bound_sum > 15'(PCM_BIT_LIMIT))) begin
+      if (init_now || (accept && slot_tag.skip) || (mb_exit && pcm_now)) begin
         modes_write_done <= 1'b0;
         modes_write_pending <= 1'b0;
       end else if (early_write || (state == ST_EDGE && edge_last)) begin
@@ -1752,7 +1861,7 @@ module venc_intra
       end
       case (pf_state)
         PF_OFF: begin
-          if (state == ST_QP && next_needs_fetch) begin
+          if (accepted && next_needs_fetch) begin
             pf_state <= PF_ARMED;
             pf_x <= next_x;
             pf_right <= next_above_right;
@@ -1845,6 +1954,14 @@ module venc_intra
 
   assign qp_req = qp_pending;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted <= 1'b0;
+    end else begin
+      accepted <= accept;
+    end
+  end
+
   // ------------------------------------------------------------------
   // Regions and banks
   // ------------------------------------------------------------------
@@ -1918,8 +2035,8 @@ module venc_intra
       end
 
       // The decision frees the losing luma set, I_PCM frees both and the chroma region
-      if (state == ST_DECIDE) begin
-        if (bound_sum > 15'(PCM_BIT_LIMIT)) begin
+      if (mb_exit) begin
+        if (pcm_now) begin
           luma_next[i4_region] = 1'b0;
           luma_next[i16_region] = 1'b0;
           chroma_next[chroma_region] = 1'b0;

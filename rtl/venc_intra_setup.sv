@@ -61,6 +61,13 @@ module venc_intra_setup (
   logic [9:0]  final_part_left;
   logic signed [14:0] final_grad_above;
   logic signed [14:0] final_grad_left;
+  logic signed [11:0] final_run_above;
+  logic signed [11:0] final_run_left;
+  logic signed [14:0] total_grad_above;
+  logic signed [14:0] total_grad_left;
+  logic signed [13:0] total_a;
+  logic        total_valid;
+  logic [1:0]  total_phase;
   logic [8:0]  final_corner;
   logic        stage_valid;
   logic [1:0]  stage_phase;
@@ -77,7 +84,7 @@ module venc_intra_setup (
 
   assign index = step[2:0];
 
-  // Phase 0 is luma (eight steps), phases 1 and 2 are Cb and Cr (four steps each)
+  // Luma first (phase 0, eight steps), then Cb and Cr (phases 1 and 2, four steps each)
   always_comb begin
     phase = 2'd0;
     if (step >= 5'd8 && step < 5'd12) begin
@@ -89,7 +96,7 @@ module venc_intra_setup (
 
   venc_clock_gate u_gate (
     .clk(clk),
-    .enable(running | start | final_valid | stage_valid),
+    .enable(running | start | final_valid | total_valid | stage_valid),
     .test_enable(scan_en),
     .gclk(gclk)
   );
@@ -141,10 +148,8 @@ module venc_intra_setup (
                    + $signed({4'd0, diff_a_hi}) - $signed({4'd0, diff_a_lo});
     run_left_next = (restart ? 12'sd0 : run_left)
                   + $signed({4'd0, diff_l_hi}) - $signed({4'd0, diff_l_lo});
-    grad_above_next = (restart ? 15'sd0 : grad_above)
-                    + 15'(run_above_next);
-    grad_left_next = (restart ? 15'sd0 : grad_left)
-                   + 15'(run_left_next);
+    grad_above_next = restart ? 15'sd0 : grad_above + 15'(run_above);
+    grad_left_next = restart ? 15'sd0 : grad_left + 15'(run_left);
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -196,6 +201,8 @@ module venc_intra_setup (
       final_part_left <= part_left;
       final_grad_above <= grad_above_next;
       final_grad_left <= grad_left_next;
+      final_run_above <= run_above_next;
+      final_run_left <= run_left_next;
       if (phase == 2'd0) begin
         final_corner <= {1'b0, above_y[15]} + {1'b0, left_y[15]};
       end else begin
@@ -204,14 +211,33 @@ module venc_intra_setup (
     end
   end
 
+  // Add the last running sum to the gradients
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_valid <= 1'b0;
+      total_phase <= 2'd0;
+    end else begin
+      total_valid <= final_valid;
+      total_phase <= final_phase;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (final_valid) begin
+      total_grad_above <= final_grad_above + 15'(final_run_above);
+      total_grad_left <= final_grad_left + 15'(final_run_left);
+      total_a <= $signed({1'b0, final_corner, 4'd0});
+    end
+  end
+
   // Plane slopes and DC values
   always_comb begin
-    if (final_phase == 2'd0) begin
-      scaled_h = 18'(final_grad_above) * 18'sd5 + 18'sd32;
-      scaled_v = 18'(final_grad_left) * 18'sd5 + 18'sd32;
+    if (total_phase == 2'd0) begin
+      scaled_h = 18'(total_grad_above) * 18'sd5 + 18'sd32;
+      scaled_v = 18'(total_grad_left) * 18'sd5 + 18'sd32;
     end else begin
-      scaled_h = 18'(final_grad_above) * 18'sd34 + 18'sd32;
-      scaled_v = 18'(final_grad_left) * 18'sd34 + 18'sd32;
+      scaled_h = 18'(total_grad_above) * 18'sd34 + 18'sd32;
+      scaled_v = 18'(total_grad_left) * 18'sd34 + 18'sd32;
     end
     slope_h = 12'(scaled_h >>> 6);
     slope_v = 12'(scaled_v >>> 6);
@@ -269,16 +295,18 @@ module venc_intra_setup (
       stage_valid <= 1'b0;
       stage_phase <= 2'd0;
     end else begin
-      stage_valid <= final_valid;
-      stage_phase <= final_phase;
+      stage_valid <= total_valid;
+      stage_phase <= total_phase;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (final_valid) begin
+    if (total_valid) begin
       stage_slope_x <= slope_h;
       stage_slope_y <= slope_v;
-      stage_a <= $signed({1'b0, final_corner, 4'd0});
+      stage_a <= total_a;
+    end
+    if (final_valid) begin
       if (final_phase == 2'd0) begin
         dc_y <= dc_luma;
       end else begin

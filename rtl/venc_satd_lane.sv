@@ -13,27 +13,27 @@ module venc_satd_lane (
 );
 
   logic        gclk;
-  logic        cost_valid;
   logic        busy;
   logic        h1_valid;
-  logic [1:0]  h1_index;
-  logic signed [9:0] h1 [4];
   logic        acc_done;
+  logic        pair_valid;
+  logic        cost_valid;
+  logic        h1_first;
+  logic        h1_last;
+  logic [3:0]  h1_negate;
+  logic signed [9:0]  h1 [4];
+  logic signed [9:0]  h1_next [4];
   logic signed [12:0] acc [16];
-  logic        part_valid;
-  logic [13:0] part [4];
-  logic [2:0]  part_signs [4];
-  logic signed [8:0] diff [4];
-  logic signed [10:0] hrow [4];
   logic signed [12:0] acc_next [16];
-  logic [13:0] part_next [4];
-  logic [2:0]  signs_next [4];
+  logic [12:0] pair_sum [8];
+  logic [12:0] pair_next [8];
+  logic [1:0]  pair_signs [8];
   logic [17:0] total;
-  logic [3:0]  negate;
-  logic [11:0] mag [16];
 
   // Gate the lane while no row is in flight
-  assign busy = row_valid | h1_valid | acc_done | part_valid | cost_valid;
+  // The data registers below load on every gated edge: each stage is read only
+  // in the cycle after it is written, so the edges without a row are harmless.
+  assign busy = row_valid | h1_valid | acc_done | pair_valid | cost_valid;
 
   venc_clock_gate u_gate (
     .clk(clk),
@@ -42,113 +42,94 @@ module venc_satd_lane (
     .gclk(gclk)
   );
 
-  // Residual and first butterfly of the row transform
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      diff[i] = $signed({1'b0, row_src[8*i +: 8]}) - $signed({1'b0, row_pred[8*i +: 8]});
-    end
-  end
-
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       h1_valid <= 1'b0;
-      h1_index <= 2'd0;
+      acc_done <= 1'b0;
+      pair_valid <= 1'b0;
+      cost_valid <= 1'b0;
     end else begin
       h1_valid <= row_valid;
-      h1_index <= row_index;
+      acc_done <= h1_valid & h1_last;
+      pair_valid <= acc_done;
+      cost_valid <= pair_valid;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (row_valid) begin
-      h1[0] <= diff[0] + diff[1];
-      h1[1] <= diff[2] + diff[3];
-      h1[2] <= diff[0] - diff[1];
-      h1[3] <= diff[2] - diff[3];
-    end
-  end
-
-  // Second butterfly and column accumulation
+  // Residual and first butterfly of the row transform, as sums of the samples
   always_comb begin
-    hrow[0] = h1[0] + h1[1];
-    hrow[1] = h1[0] - h1[1];
-    hrow[2] = h1[2] - h1[3];
-    hrow[3] = h1[2] + h1[3];
-    negate[0] = 1'b0;
-    negate[1] = h1_index[1];
-    negate[2] = h1_index[1] ^ h1_index[0];
-    negate[3] = h1_index[0];
-    for (int n = 0; n < 16; n++) begin
-      if (h1_index == 2'd0) begin
-        acc_next[n] = negate[n/4] ? -hrow[n%4] : hrow[n%4];
-      end else begin
-        acc_next[n] = negate[n/4] ? acc[n] - hrow[n%4] : acc[n] + hrow[n%4];
-      end
-    end
+    h1_next[0] = 10'({2'b00, row_src[7:0]}) + 10'({2'b00, row_src[15:8]})
+               - 10'({2'b00, row_pred[7:0]}) - 10'({2'b00, row_pred[15:8]});
+    h1_next[1] = 10'({2'b00, row_src[23:16]}) + 10'({2'b00, row_src[31:24]})
+               - 10'({2'b00, row_pred[23:16]}) - 10'({2'b00, row_pred[31:24]});
+    h1_next[2] = 10'({2'b00, row_src[7:0]}) - 10'({2'b00, row_src[15:8]})
+               - 10'({2'b00, row_pred[7:0]}) + 10'({2'b00, row_pred[15:8]});
+    h1_next[3] = 10'({2'b00, row_src[23:16]}) - 10'({2'b00, row_src[31:24]})
+               - 10'({2'b00, row_pred[23:16]}) + 10'({2'b00, row_pred[31:24]});
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_done <= 1'b0;
-    end else begin
-      acc_done <= h1_valid & (h1_index == 2'd3);
-    end
-  end
-
+  // Decode the row's signs in the four column sums ahead of the sums
   always_ff @(posedge gclk) begin
-    if (h1_valid) begin
-      for (int n = 0; n < 16; n++) begin
-        acc[n] <= acc_next[n];
-      end
+    h1_first <= (row_index == 2'd0);
+    h1_last <= (row_index == 2'd3);
+    h1_negate[0] <= 1'b0;
+    h1_negate[1] <= row_index[1];
+    h1_negate[2] <= row_index[1] ^ row_index[0];
+    h1_negate[3] <= row_index[0];
+    for (int i = 0; i < 4; i++) begin
+      h1[i] <= h1_next[i];
     end
   end
 
-  // Magnitudes as one's complement plus a sign count
+  // Second butterfly folded into the column accumulation
   always_comb begin
-    for (int n = 0; n < 16; n++) begin
-      mag[n] = acc[n][11:0] ^ {12{acc[n][12]}};
-    end
-    for (int g = 0; g < 4; g++) begin
-      part_next[g] = ({2'b00, mag[4*g]} + {2'b00, mag[4*g + 1]}) + ({2'b00, mag[4*g + 2]} + {2'b00, mag[4*g + 3]});
-      signs_next[g] = {2'b00, acc[4*g][12]} + {2'b00, acc[4*g + 1][12]} + {2'b00, acc[4*g + 2][12]} + {2'b00, acc[4*g + 3][12]};
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      part_valid <= 1'b0;
-    end else begin
-      part_valid <= acc_done;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        logic signed [12:0] base;
+        logic signed [12:0] first_term;
+        logic signed [12:0] second_term;
+        logic second_minus;
+        second_minus = h1_negate[k] ^ (j == 1 || j == 2);
+        base = h1_first ? 13'sd0 : acc[4 * k + j];
+        first_term = 13'(h1[(j < 2) ? 0 : 2]) ^ {13{h1_negate[k]}};
+        second_term = 13'(h1[(j < 2) ? 1 : 3]) ^ {13{second_minus}};
+        acc_next[4 * k + j] = base + first_term + second_term
+                            + 13'({12'd0, h1_negate[k]}) + 13'({12'd0, second_minus});
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (acc_done) begin
-      for (int g = 0; g < 4; g++) begin
-        part[g] <= part_next[g];
-        part_signs[g] <= signs_next[g];
-      end
+    for (int n = 0; n < 16; n++) begin
+      acc[n] <= acc_next[n];
+    end
+  end
+
+  // Magnitudes in pairs, as one's complement plus the sign bits
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      pair_next[p] = {1'b0, acc[2 * p][11:0] ^ {12{acc[2 * p][12]}}}
+                   + {1'b0, acc[2 * p + 1][11:0] ^ {12{acc[2 * p + 1][12]}}};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int p = 0; p < 8; p++) begin
+      pair_sum[p] <= pair_next[p];
+      pair_signs[p] <= {1'b0, acc[2 * p][12]} + {1'b0, acc[2 * p + 1][12]};
     end
   end
 
   // Sum, mode bits and halving
-  assign total = ({4'd0, part[0]} + {4'd0, part[1]}) + ({4'd0, part[2]} + {4'd0, part[3]})
-               + ({15'd0, part_signs[0]} + {15'd0, part_signs[1]})
-               + ({15'd0, part_signs[2]} + {15'd0, part_signs[3]})
-               + {7'd0, cost_extra};
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      cost_valid <= 1'b0;
-    end else begin
-      cost_valid <= part_valid;
+  always_comb begin
+    total = {7'd0, cost_extra};
+    for (int p = 0; p < 8; p++) begin
+      total = total + {5'd0, pair_sum[p]} + {16'd0, pair_signs[p]};
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (part_valid) begin
-      cost <= total[17:1];
-    end
+    cost <= total[17:1];
   end
 
 endmodule

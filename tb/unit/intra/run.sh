@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Build and run the intra unit bench on the reference model's cases
 #
-# Usage: tb/unit/intra/run.sh [--lanes N] [--ready PERCENT] [--seed N] [CASE ...]
+# Usage: tb/unit/intra/run.sh [--lanes N] [--ready PERCENT] [--seed N] [--recon] [CASE ...]
+#   --recon  runs the reconstruction unit itself instead of the bench's stand-in
 #   Without a case name the cases small, pcm, refresh, minframe and qp0 run.
 set -euo pipefail
 
@@ -11,26 +12,33 @@ lanes=9
 ready=80
 seed=1
 names=()
+recon=0
 while [[ $# -gt 0 ]]; do
   case $1 in
     --lanes) lanes=$2; shift 2 ;;
     --ready) ready=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --recon) recon=1; shift ;;
     -*) echo "unknown option $1" >&2; exit 2 ;;
     *) names+=("$1"); shift ;;
   esac
 done
 [[ ${#names[@]} -gt 0 ]] || names=(small pcm refresh minframe qp0)
-build=$root/build/intra/bench_l$lanes
+build=$root/build/intra/bench_l${lanes}_r$recon
 mkdir -p "$build"
 
 # Build the bench
 echo "run.sh: building with LANES $lanes"
 rtl=(venc_pkg.sv venc_clock_gate.sv venc_satd_lane.sv venc_intra_pred4.sv venc_intra_setup.sv
-     venc_intra_predside.sv venc_intra.sv)
+     venc_intra_predside.sv venc_intra_pairbuf.sv venc_intra.sv)
+if [[ $recon -eq 1 ]]; then
+  rtl+=(venc_recon_params.sv venc_recon_fwd.sv venc_recon_quant_lane.sv venc_recon_quant.sv venc_recon_dc.sv
+        venc_recon_dequant.sv venc_recon_inverse.sv venc_recon_pixel.sv venc_recon_bound.sv
+        venc_recon_coef_writer.sv venc_recon_wb_writer.sv venc_recon.sv)
+fi
 python3 "$root/tb/kit_models.py" "$root/rtl/venc_clock_gate.sv" > "$build/cells.v"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module venc_intra_tb \
-  -GLANES="$lanes" -Mdir "$build/obj" -o venc_intra_tb "$build/cells.v" \
+  -GLANES="$lanes" -GREAL_RECON="$recon" -Mdir "$build/obj" -o venc_intra_tb "$build/cells.v" \
   "${rtl[@]/#/$root/rtl/}" "$here/venc_intra_tb.sv" > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; echo "BENCH FAIL: build"; exit 1; }
 

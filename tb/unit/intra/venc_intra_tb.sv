@@ -5,7 +5,8 @@
 module venc_intra_tb
   import venc_pkg::*;
 #(
-  parameter int LANES = 9
+  parameter int LANES = 9,
+  parameter bit REAL_RECON = 0
 );
 
   localparam int MAX_MBS = 512;
@@ -272,17 +273,32 @@ module venc_intra_tb
     logic [3:0] blk;
   } rr_slot_t;
 
+  logic        sb_rj_ready;
+  logic        sb_sc_ready;
+  logic        sb_rs_valid;
+  logic [3:0]  sb_rs_cbp_i4;
+  logic        sb_rs_cbp_i16_ac;
+  logic [1:0]  sb_rs_cbp_chroma;
+  logic [12:0] sb_rs_bound_i4;
+  logic [12:0] sb_rs_bound_i16;
+  logic [12:0] sb_rs_bound_chroma;
+  logic        sb_rr_valid;
+  job_kind_t   sb_rr_kind;
+  logic [3:0]  sb_rr_blk;
+  logic [127:0] sb_rr_pix;
+  logic [127:0] model_rr_pix;
+
   rr_slot_t rr_line [9];
 
   always_comb begin
-    rj_ready = 1'b1;
+    sb_rj_ready = 1'b1;
     if (rj_kind != JOB_I4) begin
-      rj_ready = ready_gate;
+      sb_rj_ready = ready_gate;
       if (rj_kind == JOB_I16_REC && (fwd16_jobs < 16 || cycle < fwd16_done_at + 12)) begin
-        rj_ready = 1'b0;
+        sb_rj_ready = 1'b0;
       end
       if (rj_kind == JOB_CH_REC && (fwdc_jobs < 8 || cycle < fwdc_done_at + 12)) begin
-        rj_ready = 1'b0;
+        sb_rj_ready = 1'b0;
       end
     end
   end
@@ -290,7 +306,7 @@ module venc_intra_tb
   logic ready_gate;
   always_ff @(posedge clk) begin
     ready_gate <= ($urandom % 100) < ready_percent;
-    sc_ready <= ($urandom % 100) < ready_percent;
+    sb_sc_ready <= ($urandom % 100) < ready_percent;
     cycle <= cycle + 1;
   end
 
@@ -329,10 +345,10 @@ module venc_intra_tb
       for (int n = 0; n < 9; n++) begin
         rr_line[n] <= '0;
       end
-      rs_valid <= 1'b0;
+      sb_rs_valid <= 1'b0;
       done_seen <= 1'b0;
     end else begin
-      rs_valid <= 1'b0;
+      sb_rs_valid <= 1'b0;
       if (rm_start) begin
         coded_mb <= head_mb;
         i4_jobs <= 0;
@@ -453,13 +469,13 @@ module venc_intra_tb
       end
       if (done_seen && rr_sent == 40) begin
         if (rs_wait == 2) begin
-          rs_valid <= 1'b1;
-          rs_cbp_i4 <= 4'(info(coded_mb, 8));
-          rs_cbp_i16_ac <= 1'(info(coded_mb, 9));
-          rs_cbp_chroma <= 2'(info(coded_mb, 10));
-          rs_bound_i4 <= 13'(info(coded_mb, 11));
-          rs_bound_i16 <= 13'(info(coded_mb, 12));
-          rs_bound_chroma <= 13'(info(coded_mb, 13));
+          sb_rs_valid <= 1'b1;
+          sb_rs_cbp_i4 <= 4'(info(coded_mb, 8));
+          sb_rs_cbp_i16_ac <= 1'(info(coded_mb, 9));
+          sb_rs_cbp_chroma <= 2'(info(coded_mb, 10));
+          sb_rs_bound_i4 <= 13'(info(coded_mb, 11));
+          sb_rs_bound_i16 <= 13'(info(coded_mb, 12));
+          sb_rs_bound_chroma <= 13'(info(coded_mb, 13));
           done_seen <= 1'b0;
           rr_sent <= 0;
         end
@@ -468,15 +484,111 @@ module venc_intra_tb
     end
   end
 
+  // Model reconstruction of the block on the reconstruction port
   always_comb begin
     int base;
-    rr_valid = rr_line[8].valid;
-    rr_kind = rr_line[8].kind;
-    rr_blk = rr_line[8].blk;
+    base = job_base(rr_kind, rr_blk);
+    for (int k = 0; k < 16; k++) begin
+      model_rr_pix[8*k +: 8] = rec_mem[coded_mb * JOB_VALUES + base + k];
+    end
+  end
+
+  always_comb begin
+    int base;
+    sb_rr_valid = rr_line[8].valid;
+    sb_rr_kind = rr_line[8].kind;
+    sb_rr_blk = rr_line[8].blk;
     base = job_base(rr_line[8].kind, rr_line[8].blk);
     for (int k = 0; k < 16; k++) begin
-      rr_pix[8*k +: 8] = rec_mem[coded_mb * JOB_VALUES + base + k];
+      sb_rr_pix[8*k +: 8] = rec_mem[coded_mb * JOB_VALUES + base + k];
     end
+  end
+
+  // Either the stand-in or the reconstruction unit itself
+  if (REAL_RECON) begin : g_recon
+    logic        coef_p0_en;
+    logic        coef_p0_we;
+    logic [3:0]  coef_p0_wmask;
+    logic [8:0]  coef_p0_addr;
+    logic [31:0] coef_p0_wdata;
+    logic        wbram_p0_en;
+    logic        wbram_p0_we;
+    logic [3:0]  wbram_p0_wmask;
+    logic [8:0]  wbram_p0_addr;
+    logic [31:0] wbram_p0_wdata;
+
+    venc_recon u_recon (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(1'b0),
+      .rm_start(rm_start),
+      .rm_qp(rm_qp),
+      .rm_i4_region(rm_i4_region),
+      .rm_i16_region(rm_i16_region),
+      .rm_chroma_region(rm_chroma_region),
+      .rm_bank(rm_bank),
+      .rm_done(rm_done),
+      .rj_valid(rj_valid),
+      .rj_ready(rj_ready),
+      .rj_kind(rj_kind),
+      .rj_blk(rj_blk),
+      .rj_pred(rj_pred),
+      .rj_resid(rj_resid),
+      .rr_valid(rr_valid),
+      .rr_kind(rr_kind),
+      .rr_blk(rr_blk),
+      .rr_pix(rr_pix),
+      .sc_valid(sc_valid),
+      .sc_ready(sc_ready),
+      .sc_addr(sc_addr),
+      .sc_data(sc_data),
+      .rs_valid(rs_valid),
+      .rs_cbp_i4(rs_cbp_i4),
+      .rs_cbp_i16_ac(rs_cbp_i16_ac),
+      .rs_cbp_chroma(rs_cbp_chroma),
+      .rs_bound_i4(rs_bound_i4),
+      .rs_bound_i16(rs_bound_i16),
+      .rs_bound_chroma(rs_bound_chroma),
+      .coef_p0_en(coef_p0_en),
+      .coef_p0_we(coef_p0_we),
+      .coef_p0_wmask(coef_p0_wmask),
+      .coef_p0_addr(coef_p0_addr),
+      .coef_p0_wdata(coef_p0_wdata),
+      .wbram_p0_en(wbram_p0_en),
+      .wbram_p0_we(wbram_p0_we),
+      .wbram_p0_wmask(wbram_p0_wmask),
+      .wbram_p0_addr(wbram_p0_addr),
+      .wbram_p0_wdata(wbram_p0_wdata)
+    );
+
+    // The unit's reconstruction and results against the model
+    always_ff @(posedge clk) begin
+      if (rst_n && rr_valid && rr_pix != model_rr_pix) begin
+        fail($sformatf("MB %0d: reconstruction of %s block %0d differs from the model", coded_mb,
+                       rr_kind.name(), rr_blk));
+      end
+      if (rst_n && rs_valid) begin
+        if (int'(rs_cbp_i4) != info(coded_mb, 8) || int'(rs_cbp_i16_ac) != info(coded_mb, 9) ||
+            int'(rs_cbp_chroma) != info(coded_mb, 10) || int'(rs_bound_i4) != info(coded_mb, 11) ||
+            int'(rs_bound_i16) != info(coded_mb, 12) || int'(rs_bound_chroma) != info(coded_mb, 13)) begin
+          fail($sformatf("MB %0d: MB results differ from the model", coded_mb));
+        end
+      end
+    end
+  end else begin : g_stand_in
+    assign rj_ready = sb_rj_ready;
+    assign sc_ready = sb_sc_ready;
+    assign rs_valid = sb_rs_valid;
+    assign rs_cbp_i4 = sb_rs_cbp_i4;
+    assign rs_cbp_i16_ac = sb_rs_cbp_i16_ac;
+    assign rs_cbp_chroma = sb_rs_cbp_chroma;
+    assign rs_bound_i4 = sb_rs_bound_i4;
+    assign rs_bound_i16 = sb_rs_bound_i16;
+    assign rs_bound_chroma = sb_rs_bound_chroma;
+    assign rr_valid = sb_rr_valid;
+    assign rr_kind = sb_rr_kind;
+    assign rr_blk = sb_rr_blk;
+    assign rr_pix = sb_rr_pix;
   end
 
   // ------------------------------------------------------------------
@@ -631,7 +743,7 @@ module venc_intra_tb
         end
       end
     end
-    if (rst_n && dut.state == dut.ST_DECIDE) begin
+    if (rst_n && dut.mb_exit) begin
       if (int'(dut.cost_i4) != info(coded_mb, 3)) begin
         fail($sformatf("MB %0d: I4 cost %0d, expected %0d", coded_mb, dut.cost_i4, info(coded_mb, 3)));
       end
@@ -703,7 +815,8 @@ module venc_intra_tb
     mb_count = int'(cfg_mem[3]);
     cfg_width = 8'(cfg_mem[0]);
     cfg_slice_rows = 8'(cfg_mem[2]);
-    $display("venc_intra_tb: %s, %0d MBs, LANES %0d, ready %0d%%", dir, mb_count, LANES, ready_percent);
+    $display("venc_intra_tb: %s, %0d MBs, LANES %0d, ready %0d%%, %s", dir, mb_count, LANES, ready_percent,
+             REAL_RECON ? "reconstruction unit" : "stand-in reconstruction");
     for (int a = 0; a < 512; a++) begin
       above_y_ram[a] = $urandom;
       above_c_ram[a] = $urandom;
