@@ -14,8 +14,11 @@ Ports
 -----
 
 Every port is registered at the block edge, except the clocks, the resets and
-the scan pins. A valid/ready transfer takes place on a rising edge at which
-both are 1.
+the scan pins. The AHB inputs are the one exception on the input side. They
+pass through the address decode and the read multiplexer before their first
+register, so that reads complete with no wait states while every AHB output
+comes from a register. A valid/ready transfer takes place on a rising edge at
+which both are 1.
 
 .. list-table::
    :header-rows: 1
@@ -136,9 +139,14 @@ to 39 hold the Cb rows 0 to 7 and beats 40 to 47 the Cr rows. Byte i of a beat
 MBs arrive in raster order over the frame, with ``mb_x`` running fastest. The
 source stream carries every MB of every frame. The reference stream carries
 every MB of every P frame and nothing in the IDR frame, where ``ref_ready``
-stays 0. In a P frame beat b of both streams is taken in the same cycle, so
-``src_ready`` and ``ref_ready`` are equal and a beat is taken only when both
-valids are 1.
+stays 0.
+
+In a P frame the two streams move together, beat b of the source with beat b
+of the reference. ``src_ready`` and ``ref_ready`` are then equal, and a beat is
+transferred on both streams at a rising edge where ``src_valid``,
+``ref_valid`` and the ready are all 1. A valid that is 1 while the other is 0
+is not a transfer, so the DMA must hold that beat until its partner is valid
+too. A DMA that serves both reads from one request queue does so naturally.
 
 The reference of an MB is the co-located MB of the previous frame's
 reconstruction. The frame store is updated in place, so the DMA must read the
@@ -428,6 +436,10 @@ Ordering and shared resources
      - Never issued. The neighbour SRAM's arbiter holds a write back one cycle
        when the other port reads the same word, and every other SRAM's owners
        use disjoint regions (slots, banks, coefficient regions, columns).
+   * - Neighbour SRAM read and write of one word
+     - The read goes first and returns the old word, and the write follows in
+       the next cycle. A write that has already waited once goes first, and a
+       read of the same word in that cycle waits and returns the new word.
    * - Line-above SRAM at MB x and x+1
      - MB x writes its bottom row over the entry that MB x+1 still needs as
        its above-left pixel, so that pixel is read and kept before the write.
