@@ -11,15 +11,19 @@ set_clock_uncertainty -setup 0.3 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 # Hold the test pins low where the mode asks for it
-# Sign-off sets TEST_PINS to held. The flow leaves the pins free, so that the
-# scan paths are timed in this mode too and get their hold repair.
+# Sign-off sets TEST_PINS to held. The flow holds scan mode low too but leaves
+# scan enable free, so that the scan paths are timed in this mode and get
+# their hold repair.
 if {[info exists ::env(TEST_PINS)] && $::env(TEST_PINS) eq "held"} {
     # Scan enable and scan mode are low in functional operation
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } else {
-    # Scan enable and scan mode are static in both modes of sign-off, which
-    # holds them by case analysis, so their paths are not timed in the flow.
-    set_false_path -from [get_ports {scan_en scan_mode}]
+    # Scan mode is low in functional operation, which keeps the reset
+    # synchronizers' bypass out of this mode's paths
+    set_case_analysis 0 [get_ports scan_mode]
+    # Scan enable is static in both modes of sign-off, which holds it by case
+    # analysis, so its own paths are not timed in the flow.
+    set_false_path -from [get_ports scan_en]
 }
 
 source constraints/venc_environment.sdc

@@ -13,6 +13,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 # Hold the chains in shift
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
+# Hold both resets inactive, as the tester does while the chains shift
+# A reset that changed during shift would clear the chains, so its recovery
+# and removal paths, through the synchronizers' bypass too, are false here.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
+
 source constraints/venc_environment.sdc
 
 # Count port budgets from the mean clock arrival at the registers
@@ -41,3 +46,11 @@ set_input_delay {*}$core_edge -max 10.0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$fabric_edge -max 10.0 -add_delay [get_ports {scan_en scan_mode}]
 set_input_delay {*}$fabric_edge -min 0.0 -add_delay [get_ports {scan_en scan_mode}]
+
+# Functional paths between the clocks
+# In shift every flop takes its scan input, so a path from one clock into a D
+# pin of the other's flops carries nothing that is captured, and its hold
+# check is false. The chain's own crossing, from the lockup latch into a scan
+# input, keeps its check.
+set_false_path -hold -from [get_clocks hclk] -to [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
+set_false_path -hold -from [get_clocks clk] -to [get_pins -of_objects [all_registers -clock hclk -edge_triggered] -filter "name == D"]
