@@ -36,23 +36,23 @@ STAGE_COMMON := flow/open.tcl flow/settings.tcl constraints/venc_func.sdc constr
 $(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/pin_order.tcl flow/scan_map.tcl $(STAGE_COMMON)
 	mkdir -p $(FLOW_DIR)/logs
 	$(call pnr_stage,floorplan)
-$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl $(STAGE_COMMON)
 	$(call pnr_stage,pdn)
-$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl flow/scan_map.tcl
+$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl flow/scan_map.tcl $(STAGE_COMMON)
 	$(call pnr_stage,scan_swap)
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan_swap.odb flow/place.tcl
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan_swap.odb flow/place.tcl $(STAGE_COMMON)
 	$(call pnr_stage,place)
-$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl $(STAGE_COMMON)
 	$(call pnr_stage,scan_stitch)
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/cts.tcl
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/cts.tcl tools/hooks/tree_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,cts)
-$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb flow/route.tcl
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb flow/route.tcl tools/hooks/trunk_layers.tcl $(STAGE_COMMON)
 	$(call pnr_stage,route)
-$(FLOW_DIR)/8_eco_func.odb: $(FLOW_DIR)/7_route.odb flow/eco.tcl
+$(FLOW_DIR)/8_eco_func.odb: $(FLOW_DIR)/7_route.odb flow/eco.tcl $(STAGE_COMMON)
 	ECO_MODE=func $(call pnr_stage,eco,eco_func)
 $(FLOW_DIR)/8_eco_shift.odb: $(FLOW_DIR)/8_eco_func.odb flow/eco.tcl constraints/venc_shift.sdc
 	ECO_MODE=shift $(call pnr_stage,eco,eco_shift)
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco_shift.odb flow/final.tcl
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco_shift.odb flow/final.tcl $(STAGE_COMMON)
 	$(call pnr_stage,final)
 
 floorplan: $(FLOW_DIR)/3_scan_swap.odb
@@ -80,22 +80,23 @@ $(VIEW_DIR)/.done: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/venc.gds flow/views.tcl
 	cp constraints/venc_func.sdc constraints/venc_shift.sdc constraints/venc_environment.sdc $(VIEW_DIR)/
 	touch $@
 
-# Project checks of the floorplan, scan, clock insertion and trunks
-check-floorplan: $(FLOW_DIR)/5_scan_stitch.odb
+# Project checks of the floorplan, scan, clock insertion and trunks, on the
+# databases that the stages left; they rebuild nothing
+check-floorplan:
 	FLOOR_DB=$(FLOW_DIR)/5_scan_stitch.odb $(call pnr_script,flow/check_floorplan.tcl)
-clock-report: $(FLOW_DIR)/9_final.odb
+clock-report:
 	CLOCK_DB=$(FLOW_DIR)/9_final.odb CLOCK_SPEF=$(FLOW_DIR)/9_final_slow.spef $(call pnr_script,flow/scripts/clock_report.tcl)
-trunk-report: $(FLOW_DIR)/9_final.odb
+trunk-report:
 	python3 flow/scripts/trunk_report.py --def $(FLOW_DIR)/9_final.def --trunk $(FLOW_DIR)/clock_trunk.tcl \
 	  | tee $(FLOW_DIR)/reports/trunk_report.txt
 
 # The floorplan check on a damaged copy of the placed design, which must fail
-check-floorplan-fault: $(FLOW_DIR)/5_scan_stitch.odb
+check-floorplan-fault:
 	FLOOR_DB=$(FLOW_DIR)/5_scan_stitch.odb FAULT_DB=$(FLOW_DIR)/fault_floorplan.odb $(call pnr_script,flow/scripts/floorplan_fault.tcl)
 	! FLOOR_DB=$(FLOW_DIR)/fault_floorplan.odb $(call pnr_script,flow/check_floorplan.tcl)
 
 # Sign-off before routing, on the placed DEF, and in full
-early: $(FLOW_DIR)/5_scan_stitch.odb
+early:
 	signoff run signoff/venc.toml --early $(FLOW_DIR)/5_scan_stitch.def
 signoff: final gds views
 	signoff run signoff/venc.toml

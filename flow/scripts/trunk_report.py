@@ -6,8 +6,9 @@ import re
 import sys
 
 TRUNK_LAYERS = ("met4", "met5")
-# Wire below the trunk layers is allowed only as the way into a pin
-PIN_REACH_UM = 5.0
+# Wire below the trunk layers is allowed only as the way into a pin, a piece of
+# at most this length
+PIN_REACH_UM = 3.0
 
 
 def read_def(path):
@@ -72,10 +73,13 @@ def main():
             if layer in TRUNK_LAYERS:
                 if width < 2 * minimum[layer] / units - 1e-6:
                     exceptions.append("%s: %s at %.2f um, under twice the minimum width" % (name, layer, width))
-                if taper > PIN_REACH_UM:
-                    exceptions.append("%s: %.1f um of %s at minimum width" % (name, taper, layer))
-            elif length + taper > PIN_REACH_UM:
-                exceptions.append("%s: %.1f um on %s, below the trunk layers" % (name, length + taper, layer))
+                longest_taper = max([w[3] for w in wires if w[0] == layer and w[1]] or [0]) / units
+                if longest_taper > PIN_REACH_UM:
+                    exceptions.append("%s: a %.1f um piece of %s at minimum width" % (name, longest_taper, layer))
+            else:
+                longest = max(w[3] for w in wires if w[0] == layer) / units
+                if longest > PIN_REACH_UM:
+                    exceptions.append("%s: a %.1f um piece on %s, below the trunk layers" % (name, longest, layer))
         if rule is None:
             exceptions.append("%s: no non-default rule" % name)
 
