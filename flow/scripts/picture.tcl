@@ -9,14 +9,18 @@ foreach lef $sram_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros, pins and the supply straps, without routing
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible true
-gui::set_display_controls "Misc/Instances/Names" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Blockages/*" visible true
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# Draw cells, macros, pins, blockages and the supply grid, without signal routing
+# Outside the GUI the display controls are given to save_image itself.
+set options {}
+foreach {control value} {
+    {Nets/Signal} false
+    {Nets/Clock} true
+    {Nets/Power} true
+    {Nets/Ground} true
+    {Misc/Instances/Names} true
+    {Misc/Instances/Pins} false
+    {Blockages/Placement} true
+} {
+    lappend options -display_option [list $control $value]
+}
+save_image {*}$options -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
