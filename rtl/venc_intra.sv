@@ -132,6 +132,11 @@ module venc_intra
     return table_value[qp];
   endfunction
 
+  // Scoring window group; a single group needs no register bits
+  function automatic logic [1:0] group_of(input logic [1:0] group);
+    return (GROUPS == 1) ? 2'd0 : group;
+  endfunction
+
   function automatic logic [3:0] block_index(input logic [1:0] x, input logic [1:0] y);
     return {y[1], x[1], y[0], x[0]};
   endfunction
@@ -152,7 +157,6 @@ module venc_intra
 
   logic        next_needs_fetch;
   logic [7:0]  next_x;
-  logic        next_above_right;
 
   logic        accept;
   logic        start_mb;
@@ -193,7 +197,6 @@ module venc_intra
   logic                 pf_busy;
   logic [2:0]           pf_step;
   logic [7:0]           pf_x;
-  logic                 pf_right;
   logic [2:0]           pf_y_pipe [2];
   logic [1:0]           pf_y_valid;
   logic [1:0]           pf_c_valid;
@@ -222,9 +225,7 @@ module venc_intra
   // ------------------------------------------------------------------
   logic gclk_run;
   logic gclk_nbr;
-  logic gclk_pf;
   logic nbr_enable;
-  logic pf_enable;
 
   venc_clock_gate u_gate_run (
     .clk(clk),
@@ -240,12 +241,6 @@ module venc_intra
     .gclk(gclk_nbr)
   );
 
-  venc_clock_gate u_gate_pf (
-    .clk(clk),
-    .enable(pf_enable),
-    .test_enable(scan_en),
-    .gclk(gclk_pf)
-  );
 
   // ------------------------------------------------------------------
   // 4x4 edge and filters (cycle 0 of each slot)
@@ -375,18 +370,25 @@ module venc_intra
     cand_now[8] = blk_left;
   end
 
-  always_ff @(posedge gclk_run) begin
-    if (i4_active && sc == 5'd0) begin
-      edge_reg <= edge_now;
-      tap3_reg <= tap3_now;
-      tap2_reg <= tap2_now;
-      sum_above_reg <= sum_above_now;
-      sum_left_reg <= sum_left_now;
-      dc_above <= blk_above;
-      dc_left <= blk_left;
-      pred_mode <= pred_mode_now;
-      cand <= cand_now;
-    end
+  logic gclk_edge;
+
+  venc_clock_gate u_gate_edge (
+    .clk(clk),
+    .enable(i4_active && sc == 5'd0),
+    .test_enable(scan_en),
+    .gclk(gclk_edge)
+  );
+
+  always_ff @(posedge gclk_edge) begin
+    edge_reg <= edge_now;
+    tap3_reg <= tap3_now;
+    tap2_reg <= tap2_now;
+    sum_above_reg <= sum_above_now;
+    sum_left_reg <= sum_left_now;
+    dc_above <= blk_above;
+    dc_left <= blk_left;
+    pred_mode <= pred_mode_now;
+    cand <= cand_now;
   end
 
   // DC of the block
@@ -423,17 +425,23 @@ module venc_intra
   // ------------------------------------------------------------------
   logic [3:0][31:0] src_buf;
   logic             src_row_live;
-  logic [1:0]       src_row_index;
   logic [31:0]      src_row_now;
 
   assign src_row_live = i4_active && (sc >= 5'd1) && (sc <= 5'd4);
-  assign src_row_index = 2'(sc - 5'd1);
   assign src_row_now = bx[0] ? src_p1_rdata[63:32] : src_p1_rdata[31:0];
 
-  always_ff @(posedge gclk_run) begin
-    if (src_row_live) begin
-      src_buf[src_row_index] <= src_row_now;
-    end
+  // Shift the rows in, so that row r of the block ends up at index 3 - r
+  logic gclk_src;
+
+  venc_clock_gate u_gate_src (
+    .clk(clk),
+    .enable(src_row_live),
+    .test_enable(scan_en),
+    .gclk(gclk_src)
+  );
+
+  always_ff @(posedge gclk_src) begin
+    src_buf <= {src_buf[2:0], src_row_now};
   end
 
   // ------------------------------------------------------------------
@@ -449,6 +457,7 @@ module venc_intra
     logic       rec;
     logic       copy;
     logic       second;
+    logic [1:0] mode;
   } window_t;
 
   window_t     win_now;
@@ -551,6 +560,8 @@ module venc_intra
     // Second passes also take the first-pass buffer once every first pass has left it
     rec_into_fwd = rec_busy && (fwd_item == 4'd12) && !fwd_busy;
     rec_pick.second = rec_into_fwd;
+    fwd_pick.mode = (fwd_pick.kind == 2'd0) ? i16_mode : ch_mode;
+    rec_pick.mode = (rec_pick.kind == 2'd0) ? i16_mode : ch_mode;
     fwd_ok = fwd_ok && !fwd_busy;
     rec_ok = rec_ok && (!rec_busy || rec_into_fwd);
 
@@ -620,6 +631,7 @@ module venc_intra
   logic [1:0][11:0]        slope_x_c;
   logic [1:0][11:0]        slope_y_c;
   logic                    setup_start;
+  logic [63:0]             job_pred_row;
   logic [3:0][7:0][7:0]    side_pred;
 
   venc_intra_setup u_setup (
@@ -655,6 +667,7 @@ module venc_intra
     .row_kind(win_now.kind),
     .row_pair(win_now.pair),
     .row_index(win_now.row),
+    .row_mode(win_now.mode),
     .above_y(mb_above_y),
     .left_y(mb_left_y),
     .above_c(mb_above_c),
@@ -667,15 +680,14 @@ module venc_intra
     .base_c(base_c),
     .slope_x_c(slope_x_c),
     .slope_y_c(slope_y_c),
-    .pred(side_pred)
+    .pred(side_pred),
+    .pred_job(job_pred_row)
   );
 
   // ------------------------------------------------------------------
   // SATD lanes
   // ------------------------------------------------------------------
   logic [LANES-1:0][16:0]  lane_cost;
-  logic [31:0]             lane_src_lo;
-  logic [31:0]             lane_src_hi;
   logic [8:0][16:0]        cost_store;
   logic                    score_feed;
 
@@ -690,16 +702,15 @@ module venc_intra
     logic        i4_extra_now;
     logic [3:0]  i4_mode_extra;
     logic [31:0] i4_row;
+    logic [31:0] row_src;
     logic        feed_valid;
-    logic        feed_half;
     logic [1:0]  feed_index;
     logic [10:0] extra;
-    logic [31:0] row_src;
 
     // Task of this lane in a scoring window
     always_comb begin
       int t;
-      t = int'(win_d2.group) * TASKS + i;
+      t = int'(group_of(win_d2.group)) * TASKS + i;
       task_ok = (i < TASKS) && (t < 8);
       task_half = (t >= 4);
       task_mode = 2'(t % 4);
@@ -727,8 +738,10 @@ module venc_intra
     always_ff @(posedge gclk_run) begin
       if (score_feed && task_ok) begin
         i4_row <= task_half ? side_pred[task_mode][7:4] : side_pred[task_mode][3:0];
-      end else if (i4_load) begin
+        row_src <= task_half ? src_p1_rdata[63:32] : src_p1_rdata[31:0];
+      end else begin
         i4_row <= pred_all[i4_mode_load][4 * ((int'(sc) - 1) % 4) +: 4];
+        row_src <= (sc <= 5'd4) ? src_row_now : src_buf[2'(5'd4 - sc)];
       end
     end
 
@@ -742,15 +755,12 @@ module venc_intra
 
     always_ff @(posedge clk) begin
       feed_index <= (score_feed && task_ok) ? win_d2.row : 2'(sc - 5'd1);
-      feed_half <= score_feed && task_ok && task_half;
       if (i4_extra_now) begin
         extra <= (i4_mode_extra == pred_mode) ? {3'd0, lambda, 1'b0} : {1'b0, lambda, 3'd0};
       end else begin
         extra <= 11'd0;
       end
     end
-
-    assign row_src = feed_half ? lane_src_hi : lane_src_lo;
 
     venc_satd_lane u_lane (
       .clk(clk),
@@ -763,16 +773,6 @@ module venc_intra
       .cost_extra(extra),
       .cost(lane_cost[i])
     );
-  end
-
-  // Source rows shared by the lanes: a window's two halves, or the block's row
-  always_ff @(posedge gclk_run) begin
-    if (score_feed) begin
-      lane_src_lo <= src_p1_rdata[31:0];
-      lane_src_hi <= src_p1_rdata[63:32];
-    end else if (i4_active && sc >= 5'd1 && sc <= 5'(4 * PASSES)) begin
-      lane_src_lo <= (sc <= 5'd4) ? src_row_now : src_buf[2'(sc - 5'd1)];
-    end
   end
 
   // Keep the costs of earlier passes
@@ -859,6 +859,7 @@ module venc_intra
   logic              i4_job_take;
   logic [4:0]        i4_jobs_taken;
   logic [4:0]        i4_rr_count;
+  logic [16:0]       best_cost_reg;
 
   assign i4_job_take = i4_job_valid && rj_ready;
 
@@ -872,25 +873,33 @@ module venc_intra
     end
   end
 
+  logic gclk_job;
+
+  venc_clock_gate u_gate_job (
+    .clk(clk),
+    .enable(i4_active && sc == 5'(S_JOB)),
+    .test_enable(scan_en),
+    .gclk(gclk_job)
+  );
+
+  always_ff @(posedge gclk_job) begin
+    i4_job_blk <= blk[3:0];
+    best_cost_reg <= best_cost;
+    for (int k = 0; k < 16; k++) begin
+      i4_job_pred[8*k +: 8] <= best_pred[k];
+      i4_job_resid[9*k +: 9] <= 9'({1'b0, src_buf[3 - k / 4][8*(k % 4) +: 8]}) - 9'({1'b0, best_pred[k]});
+    end
+  end
+
   always_ff @(posedge gclk_run) begin
     if (i4_active && sc == 5'(S_JOB)) begin
-      i4_job_blk <= blk[3:0];
-      for (int k = 0; k < 16; k++) begin
-        i4_job_pred[8*k +: 8] <= best_pred[k];
-        i4_job_resid[9*k +: 9] <= 9'({1'b0, src_buf[k / 4][8*(k % 4) +: 8]}) - 9'({1'b0, best_pred[k]});
-      end
       blk_mode[blk[3:0]] <= best_mode;
       prev_flag[blk[3:0]] <= (best_mode == pred_mode);
       rem_mode[blk[3:0]] <= (best_mode < pred_mode) ? best_mode[2:0] : 3'(best_mode - 4'd1);
     end
   end
 
-  logic [16:0] best_cost_reg;
-
   always_ff @(posedge clk) begin
-    if (i4_active && sc == 5'(S_JOB)) begin
-      best_cost_reg <= best_cost;
-    end
     if (init_now) begin
       cost_i4 <= 20'(lambda) * 20'd24;
     end else if (i4_active && sc == 5'(S_JOB + 1)) begin
@@ -926,8 +935,8 @@ module venc_intra
     for (int m = 0; m < 4; m++) begin
       score_add[m] = 20'd0;
       for (int i = 0; i < LANES; i++) begin
-        if (i < TASKS && int'(score_done.group) * TASKS + i < 8 &&
-            ((int'(score_done.group) * TASKS + i) % 4) == m) begin
+        if (i < TASKS && int'(group_of(score_done.group)) * TASKS + i < 8 &&
+            ((int'(group_of(score_done.group)) * TASKS + i) % 4) == m) begin
           score_add[m] = score_add[m] + {3'd0, lane_cost[i]};
         end
       end
@@ -948,10 +957,8 @@ module venc_intra
   end
 
   always_ff @(posedge clk) begin
-    if (score_done.valid) begin
-      score_sum <= score_add;
-      score_sum_luma <= (score_done.kind == 2'd0);
-    end
+    score_sum <= score_add;
+    score_sum_luma <= (score_done.kind == 2'd0);
     if (init_now) begin
       acc16 <= '0;
       accc <= '0;
@@ -1068,7 +1075,6 @@ module venc_intra
   // Pair buffers and side jobs
   // ------------------------------------------------------------------
   logic         job_feed;
-  logic [63:0]  job_pred_row;
   logic         fwd_job_valid;
   job_kind_t    fwd_job_kind;
   logic [3:0]   fwd_job_blk;
@@ -1101,7 +1107,6 @@ module venc_intra
   assign fwd_load = win_start && (fwd_ok || (!fwd_ok && rec_ok && rec_into_fwd));
   assign fwd_load_pick = fwd_ok ? fwd_pick : rec_pick;
   assign rec_load = win_start && !fwd_ok && ((rec_ok && !rec_into_fwd) || (!rec_ok && !score_ok && copy_ok));
-  assign job_pred_row = side_pred[(win_d2.kind == 2'd0) ? i16_mode : ch_mode];
 
   venc_intra_pairbuf u_fwd_buffer (
     .clk(clk),
@@ -1247,7 +1252,7 @@ module venc_intra
     if (luma_sc_busy) begin
       sc_valid = 1'b1;
       sc_addr = 8'd128 + {2'd0, luma_sc_blk[3], luma_sc_blk[1], luma_sc_count[1:0], luma_sc_blk[2], luma_sc_blk[0]};
-      sc_data = src_buf[luma_sc_count[1:0]];
+      sc_data = src_buf[2'd3 - luma_sc_count[1:0]];
       sc_luma_take = sc_ready;
     end else begin
       sc_valid = rec_sc_valid;
@@ -1301,7 +1306,6 @@ module venc_intra
     if (init_now) begin
       work_top <= start_fast ? pf_above_y : mb_above_y;
       work_left <= left_from_edge ? edge_right_y : work_left;
-      mb_left_y <= left_from_edge ? edge_right_y : work_left;
     end
 
     // Edges of skipped and I_PCM MBs read back from the slot
@@ -1337,6 +1341,20 @@ module venc_intra
         end
       end
     end
+  end
+
+  // Left column of the new MB
+  logic gclk_init;
+
+  venc_clock_gate u_gate_init (
+    .clk(clk),
+    .enable(init_now),
+    .test_enable(scan_en),
+    .gclk(gclk_init)
+  );
+
+  always_ff @(posedge gclk_init) begin
+    mb_left_y <= left_from_edge ? edge_right_y : work_left;
   end
 
   // ------------------------------------------------------------------
@@ -1494,6 +1512,19 @@ module venc_intra
   assign pcm_now = (bound_sum > 15'(PCM_BIT_LIMIT));
   assign setup_start = (state == ST_RUN) && (blk == 5'd0) && (sc == 5'd0) && !hold;
 
+  // Successors of the slice row counter and the last columns, ahead of the accept
+  logic [7:0] row_mod_next;
+  logic [7:0] row_mod_after;
+  logic [7:0] first_successor;
+  logic [7:0] width_last;
+
+  always_ff @(posedge clk) begin
+    row_mod_next <= (row_mod + 8'd1 >= cfg_slice_rows) ? 8'd0 : row_mod + 8'd1;
+    row_mod_after <= (row_mod_next + 8'd1 >= cfg_slice_rows) ? 8'd0 : row_mod_next + 8'd1;
+    first_successor <= (cfg_slice_rows <= 8'd1) ? 8'd0 : 8'd1;
+    width_last <= cfg_width - 8'd1;
+  end
+
   // Start the luma line write once both candidates' bottom rows are final
   assign early_write = (state == ST_RUN) && !early_started && (i4_rr_count == 5'd16) &&
                        (side_rr_count == 5'd24) && i16_decided;
@@ -1509,7 +1540,6 @@ module venc_intra
       avail_above_right <= 1'b0;
       next_needs_fetch <= 1'b0;
       next_x <= 8'd0;
-      next_above_right <= 1'b0;
       skip_mb <= 1'b0;
       kind <= MB_I4;
       slot_release <= 1'b0;
@@ -1523,35 +1553,39 @@ module venc_intra
         ST_IDLE: begin
           if (accept) begin
             logic [7:0] mod_now;
+            logic [7:0] mod_after;
+            logic       row_end;
             tag <= slot_tag;
             slot <= slot_num;
             skip_mb <= slot_tag.skip;
+
+            // Row of the MB inside its slice, from the precomputed successors
             if (slot_tag.first_mb) begin
               mod_now = 8'd0;
+              mod_after = first_successor;
             end else if (slot_tag.mb_x == 8'd0) begin
-              mod_now = (row_mod + 8'd1 >= cfg_slice_rows) ? 8'd0 : row_mod + 8'd1;
+              mod_now = row_mod_next;
+              mod_after = row_mod_after;
             end else begin
               mod_now = row_mod;
+              mod_after = row_mod_next;
             end
             row_mod <= mod_now;
+            row_end = (slot_tag.mb_x == width_last);
             avail_left <= (slot_tag.mb_x != 8'd0);
             avail_above <= (mod_now != 8'd0);
-            avail_above_right <= (mod_now != 8'd0) && (slot_tag.mb_x + 8'd1 < cfg_width);
+            avail_above_right <= (mod_now != 8'd0) && !row_end;
+
             // Predict the next MB for the neighbour prefetch
             if (slot_tag.last_mb) begin
               next_needs_fetch <= 1'b0;
               next_x <= 8'd0;
-              next_above_right <= 1'b0;
-            end else if (slot_tag.mb_x + 8'd1 >= cfg_width) begin
-              logic [7:0] mod_next;
-              mod_next = (mod_now + 8'd1 >= cfg_slice_rows) ? 8'd0 : mod_now + 8'd1;
+                    end else if (row_end) begin
               next_x <= 8'd0;
-              next_needs_fetch <= (mod_next != 8'd0);
-              next_above_right <= (mod_next != 8'd0) && (cfg_width > 8'd1);
+              next_needs_fetch <= (mod_after != 8'd0);
             end else begin
               next_x <= slot_tag.mb_x + 8'd1;
               next_needs_fetch <= (mod_now != 8'd0);
-              next_above_right <= (mod_now != 8'd0) && (slot_tag.mb_x + 8'd2 < cfg_width);
             end
             if (start_fast) begin
               state <= ST_RUN;
@@ -1832,14 +1866,12 @@ module venc_intra
 
   // Narrow frames read the line above only after the previous MB has written it
   assign pf_trigger = (pf_state == PF_ARMED) && ((cfg_width > 8'd2) || writes_done);
-  assign pf_enable = pf_y_valid[1] || pf_c_valid[1] || pf_nbr_pipe[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pf_state <= PF_OFF;
       pf_step <= 3'd0;
       pf_x <= 8'd0;
-      pf_right <= 1'b0;
       pf_y_valid <= 2'b00;
       pf_c_valid <= 2'b00;
       pf_y_pipe[0] <= 3'd0;
@@ -1848,7 +1880,7 @@ module venc_intra
       pf_nbr_pipe <= 2'b00;
       pf_nbr_done <= 1'b0;
     end else begin
-      pf_y_valid <= {pf_y_valid[0], pf_busy && (pf_step < 3'd4 || pf_right)};
+      pf_y_valid <= {pf_y_valid[0], pf_busy};
       pf_c_valid <= {pf_c_valid[0], pf_busy && pf_step < 3'd4};
       pf_y_pipe[1] <= pf_y_pipe[0];
       pf_y_pipe[0] <= pf_step;
@@ -1864,7 +1896,6 @@ module venc_intra
           if (accepted && next_needs_fetch) begin
             pf_state <= PF_ARMED;
             pf_x <= next_x;
-            pf_right <= next_above_right;
           end
         end
         PF_ARMED: begin
@@ -1895,40 +1926,69 @@ module venc_intra
     end
   end
 
-  assign above_y_p1_en = pf_busy && (pf_step < 3'd4 || pf_right);
+  assign above_y_p1_en = pf_busy;
   assign above_y_p1_addr = {pf_x[6:0], 2'b00} + {6'd0, pf_step};
   assign above_c_p1_en = pf_busy && pf_step < 3'd4;
   assign above_c_p1_addr = {pf_x[6:0], pf_step[1:0]};
   assign nbr_s2_rd_req = pf_nbr_wait;
   assign nbr_s2_rd_addr = {pf_x[6:0], 1'b0};
 
-  always_ff @(posedge gclk_pf) begin
-    if (pf_y_valid[1]) begin
-      if (pf_y_pipe[1] == 3'd4) begin
-        pf_above_right <= above_y_p1_rdata;
-      end else begin
-        pf_above_y[4 * pf_y_pipe[1][1:0] +: 4] <= above_y_p1_rdata;
-      end
-    end
-    if (pf_c_valid[1]) begin
-      pf_above_c[pf_y_pipe[1][1]][4 * pf_y_pipe[1][0] +: 4] <= above_c_p1_rdata;
-    end
+  // Shift the words in as they arrive: luma words 0 to 3 and the above-right word, chroma 0 to 3
+  logic       gclk_pf_y;
+  logic       gclk_pf_c;
+  logic       gclk_accept;
+  logic [4:0][31:0] pf_y_words;
+  logic [3:0][31:0] pf_c_words;
+
+  venc_clock_gate u_gate_pf_y (
+    .clk(clk),
+    .enable(pf_y_valid[1]),
+    .test_enable(scan_en),
+    .gclk(gclk_pf_y)
+  );
+
+  venc_clock_gate u_gate_pf_c (
+    .clk(clk),
+    .enable(pf_c_valid[1]),
+    .test_enable(scan_en),
+    .gclk(gclk_pf_c)
+  );
+
+  always_ff @(posedge gclk_pf_y) begin
+    pf_y_words <= {pf_y_words[3:0], above_y_p1_rdata};
+  end
+
+  always_ff @(posedge gclk_pf_c) begin
+    pf_c_words <= {pf_c_words[2:0], above_c_p1_rdata};
+  end
+
+  always_ff @(posedge clk) begin
     if (pf_nbr_pipe[1]) begin
       pf_modes <= nbr_rdata[15:0];
     end
   end
 
+  assign pf_above_y = {pf_y_words[1], pf_y_words[2], pf_y_words[3], pf_y_words[4]};
+  assign pf_above_right = pf_y_words[0];
+  assign pf_above_c[0] = {pf_c_words[2], pf_c_words[3]};
+  assign pf_above_c[1] = {pf_c_words[0], pf_c_words[1]};
+
   // Take the prefetched row over at accept; the old last pixel is the new corner
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      mb_corner_y <= mb_above_y[15];
-      mb_corner_c[0] <= mb_above_c[0][7];
-      mb_corner_c[1] <= mb_above_c[1][7];
-      mb_above_y <= pf_above_y;
-      mb_above_right <= pf_above_right;
-      mb_above_c <= pf_above_c;
-      above_modes <= pf_modes;
-    end
+  venc_clock_gate u_gate_accept (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gclk(gclk_accept)
+  );
+
+  always_ff @(posedge gclk_accept) begin
+    mb_corner_y <= mb_above_y[15];
+    mb_corner_c[0] <= mb_above_c[0][7];
+    mb_corner_c[1] <= mb_above_c[1][7];
+    mb_above_y <= pf_above_y;
+    mb_above_right <= pf_above_right;
+    mb_above_c <= pf_above_c;
+    above_modes <= pf_modes;
   end
 
   // ------------------------------------------------------------------
@@ -1937,13 +1997,11 @@ module venc_intra
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       qp_pending <= 1'b0;
-      qp_req_tag <= '0;
       row_qp <= 6'd26;
       lambda <= 7'd5;
     end else begin
       if (accept && slot_tag.mb_x == 8'd0) begin
         qp_pending <= 1'b1;
-        qp_req_tag <= slot_tag;
       end else if (qp_pending && qp_ack) begin
         qp_pending <= 1'b0;
         row_qp <= qp_value;
@@ -1953,6 +2011,7 @@ module venc_intra
   end
 
   assign qp_req = qp_pending;
+  assign qp_req_tag = tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2109,25 +2168,32 @@ module venc_intra
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_load) begin
-      mbd.tag <= tag;
-      mbd.kind <= kind;
-      mbd.i16_mode <= i16_mode;
-      mbd.chroma_mode <= ch_mode;
-      mbd.i4_prev_flag <= prev_flag;
-      mbd.i4_rem <= rem_mode;
-      mbd.cbp_luma <= (kind == MB_I16) ? {4{rs_cbp_i16_reg}} : rs_cbp_i4_reg;
-      mbd.cbp_chroma <= rs_cbp_chroma_reg;
-      mbd.qp <= row_qp;
-      mbd.luma_region <= (kind == MB_I16) ? i16_region : i4_region;
-      mbd.chroma_region <= chroma_region;
-      mbd.wb_bank <= bank;
-      wbd.tag <= tag;
-      wbd.luma_sel <= (kind == MB_PCM) ? LUMA_SRC : ((kind == MB_I16) ? LUMA_I16 : LUMA_I4);
-      wbd.chroma_src <= (kind == MB_PCM);
-      wbd.bank <= bank;
-    end
+  logic gclk_desc;
+
+  venc_clock_gate u_gate_desc (
+    .clk(clk),
+    .enable(desc_load),
+    .test_enable(scan_en),
+    .gclk(gclk_desc)
+  );
+
+  always_ff @(posedge gclk_desc) begin
+    mbd.tag <= tag;
+    mbd.kind <= kind;
+    mbd.i16_mode <= i16_mode;
+    mbd.chroma_mode <= ch_mode;
+    mbd.i4_prev_flag <= prev_flag;
+    mbd.i4_rem <= rem_mode;
+    mbd.cbp_luma <= (kind == MB_I16) ? {4{rs_cbp_i16_reg}} : rs_cbp_i4_reg;
+    mbd.cbp_chroma <= rs_cbp_chroma_reg;
+    mbd.qp <= row_qp;
+    mbd.luma_region <= (kind == MB_I16) ? i16_region : i4_region;
+    mbd.chroma_region <= chroma_region;
+    mbd.wb_bank <= bank;
+    wbd.tag <= tag;
+    wbd.luma_sel <= (kind == MB_PCM) ? LUMA_SRC : ((kind == MB_I16) ? LUMA_I16 : LUMA_I4);
+    wbd.chroma_src <= (kind == MB_PCM);
+    wbd.bank <= bank;
   end
 
 endmodule

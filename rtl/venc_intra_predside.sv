@@ -8,6 +8,7 @@ module venc_intra_predside (
   input  logic [1:0]              row_kind,
   input  logic [2:0]              row_pair,
   input  logic [1:0]              row_index,
+  input  logic [1:0]              row_mode,
   input  logic [15:0][7:0]        above_y,
   input  logic [15:0][7:0]        left_y,
   input  logic [1:0][7:0][7:0]    above_c,
@@ -20,7 +21,8 @@ module venc_intra_predside (
   input  logic [1:0][15:0]        base_c,
   input  logic [1:0][11:0]        slope_x_c,
   input  logic [1:0][11:0]        slope_y_c,
-  output logic [3:0][7:0][7:0]    pred
+  output logic [3:0][7:0][7:0]    pred,
+  output logic [7:0][7:0]         pred_job
 );
 
   // Kinds: 0 luma 16x16, 1 Cb, 2 Cr. Modes in the order of each kind's numbering.
@@ -35,6 +37,8 @@ module venc_intra_predside (
   logic [7:0]  stage_left;
   logic [7:0]  stage_dc_lo;
   logic [7:0]  stage_dc_hi;
+  logic [1:0]  stage_mode;
+  logic [3:0][7:0][7:0] pred_next;
   logic [3:0]  row_y;
   logic [3:0]  row_x0;
   logic        row_comp;
@@ -90,6 +94,7 @@ module venc_intra_predside (
       stage_x0 <= row_x0;
       stage_base <= row_base;
       stage_slope <= row_bx;
+      stage_mode <= row_mode;
       if (row_kind == 2'd0) begin
         stage_left <= left_y[row_y];
         stage_dc_lo <= dc_y;
@@ -121,21 +126,25 @@ module venc_intra_predside (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (stage_valid) begin
-      for (int i = 0; i < 8; i++) begin
-        if (stage_luma) begin
-          pred[0][i] <= vertical[i];
-          pred[1][i] <= stage_left;
-          pred[2][i] <= stage_dc_lo;
-        end else begin
-          pred[0][i] <= (i < 4) ? stage_dc_lo : stage_dc_hi;
-          pred[1][i] <= stage_left;
-          pred[2][i] <= vertical[i];
-        end
-        pred[3][i] <= plane[i];
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      if (stage_luma) begin
+        pred_next[0][i] = vertical[i];
+        pred_next[1][i] = stage_left;
+        pred_next[2][i] = stage_dc_lo;
+      end else begin
+        pred_next[0][i] = (i < 4) ? stage_dc_lo : stage_dc_hi;
+        pred_next[1][i] = stage_left;
+        pred_next[2][i] = vertical[i];
       end
+      pred_next[3][i] = plane[i];
     end
+  end
+
+  // The outputs are read only in the cycle after they load
+  always_ff @(posedge gclk) begin
+    pred <= pred_next;
+    pred_job <= pred_next[stage_mode];
   end
 
 endmodule

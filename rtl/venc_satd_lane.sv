@@ -18,9 +18,10 @@ module venc_satd_lane (
   logic        acc_done;
   logic        pair_valid;
   logic        cost_valid;
-  logic        h1_first;
+  logic [15:0] h1_first;
   logic        h1_last;
-  logic [3:0]  h1_negate;
+  logic [15:0] h1_negate;
+  logic [15:0] h1_minus;
   logic signed [9:0]  h1 [4];
   logic signed [9:0]  h1_next [4];
   logic signed [12:0] acc [16];
@@ -68,14 +69,22 @@ module venc_satd_lane (
                - 10'({2'b00, row_pred[23:16]}) + 10'({2'b00, row_pred[31:24]});
   end
 
-  // Decode the row's signs in the four column sums ahead of the sums
+  // Decode the row's signs in the column sums ahead of the sums, one copy per sum
+  // to keep the fan-out of each sign register low
   always_ff @(posedge gclk) begin
-    h1_first <= (row_index == 2'd0);
     h1_last <= (row_index == 2'd3);
-    h1_negate[0] <= 1'b0;
-    h1_negate[1] <= row_index[1];
-    h1_negate[2] <= row_index[1] ^ row_index[0];
-    h1_negate[3] <= row_index[0];
+    for (int n = 0; n < 16; n++) begin
+      logic negate;
+      case (n / 4)
+        0: negate = 1'b0;
+        1: negate = row_index[1];
+        2: negate = row_index[1] ^ row_index[0];
+        default: negate = row_index[0];
+      endcase
+      h1_first[n] <= (row_index == 2'd0);
+      h1_negate[n] <= negate;
+      h1_minus[n] <= negate ^ ((n % 4) == 1 || (n % 4) == 2);
+    end
     for (int i = 0; i < 4; i++) begin
       h1[i] <= h1_next[i];
     end
@@ -83,19 +92,15 @@ module venc_satd_lane (
 
   // Second butterfly folded into the column accumulation
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      for (int j = 0; j < 4; j++) begin
-        logic signed [12:0] base;
-        logic signed [12:0] first_term;
-        logic signed [12:0] second_term;
-        logic second_minus;
-        second_minus = h1_negate[k] ^ (j == 1 || j == 2);
-        base = h1_first ? 13'sd0 : acc[4 * k + j];
-        first_term = 13'(h1[(j < 2) ? 0 : 2]) ^ {13{h1_negate[k]}};
-        second_term = 13'(h1[(j < 2) ? 1 : 3]) ^ {13{second_minus}};
-        acc_next[4 * k + j] = base + first_term + second_term
-                            + 13'({12'd0, h1_negate[k]}) + 13'({12'd0, second_minus});
-      end
+    for (int n = 0; n < 16; n++) begin
+      logic signed [12:0] base;
+      logic signed [12:0] first_term;
+      logic signed [12:0] second_term;
+      base = h1_first[n] ? 13'sd0 : acc[n];
+      first_term = 13'(h1[((n % 4) < 2) ? 0 : 2]) ^ {13{h1_negate[n]}};
+      second_term = 13'(h1[((n % 4) < 2) ? 1 : 3]) ^ {13{h1_minus[n]}};
+      acc_next[n] = base + first_term + second_term
+                  + 13'({12'd0, h1_negate[n]}) + 13'({12'd0, h1_minus[n]});
     end
   end
 
