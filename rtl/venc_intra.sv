@@ -688,6 +688,22 @@ module venc_intra
   // SATD lanes
   // ------------------------------------------------------------------
   logic [LANES-1:0][16:0]  lane_cost;
+  logic [31:0]             shared_src_lo;
+  logic [31:0]             shared_src_hi;
+  logic [31:0]             block_row;
+
+  // Source row of the block for the lanes: from the port in the first pass, then from the buffer
+  assign block_row = (sc <= 5'd4) ? src_row_now : src_buf[2'(5'd4 - sc)];
+
+  always_ff @(posedge gclk_run) begin
+    if (score_feed) begin
+      shared_src_lo <= src_p1_rdata[31:0];
+      shared_src_hi <= src_p1_rdata[63:32];
+    end else begin
+      shared_src_lo <= block_row;
+      shared_src_hi <= block_row;
+    end
+  end
   logic [8:0][16:0]        cost_store;
   logic                    score_feed;
 
@@ -738,10 +754,21 @@ module venc_intra
     always_ff @(posedge gclk_run) begin
       if (score_feed && task_ok) begin
         i4_row <= task_half ? side_pred[task_mode][7:4] : side_pred[task_mode][3:0];
-        row_src <= task_half ? src_p1_rdata[63:32] : src_p1_rdata[31:0];
       end else begin
         i4_row <= pred_all[i4_mode_load][4 * ((int'(sc) - 1) % 4) +: 4];
-        row_src <= (sc <= 5'd4) ? src_row_now : src_buf[2'(5'd4 - sc)];
+      end
+    end
+
+    // With eight tasks a window each lane reads a fixed half, so the lanes share two source registers
+    if (TASKS == 8) begin : g_shared_src
+      assign row_src = (i >= 4 && i < 8) ? shared_src_hi : shared_src_lo;
+    end else begin : g_own_src
+      always_ff @(posedge gclk_run) begin
+        if (score_feed && task_ok) begin
+          row_src <= task_half ? src_p1_rdata[63:32] : src_p1_rdata[31:0];
+        end else begin
+          row_src <= block_row;
+        end
       end
     end
 
@@ -792,17 +819,20 @@ module venc_intra
   // 4x4 mode decision and job
   // ------------------------------------------------------------------
   logic [8:0][16:0] mode_cost;
-  logic [8:0][16:0] cost_reg;
-  logic [8:0][8:0]  beats_now;
-  logic [8:0][8:0]  beats;
-  logic [8:0]       winner;
+  logic [8:0]       group_pick_now;
+  logic [2:0][16:0] group_cost_now;
+  logic [8:0]       group_pick;
+  logic [2:0][16:0] group_cost;
+  logic [2:0]       group_ok;
+  logic [2:0]       group_win;
+  logic [2:0][15:0][7:0] group_pred;
   logic [3:0]       best_mode;
   logic [16:0]      best_cost;
   logic [15:0][7:0] best_pred;
   logic [19:0]      cost_i4;
   logic             gclk_cmp;
 
-  // Compare every pair of modes at once; a candidate beats a later mode on a tie
+  // Best mode of each group of three; a candidate beats a later mode on a tie
   always_comb begin
     for (int m = 0; m < 9; m++) begin
       if (m >= (PASSES - 1) * LANES) begin
@@ -811,16 +841,19 @@ module venc_intra
         mode_cost[m] = cost_store[m];
       end
     end
-    for (int m = 0; m < 9; m++) begin
-      for (int n = 0; n < 9; n++) begin
-        if (m == n) begin
-          beats_now[m][n] = cand[m];
-        end else if (m < n) begin
-          beats_now[m][n] = cand[m] && (!cand[n] || mode_cost[m] <= mode_cost[n]);
-        end else begin
-          beats_now[m][n] = cand[m] && (!cand[n] || mode_cost[m] < mode_cost[n]);
-        end
-      end
+    for (int g = 0; g < 3; g++) begin
+      logic ab;
+      logic ac;
+      logic bc;
+      ab = cand[3 * g] && (!cand[3 * g + 1] || mode_cost[3 * g] <= mode_cost[3 * g + 1]);
+      ac = cand[3 * g] && (!cand[3 * g + 2] || mode_cost[3 * g] <= mode_cost[3 * g + 2]);
+      bc = cand[3 * g + 1] && (!cand[3 * g + 2] || mode_cost[3 * g + 1] <= mode_cost[3 * g + 2]);
+      group_pick_now[3 * g] = ab && ac;
+      group_pick_now[3 * g + 1] = !(ab && ac) && bc;
+      group_pick_now[3 * g + 2] = !(ab && ac) && !bc;
+      group_cost_now[g] = ({17{group_pick_now[3 * g]}} & mode_cost[3 * g])
+                        | ({17{group_pick_now[3 * g + 1]}} & mode_cost[3 * g + 1])
+                        | ({17{group_pick_now[3 * g + 2]}} & mode_cost[3 * g + 2]);
     end
   end
 
@@ -832,21 +865,42 @@ module venc_intra
   );
 
   always_ff @(posedge gclk_cmp) begin
-    beats <= beats_now;
-    cost_reg <= mode_cost;
+    group_pick <= group_pick_now;
+    group_cost <= group_cost_now;
+    for (int g = 0; g < 3; g++) begin
+      group_ok[g] <= cand[3 * g] || cand[3 * g + 1] || cand[3 * g + 2];
+    end
   end
 
-  // Select the winner's cost and prediction one-hot
+  // Best of the three groups, with the groups' predictions selected meanwhile
   always_comb begin
+    logic ab;
+    logic ac;
+    logic bc;
+    ab = group_ok[0] && (!group_ok[1] || group_cost[0] <= group_cost[1]);
+    ac = group_ok[0] && (!group_ok[2] || group_cost[0] <= group_cost[2]);
+    bc = group_ok[1] && (!group_ok[2] || group_cost[1] <= group_cost[2]);
+    group_win[0] = ab && ac;
+    group_win[1] = !(ab && ac) && bc;
+    group_win[2] = !(ab && ac) && !bc;
     best_mode = 4'd0;
     best_cost = 17'd0;
     best_pred = '0;
-    for (int m = 0; m < 9; m++) begin
-      winner[m] = &beats[m];
-      if (winner[m]) begin
-        best_mode = best_mode | 4'(m);
-        best_cost = best_cost | cost_reg[m];
-        best_pred = best_pred | pred_all[m];
+    for (int g = 0; g < 3; g++) begin
+      group_pred[g] = '0;
+      for (int k = 0; k < 3; k++) begin
+        if (group_pick[3 * g + k]) begin
+          group_pred[g] = group_pred[g] | pred_all[3 * g + k];
+        end
+      end
+      if (group_win[g]) begin
+        best_pred = best_pred | group_pred[g];
+        best_cost = best_cost | group_cost[g];
+        for (int k = 0; k < 3; k++) begin
+          if (group_pick[3 * g + k]) begin
+            best_mode = best_mode | 4'(3 * g + k);
+          end
+        end
       end
     end
   end
