@@ -166,6 +166,8 @@ module venc_intra
   logic        writes_ready;
   logic        mb_exit;
   logic        pcm_now;
+  logic        pcm_exit;
+  logic        skip_edges_done;
   logic        accepted;
   logic        resources_ok;
 
@@ -1328,7 +1330,7 @@ module venc_intra
   logic [5:0]  edge_beat;
   logic [63:0] edge_data;
 
-  assign nbr_enable = rr_valid || init_now || edge_pipe_valid[1];
+  assign nbr_enable = rr_valid || init_now || edge_pipe_valid[1] || pcm_exit;
 
   always_ff @(posedge gclk_nbr) begin
     if (rr_i4) begin
@@ -1362,37 +1364,52 @@ module venc_intra
       work_left <= left_from_edge ? edge_right_y : work_left;
     end
 
-    // Edges of skipped and I_PCM MBs read back from the slot
+    // Edges of a skipped MB from the slot's reference words; chroma bottom rows go to work_top
     if (edge_pipe_valid[1]) begin
-      if (skip_mb) begin
-        case (edge_pipe[1][2:0])
-          3'd0: edge_right_y[7:0] <= edge_data;
-          3'd1: edge_right_y[15:8] <= edge_data;
-          3'd2: mb_left_c[0] <= edge_data;
-          3'd3: mb_left_c[1] <= edge_data;
-          3'd4: edge_bottom_y[7:0] <= edge_data;
-          3'd5: edge_bottom_y[15:8] <= edge_data;
-          3'd6: work_top[7:0] <= edge_data;
-          default: work_top[15:8] <= edge_data;
-        endcase
-      end else if (edge_pipe[1] < 6'd32) begin
-        if (edge_pipe[1][0]) begin
-          edge_right_y[edge_pipe[1][4:1]] <= edge_data[63:56];
+      case (edge_pipe[1][2:0])
+        3'd0: edge_right_y[7:0] <= edge_data;
+        3'd1: edge_right_y[15:8] <= edge_data;
+        3'd2: mb_left_c[0] <= edge_data;
+        3'd3: mb_left_c[1] <= edge_data;
+        3'd4: edge_bottom_y[7:0] <= edge_data;
+        3'd5: edge_bottom_y[15:8] <= edge_data;
+        3'd6: work_top[7:0] <= edge_data;
+        default: work_top[15:8] <= edge_data;
+      endcase
+    end
+
+    // Edges of an I_PCM MB from the source edges kept during the MB
+    if (pcm_exit) begin
+      edge_right_y <= pcm_right_y;
+      edge_bottom_y <= pcm_bottom_y;
+      mb_left_c <= pcm_right_c;
+      work_top <= pcm_bottom_c;
+    end
+  end
+
+  // Keep the source's right column and bottom row as the block rows and the chroma copy pass by
+  logic [15:0][7:0]     pcm_right_y;
+  logic [15:0][7:0]     pcm_bottom_y;
+  logic [1:0][7:0][7:0] pcm_right_c;
+  logic [15:0][7:0]     pcm_bottom_c;
+
+  always_ff @(posedge gclk_run) begin
+    if (i4_active && sc == 5'd5) begin
+      if (bx == 2'd3) begin
+        for (int r = 0; r < 4; r++) begin
+          pcm_right_y[{by, 2'(r)}] <= src_buf[3 - r][31:24];
         end
-        if (edge_pipe[1] == 6'd30) begin
-          edge_bottom_y[7:0] <= edge_data;
+      end
+      if (by == 2'd3) begin
+        for (int c = 0; c < 4; c++) begin
+          pcm_bottom_y[{bx, 2'(c)}] <= src_buf[0][8 * c +: 8];
         end
-        if (edge_pipe[1] == 6'd31) begin
-          edge_bottom_y[15:8] <= edge_data;
-        end
-      end else begin
-        mb_left_c[edge_pipe[1][3]][edge_pipe[1][2:0]] <= edge_data[63:56];
-        if (edge_pipe[1] == 6'd39) begin
-          work_top[7:0] <= edge_data;
-        end
-        if (edge_pipe[1] == 6'd47) begin
-          work_top[15:8] <= edge_data;
-        end
+      end
+    end
+    if (win_d2.valid && win_d2.copy) begin
+      pcm_right_c[win_d2.kind == 2'd2][{win_d2.pair[0], win_d2.row}] <= src_p1_rdata[63:56];
+      if (win_d2.pair[0] && win_d2.row == 2'd3) begin
+        pcm_bottom_c[8 * (win_d2.kind == 2'd2) +: 8] <= src_p1_rdata;
       end
     end
   end
@@ -1564,6 +1581,7 @@ module venc_intra
   assign init_now = start_fast || (state == ST_INIT);
   assign mb_exit = (state == ST_RUN) && run_done;
   assign pcm_now = (bound_sum > 15'(PCM_BIT_LIMIT));
+  assign pcm_exit = mb_exit && pcm_now;
   assign setup_start = (state == ST_RUN) && (blk == 5'd0) && (sc == 5'd0) && !hold;
 
   // Successors of the slice row counter and the last columns, ahead of the accept
@@ -1669,22 +1687,20 @@ module venc_intra
           if (mb_exit) begin
             if (pcm_now) begin
               kind <= MB_PCM;
-              state <= ST_EDGE;
+              left_from_edge <= 1'b1;
             end else begin
               kind <= i16_wins ? MB_I16 : MB_I4;
               left_from_edge <= i16_wins;
-              slot_release <= 1'b1;
-              state <= ST_WRITE;
             end
+            slot_release <= 1'b1;
+            state <= ST_WRITE;
           end
         end
         ST_EDGE: begin
           if (edge_last) begin
             slot_release <= 1'b1;
             left_from_edge <= 1'b1;
-            if (skip_mb) begin
-              kind <= MB_SKIP;
-            end
+            kind <= MB_SKIP;
             state <= ST_WRITE;
           end
         end
@@ -1700,7 +1716,7 @@ module venc_intra
     end
   end
 
-  // Edge reads of skipped and I_PCM MBs: 8 edge words, or 33 source beats
+  // Edge reads of skipped MBs: the reference's 8 edge words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_busy <= 1'b0;
@@ -1719,24 +1735,14 @@ module venc_intra
         edge_busy <= 1'b1;
       end else if (edge_busy) begin
         edge_step <= edge_step + 6'd1;
-        if (edge_step == (skip_mb ? 6'd7 : 6'd32)) begin
+        if (edge_step == 6'd7) begin
           edge_busy <= 1'b0;
         end
       end
     end
   end
 
-  always_comb begin
-    if (skip_mb) begin
-      edge_beat = 6'd48 + {3'd0, edge_step[2:0]};
-    end else if (edge_step < 6'd16) begin
-      edge_beat = {1'b0, edge_step[3:0], 1'b1};
-    end else if (edge_step == 6'd16) begin
-      edge_beat = 6'd30;
-    end else begin
-      edge_beat = 6'd32 + (edge_step - 6'd17);
-    end
-  end
+  assign edge_beat = 6'd48 + {3'd0, edge_step[2:0]};
 
   assign edge_data = src_p1_rdata;
   assign edge_last = (state == ST_EDGE) && !edge_busy && edge_pipe_valid[1] && !edge_pipe_valid[0];
@@ -1784,8 +1790,9 @@ module venc_intra
   logic [15:0][7:0] luma_bottom;
   logic        luma_from_work;
 
-  assign luma_write_start = early_write || (state == ST_EDGE && edge_last);
-  assign chroma_write_start = (state == ST_EDGE && edge_last);
+  assign skip_edges_done = (state == ST_EDGE) && edge_last;
+  assign luma_write_start = early_write || skip_edges_done || pcm_exit;
+  assign chroma_write_start = skip_edges_done || pcm_exit;
   assign luma_bottom = luma_from_work ? work_top : edge_bottom_y;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1805,7 +1812,7 @@ module venc_intra
       chroma_write_step <= 3'd0;
       chroma_write_done <= 1'b1;
     end else begin
-      if (init_now || (accept && slot_tag.skip) || (mb_exit && pcm_now)) begin
+      if (init_now || (accept && slot_tag.skip)) begin
         luma_write_done <= 1'b0;
       end else if (luma_write_start) begin
         luma_write_busy <= 1'b1;
@@ -1820,11 +1827,12 @@ module venc_intra
       end
       if (init_now) begin
         chroma_write_done <= 1'b1;
-      end else if ((accept && slot_tag.skip) || (mb_exit && pcm_now)) begin
+      end else if (accept && slot_tag.skip) begin
         chroma_write_done <= 1'b0;
       end else if (chroma_write_start) begin
         chroma_write_busy <= 1'b1;
         chroma_write_step <= 3'd0;
+        chroma_write_done <= 1'b0;
       end else if (chroma_write_busy) begin
         chroma_write_step <= chroma_write_step + 3'd1;
         if (chroma_write_step == 3'd3) begin
@@ -1867,11 +1875,12 @@ module venc_intra
       modes_write_pending <= 1'b0;
       modes_write_done <= 1'b1;
     end else begin
-      if (init_now || (accept && slot_tag.skip) || (mb_exit && pcm_now)) begin
+      if (init_now || (accept && slot_tag.skip)) begin
         modes_write_done <= 1'b0;
         modes_write_pending <= 1'b0;
-      end else if (early_write || (state == ST_EDGE && edge_last)) begin
+      end else if (early_write || skip_edges_done || pcm_exit) begin
         modes_write_pending <= 1'b1;
+        modes_write_done <= 1'b0;
       end else if (modes_write_pending && nbr_s2_wr_gnt) begin
         modes_write_pending <= 1'b0;
         modes_write_done <= 1'b1;
@@ -1880,7 +1889,7 @@ module venc_intra
   end
 
   always_ff @(posedge clk) begin
-    if (early_write || (state == ST_EDGE && edge_last)) begin
+    if (early_write || skip_edges_done || pcm_exit) begin
       nbr_s2_wr_data <= {16'd0, (early_write ? modes_word : 16'h2222)};
     end
   end
