@@ -1456,6 +1456,18 @@ module venc_intra
     end
   end
 
+  // The loop relies on the reconstruction unit's fixed latency for Intra 4x4 jobs
+  always_ff @(posedge clk) begin
+    if (rst_n && c0_on_time && i4_active && sc == 5'd0) begin
+      assert (rr_i4 && rr_blk == blk[3:0] - 4'd1)
+        else $error("venc_intra: block %0d reconstruction not back after the fixed latency", blk[3:0] - 4'd1);
+    end
+    if (rst_n && i4_job_valid) begin
+      assert (rj_ready)
+        else $error("venc_intra: Intra 4x4 job refused");
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blk <= 5'd0;

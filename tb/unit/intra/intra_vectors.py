@@ -17,7 +17,8 @@ import numpy as np
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parents[2]))
 
-from model import cases, decide  # noqa: E402
+from model import cases, content, decide  # noqa: E402
+from model.encoder import Config  # noqa: E402
 from model.tables import BLOCK_XY, LAMBDA  # noqa: E402
 
 # Strides of the per-MB records, in values
@@ -95,6 +96,25 @@ def write(path, values, digits):
             f.write(f"{int(v) & mask:0{digits}x}\n")
 
 
+def narrow(width):
+    """Frames one or two MBs wide, where the line above is written just before it is read."""
+    height = 16 // width
+    config = Config(width=width, height=height, qp_init=24, qp_min=10, qp_max=40, skip_threshold=700,
+                    slice_rows=3, frame_count=2)
+    frames = []
+    for f in range(2):
+        picture = content.blank(width, height)
+        content.text(picture, 0, 0, 16 * width, 16 * height, seed=40 + width)
+        content.gradient(picture, 0, 32, 16 * width, 32)
+        content.fill(picture, 2, 80 + 4 * f, 10, 12, (200, 60, 190))
+        content.noise(picture, 0, 160 // width, 16, 16, seed=44 + f, amplitude=60)
+        frames.append(picture)
+    return config, frames
+
+
+UNIT_CASES = {"narrow1": lambda: narrow(1), "narrow2": lambda: narrow(2)}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case")
@@ -104,7 +124,10 @@ def main():
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    config, frames = cases.case(args.case)
+    if args.case in UNIT_CASES:
+        config, frames = UNIT_CASES[args.case]()
+    else:
+        config, frames = cases.case(args.case)
     if args.frames:
         frames = frames[:args.frames]
         config.frame_count = len(frames)

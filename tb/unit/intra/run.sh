@@ -3,7 +3,7 @@
 #
 # Usage: tb/unit/intra/run.sh [--lanes N] [--ready PERCENT] [--seed N] [--recon] [CASE ...]
 #   --recon  runs the reconstruction unit itself instead of the bench's stand-in
-#   Without a case name the cases small, pcm, refresh, minframe and qp0 run.
+#   Without a case name every model case and the narrow frames narrow1 and narrow2 run.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -23,7 +23,7 @@ while [[ $# -gt 0 ]]; do
     *) names+=("$1"); shift ;;
   esac
 done
-[[ ${#names[@]} -gt 0 ]] || names=(small pcm refresh minframe qp0)
+[[ ${#names[@]} -gt 0 ]] || names=(small pcm refresh minframe qp0 rowqp narrow1 narrow2 workload)
 build=$root/build/intra/bench_l${lanes}_r$recon
 mkdir -p "$build"
 
