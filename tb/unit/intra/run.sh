@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Build and run the intra unit bench on the reference model's cases
 #
-# Usage: tb/unit/intra/run.sh [--lanes N] [--ready PERCENT] [--seed N] [--recon] [CASE ...]
+# Usage: tb/unit/intra/run.sh [--lanes N] [--ready PERCENT] [--seed N] [--recon] [--slow] [CASE ...]
 #   --recon  runs the reconstruction unit itself instead of the bench's stand-in
+#   --slow   makes the arbiter, the row QP and the stage 3 releases slow, so that the unit waits on them
 #   Without a case name every model case and the narrow frames narrow1 and narrow2 run.
 set -euo pipefail
 
@@ -13,12 +14,14 @@ ready=80
 seed=1
 names=()
 recon=0
+slow=""
 while [[ $# -gt 0 ]]; do
   case $1 in
     --lanes) lanes=$2; shift 2 ;;
     --ready) ready=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --recon) recon=1; shift ;;
+    --slow) slow="+grant=15 +qp_wait=40 +release=500"; shift ;;
     -*) echo "unknown option $1" >&2; exit 2 ;;
     *) names+=("$1"); shift ;;
   esac
@@ -48,7 +51,7 @@ status=0
 for name in "${names[@]}"; do
   echo "run.sh: case $name"
   python3 "$here/intra_vectors.py" "$name" --out "$build/vec/$name"
-  "$build/obj/venc_intra_tb" +vectors="$build/vec/$name" +seed="$seed" +ready="$ready" \
+  "$build/obj/venc_intra_tb" +vectors="$build/vec/$name" +seed="$seed" +ready="$ready" $slow \
     | tee "$build/$name.log"
   grep "^BENCH " "$build/$name.log" | tail -1 | grep -q "^BENCH PASS$" || status=1
 done

@@ -32,6 +32,9 @@ module venc_intra_tb
   int          seed;
   int          errors = 0;
   int          ready_percent;
+  int          grant_percent;
+  int          qp_wait;
+  int          release_wait;
 
   // DUT ports
   logic [7:0]  cfg_width;
@@ -207,7 +210,7 @@ module venc_intra_tb
 
   logic arbiter_open;
   always_ff @(posedge clk) begin
-    arbiter_open <= ($urandom % 100) < 60;
+    arbiter_open <= ($urandom % 100) < grant_percent;
     if (nbr_s2_wr_gnt) begin
       for (int k = 0; k < 4; k++) begin
         if (nbr_s2_wr_mask[k]) begin
@@ -233,7 +236,7 @@ module venc_intra_tb
   always_ff @(posedge clk) begin
     qp_ack <= 1'b0;
     if (qp_req && !qp_ack) begin
-      if (qp_delay == 3) begin
+      if (qp_delay == qp_wait) begin
         qp_ack <= 1'b1;
         qp_value <= 6'(info(head_mb, 1));
         qp_delay <= 0;
@@ -615,13 +618,13 @@ module venc_intra_tb
     if (rst_n && mbd_valid && mbd_ready) begin
       check_descriptor(desc_count);
       if (info(desc_count, 0) != 0) begin
-        cv_release_at.push_back(cycle + 150 + longint'($urandom % 100));
+        cv_release_at.push_back(cycle + longint'(release_wait) + longint'($urandom % 100));
       end
       desc_count <= desc_count + 1;
     end
     if (rst_n && wbd_valid && wbd_ready) begin
       check_wb(wb_count);
-      wb_release_at.push_back(cycle + 120 + longint'($urandom % 100));
+      wb_release_at.push_back(cycle + longint'(release_wait) + longint'($urandom % 100));
       wb_count <= next_coded(wb_count + 1);
     end
   end
@@ -803,6 +806,15 @@ module venc_intra_tb
     end
     if (!$value$plusargs("ready=%d", ready_percent)) begin
       ready_percent = 80;
+    end
+    if (!$value$plusargs("grant=%d", grant_percent)) begin
+      grant_percent = 60;
+    end
+    if (!$value$plusargs("qp_wait=%d", qp_wait)) begin
+      qp_wait = 3;
+    end
+    if (!$value$plusargs("release=%d", release_wait)) begin
+      release_wait = 150;
     end
     void'($urandom(seed));
     $readmemh({dir, "/cfg.mem"}, cfg_mem);
