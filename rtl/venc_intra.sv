@@ -1456,6 +1456,14 @@ module venc_intra
     end
   end
 
+  // Stage 3 keeps only a few descriptors unreleased, far below the skip counters' range
+  always_ff @(posedge clk) begin
+    if (rst_n && skip_push) begin
+      assert (cv_trailing != 4'd15)
+        else $error("venc_intra: too many skipped MBs awaiting release");
+    end
+  end
+
   // The loop relies on the reconstruction unit's fixed latency for Intra 4x4 jobs
   always_ff @(posedge clk) begin
     if (rst_n && c0_on_time && i4_active && sc == 5'd0) begin
@@ -1562,6 +1570,9 @@ module venc_intra
   logic [1:0]  cv_count;
   logic [1:0]  wb_count;
   logic [1:0][4:0] cv_queue;
+  logic [1:0][3:0] cv_skips;
+  logic [3:0]  cv_trailing;
+  logic        skip_push;
   logic [1:0]  wb_queue;
   logic        cv_push;
   logic        wb_push;
@@ -2104,6 +2115,7 @@ module venc_intra
   end
 
   assign cv_push = (state == ST_WRITE) && !skip_mb && desc_load;
+  assign skip_push = (state == ST_WRITE) && skip_mb && desc_load;
   assign wb_push = cv_push;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2114,6 +2126,8 @@ module venc_intra
       cv_count <= 2'd0;
       wb_count <= 2'd0;
       cv_queue <= '0;
+      cv_skips <= '0;
+      cv_trailing <= 4'd0;
       wb_queue <= 2'b00;
       i4_region <= 2'd0;
       i16_region <= 2'd1;
@@ -2124,6 +2138,8 @@ module venc_intra
       logic [1:0] chroma_next;
       logic [1:0] bank_next;
       logic [1:0][4:0] cv_queue_next;
+      logic [1:0][3:0] cv_skips_next;
+      logic [3:0] cv_trailing_next;
       logic [1:0] wb_queue_next;
       logic [1:0] cv_count_next;
       logic [1:0] wb_count_next;
@@ -2131,20 +2147,30 @@ module venc_intra
       chroma_next = chroma_busy;
       bank_next = bank_busy;
       cv_queue_next = cv_queue;
+      cv_skips_next = cv_skips;
+      cv_trailing_next = cv_trailing;
       wb_queue_next = wb_queue;
       cv_count_next = cv_count;
       wb_count_next = wb_count;
 
-      // Releases free the oldest entries
-      if (cv_region_release && cv_count != 2'd0) begin
-        if (cv_queue[0][4]) begin
-          luma_next[cv_queue[0][3:2]] = 1'b0;
+      // Stage 3 releases every descriptor in order, skipped MBs too: a release first
+      // counts off the skipped MBs sent ahead of the oldest coded MB, then frees that MB's regions
+      if (cv_region_release) begin
+        if (cv_count == 2'd0) begin
+          cv_trailing_next = cv_trailing - 4'd1;
+        end else if (cv_skips[0] != 4'd0) begin
+          cv_skips_next[0] = cv_skips[0] - 4'd1;
+        end else begin
+          if (cv_queue[0][4]) begin
+            luma_next[cv_queue[0][3:2]] = 1'b0;
+          end
+          if (cv_queue[0][1]) begin
+            chroma_next[cv_queue[0][0]] = 1'b0;
+          end
+          cv_queue_next[0] = cv_queue[1];
+          cv_skips_next[0] = cv_skips[1];
+          cv_count_next = cv_count_next - 2'd1;
         end
-        if (cv_queue[0][1]) begin
-          chroma_next[cv_queue[0][0]] = 1'b0;
-        end
-        cv_queue_next[0] = cv_queue[1];
-        cv_count_next = cv_count_next - 2'd1;
       end
       if (wb_bank_release && wb_count != 2'd0) begin
         bank_next[wb_queue[0]] = 1'b0;
@@ -2183,7 +2209,12 @@ module venc_intra
 
       if (cv_push) begin
         cv_queue_next[cv_count_next[0]] = cv_entry;
+        cv_skips_next[cv_count_next[0]] = cv_trailing_next;
+        cv_trailing_next = 4'd0;
         cv_count_next = cv_count_next + 2'd1;
+      end
+      if (skip_push) begin
+        cv_trailing_next = cv_trailing_next + 4'd1;
       end
       if (wb_push) begin
         wb_queue_next[wb_count_next[0]] = bank;
@@ -2194,6 +2225,8 @@ module venc_intra
       chroma_busy <= chroma_next;
       bank_busy <= bank_next;
       cv_queue <= cv_queue_next;
+      cv_skips <= cv_skips_next;
+      cv_trailing <= cv_trailing_next;
       wb_queue <= wb_queue_next;
       cv_count <= cv_count_next;
       wb_count <= wb_count_next;

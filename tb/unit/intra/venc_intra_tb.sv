@@ -601,30 +601,73 @@ module venc_intra_tb
   int wb_count = 0;
   longint cv_release_at [$];
   longint wb_release_at [$];
+  int     cv_release_mb [$];
+  int     wb_release_mb [$];
+  int     luma_held [3];
+  int     chroma_held [2];
+  int     bank_held [2];
+
+  // Regions and banks that stage 3 and the writeback still read
+  initial begin
+    for (int k = 0; k < 3; k++) begin
+      luma_held[k] = 0;
+    end
+    for (int k = 0; k < 2; k++) begin
+      chroma_held[k] = 0;
+      bank_held[k] = 0;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    mbd_ready <= ($urandom % 100) < ready_percent;
+    if (rst_n && rm_start) begin
+      if (luma_held[rm_i4_region] != 0 || luma_held[rm_i16_region] != 0 || chroma_held[rm_chroma_region] != 0 ||
+          bank_held[rm_bank] != 0) begin
+        fail($sformatf("MB %0d starts in a region or bank that stage 3 or the writeback still reads", head_mb));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // Stage 3 takes a descriptor only while it holds fewer than two unreleased ones
+    mbd_ready <= (($urandom % 100) < ready_percent) && (cv_release_at.size() < 2);
     wbd_ready <= ($urandom % 100) < ready_percent;
     cv_region_release <= 1'b0;
     wb_bank_release <= 1'b0;
     if (cv_release_at.size() != 0 && cycle >= cv_release_at[0]) begin
+      int mb;
       cv_region_release <= 1'b1;
       void'(cv_release_at.pop_front());
+      mb = cv_release_mb.pop_front();
+      if (info(mb, 0) == 1 || info(mb, 0) == 2) begin
+        luma_held[(info(mb, 0) == 1) ? mb_i4_region[mb] : mb_i16_region[mb]]--;
+        chroma_held[mb_chroma_region[mb]]--;
+      end
     end
     if (wb_release_at.size() != 0 && cycle >= wb_release_at[0]) begin
       wb_bank_release <= 1'b1;
       void'(wb_release_at.pop_front());
+      bank_held[mb_bank[wb_release_mb.pop_front()]]--;
     end
     if (rst_n && mbd_valid && mbd_ready) begin
       check_descriptor(desc_count);
+      // Stage 3 releases every descriptor, skipped MBs too, in order
       if (info(desc_count, 0) != 0) begin
         cv_release_at.push_back(cycle + longint'(release_wait) + longint'($urandom % 100));
+      end else begin
+        cv_release_at.push_back(cycle + 2 + longint'($urandom % 4));
+      end
+      cv_release_mb.push_back(desc_count);
+      if (info(desc_count, 0) == 1 || info(desc_count, 0) == 2) begin
+        luma_held[(info(desc_count, 0) == 1) ? mb_i4_region[desc_count] : mb_i16_region[desc_count]]++;
+        chroma_held[mb_chroma_region[desc_count]]++;
       end
       desc_count <= desc_count + 1;
     end
     if (rst_n && wbd_valid && wbd_ready) begin
       check_wb(wb_count);
       wb_release_at.push_back(cycle + longint'(release_wait) + longint'($urandom % 100));
+      wb_release_mb.push_back(wb_count);
+      bank_held[mb_bank[wb_count]]++;
       wb_count <= next_coded(wb_count + 1);
     end
   end
