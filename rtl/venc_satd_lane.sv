@@ -18,10 +18,11 @@ module venc_satd_lane (
   logic        acc_done;
   logic        pair_valid;
   logic        cost_valid;
-  logic [15:0] h1_first;
+  logic [3:0]  h1_first;
   logic        h1_last;
-  logic [15:0] h1_negate;
-  logic [15:0] h1_minus;
+  logic [3:0]  h1_negate;
+  logic [3:0]  h1_minus_lo;
+  logic [3:0]  h1_minus_hi;
   logic signed [9:0]  h1 [4];
   logic signed [9:0]  h1_next [4];
   logic signed [12:0] acc [16];
@@ -69,21 +70,22 @@ module venc_satd_lane (
                - 10'({2'b00, row_pred[23:16]}) + 10'({2'b00, row_pred[31:24]});
   end
 
-  // Decode the row's signs in the column sums ahead of the sums, one copy per sum
-  // to keep the fan-out of each sign register low
+  // Decode the row's signs in the column sums ahead of the sums, one copy for each
+  // row of sums to keep the fan-out of each sign register low
   always_ff @(posedge gclk) begin
     h1_last <= (row_index == 2'd3);
-    for (int n = 0; n < 16; n++) begin
+    for (int k = 0; k < 4; k++) begin
       logic negate;
-      case (n / 4)
+      case (k)
         0: negate = 1'b0;
         1: negate = row_index[1];
         2: negate = row_index[1] ^ row_index[0];
         default: negate = row_index[0];
       endcase
-      h1_first[n] <= (row_index == 2'd0);
-      h1_negate[n] <= negate;
-      h1_minus[n] <= negate ^ ((n % 4) == 1 || (n % 4) == 2);
+      h1_first[k] <= (row_index == 2'd0);
+      h1_negate[k] <= negate;
+      h1_minus_lo[k] <= negate;
+      h1_minus_hi[k] <= !negate;
     end
     for (int i = 0; i < 4; i++) begin
       h1[i] <= h1_next[i];
@@ -96,11 +98,13 @@ module venc_satd_lane (
       logic signed [12:0] base;
       logic signed [12:0] first_term;
       logic signed [12:0] second_term;
-      base = h1_first[n] ? 13'sd0 : acc[n];
-      first_term = 13'(h1[((n % 4) < 2) ? 0 : 2]) ^ {13{h1_negate[n]}};
-      second_term = 13'(h1[((n % 4) < 2) ? 1 : 3]) ^ {13{h1_minus[n]}};
+      logic minus;
+      minus = ((n % 4) == 1 || (n % 4) == 2) ? h1_minus_hi[n / 4] : h1_minus_lo[n / 4];
+      base = h1_first[n / 4] ? 13'sd0 : acc[n];
+      first_term = 13'(h1[((n % 4) < 2) ? 0 : 2]) ^ {13{h1_negate[n / 4]}};
+      second_term = 13'(h1[((n % 4) < 2) ? 1 : 3]) ^ {13{minus}};
       acc_next[n] = base + first_term + second_term
-                  + 13'({12'd0, h1_negate[n]}) + 13'({12'd0, h1_minus[n]});
+                  + 13'({12'd0, h1_negate[n / 4]}) + 13'({12'd0, minus});
     end
   end
 
