@@ -43,8 +43,8 @@ module venc_intra_pairbuf
   logic [3:0]           sc_count;
   logic                 needs_sc;
   logic                 release_now;
-  logic [3:0][7:0][7:0] pred;
-  logic [3:0][7:0][8:0] resid;
+  wire  [3:0][7:0][7:0] pred;
+  wire  [3:0][7:0][8:0] resid;
   logic [7:0][8:0]      row_resid;
   logic [3:0]           gclk_row;
   logic                 gclk_meta;
@@ -65,10 +65,16 @@ module venc_intra_pairbuf
       .gclk(gclk_row[r])
     );
 
+    logic [7:0][7:0] pred_row;
+    logic [7:0][8:0] resid_row;
+
     always_ff @(posedge gclk_row[r]) begin
-      resid[r] <= row_resid;
-      pred[r] <= row_pred;
+      resid_row <= row_resid;
+      pred_row <= row_pred;
     end
+
+    assign pred[r] = pred_row;
+    assign resid[r] = resid_row;
   end
 
   venc_clock_gate u_gate_meta (
