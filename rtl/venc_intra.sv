@@ -2249,7 +2249,7 @@ module venc_intra
   // ------------------------------------------------------------------
 
   assign desc_load = (state == ST_WRITE) && !desc_loaded && (!mbd_valid || mbd_ready) &&
-                     (skip_mb || !wbd_valid || wbd_ready);
+                     ((skip_mb && !tag.last_mb) || !wbd_valid || wbd_ready);
   assign desc_done = desc_loaded;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2268,7 +2268,8 @@ module venc_intra
       end else if (mbd_ready) begin
         mbd_valid <= 1'b0;
       end
-      if (desc_load && !skip_mb) begin
+      // A skipped last MB still goes to writeback, which ends the frame on it
+      if (desc_load && (!skip_mb || tag.last_mb)) begin
         wbd_valid <= 1'b1;
       end else if (wbd_ready) begin
         wbd_valid <= 1'b0;
