@@ -832,8 +832,15 @@ module venc_tb;
     hresetn <= 1'b1;
   endtask
 
+  // Run both clocks with the resets high first, so that every reset
+  // synchronizer output is 1 and then falls, whatever the start state. A
+  // gated register with an asynchronous reset is cleared in simulation only by
+  // that falling edge, since its clock stops while its enable is low.
   task automatic power_on();
     #1.0;
+    wait_clk(4);
+    wait_hclk(4);
+    #1.3;
     rst_n = 1'b0;
     hresetn = 1'b0;
     wait_clk(12);

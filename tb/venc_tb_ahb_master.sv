@@ -87,6 +87,14 @@ module venc_tb_ahb_master (
     hsize <= 3'($urandom);
   endtask
 
+  // Judge the slave only once hresetn has been asserted
+  bit reset_seen = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn)
+      reset_seen <= 1;
+  end
+
   // Run one bus cycle per hclk edge
   always @(posedge hclk) begin
     // Drive every pin at random, with nothing in flight
@@ -110,7 +118,7 @@ module venc_tb_ahb_master (
     int index;
 
     // Check the slave outside its data phases
-    if (check_idle_slave && hresetn && !(data_valid && data_venc) && (hreadyout !== 1'b1 || hresp !== 1'b0))
+    if (check_idle_slave && reset_seen && hresetn && !(data_valid && data_venc) && (hreadyout !== 1'b1 || hresp !== 1'b0))
       fail($sformatf("slave not in a data phase drives hreadyout %b hresp %b", hreadyout, hresp));
 
     // Follow the data phase
