@@ -44,7 +44,7 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan_swap.odb flow/place.tcl $(STAGE_COMM
 	$(call pnr_stage,place)
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl $(STAGE_COMMON)
 	$(call pnr_stage,scan_stitch)
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/cts.tcl tools/hooks/tree_options.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/cts.tcl flow/scripts/port_balance.tcl tools/hooks/tree_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,cts)
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb flow/route.tcl tools/hooks/trunk_layers.tcl $(STAGE_COMMON)
 	$(call pnr_stage,route)
@@ -81,11 +81,12 @@ $(VIEW_DIR)/.done: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/venc.gds flow/views.tcl
 	touch $@
 
 # Project checks of the floorplan, scan, clock insertion and trunks, on the
-# databases that the stages left; they rebuild nothing
+# databases that the stages left; they rebuild nothing. The clock report runs
+# in openroad on the final DEF, whose timer is the one that sign-off uses.
 check-floorplan:
 	FLOOR_DB=$(FLOW_DIR)/5_scan_stitch.odb $(call pnr_script,flow/check_floorplan.tcl)
 clock-report:
-	CLOCK_DB=$(FLOW_DIR)/9_final.odb CLOCK_SPEF=$(FLOW_DIR)/9_final_slow.spef $(call pnr_script,flow/scripts/clock_report.tcl)
+	CLOCK_DB=$(FLOW_DIR)/9_final.def CLOCK_SPEF=$(FLOW_DIR)/9_final_slow.spef openroad -no_init -exit flow/scripts/clock_report.tcl
 trunk-report:
 	python3 flow/scripts/trunk_report.py --def $(FLOW_DIR)/9_final.def --trunk $(FLOW_DIR)/clock_trunk.tcl \
 	  | tee $(FLOW_DIR)/reports/trunk_report.txt

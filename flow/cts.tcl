@@ -12,19 +12,26 @@ set_routing_layers -signal met1-met5 -clock met4-met5
 create_ndr -name clock_trunk -width {met4 *2 met5 *2} -spacing {met4 *2 met5 *2}
 
 # Place one trunk buffer, driven by a net, and give it a net of its own
-# The output of a leaf root is no trunk net: the leaf tree is built on it.
+# The output of a leaf root is no trunk net: the leaf tree is built on it. A net
+# takes its buffer's name with _net added, since sign-off reads parasitics by
+# name and a net named like a cell lost its parasitics there. The
+# buffer's middle goes halfway between two met4 straps (one every 27.14 um,
+# from 13.57 um into the core), so that its pins reach met4 straight up.
 proc trunk_buffer {name x y input {output_kind trunk}} {
     global block buffer dbu trunk_insts trunk_nets
+    set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+    set half_width [expr {[$buffer getWidth] / 2.0 / $dbu}]
+    set x [expr {$core_x0 + 27.14 * (round(($x - $core_x0) / 27.14)) - $half_width}]
     set inst [odb::dbInst_create $block $buffer $name]
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     lappend trunk_insts $name
     if {$output_kind eq "trunk"} {
-        lappend trunk_nets $name
+        lappend trunk_nets ${name}_net
     }
     return $output
 }
@@ -79,11 +86,76 @@ proc take_sinks {port regions} {
     return $sinks
 }
 
-# Build one region's end of the trunk: a tap buffer that drives the region's
-# clock gates and the root buffer of its leaf tree
-# The gates and the leaf root are moved next to the tap, so that the tap's net
-# stays short and every gated tree starts at the same point of the trunk; the
-# tree builder then carries each gated clock to its flops.
+# Split a list of pins in two along the longer side of their spread, until
+# no part holds more than a given count or, with more than 16 pins, spreads
+# further than a given span in um
+proc split_by_place {iterms most span} {
+    global dbu
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+    set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+    set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {[llength $iterms] <= $most && ([llength $iterms] <= 16 || max($dx, $dy) <= $span)} {
+        return [list $iterms]
+    }
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set sorted [lsort -command [list compare_place $axis] $iterms]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $most $span] \
+        [split_by_place [lrange $sorted $half end] $most $span]
+}
+proc compare_place {axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+}
+
+# Copy each clock gate whose flops are many or spread wide into one gate for
+# each part of at most 300 sinks and 500 um, with the same clock, enable and
+# test enable
+# A gate whose flops spread over a millimetre got a tree of six to eight
+# levels, at 0.4 ns each; a copy for each compact part gets a shallower tree.
+proc clone_large_gates {} {
+    global block
+    set copies 0
+    foreach inst [$block getInsts] {
+        if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        set sinks [lsearch -all -inline -not [lmap iterm [$gated getITerms] \
+            {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+        set parts [split_by_place $sinks 300 500]
+        if {[llength $parts] < 2} continue
+        set index 0
+        foreach part [lrange $parts 1 end] {
+            incr index
+            set name [$inst getName]_copy_$index
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block ${name}_gclk]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lassign [[[lindex $part 0] getInst] getLocation] x y
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+        puts "cts: [$inst getName] drives [llength $sinks] sinks, copied into [llength $parts] gates"
+    }
+    global_connect
+    return $copies
+}
+
+# Build one region's end of the trunk: tap buffers that drive the region's
+# clock gates and the roots of its leaf trees
+# The gates and the leaf roots are moved next to the taps, so that the taps'
+# nets stay short and every gated tree starts at the same point of the trunk;
+# the tree builder then carries each gated clock to its flops. Each tap drives
+# 20 of them at most, and the other sinks are split into leaf trees of at
+# most 150 sinks and 400 um.
 proc region_tap {clock index sinks place input} {
     global leaf_nets dbu
     set gates [expr {[dict exists $sinks $index,gates] ? [dict get $sinks $index,gates] : {}}]
@@ -92,23 +164,53 @@ proc region_tap {clock index sinks place input} {
         return
     }
     lassign $place x y
-    set tap [trunk_buffer ${clock}_tap_$index $x $y $input]
+
+    # Group the other sinks into compact parts
+    set groups {}
+    if {[llength $leaves]} {
+        set part 0
+        foreach members [split_by_place $leaves 150 400] {
+            dict set groups $part $members
+            incr part
+        }
+    }
+
+    # Share the gates and leaf roots out over taps of 20 loads, 40 um apart,
+    # so that the router keeps the trunk's rule between them
+    set loads [llength $gates]
+    incr loads [dict size $groups]
+    set tap_count [expr {max(1, int(ceil($loads / 20.0)))}]
+    set taps {}
+    set tap_x {}
+    for {set t 0} {$t < $tap_count} {incr t} {
+        lappend tap_x [expr {$x + 40 * ($t - ($tap_count - 1) / 2.0)}]
+        lappend taps [trunk_buffer ${clock}_tap_${index}_$t [lindex $tap_x end] $y $input]
+    }
     set step 0
     foreach iterm $gates {
-        $iterm connect $tap
+        set t [expr {$step % $tap_count}]
+        set slot [expr {$step / $tap_count}]
+        $iterm connect [lindex $taps $t]
         set gate [$iterm getInst]
-        $gate setLocation [expr {round(($x + 8 * ($step % 6) - 20) * $dbu)}] [expr {round(($y + 5.44 * ($step / 6 + 1)) * $dbu)}]
+        $gate setLocation [expr {round(([lindex $tap_x $t] + 8 * ($slot % 4) - 12) * $dbu)}] \
+            [expr {round(($y + 5.44 * ($slot / 4 + 1)) * $dbu)}]
         incr step
     }
-    if {[llength $leaves]} {
-        set leaf [trunk_buffer ${clock}_leaf_$index [expr {$x + 12}] $y $tap leaf]
-        foreach iterm $leaves {
+    set step 0
+    dict for {part members} $groups {
+        set t [expr {$step % $tap_count}]
+        set slot [expr {$step / $tap_count}]
+        set name ${clock}_leaf_${index}_$part
+        set leaf [trunk_buffer $name [expr {[lindex $tap_x $t] + 12 * ($slot % 3) - 12}] \
+            [expr {$y - 5.44 * ($slot / 3 + 1)}] [lindex $taps $t] leaf]
+        incr step
+        foreach iterm $members {
             $iterm connect $leaf
         }
-        lappend leaf_nets ${clock}_leaf_$index
+        lappend leaf_nets ${name}_net
     }
-    puts [format "cts: %s region %d: %d clock gates, %d other sinks, tap at (%.0f, %.0f)" \
-        $clock $index [llength $gates] [llength $leaves] $x $y]
+    puts [format "cts: %s region %d: %d clock gates, %d other sinks in %d leaf trees, %d taps at (%.0f, %.0f)" \
+        $clock $index [llength $gates] [llength $leaves] [dict size $groups] $tap_count {*}$place]
 }
 
 set trunk_insts {}
@@ -120,13 +222,13 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 set mid_x [expr {$die_width / 2}]
 set mid_y [expr {$die_height / 2}]
 
-# Core clock: from the north pin down the middle to a buffer beside the die's
-# centre, then west and east to a buffer each, which feeds the taps of the
-# quarters on its side, 350 um above and below the corridor
-# Every clkbuf_16 costs 0.4 ns at the aged slow corner, so the trunk has four
-# levels and no repeater. Each of its nets stays under 0.24 pF: met4 at twice
-# the width has 0.19 fF/um and met5 at twice the width 0.33 fF/um, and a
-# clkbuf_16 drives 0.24 pF within the 0.40 ns clock transition there.
+# Core clock: from the north pin down the middle to a buffer at the die's
+# centre, then west and east to a buffer each, up and down to a buffer for
+# each quarter of the die, and across to the quarter's taps
+# Extraction gives the trunk 0.2 to 0.3 fF/um at twice the width, and a
+# clkbuf_16 slews past 0.40 ns above about 0.25 pF, where it also slows the
+# next stage. So the trunk has five levels of two branches each, every net
+# under about 700 um of wire.
 set regions {}
 foreach column {0 1} {
     foreach row {0 1} {
@@ -134,16 +236,18 @@ foreach column {0 1} {
             [expr {($column + 1) * $die_width / 2}] [expr {($row + 1) * $die_height / 2}]]
     }
 }
+puts "cts: [clone_large_gates] clock gate copies"
 set sinks [take_sinks clk $regions]
 set port_net [[$block findBTerm clk] getNet]
 lappend trunk_nets [$port_net getName]
 set port_x [expr {[[[$block findBTerm clk] getBBox] xMin] / double($dbu)}]
 set root [trunk_buffer clk_root $port_x [expr {$die_height - 100}] $port_net]
 set centre [trunk_buffer clk_centre $mid_x [expr {$mid_y + 60}] $root]
-foreach side {west east} share {0.40 0.60} pair {{0 1} {2 3}} tap_share {0.30 0.70} {
+foreach side {west east} share {0.42 0.58} pair {{0 1} {2 3}} tap_share {0.30 0.70} {
     set feed [trunk_buffer clk_$side [expr {$share * $die_width}] [expr {$mid_y + 60}] $centre]
-    foreach index $pair offset {-350 350} {
-        region_tap clk $index $sinks [list [expr {$tap_share * $die_width}] [expr {$mid_y + $offset}]] $feed
+    foreach index $pair offset {-330 330} half {south north} {
+        set quarter [trunk_buffer clk_${side}_$half [expr {$share * $die_width}] [expr {$mid_y + $offset}] $feed]
+        region_tap clk $index $sinks [list [expr {$tap_share * $die_width}] [expr {$mid_y + $offset}]] $quarter
     }
 }
 
@@ -198,16 +302,23 @@ if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)/tree_options.tcl
 }
 puts "cts: leaf trees on [llength $leaf_nets] leaf roots and [llength $gated_nets] gated clocks"
-clock_tree_synthesis -clk_nets [concat $leaf_nets $gated_nets] \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} {*}$tree_options
+# The trees are built of clkbuf_16 alone, in clusters of up to 64 sinks and
+# 300 um, which keeps them shallow: each level costs about 0.5 ns here.
+clock_tree_synthesis -clk_nets [concat $leaf_nets $gated_nets] -buf_list sky130_fd_sc_hd__clkbuf_16 \
+    -sink_clustering_size 64 -sink_clustering_max_diameter 300 {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Count port budgets from the built tree, then repair setup and hold
 set ::clock_tree_built 1
 read_sdc constraints/venc_func.sdc
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 0.05
+
+# Bring the port registers near their clock's mean arrival, from which the
+# port budgets count
+source flow/scripts/port_balance.tcl
+estimate_parasitics -placement
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

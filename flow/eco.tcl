@@ -24,6 +24,7 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 proc extract_for_timing {name} {
     global flow_dir rc_rules
     foreach corner {slow fast} {
+        set_cut_resistances
         extract_parasitics -ext_model_file [dict get $rc_rules $corner]
         write_spef $flow_dir/${name}_$corner.spef
         read_spef -corner $corner $flow_dir/${name}_$corner.spef
@@ -37,7 +38,8 @@ extract_for_timing 8_eco_${mode}_before
 # Repair, legalize and update the global routes of the changed nets
 global_route -start_incremental
 if {$mode eq "func"} {
-    repair_timing -setup -setup_margin 0.02
+    repair_design -slew_margin 5
+    repair_timing -setup -setup_margin 0.1
 }
 repair_timing -hold -hold_margin 0.05
 detailed_placement

@@ -17,6 +17,7 @@ write_verilog $flow_dir/9_final.v
 # Time the extracted wires at both corners
 file mkdir $flow_dir/reports
 foreach corner {slow fast} {
+    set_cut_resistances
     extract_parasitics -ext_model_file [dict get $rc_rules $corner]
     write_spef $flow_dir/9_final_$corner.spef
     read_spef -corner $corner $flow_dir/9_final_$corner.spef

@@ -9,14 +9,21 @@ set_routing_layers -signal met1-met5 -clock met4-met5
 # Keep conb_1 a site away from its neighbours, whose abutment breaks npc.2
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# Buffer every port that switches, so that no port meets logic directly
+# buffer_ports passes over scan mode, which is held by case analysis, so it
+# gets its buffer by hand.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+
 # Place globally, timing-driven
 # The cells fill about a quarter of the floor beside the SRAMs; a target density
 # of 0.55 keeps the units compact without packing the channel mouths.
 global_placement -timing_driven -density 0.55
 
 # Repair slew, load and fanout, then legalize
+# Keep 10% of the slew limit in hand for what routing adds
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose
 

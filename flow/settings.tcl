@@ -10,6 +10,12 @@ set cell_gds $platform_dir/gds/sky130_fd_sc_hd.gds
 # Extraction rules by corner, the kit's own from its calibre-derived sets,
 # which sign-off also reads
 set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+proc set_cut_resistances {} {
+    # Give the cuts the kit's resistance in ohms, as sign-off's extraction does
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
 set rc_rules [dict create \
     slow $rcx_dir/rules.openrcx.sky130A.max.calibre \
     typical $rcx_dir/rules.openrcx.sky130A.nom.calibre \

@@ -20,6 +20,7 @@ read_sdc constraints/venc_func.sdc
 set_propagated_clock [all_clocks]
 
 # Extract the corner's parasitics and write the timing view
+set_cut_resistances
 extract_parasitics -ext_model_file [dict get $rc_rules $corner]
 write_spef $view_dir/venc_$corner_name.spef
 read_spef $view_dir/venc_$corner_name.spef

@@ -1,6 +1,6 @@
 # Clock insertion delay and skew report of venc
 
-# Reads a database at the aged slow corner alone, with its extracted
+# Reads a database or DEF (CLOCK_DB) at the aged slow corner alone, with its extracted
 # parasitics (CLOCK_SPEF) or estimated ones, and times the clock's late arrival at every register and SRAM
 # clock pin. Exits 1 if any pin is later than 4.5 ns or has no clock.
 source flow/settings.tcl
@@ -9,7 +9,16 @@ set limit 4.5
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db $::env(CLOCK_DB)
+if {[string match *.def $::env(CLOCK_DB)]} {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs {
+        read_lef $lef
+    }
+    read_def $::env(CLOCK_DB)
+} else {
+    read_db $::env(CLOCK_DB)
+}
 set clock_tree_built 1
 read_sdc constraints/venc_func.sdc
 set_propagated_clock [all_clocks]

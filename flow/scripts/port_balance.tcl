@@ -1,0 +1,87 @@
+# Port register balance of venc
+
+# Sourced by flow/cts.tcl once the trees are built. Delays the clock of each
+# port register that the tree clocks earlier than 0.3 ns before its clock's
+# mean arrival, by clkbuf_2 cells in front of its clock pin, and reports the
+# port registers that arrive later than 0.3 ns after it.
+set early_limit 0.3
+set step_ns 0.35
+
+# Find the registers on paths from and to the ports, but for clocks and test pins
+set skipped {clk hclk rst_n scan_en scan_mode scan_in* scan_out*}
+proc is_skipped {name} {
+    global skipped
+    foreach pattern $skipped {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+# Walk the netlist from each port through logic to the first registers, a
+# dozen cells deep at most, forward from inputs and backward from outputs
+proc reach_registers {net direction depth cells_var} {
+    upvar $cells_var cells
+    if {$depth > 12} return
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {$direction eq "forward" && ![$iterm isInputSignal]} continue
+        if {$direction eq "backward" && ![$iterm isOutputSignal]} continue
+        if {[$master isSequential]} {
+            dict set cells [$inst getName] 1
+            continue
+        }
+        if {[$master isBlock]} continue
+        foreach other [$inst getITerms] {
+            set next [$other getNet]
+            if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} continue
+            if {($direction eq "forward" && [$other isOutputSignal]) || ($direction eq "backward" && [$other isInputSignal])} {
+                reach_registers $next $direction [expr {$depth + 1}] cells
+            }
+        }
+    }
+}
+set port_cells {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[is_skipped [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
+    reach_registers [$bterm getNet] $direction 0 port_cells
+}
+
+# Delay the early ones, grouped by the net that clocks them and by the delay
+# that they need
+set inserted 0
+foreach clock {clk hclk} {
+    set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+    set latencies [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set groups {}
+    set late 0
+    set count 0
+    foreach pin $pins latency $latencies {
+        set cell [get_name [get_cells -of_objects $pin]]
+        set cell [[[ord::get_db_block] findInst $cell] getName]
+        if {![dict exists $port_cells $cell]} continue
+        incr count
+        set offset [expr {$latency - $mean}]
+        if {$offset > $early_limit} {
+            incr late
+        } elseif {$offset < -$early_limit} {
+            set buffers [expr {int(round(-$offset / $step_ns))}]
+            set net [get_name [get_nets -of_objects $pin]]
+            dict lappend groups [list $net $buffers] [get_full_name $pin]
+        }
+    }
+    dict for {key loads} $groups {
+        lassign $key net buffers
+        for {set i 0} {$i < $buffers} {incr i} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $loads \
+                -buffer_name port_delay -net_name port_delay
+            incr inserted
+        }
+    }
+    puts [format "port_balance: %s: %d port registers, mean arrival %.3f ns, %d groups delayed, %d later than %.1f ns after the mean" \
+        $clock $count $mean [dict size $groups] $late $early_limit]
+}
+puts "port_balance: $inserted clkbuf_2 cells inserted"
