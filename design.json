@@ -23,6 +23,7 @@
     "rtl/venc_input_sad.sv",
     "rtl/venc_input_slots.sv",
     "rtl/venc_intra.sv",
+    "rtl/venc_intra_pairbuf.sv",
     "rtl/venc_intra_pred4.sv",
     "rtl/venc_intra_predside.sv",
     "rtl/venc_intra_setup.sv",
