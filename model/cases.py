@@ -116,6 +116,38 @@ def _rowqp():
     return config, [picture, picture.copy()]
 
 
+# Residual whose coefficients (3, 1) and (1, 3) are both -1073, so that at QP 8 the quantizer's
+# numerator |W| * 4194 + 21845 lies 23 above a multiple of 2^16 and a product short by a few
+# units loses one level
+ROUNDING_RESIDUAL = np.array([[-42, 30, -34, 41],
+                              [34, 42, -45, -30],
+                              [-32, -41, 43, 33],
+                              [47, -31, 34, -42]])
+
+
+def _crop():
+    width, height = 9, 3
+    config = Config(width=width, height=height, qp_init=8, qp_min=8, qp_max=30, skip_threshold=300,
+                    slice_rows=0, slice_budget=1200, frame_count=2, crop_bottom=5)
+    frames = []
+    for f in range(2):
+        picture = content.blank(width, height, (120, 128, 128))
+        content.gradient(picture, 0, 0, 144, 48)
+        content.text(picture, 32, 16, 16, 16, seed=23, ink=100, paper=160)
+        content.noise(picture, 48, 0, 96, 32, seed=50 + f, amplitude=1)
+
+        # Put noise in every other column, so that I_PCM MBs sit left of coded ones
+        for mb_x in range(1, width, 2):
+            content.noise(picture, 16 * mb_x, 0, 16, 48, seed=40 + mb_x + 10 * f, amplitude=120)
+        content.fill(picture, 36 + 8 * f, 18, 10, 12, (200, 60, 180))
+
+        # Block 0 of MB 0 predicts 128 in every mode, so its residual is exactly the one above
+        content.fill(picture, 0, 0, 16, 16, (128, 128, 128))
+        picture.y[0:4, 0:4] = 128 + ROUNDING_RESIDUAL
+        frames.append(picture)
+    return config, frames
+
+
 CASES = {
     "workload": _workload,
     "small": _small,
@@ -124,6 +156,7 @@ CASES = {
     "qp0": _qp0,
     "minframe": _minframe,
     "rowqp": _rowqp,
+    "crop": _crop,
 }
 
 
