@@ -323,6 +323,7 @@ module venc_tb;
   int  ref_sent = 0;
   bit  src_seen = 0;
   real first_src_time = 0.0;
+  int  last_source_cycle = 0;
   bit  stream_check = 1;
   int  mb_first_cycle [MBS];
 
@@ -359,6 +360,7 @@ module venc_tb;
           src_seen = 1;
           first_src_time = $realtime;
         end
+        last_source_cycle = clk_cycle;
         src_sent++;
       end
       if (ref_fire && src_enable)
@@ -916,11 +918,96 @@ module venc_tb;
     u_wb_sink.stall_hold = 30;
     src_gap = 30;
     encode_case("small");
+
+    // Then the full bitstream buffer, drained in bursts
+    stall_phases = 0;
+    src_gap = 0;
+    u_wb_sink.stall_percent = 0;
+    for (int i = 0; i < 3; i++)
+      encode_backpressure("crop", 1);
   endtask
 
   task automatic run_case(input string name);
     power_on();
     encode_case(name);
+  endtask
+
+  // Hold bs_ready low until the full bitstream buffer has stopped the source, then drain
+  task automatic encode_backpressure(input string name, input bit bursts);
+    int held;
+    load_case(name);
+    u_bs_sink.stall_percent = 100;
+    u_bs_sink.stall_hold = 0;
+    begin_encode(case_config[6]);
+    waiting_for = "source stall behind the full bitstream buffer";
+    held = 0;
+    while (clk_cycle - last_source_cycle < 3000 || src_valid !== 1'b1) begin
+      @(negedge clk);
+      held++;
+      if (src_sent >= src_total)
+        fail($sformatf("case %s: every source beat was taken with bs_ready held low", name));
+      if (held > 400000)
+        fail("the source never stalled behind the full bitstream buffer");
+    end
+    if (src_ready !== 1'b0 || bs_valid !== 1'b1 || u_bs_sink.received != 0)
+      fail($sformatf("source stalled with src_ready %b, bs_valid %b and %0d words taken", src_ready, bs_valid,
+                     u_bs_sink.received));
+    note($sformatf("bitstream held: the source stopped at beat %0d of %0d", src_sent, src_total));
+
+    // Drain in short bursts while the rest of the source comes, so that entropy coding stops in many MBs
+    waiting_for = "stream progress";
+    while (bursts && src_sent < src_total) begin
+      u_bs_sink.stall_percent = 0;
+      wait_clk($urandom_range(250, 60));
+      u_bs_sink.stall_percent = 100;
+      wait_clk($urandom_range(2500, 400));
+      check_progress();
+    end
+    u_bs_sink.stall_percent = 0;
+    wait_frames(0, case_frames);
+    finish_encode();
+  endtask
+
+  // Stop in a later frame of an encode started with FRAME_COUNT 0
+  task automatic encode_stop_in_frame(input string name, input int frame);
+    int coded;
+    int skipped;
+    logic [31:0] bytes;
+    load_case(name);
+    restart_streams();
+    u_bs_sink.expected_count = bs_frame_last[frame] + 1;
+    u_wb_sink.expected_count = wb_frame_last[frame] + 1;
+    program_config(32'h0);
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    write_ctrl(32'h1);
+    wait_status(0, 1'b1, 200);
+    while (src_sent < frame * frame_beats + 1) begin
+      @(negedge clk);
+      check_progress();
+    end
+    write_ctrl(32'h2);
+    note($sformatf("stop written at source beat %0d, in frame %0d", src_sent, frame));
+    wait_status(0, 1'b0, 40000);
+    if (u_bs_sink.received != bs_frame_last[frame] + 1 || u_wb_sink.received != wb_frame_last[frame] + 1)
+      fail($sformatf("stop: busy fell at bitstream %0d/%0d, writeback %0d/%0d", u_bs_sink.received,
+                     bs_frame_last[frame] + 1, u_wb_sink.received, wb_frame_last[frame] + 1));
+    wait_clk(300);
+    if (src_sent != (frame + 1) * frame_beats || ref_sent != frame * frame_beats)
+      fail($sformatf("stop: %0d source and %0d reference beats taken for %0d frames", src_sent, ref_sent, frame + 1));
+    coded = 0;
+    skipped = 0;
+    bytes = 0;
+    for (int i = 0; i < (frame + 1) * case_width * case_height; i++) begin
+      if (mb_kind[i] == 8'd0)
+        skipped++;
+      else
+        coded++;
+    end
+    for (int f = 0; f <= frame; f++)
+      bytes += bytes_of_frame(f);
+    reg_expect(REG_IRQ_STATUS, 32'h1);
+    check_counters(frame + 1, 32'(coded), 32'(skipped), bytes);
+    note($sformatf("stop in frame %0d of case %s ended the encode after that frame", frame, name));
   endtask
 
   `include "venc_tb_host_runs.svh"
@@ -939,9 +1026,15 @@ module venc_tb;
       "reset_core": run_reset_core();
       "reset_host": run_reset_host();
       "reset_both": run_reset_both();
-      "pcm": run_case("pcm");
+      "pcm": begin
+        run_case("pcm");
+        encode_backpressure("crop", 0);
+      end
       "qp0": run_case("qp0");
-      "refresh": run_case("refresh");
+      "refresh": begin
+        run_case("refresh");
+        encode_stop_in_frame("refresh", 3);
+      end
       "minframe": run_minframe();
       "rowqp": run_case("rowqp");
       default: fail({"unknown run '", test_name, "'"});
