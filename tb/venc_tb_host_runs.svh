@@ -292,4 +292,7 @@
     thru_random = 0;
     wait_hclk(5);
     note($sformatf("through-bus checked in %0d hclk cycles", thru_checked));
+
+    // Encode after the test-mode spell, whose open clock gates loaded every gated register
+    encode_case("minframe");
   endtask
