@@ -1408,8 +1408,11 @@ module venc_intra
     end
     if (win_d2.valid && win_d2.copy) begin
       pcm_right_c[win_d2.kind == 2'd2][{win_d2.pair[0], win_d2.row}] <= src_p1_rdata[63:56];
-      if (win_d2.pair[0] && win_d2.row == 2'd3) begin
-        pcm_bottom_c[8 * (win_d2.kind == 2'd2) +: 8] <= src_p1_rdata;
+      if (win_d2.pair[0] && win_d2.row == 2'd3 && win_d2.kind == 2'd2) begin
+        pcm_bottom_c[15:8] <= src_p1_rdata;
+      end
+      if (win_d2.pair[0] && win_d2.row == 2'd3 && win_d2.kind != 2'd2) begin
+        pcm_bottom_c[7:0] <= src_p1_rdata;
       end
     end
   end
