@@ -518,12 +518,12 @@ module venc_intra
     item = int'(score_item);
     pair_item = item / GROUPS;
     group = 2'(item % GROUPS);
-    if (pair_item < 8) begin
-      kind = 2'd0;
-      pair = 3'(pair_item);
-    end else begin
-      kind = (pair_item >= 10) ? 2'd2 : 2'd1;
+    if (pair_item < 4) begin
+      kind = (pair_item >= 2) ? 2'd2 : 2'd1;
       pair = 3'(pair_item % 2);
+    end else begin
+      kind = 2'd0;
+      pair = 3'(pair_item - 4);
     end
     score_pick = '0;
     score_pick.valid = 1'b1;
@@ -531,33 +531,33 @@ module venc_intra
     score_pick.kind = kind;
     score_pick.pair = pair;
     score_pick.group = group;
-    score_ok = (item < SCORE_ITEMS) && ((pair_item < 8) ? luma_ready : chroma_ready);
+    score_ok = (item < SCORE_ITEMS) && ((pair_item < 4) ? chroma_ready : luma_ready);
   end
 
-  // Job pairs in order: eight luma pairs, then Cb and Cr, in each buffer
+  // Job pairs in order: Cb and Cr, then eight luma pairs, in each buffer
   always_comb begin
     fwd_pick = '0;
     fwd_pick.valid = 1'b1;
     rec_pick = '0;
     rec_pick.valid = 1'b1;
     rec_pick.rec = 1'b1;
-    if (fwd_item < 4'd8) begin
-      fwd_pick.kind = 2'd0;
-      fwd_pick.pair = fwd_item[2:0];
-      fwd_ok = i16_decided;
-    end else begin
+    if (fwd_item < 4'd4) begin
       fwd_pick.kind = fwd_item[1] ? 2'd2 : 2'd1;
       fwd_pick.pair = {2'd0, fwd_item[0]};
-      fwd_ok = ch_decided && (fwd_item < 4'd12);
-    end
-    if (rec_item < 4'd8) begin
-      rec_pick.kind = 2'd0;
-      rec_pick.pair = rec_item[2:0];
-      rec_ok = (i16_fwd_taken == 5'd16);
+      fwd_ok = ch_decided;
     end else begin
+      fwd_pick.kind = 2'd0;
+      fwd_pick.pair = 3'(fwd_item - 4'd4);
+      fwd_ok = i16_decided && (fwd_item < 4'd12);
+    end
+    if (rec_item < 4'd4) begin
       rec_pick.kind = rec_item[1] ? 2'd2 : 2'd1;
       rec_pick.pair = {2'd0, rec_item[0]};
-      rec_ok = (ch_fwd_taken == 4'd8) && (rec_item < 4'd12);
+      rec_ok = (ch_fwd_taken == 4'd8);
+    end else begin
+      rec_pick.kind = 2'd0;
+      rec_pick.pair = 3'(rec_item - 4'd4);
+      rec_ok = (i16_fwd_taken == 5'd16) && (rec_item < 4'd12);
     end
     // Second passes also take the first-pass buffer once every first pass has left it
     rec_into_fwd = rec_busy && (fwd_item == 4'd12) && !fwd_busy;

@@ -1,6 +1,8 @@
 // Coefficient RAM write scheduler
 
-module venc_recon_coef_writer (
+module venc_recon_coef_writer #(
+  parameter int ENTRIES = 8
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -31,20 +33,22 @@ module venc_recon_coef_writer (
   localparam logic [1:0] SEL_CB = 2'd1;
 
   // Intra 4x4 blocks have an entry of their own; the first passes of Intra 16x16
-  // and chroma blocks queue in two entries that hold levels 2 to 15. Word 0 of
+  // and chroma blocks queue in ENTRIES entries that hold levels 2 to 15. Word 0 of
   // those blocks is written once the DC level is known, from the kept level 1.
   logic [15:0][12:0]     scan;
   logic [15:0][12:0]     i4_level;
   logic [8:0]            i4_base;
   logic [2:0]            i4_word;
   logic                  i4_pending;
-  logic [1:0][15:2][12:0] queue_level;
-  logic [1:0][8:0]       queue_base;
-  logic [1:0][2:0]       queue_word;
-  logic [1:0]            queue_pending;
-  logic [1:0]            allocated;
-  logic                  load_slot;
-  logic                  head;
+  localparam int PW = $clog2(ENTRIES);
+
+  logic [ENTRIES-1:0][15:2][12:0] queue_level;
+  logic [ENTRIES-1:0][8:0] queue_base;
+  logic [ENTRIES-1:0][2:0] queue_word;
+  logic [ENTRIES-1:0]    queue_pending;
+  logic [PW:0]           allocated;
+  logic [PW-1:0]         load_slot;
+  logic [PW-1:0]         head;
   logic [15:0][12:0]     luma_first;
   logic [7:0][12:0]      chroma_first;
   logic [15:0][12:0]     luma_dc;
@@ -60,7 +64,7 @@ module venc_recon_coef_writer (
   logic [25:0]           pair;
   logic [8:0]            address;
   logic                  gclk_i4;
-  logic [1:0]            gclk_queue;
+  logic [ENTRIES-1:0]    gclk_queue;
   logic                  gclk_luma_first;
   logic                  gclk_chroma_first;
   logic                  gclk_luma_dc;
@@ -98,7 +102,7 @@ module venc_recon_coef_writer (
       pair = {chroma_first[chroma_blk], chroma_dc[chroma_blk]};
       address = {2'b11, chroma_region, chroma_blk, 3'd0};
     end
-    full = allocated == 2'd2;
+    full = allocated == (PW + 1)'(ENTRIES);
     idle = (allocated == '0) && !i4_pending && !load && (luma_left == '0) && (chroma_left == '0);
   end
 
@@ -116,13 +120,13 @@ module venc_recon_coef_writer (
   end
 
   // Load a queue entry
-  for (genvar e = 0; e < 2; e++) begin : g_queue
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_queue
     logic [15:2][12:0] level_q;
     logic [8:0]        base_q;
 
     venc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load && !load_i4 && (load_slot == 1'(e))),
+      .enable      (load && !load_i4 && (load_slot == PW'(e))),
       .test_enable (scan_en),
       .gclk        (gclk_queue[e])
     );
@@ -200,8 +204,8 @@ module venc_recon_coef_writer (
       queue_pending <= '0;
       queue_word <= '0;
       allocated <= '0;
-      load_slot <= 1'b0;
-      head <= 1'b0;
+      load_slot <= '0;
+      head <= '0;
       luma_left <= '0;
       chroma_left <= '0;
     end else begin
@@ -215,7 +219,7 @@ module venc_recon_coef_writer (
         queue_word[head] <= queue_word[head] + 3'd1;
         if (queue_word[head] == 3'd7) begin
           queue_pending[head] <= 1'b0;
-          head <= ~head;
+          head <= head + PW'(1);
         end
       end
       if (load && load_i4) begin
@@ -225,9 +229,9 @@ module venc_recon_coef_writer (
       if (load && !load_i4) begin
         queue_pending[load_slot] <= 1'b1;
         queue_word[load_slot] <= 3'd1;
-        load_slot <= ~load_slot;
+        load_slot <= load_slot + PW'(1);
       end
-      allocated <= allocated + 2'(alloc) - 2'(take_queue && (queue_word[head] == 3'd7));
+      allocated <= allocated + (PW + 1)'(alloc) - (PW + 1)'(take_queue && (queue_word[head] == 3'd7));
       if (clear) begin
         luma_left <= '0;
         chroma_left <= '0;
