@@ -2248,9 +2248,44 @@ module venc_intra
   // Descriptors
   // ------------------------------------------------------------------
 
-  assign desc_load = (state == ST_WRITE) && !desc_loaded && (!mbd_valid || mbd_ready) &&
-                     ((skip_mb && !tag.last_mb) || !wbd_valid || wbd_ready);
+  // Queue skipped MBs' descriptors while stage 3 codes a coded MB, so that skipped
+  // MBs keep releasing their slots; a coded MB's descriptor waits for the queue
+  localparam int SKIP_QUEUE = 4;
+
+  logic [SKIP_QUEUE-1:0][$bits(mb_tag_t)+5:0] skip_queue;
+  logic [2:0]                  skip_queued;
+  logic                        skip_direct;
+  logic                        skip_enqueue;
+  logic                        skip_dequeue;
+  logic                        mbd_free;
+
+  assign mbd_free = !mbd_valid || mbd_ready;
+  assign skip_direct = skip_mb && !tag.last_mb;
+  assign desc_load = (state == ST_WRITE) && !desc_loaded &&
+                     (skip_direct ? (skip_queued != 3'(SKIP_QUEUE))
+                                  : (mbd_free && (skip_queued == 3'd0) && (!wbd_valid || wbd_ready)));
+  assign skip_enqueue = desc_load && skip_direct;
+  assign skip_dequeue = mbd_free && (skip_queued != 3'd0);
   assign desc_done = desc_loaded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_queued <= 3'd0;
+    end else begin
+      skip_queued <= skip_queued + 3'(skip_enqueue) - 3'(skip_dequeue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < SKIP_QUEUE; e++) begin
+      if (skip_dequeue && e < SKIP_QUEUE - 1) begin
+        skip_queue[e] <= skip_queue[e + 1];
+      end
+      if (skip_enqueue && (3'(e) == skip_queued - 3'(skip_dequeue))) begin
+        skip_queue[e] <= {tag, row_qp};
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2263,7 +2298,7 @@ module venc_intra
       end else if (desc_load) begin
         desc_loaded <= 1'b1;
       end
-      if (desc_load) begin
+      if ((desc_load && !skip_direct) || skip_dequeue) begin
         mbd_valid <= 1'b1;
       end else if (mbd_ready) begin
         mbd_valid <= 1'b0;
@@ -2279,23 +2314,42 @@ module venc_intra
 
   logic gclk_desc;
 
+  logic gclk_skip_desc;
+
   venc_clock_gate u_gate_desc (
     .clk(clk),
-    .enable(desc_load),
+    .enable(desc_load && !skip_direct),
     .test_enable(scan_en),
     .gclk(gclk_desc)
   );
 
+  venc_clock_gate u_gate_skip_desc (
+    .clk(clk),
+    .enable((desc_load && !skip_direct) || skip_dequeue),
+    .test_enable(scan_en),
+    .gclk(gclk_skip_desc)
+  );
+
+  // Tag, kind and QP come from the queue for a queued skipped MB
+  always_ff @(posedge gclk_skip_desc) begin
+    if (skip_dequeue) begin
+      mbd.tag <= skip_queue[0][$bits(mb_tag_t)+5:6];
+      mbd.kind <= MB_SKIP;
+      mbd.qp <= skip_queue[0][5:0];
+    end else begin
+      mbd.tag <= tag;
+      mbd.kind <= kind;
+      mbd.qp <= row_qp;
+    end
+  end
+
   always_ff @(posedge gclk_desc) begin
-    mbd.tag <= tag;
-    mbd.kind <= kind;
     mbd.i16_mode <= i16_mode;
     mbd.chroma_mode <= ch_mode;
     mbd.i4_prev_flag <= prev_flag;
     mbd.i4_rem <= rem_mode;
     mbd.cbp_luma <= (kind == MB_I16) ? {4{rs_cbp_i16_reg}} : rs_cbp_i4_reg;
     mbd.cbp_chroma <= rs_cbp_chroma_reg;
-    mbd.qp <= row_qp;
     mbd.luma_region <= (kind == MB_I16) ? i16_region : i4_region;
     mbd.chroma_region <= chroma_region;
     mbd.wb_bank <= bank;
