@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Equivalence check of the final netlist
+# Usage: run.sh WORK_DIR NETLIST STAGES_DIR LIBERTY... -- RTL...
+set -euo pipefail
+
+tools=$(cd "$(dirname "$0")" && pwd)
+work=$1
+netlist=$2
+stages=$3
+shift 3
+libraries=()
+while [[ $# -gt 0 && $1 != -- ]]; do
+  libraries+=("$1")
+  shift
+done
+shift
+sources=("$@")
+budget=${EQUIV_BUDGET_S:-1200}
+threads=${EQUIV_THREADS:-8}
+golden_x=${EQUIV_GOLDEN_X:-dont_care}
+reset_cycles=${EQUIV_RESET_CYCLES:-4}
+
+# Resolve the real folders, since the checker refuses symbolic links
+mkdir -p "$work"
+work=$(realpath "$work")
+netlist=$(realpath "$netlist")
+stages=$(realpath "$stages")
+inputs=$work/in
+rm -rf "$inputs" "$work/report.json" "$work/eqcheck.log" "$work/difference.vcd"
+mkdir -p "$inputs/lib"
+echo "equiv: netlist $netlist"
+echo "equiv: work folder $work"
+
+# Copy the libraries below the work folder
+liberty=()
+lib_args=()
+for library in "${libraries[@]}"; do
+  cp "$(realpath "$library")" "$inputs/lib/"
+  liberty+=("'in/lib/$(basename "$library")'")
+  lib_args+=(--lib "$inputs/lib/$(basename "$library")")
+done
+
+# Write the reference without the scan ports
+# The reference writer removes outputs only, so scan_in is turned into a wire
+# by the same filter that the netlist passes.
+echo "equiv: writing the reference from ${#sources[@]} sources"
+"${SYNTH_TOOL:-gatesyn}" ref --top venc "${lib_args[@]}" --remove-port scan_out \
+  --findings "$inputs/ref.findings" -o "$inputs/ref_ports.v" "${sources[@]}" > "$work/ref.log" 2>&1 \
+  || { tail -20 "$work/ref.log"; echo "equiv: FAIL (reference not written)"; exit 1; }
+python3 "$tools/ports.py" "$inputs/ref_ports.v" "$inputs/ref.v" --remove scan_in
+mv "$inputs/ref_ports.v.boxes" "$inputs/ref.v.boxes"
+rm "$inputs/ref_ports.v"
+grep -E '^(x|z|undriven|full_case|parallel_case|latch|stop) ' "$inputs/ref.findings" | sed 's/^/equiv: finding /' || true
+
+# Copy the netlist without the scan ports and the cells that have no pins
+# scan_in is tied low there, which the scan multiplexers cannot pass while
+# scan_en is held at 0.
+python3 "$tools/ports.py" "$netlist" "$inputs/net.v" --remove scan_in scan_out --drop-physical --tie-low
+
+# Copy the synthesis stages as hints, with the same ports as the reference
+mkdir -p "$inputs/stages"
+for stage in "$stages"/*.v; do
+  python3 "$tools/ports.py" "$stage" "$inputs/stages/$(basename "$stage")" --remove scan_in scan_out > /dev/null
+done
+echo "equiv: $(ls "$inputs/stages" | wc -l) synthesis stages as hints"
+
+# Fill in the job
+liberty_list=$(IFS=,; echo "${liberty[*]}" | sed 's/,/, /g')
+sed -e "s|@LIBERTY@|$liberty_list|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
+  -e "s|@GOLDEN_X@|$golden_x|" -e "s|@RESET_CYCLES@|$reset_cycles|" "$tools/job.yaml.in" > "$work/job.yaml"
+
+# Run the check in the real work folder; only exit 0 passes
+echo "equiv: checking with $threads threads, wall budget ${budget} s"
+cd "$work"
+status=0
+/usr/bin/time -f "equiv: %e s wall, %M KiB peak memory" -o "$work/time.txt" \
+  "${EQUIV_TOOL:-eqcheck}" --config job.yaml > "$work/eqcheck.out" 2>&1 || status=$?
+cat "$work/time.txt"
+tail -25 "$work/eqcheck.out"
+if [[ $status -ne 0 ]]; then
+  echo "equiv: FAIL (exit $status); see $work/eqcheck.out"
+  exit 1
+fi
+echo "equiv: PASS"
