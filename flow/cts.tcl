@@ -36,6 +36,19 @@ proc trunk_buffer {name x y input {output_kind trunk}} {
     return $output
 }
 
+# Run one edge of the trunk from a net at one place to another place through
+# evenly spaced repeaters, and return the net that reaches the far end
+proc trunk_edge {name net from to count} {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    for {set i 1} {$i <= $count} {incr i} {
+        set share [expr {double($i) / ($count + 1)}]
+        set net [trunk_buffer ${name}_$i [expr {$x1 + ($x2 - $x1) * $share}] \
+            [expr {$y1 + ($y2 - $y1) * $share}] $net]
+    }
+    return $net
+}
+
 # Find the mean place of a set of pins, in um
 proc centroid {iterms} {
     global dbu
@@ -253,7 +266,8 @@ foreach side {west east} share {0.42 0.58} pair {{0 1} {2 3}} tap_share {0.30 0.
 
 # Fabric clock: from the south pin to a tap at the through-bus fence in the
 # centre and a tap for the host interface and all other hclk sinks, each
-# through a buffer halfway
+# through two repeaters a third of the way apart, as each branch runs some
+# 1,200 um
 set fence [lindex [[$block findRegion thru_fence] getBoundaries] 0]
 set fence_box [list [expr {[$fence xMin] / double($dbu) - 20}] [expr {[$fence yMin] / double($dbu) - 20}] \
     [expr {[$fence xMax] / double($dbu) + 20}] [expr {[$fence yMax] / double($dbu) + 20}]]
@@ -268,8 +282,7 @@ foreach index {0 1} name {hclk_centre hclk_host} {
     set members [concat [expr {[dict exists $sinks $index,gates] ? [dict get $sinks $index,gates] : {}}] \
         [expr {[dict exists $sinks $index,leaves] ? [dict get $sinks $index,leaves] : {}}]]
     set place [centroid $members]
-    set middle [list [expr {([lindex $root_at 0] + [lindex $place 0]) / 2}] [expr {([lindex $root_at 1] + [lindex $place 1]) / 2}]]
-    region_tap hclk $index $sinks $place [trunk_buffer $name {*}$middle $root]
+    region_tap hclk $index $sinks $place [trunk_edge $name $root $root_at $place 2]
 }
 
 # Legalize the trunk buffers and the moved gates, keep the trunk as built, and

@@ -40,8 +40,31 @@ global_route -start_incremental
 if {$mode eq "func"} {
     repair_design -slew_margin 5
     repair_timing -setup -setup_margin 0.1
+
+    # Give back a buffer to each port whose buffer the repairs took out, so
+    # that no port meets logic directly
+    set bare 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in {clk hclk} || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set cells {}
+        foreach iterm [$net getITerms] {
+            set name [[[$iterm getInst] getMaster] getName]
+            if {![string match *diode* $name]} {
+                lappend cells $name
+            }
+        }
+        if {![llength $cells]} continue
+        if {[llength $cells] > 1 || ![regexp {__(buf|clkbuf)_[0-9]+} [lindex $cells 0]]} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] \
+                -buffer_name port_buffer -net_name port_buffered
+            incr bare
+        }
+    }
+    puts "eco: $bare ports given their buffer back"
+    repair_design -slew_margin 5
 }
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 

@@ -12,6 +12,8 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # Buffer every port that switches, so that no port meets logic directly
 # buffer_ports passes over scan mode, which is held by case analysis, so it
 # gets its buffer by hand.
+# Setup repair later runs without buffer removal, which took some of them
+# out again.
 buffer_ports -inputs -outputs
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
@@ -21,9 +23,10 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net scan_mode -buffer_name sc
 global_placement -timing_driven -density 0.55
 
 # Repair slew, load and fanout, then legalize
-# Keep 10% of the slew limit in hand for what routing adds
+# Keep 10% of the slew limit in hand for what routing adds, and buffer the
+# net of scan mode too, which its case analysis would leave alone
 estimate_parasitics -placement
-repair_design -slew_margin 10
+repair_design -slew_margin 10 -case_ports
 detailed_placement
 check_placement -verbose
 

@@ -2,7 +2,8 @@
 
 # Sourced by flow/cts.tcl once the trees are built. Delays the clock of each
 # port register that the tree clocks earlier than 0.3 ns before its clock's
-# mean arrival, by clkbuf_2 cells in front of its clock pin, and reports the
+# mean arrival, by clkbuf_4 cells in front of its clock pin, 16 pins each at
+# most so that the clock pins stay sharp, and reports the
 # port registers that arrive later than 0.3 ns after it.
 set early_limit 0.3
 set step_ns 0.35
@@ -73,15 +74,18 @@ foreach clock {clk hclk} {
             dict lappend groups [list $net $buffers] [get_full_name $pin]
         }
     }
-    dict for {key loads} $groups {
+    dict for {key pins_of_group} $groups {
         lassign $key net buffers
-        for {set i 0} {$i < $buffers} {incr i} {
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $loads \
-                -buffer_name port_delay -net_name port_delay
-            incr inserted
+        for {set first 0} {$first < [llength $pins_of_group]} {incr first 16} {
+            set loads [lrange $pins_of_group $first [expr {$first + 15}]]
+            for {set i 0} {$i < $buffers} {incr i} {
+                insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $loads \
+                    -buffer_name port_delay -net_name port_delay
+                incr inserted
+            }
         }
     }
     puts [format "port_balance: %s: %d port registers, mean arrival %.3f ns, %d groups delayed, %d later than %.1f ns after the mean" \
         $clock $count $mean [dict size $groups] $late $early_limit]
 }
-puts "port_balance: $inserted clkbuf_2 cells inserted"
+puts "port_balance: $inserted clkbuf_4 cells inserted"
