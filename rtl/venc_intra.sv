@@ -1570,16 +1570,17 @@ module venc_intra
   logic [2:0]  luma_busy;
   logic [1:0]  chroma_busy;
   logic [1:0]  bank_busy;
+  logic [1:0]  bank_pcm;
   logic [1:0]  cv_count;
   logic [1:0]  wb_count;
-  logic [1:0][4:0] cv_queue;
+  logic [1:0][5:0] cv_queue;
   logic [1:0][3:0] cv_skips;
   logic [3:0]  cv_trailing;
   logic        skip_push;
   logic [1:0]  wb_queue;
   logic        cv_push;
   logic        wb_push;
-  logic [4:0]  cv_entry;
+  logic [5:0]  cv_entry;
   logic        luma_write_busy;
   logic [2:0]  luma_write_step;
   logic        luma_write_done;
@@ -2114,7 +2115,7 @@ module venc_intra
   // Regions and banks
   // ------------------------------------------------------------------
   always_comb begin
-    cv_entry = {kind != MB_PCM, (kind == MB_I16) ? i16_region : i4_region, kind != MB_PCM, chroma_region};
+    cv_entry = {bank, kind != MB_PCM, (kind == MB_I16) ? i16_region : i4_region, kind != MB_PCM, chroma_region};
   end
 
   assign cv_push = (state == ST_WRITE) && !skip_mb && desc_load;
@@ -2126,6 +2127,7 @@ module venc_intra
       luma_busy <= 3'b000;
       chroma_busy <= 2'b00;
       bank_busy <= 2'b00;
+      bank_pcm <= 2'b00;
       cv_count <= 2'd0;
       wb_count <= 2'd0;
       cv_queue <= '0;
@@ -2140,7 +2142,8 @@ module venc_intra
       logic [2:0] luma_next;
       logic [1:0] chroma_next;
       logic [1:0] bank_next;
-      logic [1:0][4:0] cv_queue_next;
+      logic [1:0] bank_pcm_next;
+      logic [1:0][5:0] cv_queue_next;
       logic [1:0][3:0] cv_skips_next;
       logic [3:0] cv_trailing_next;
       logic [1:0] wb_queue_next;
@@ -2149,6 +2152,7 @@ module venc_intra
       luma_next = luma_busy;
       chroma_next = chroma_busy;
       bank_next = bank_busy;
+      bank_pcm_next = bank_pcm;
       cv_queue_next = cv_queue;
       cv_skips_next = cv_skips;
       cv_trailing_next = cv_trailing;
@@ -2169,6 +2173,9 @@ module venc_intra
           end
           if (cv_queue[0][1]) begin
             chroma_next[cv_queue[0][0]] = 1'b0;
+          end
+          if (!cv_queue[0][4]) begin
+            bank_pcm_next[cv_queue[0][5]] = 1'b0;
           end
           cv_queue_next[0] = cv_queue[1];
           cv_skips_next[0] = cv_skips[1];
@@ -2193,8 +2200,8 @@ module venc_intra
         luma_next[second] = 1'b1;
         chroma_region <= chroma_busy[0] ? 1'b1 : 1'b0;
         chroma_next[chroma_busy[0] ? 1 : 0] = 1'b1;
-        bank <= bank_busy[0] ? 1'b1 : 1'b0;
-        bank_next[bank_busy[0] ? 1 : 0] = 1'b1;
+        bank <= (bank_busy[0] || bank_pcm[0]) ? 1'b1 : 1'b0;
+        bank_next[(bank_busy[0] || bank_pcm[0]) ? 1 : 0] = 1'b1;
       end
 
       // The decision frees the losing luma set, I_PCM frees both and the chroma region
@@ -2210,7 +2217,12 @@ module venc_intra
         end
       end
 
+      // Hold an I_PCM MB's bank until stage 3 has read its samples too, since
+      // writeback may release the bank first while the bitstream is stalled
       if (cv_push) begin
+        if (kind == MB_PCM) begin
+          bank_pcm_next[bank] = 1'b1;
+        end
         cv_queue_next[cv_count_next[0]] = cv_entry;
         cv_skips_next[cv_count_next[0]] = cv_trailing_next;
         cv_trailing_next = 4'd0;
@@ -2227,6 +2239,7 @@ module venc_intra
       luma_busy <= luma_next;
       chroma_busy <= chroma_next;
       bank_busy <= bank_next;
+      bank_pcm <= bank_pcm_next;
       cv_queue <= cv_queue_next;
       cv_skips <= cv_skips_next;
       cv_trailing <= cv_trailing_next;
