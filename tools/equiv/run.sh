@@ -28,7 +28,7 @@ stages=$(realpath "$stages")
 inputs=$work/in
 rm -rf "$inputs" "$work/report.json" "$work/eqcheck.log" "$work/difference.vcd"
 mkdir -p "$inputs/lib"
-echo "equiv: netlist $netlist"
+echo "equiv: netlist $netlist, $(date -r "$netlist" '+%F %T'), sha256 $(sha256sum "$netlist" | cut -c1-12)"
 echo "equiv: work folder $work"
 
 # Copy the libraries below the work folder
@@ -76,7 +76,28 @@ status=0
 /usr/bin/time -f "equiv: %e s wall, %M KiB peak memory" -o "$work/time.txt" \
   "${EQUIV_TOOL:-eqcheck}" --config job.yaml > "$work/eqcheck.out" 2>&1 || status=$?
 cat "$work/time.txt"
-tail -25 "$work/eqcheck.out"
+grep -v -e 'ladder left out' -e 'search is at work' "$work/eqcheck.out" | tail -12 | cut -c1-400
+
+# Summarize what stays open
+if [[ -f "$work/report.json" ]]; then
+  python3 - "$work/report.json" <<'SUMMARY'
+import collections
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+diagnosis = report.get("diagnosis") or {}
+print(f"equiv: verdict {report.get('verdict')}, exit {report.get('exit_code')}: {report.get('why')}")
+if diagnosis:
+    print(f"equiv: {diagnosis.get('failing_found')} points differ in unproven states, {diagnosis.get('undecided')} undecided")
+    failing = sorted({item["candidate"].split("[")[0].split("$")[0] for item in diagnosis.get("failing", [])})
+    if failing:
+        print("equiv: differing registers " + " ".join(failing))
+    unmatched = collections.Counter(item["register"].split("[")[0] for item in diagnosis.get("unmatched", []))
+    if unmatched:
+        print("equiv: registers without partner " + " ".join(f"{name}x{count}" for name, count in unmatched.most_common()))
+SUMMARY
+fi
 if [[ $status -ne 0 ]]; then
   echo "equiv: FAIL (exit $status); see $work/eqcheck.out"
   exit 1
