@@ -330,7 +330,7 @@ estimate_parasitics -placement
 # port budgets count
 source flow/scripts/port_balance.tcl
 estimate_parasitics -placement
-repair_design -slew_margin 10
+repair_design -slew_margin 10 -case_ports
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement

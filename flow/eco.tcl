@@ -38,7 +38,7 @@ extract_for_timing 8_eco_${mode}_before
 # Repair, legalize and update the global routes of the changed nets
 global_route -start_incremental
 if {$mode eq "func"} {
-    repair_design -slew_margin 5
+    repair_design -slew_margin 5 -case_ports
     repair_timing -setup -setup_margin 0.1
 
     # Give back a buffer to each port whose buffer the repairs took out, so
@@ -62,7 +62,7 @@ if {$mode eq "func"} {
         }
     }
     puts "eco: $bare ports given their buffer back"
-    repair_design -slew_margin 5
+    repair_design -slew_margin 5 -case_ports
 }
 repair_timing -hold -hold_margin 0.1
 detailed_placement

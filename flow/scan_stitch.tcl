@@ -189,7 +189,7 @@ global_connect
 
 # Buffer the new scan nets and legalize the lockup latch
 estimate_parasitics -placement
-repair_design -slew_margin 10
+repair_design -slew_margin 10 -case_ports
 detailed_placement
 check_placement -verbose
 
