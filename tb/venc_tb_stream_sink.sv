@@ -48,19 +48,27 @@ module venc_tb_stream_sink #(
     enabled = 1;
   endtask
 
+  // Judge the stream only once rst_n has been asserted
+  bit reset_seen = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1;
+  end
+
   always @(posedge clk) begin
     // Check that an offered item waits unchanged
-    if (holding && rst_n && !ignore) begin
+    if (holding && rst_n && reset_seen && !ignore) begin
       if (valid !== 1'b1)
         fail($sformatf("valid fell before item %0d was taken", received));
       else if (payload !== held_payload)
         fail($sformatf("item %0d changed while waiting: %h, then %h", received, held_payload, payload));
     end
-    holding = rst_n && valid && !ready;
+    holding = rst_n && reset_seen && valid && !ready;
     held_payload = payload;
 
     // Compare each transfer in order
-    if (valid && ready && rst_n && !ignore) begin
+    if (valid && ready && rst_n && reset_seen && !ignore) begin
       last_transfer_time = $realtime;
       if (!enabled)
         fail($sformatf("transfer %h while none is expected", payload));
