@@ -7,14 +7,18 @@ the flow's own figures on extracted wires at the aged slow and the fast
 corner, in the functional mode, unless the record names sign-off. SRAM
 timing rests on their typical view and is an estimate.
 
-==== ============================ ============= ========== ========== ========= ============= ========== ==========
-Run  Record                       Stage reached WNS (ns)   TNS (ns)   Hold (ns) GR overflow   DRC        Area (um2)
-==== ============================ ============= ========== ========== ========= ============= ========== ==========
-01   ``01_early_placed.rst``      placement     not timed  not timed  not timed not routed    not routed 4,632,141
-02   ``02_first_full_flow.rst``   final         -9.70      -456.6     +0.12     0             0          4,632,141
-==== ============================ ============= ========== ========== ========= ============= ========== ==========
+=== =================================== ============= ========= ========= ========= =========== ========== ==========
+Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (ns) GR overflow DRC        Area (um2)
+=== =================================== ============= ========= ========= ========= =========== ========== ==========
+01  ``01_early_placed.rst``             placement     not timed not timed not timed not routed  not routed as run 02
+02  ``02_first_full_flow.rst``          final         -9.70     -456.6    +0.12     0           0          4,632,141
+03  ``03_trunk_and_timing_signoff.rst`` final         -0.27     -3.7      +0.09     0           0          not kept
+04  ``04_timing_signoff_full_rtl.rst``  final         -0.46     -26.7     +0.14     0           0          4,679,869
+=== =================================== ============= ========= ========= ========= =========== ========== ==========
 
-Area is the design area of cells, taps and SRAMs in the final stage; the
-core is 7,967,867 um2. ``venc_floorplan.png`` shows the floorplan with its
+Runs 03 and 04 were also timed by sign-off, whose figures their records
+give (setup -0.233 ns, hold +0.048 ns in run 04). Area is the design area
+of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
+runs 01 and 02 and 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04. ``venc_floorplan.png`` shows the floorplan with its
 power grid (met4 vertical, met5 horizontal straps) from the power grid stage
-of run 02.
+of run 02, and ``venc_layout.png`` the routed layout of run 04.
