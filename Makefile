@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/config.mk
+include tools/equiv.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts route final gds views signoff early \
@@ -121,3 +122,8 @@ tool-versions:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Routed slack and router violations against signoff/pending
+check-routed: $(FLOW_DIR)/9_final.odb
+	python3 flow/scripts/check_routed.py --summary $(FLOW_DIR)/reports/final_summary.txt \
+	  --drc $(FLOW_DIR)/reports/route_drc.rpt $(FLOW_DIR)/reports/eco_shift_drc.rpt
