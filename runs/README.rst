@@ -14,7 +14,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 02  ``02_first_full_flow.rst``          final         -9.70     -456.6    +0.12     0           0          4,632,141
 03  ``03_trunk_and_timing_signoff.rst`` final         -0.27     -3.7      +0.09     0           0          not kept
 04  ``04_timing_signoff_full_rtl.rst``  final         -0.46     -26.7     +0.14     0           0          4,679,869
-05  ``05_scan_mode_free.rst``          final         -1.16     -117.1    +0.14     0           0          not kept
+05  ``05_scan_mode_free.rst``           final         -1.16     -117.1    +0.14     0           0          not kept
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
