@@ -25,6 +25,21 @@ module venc_recon_bound (
   localparam logic [1:0] MAX_16 = 2'd0;
   localparam logic [1:0] MAX_15 = 2'd1;
 
+  logic              pre_valid;
+  logic [1:0]        pre_set;
+  logic [1:0]        pre_max_class;
+  logic              pre_dc;
+  logic [1:0]        pre_quadrant;
+  logic [15:0][4:0]  pre_base_q;
+  logic [15:0]       pre_big_q;
+  logic [15:0]       pre_nonzero_q;
+  logic [4:0]        pre_over_q;
+  logic [4:0]        pre_count_q;
+  logic [15:0][4:0]  base;
+  logic [15:0]       big;
+  logic [15:0]       nonzero;
+  logic [4:0]        over;
+  logic              gclk_pre;
   logic              term_valid;
   logic [1:0]        term_set;
   logic [1:0]        term_max_class;
@@ -51,9 +66,9 @@ module venc_recon_bound (
   logic              gclk_term;
   logic              gclk_sum;
 
-  // Find kmax from the largest level, and each nonzero level's share
+  // First stage: compare each level with the kmax thresholds, count the
+  // nonzero levels and form each level's share without kmax
   always_comb begin
-    logic [4:0] over;
     over = '0;
     count = '0;
     for (int p = 0; p < 16; p++) begin
@@ -64,17 +79,42 @@ module venc_recon_bound (
       over[4] = over[4] | (mag[p] > 12'd48);
       count = count + 5'(mag[p] != '0);
     end
-    kmax = 3'd1 + 3'(over[0]) + 3'(over[1]) + 3'(over[2]) + 3'(over[3]) + 3'(over[4]);
+    for (int p = 0; p < 16; p++) begin
+      nonzero[p] = mag[p] != '0;
+      big[p] = mag[p] >= 12'd13;
+      base[p] = {mag[p][3:0], 1'b0} + ((mag[p] >= 12'd8) ? 5'd3 : 5'd0);
+    end
+  end
+
+  venc_clock_gate u_gate_pre (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (gclk_pre)
+  );
+
+  always_ff @(posedge gclk_pre) begin
+    pre_base_q <= base;
+    pre_big_q <= big;
+    pre_nonzero_q <= nonzero;
+    pre_over_q <= over;
+    pre_count_q <= count;
+    pre_set <= in_set;
+    pre_max_class <= in_max_class;
+    pre_dc <= in_dc;
+    pre_quadrant <= in_quadrant;
+  end
+
+  // Second stage: kmax from the thresholds, and each nonzero level's share
+  always_comb begin
+    kmax = 3'd1 + 3'(pre_over_q[0]) + 3'(pre_over_q[1]) + 3'(pre_over_q[2])
+         + 3'(pre_over_q[3]) + 3'(pre_over_q[4]);
     for (int p = 0; p < 16; p++) begin
       logic [5:0] share;
-      if (mag[p] >= 12'd13) begin
-        share = 6'd28;
-      end else begin
-        share = {mag[p][4:0], 1'b0} + ((mag[p] >= 12'd8) ? 6'd3 : 6'd0) + 6'(kmax);
-      end
-      if (mag[p] == '0) begin
+      share = 6'(pre_base_q[p]) + 6'(kmax);
+      if (!pre_nonzero_q[p]) begin
         term[p] = '0;
-      end else if (share > 6'd28) begin
+      end else if (pre_big_q[p] || share > 6'd28) begin
         term[p] = 5'd28;
       end else begin
         term[p] = share[4:0];
@@ -84,18 +124,18 @@ module venc_recon_bound (
 
   venc_clock_gate u_gate_term (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (pre_valid),
     .test_enable (scan_en),
     .gclk        (gclk_term)
   );
 
   always_ff @(posedge gclk_term) begin
     term_q <= term;
-    count_q <= count;
-    term_set <= in_set;
-    term_max_class <= in_max_class;
-    term_dc <= in_dc;
-    term_quadrant <= in_quadrant;
+    count_q <= pre_count_q;
+    term_set <= pre_set;
+    term_max_class <= pre_max_class;
+    term_dc <= pre_dc;
+    term_quadrant <= pre_quadrant;
   end
 
   // Sum the shares and find the count term
@@ -136,10 +176,12 @@ module venc_recon_bound (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pre_valid <= 1'b0;
       term_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      term_valid <= in_valid;
+      pre_valid <= in_valid;
+      term_valid <= pre_valid;
       sum_valid <= term_valid;
     end
   end
@@ -207,7 +249,7 @@ module venc_recon_bound (
     end else begin
       cbp_chroma = 2'd0;
     end
-    busy = term_valid | sum_valid;
+    busy = pre_valid | term_valid | sum_valid;
   end
 
 endmodule
