@@ -31,6 +31,10 @@ step() {
 # Reference model against an independent decoder, and the committed cases
 step "model" - python3 -m pytest -q tests/test_model.py
 
+# Aged slow-corner Liberty, which the sign-off set-up names as the corner's
+# library, and the flow's run-time SRAM views
+step "libraries" - make libs
+
 # Sign-off's function checks on the RTL
 step "signoff function" - signoff run signoff/venc.toml --only lock,design,bench,mutants \
   -j "$threads" --out build/signoff/ci_function
