@@ -330,7 +330,9 @@ estimate_parasitics -placement
 # port budgets count
 source flow/scripts/port_balance.tcl
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -case_ports
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement

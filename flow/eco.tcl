@@ -37,8 +37,22 @@ extract_for_timing 8_eco_${mode}_before
 
 # Repair, legalize and update the global routes of the changed nets
 global_route -start_incremental
+
+# Repair slew, load and fanout with scan mode's case analysis lifted
+# The case analysis makes scan mode's net a constant, which the repair passes
+# over, and sign-off's electrical check still reads its slew (1.02 ns at the
+# reset synchronizers' bypass multiplexers in run 04). Routing lengthens the
+# wires after this repair, and sign-off's extraction reads more load than the
+# flow's: at a 5% margin port nets of the through-bus ended 0.03 ns over the
+# limit, and at 20% an SRAM data pin read 0.61 ns here and 0.80 ns in
+# sign-off, so the margin is 30%.
+proc repair_electrical {} {
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 30 -case_ports
+    set_case_analysis 0 [get_ports scan_mode]
+}
 if {$mode eq "func"} {
-    repair_design -slew_margin 5 -case_ports
+    repair_electrical
     repair_timing -setup -setup_margin 0.1
 
     # Give back a buffer to each port whose buffer the repairs took out, so
@@ -62,7 +76,7 @@ if {$mode eq "func"} {
         }
     }
     puts "eco: $bare ports given their buffer back"
-    repair_design -slew_margin 5 -case_ports
+    repair_electrical
 }
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -23,10 +23,13 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net scan_mode -buffer_name sc
 global_placement -timing_driven -density 0.55
 
 # Repair slew, load and fanout, then legalize
-# Keep 10% of the slew limit in hand for what routing adds, and buffer the
-# net of scan mode too, which its case analysis would leave alone
+# Keep 10% of the slew limit in hand for what routing adds, and lift scan
+# mode's case analysis for this repair alone, since the repair passes over a
+# net that the case analysis holds constant
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -case_ports
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 check_placement -verbose
 

@@ -27,7 +27,9 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # Route globally and repair on the routes' parasitics
 global_route -congestion_report_file $flow_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -case_ports
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.08
 detailed_placement
