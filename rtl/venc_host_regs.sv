@@ -105,6 +105,7 @@ module venc_host_regs (
   logic [1:0]  irq_status;
   logic [1:0]  irq_status_next;
   logic [31:0] read_value;
+  logic [4:0]  read_index;
   logic        readyout_next;
   logic        resp_next;
   logic        status_sync;
@@ -157,7 +158,11 @@ module venc_host_regs (
                  | (ahb_hwrite & read_only)
                  | (ahb_hwrite & config_reg & busy_read)
                  | (ahb_hwrite & (index == R_CTRL) & core_in_reset);
-  assign read_ok = taken & ~refused & ~ahb_hwrite;
+  // A read that completes, from the refusal's terms that a read can meet
+  // An unmapped word among the low 32 reads zero from the selection below, so
+  // the decode of the map stays off this path; the words above need the high
+  // index bits at zero.
+  assign read_ok = taken & ~ahb_hwrite & (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0) & (index[9:5] == 5'd0);
   assign write_ok = taken & ~refused & ahb_hwrite & (index != R_CTRL);
   assign ctrl_ok = taken & ~refused & ahb_hwrite & (index == R_CTRL);
 
@@ -227,25 +232,27 @@ module venc_host_regs (
     end
   end
 
-  // Select read data
+  // Select read data by the low five index bits
+  assign read_index = index[4:0];
+
   always_comb begin
-    case (index)
-      R_ID: read_value = ID_VALUE;
-      R_STATUS: read_value = {29'd0, core_in_reset, shadow_error, busy_read};
-      R_IRQ_STATUS: read_value = {30'd0, irq_status_next};
-      R_IRQ_ENABLE: read_value = {30'd0, irq_enable_next};
-      R_WIDTH: read_value = {24'd0, width_next};
-      R_HEIGHT: read_value = {24'd0, height_next};
-      R_QP: read_value = {10'd0, qp_next[17:12], 2'd0, qp_next[11:6], 2'd0, qp_next[5:0]};
-      R_SKIP: read_value = {16'd0, skip_next};
-      R_SLICE_ROWS: read_value = {24'd0, rows_next};
-      R_SLICE_BUDGET: read_value = {8'd0, budget_next};
-      R_FRAME_COUNT: read_value = {16'd0, count_next};
-      R_CROP: read_value = {29'd0, crop_next};
-      R_FRAMES_DONE: read_value = {16'd0, shadow_frames};
-      R_CODED: read_value = shadow_coded;
-      R_SKIPPED: read_value = shadow_skipped;
-      R_BYTES: read_value = shadow_bytes;
+    case (read_index)
+      R_ID[4:0]: read_value = ID_VALUE;
+      R_STATUS[4:0]: read_value = {29'd0, core_in_reset, shadow_error, busy_read};
+      R_IRQ_STATUS[4:0]: read_value = {30'd0, irq_status_next};
+      R_IRQ_ENABLE[4:0]: read_value = {30'd0, irq_enable_next};
+      R_WIDTH[4:0]: read_value = {24'd0, width_next};
+      R_HEIGHT[4:0]: read_value = {24'd0, height_next};
+      R_QP[4:0]: read_value = {10'd0, qp_next[17:12], 2'd0, qp_next[11:6], 2'd0, qp_next[5:0]};
+      R_SKIP[4:0]: read_value = {16'd0, skip_next};
+      R_SLICE_ROWS[4:0]: read_value = {24'd0, rows_next};
+      R_SLICE_BUDGET[4:0]: read_value = {8'd0, budget_next};
+      R_FRAME_COUNT[4:0]: read_value = {16'd0, count_next};
+      R_CROP[4:0]: read_value = {29'd0, crop_next};
+      R_FRAMES_DONE[4:0]: read_value = {16'd0, shadow_frames};
+      R_CODED[4:0]: read_value = shadow_coded;
+      R_SKIPPED[4:0]: read_value = shadow_skipped;
+      R_BYTES[4:0]: read_value = shadow_bytes;
       default: read_value = 32'd0;
     endcase
   end
