@@ -48,8 +48,9 @@ runs are named by their ``+test`` argument.
      - With fewer than nine lanes an MB overhead of 80 cycles gives 464 and 528
        cycles, against 400 and 460.
      - medium
-     - MB overhead outside the sixteen slots is at most 12 cycles, giving 332,
-       396 and 460 cycles for 9, 5 to 8, and 3 or 4 lanes.
+     - MB overhead outside the sixteen slots is planned at 12 cycles, giving
+       332, 396 and 460 cycles for 9, 5 to 8, and 3 or 4 lanes. As built with
+       nine lanes the bench measures 384 at worst, under the 400 limit.
      - FIGURE coded_mb_cycles in bench run workload.
    * - R5
      - With one IDR frame and only P frames, the picture order count of type 2

@@ -77,8 +77,8 @@ contribution to its neighbours. They are gathered in registers and written to
 the slot's spare words in the cycles after the 48 beats, so a skipped MB costs
 64 cycles.
 
-Stage 2 (u_intra and u_recon) codes one MB in at most 332 cycles with nine
-lanes. Stage 3 (u_cavlc and u_rate) codes the MB's headers and coefficients
+Stage 2 (u_intra and u_recon) is planned to code one MB in at most 332 cycles
+with nine lanes; the RTL as built takes at most 384 (see MB schedule). Stage 3 (u_cavlc and u_rate) codes the MB's headers and coefficients
 while stage 2 works on the next MB. Stage 4 drains the writeback SRAM on the
 writeback stream and the bitstream buffer on the byte stream.
 
@@ -146,6 +146,13 @@ during the first slot of MB x+1. With ceil(9/LANES) passes the loop takes 20,
    * - 3 or 4
      - 28
      - 16 x 28 + 12 = 460
+
+As built, the longest interval between two coded MBs in the bench's workload
+run is 384 cycles with nine lanes (FIGURE coded_mb_cycles), and between two
+skipped MBs 58 (FIGURE skipped_mb_cycles). With the sixteen slots at 20
+cycles, up to 64 cycles of an MB interval lie outside them, not the 12
+planned; how those cycles divide between the steps was not measured. Both
+figures stay within the limits below.
 
 A coded MB may take at most 400 cycles, which gives 1080p30 with nothing
 skipped (8,160 MBs at 30 frames is 244,800 MBs a second, and 104 MHz allows
