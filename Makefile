@@ -6,7 +6,7 @@ include tools/equiv.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts route final gds views signoff early \
-	check-floorplan check-floorplan-fault clock-report trunk-report picture pin-order power-sources tool-versions clean-flow
+	check-floorplan check-floorplan-fault clock-report area-report trunk-report picture pin-order power-sources tool-versions clean-flow
 
 all: final gds views
 
@@ -88,6 +88,10 @@ check-floorplan:
 	FLOOR_DB=$(FLOW_DIR)/5_scan_stitch.odb $(call pnr_script,flow/check_floorplan.tcl)
 clock-report:
 	CLOCK_DB=$(FLOW_DIR)/9_final.def CLOCK_SPEF=$(FLOW_DIR)/9_final_slow.spef openroad -no_init -exit flow/scripts/clock_report.tcl
+area-report:
+	for stage in 3_scan_swap 9_final; do \
+	  AREA_DB=$(FLOW_DIR)/$$stage.odb $(call pnr_script,flow/scripts/area_report.tcl) | grep '^area_report' || exit 1; \
+	done
 trunk-report:
 	python3 flow/scripts/trunk_report.py --def $(FLOW_DIR)/9_final.def --trunk $(FLOW_DIR)/clock_trunk.tcl \
 	  | tee $(FLOW_DIR)/reports/trunk_report.txt
