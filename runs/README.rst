@@ -15,11 +15,18 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 03  ``03_trunk_and_timing_signoff.rst`` final         -0.27     -3.7      +0.09     0           0          not kept
 04  ``04_timing_signoff_full_rtl.rst``  final         -0.46     -26.7     +0.14     0           0          4,679,869
 05  ``05_scan_mode_free.rst``           final         -1.16     -117.1    +0.14     0           0          not kept
+06  ``06_whole_signoff.rst``            signoff       +0.07     0         +0.12     0           0          4,717,784
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
-give (setup -0.233 ns, hold +0.048 ns in run 04). Area is the design area
+give (setup -0.233 ns, hold +0.048 ns in run 04). Run 06 is the whole
+sign-off (run full2): setup +0.113 ns, hold +0.149 ns, 28 checks passed and
+clocks failed on one port register's skew. Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
-runs 01 and 02 and 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04. ``venc_floorplan.png`` shows the floorplan with its
+runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
+8,072,000 um2 (3,239.78 x 2,491.52 um) in run 06. ``venc_floorplan.png``
+shows the floorplan with its
 power grid (met4 vertical, met5 horizontal straps) from the power grid stage
-of run 02, and ``venc_layout.png`` the routed layout of run 04.
+of run 02, and ``venc_layout.png`` the routed layout of run 06.
+``signoff.csv`` holds the figures of run 06, written by sign-off's
+``--record``.

@@ -38,5 +38,7 @@ puts [format "area_report: standard cells %d, %.0f um2" $count $cells]
 puts [format "area_report: taps %.0f um2, SRAMs %.0f um2" $taps $macros]
 puts [format "area_report: 55%% core %.0f um2, %.0f x %.0f um; die %.0f x %.0f um" \
     $need $core_w $core_h [expr {$core_w + 40}] [expr {$core_h + 40}]]
-puts [format "area_report: present core %.2f x %.2f um, utilization %.1f%%" \
-    $present_w $present_h [expr {100.0 * ($cells + $taps + $macros) / ($present_w * $present_h)}]]
+set die [$block getDieArea]
+puts [format "area_report: present core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+    $present_w $present_h [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+    [expr {100.0 * ($cells + $taps + $macros) / ($present_w * $present_h)}]]
