@@ -66,12 +66,23 @@ to 5.88 ns (mean 4.64) against 4.5 ns, and the trunk report three
 minimum-width met5 and met4 pieces near the taps; both stand in
 ``signoff/pending``.
 
-Fix
----
+Fix tried, not kept
+-------------------
 
-The port balance moves a late port register's clock pin up its own leaf
-tree, to the tree builder's net whose arrival lies nearest the mean, and
-stops at clock gates and at the trunk (next run).
+The port balance was made to move a late port register's clock pin up its
+own leaf tree, to the tree builder's net whose arrival lies nearest the mean,
+stopping at clock gates and at the trunk. In the tree stage of that layout
+the register moved to its tree's second level, 0.128 ns before the mean, and
+no clk port register was left late. The routed repair of the same layout
+then put buf_2 repeaters on the through-bus input cap_wr_in[76], and its
+routed wires gave flow WNS -0.498 ns at u_thru.cap_wr_out[76] (the repair's
+own estimate was +0.100 ns). A hold margin of 0.05 ns in the routed repair
+(1,430 hold buffers in place of 6,276) and a setup repair behind each slew
+repair left the same -0.498 ns. The change was taken back, so the flow is
+the one of this run, and the port skew stays listed in ``signoff/pending``.
+The weak repeaters that the routed slew repair chooses on the long
+through-bus nets, which its estimate does not see, are the cause to mend
+next.
 
 =============================== ============== ==============
 Figure                          Run 04         This run
