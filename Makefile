@@ -53,13 +53,15 @@ $(FLOW_DIR)/8_eco_func.odb: $(FLOW_DIR)/7_route.odb flow/eco.tcl $(STAGE_COMMON)
 	ECO_MODE=func $(call pnr_stage,eco,eco_func)
 $(FLOW_DIR)/8_eco_shift.odb: $(FLOW_DIR)/8_eco_func.odb flow/eco.tcl constraints/venc_shift.sdc
 	ECO_MODE=shift $(call pnr_stage,eco,eco_shift)
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco_shift.odb flow/final.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/8_eco_size.odb: $(FLOW_DIR)/8_eco_shift.odb flow/eco.tcl
+	ECO_MODE=size $(call pnr_stage,eco,eco_size)
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco_size.odb flow/final.tcl $(STAGE_COMMON)
 	$(call pnr_stage,final)
 
 floorplan: $(FLOW_DIR)/3_scan_swap.odb
 place: $(FLOW_DIR)/5_scan_stitch.odb
 cts: $(FLOW_DIR)/6_cts.odb
-route: $(FLOW_DIR)/8_eco_shift.odb
+route: $(FLOW_DIR)/8_eco_size.odb
 final: $(FLOW_DIR)/9_final.odb
 
 # GDS: the routed DEF merged with the cells' and SRAMs' layouts
@@ -130,4 +132,4 @@ clean-flow:
 # Routed slack and router violations against signoff/pending
 check-routed: $(FLOW_DIR)/9_final.odb
 	python3 flow/scripts/check_routed.py --summary $(FLOW_DIR)/reports/final_summary.txt \
-	  --drc $(FLOW_DIR)/reports/route_drc.rpt $(FLOW_DIR)/reports/eco_shift_drc.rpt
+	  --drc $(FLOW_DIR)/reports/route_drc.rpt $(FLOW_DIR)/reports/eco_shift_drc.rpt $(FLOW_DIR)/reports/eco_size_drc.rpt

@@ -3,10 +3,13 @@
 # One pass a mode, each in a session of its own, since a second SDC read into
 # a session keeps what the first set and the second leaves out: functional
 # setup and hold first, then hold in shift mode, which times the chains and
-# the crossings between clk and hclk as one synchronous tester clock.
+# the crossings between clk and hclk as one synchronous tester clock, and
+# last a functional round of slew repair and sizing alone on the extracted
+# wires (size), since shift mode's hold buffers are placed and routed
+# without sight of the functional paths.
 set mode $::env(ECO_MODE)
-set stage_input [dict get {func 7_route shift 8_eco_func} $mode]
-set stage_sdc constraints/venc_$mode.sdc
+set stage_input [dict get {func 7_route shift 8_eco_func size 8_eco_shift} $mode]
+set stage_sdc constraints/venc_[expr {$mode eq "shift" ? "shift" : "func"}].sdc
 set clock_tree_built 1
 source flow/open.tcl
 set_routing_layers -signal met1-met5 -clock met4-met5
@@ -35,9 +38,6 @@ proc extract_for_timing {name} {
 }
 extract_for_timing 8_eco_${mode}_before
 
-# Repair, legalize and update the global routes of the changed nets
-global_route -start_incremental
-
 # Repair slew, load and fanout with scan mode's case analysis lifted
 # The case analysis makes scan mode's net a constant, which the repair passes
 # over, and sign-off's electrical check still reads its slew (1.02 ns at the
@@ -51,6 +51,32 @@ proc repair_electrical {} {
     repair_design -slew_margin 30 -case_ports
     set_case_analysis 0 [get_ports scan_mode]
 }
+
+# Size up, on the extracted wires, the cells of paths that the new routes
+# made miss, after a slew repair of the cells that the round before added
+# The first round's estimate of its new nets can be far off: in one layout
+# it read +0.100 ns where the routed wires of buf_2 repeaters on a through-bus
+# input gave -0.498 ns. Sizing alone keeps the wires, so this round works on
+# the extraction, and only the resized cells' pins are routed again.
+proc size_round {name} {
+    global flow_dir
+    global_route -start_incremental
+    repair_electrical
+    repair_timing -setup -setup_margin 0.05 -sequence size
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $flow_dir/reports/${name}_drc.rpt -verbose 1
+}
+if {$mode eq "size"} {
+    size_round eco_size
+    extract_for_timing 8_eco_size
+    write_db $flow_dir/8_eco_size.odb
+    write_def $flow_dir/8_eco_size.def
+    exit 0
+}
+
+# Repair, legalize and update the global routes of the changed nets
+global_route -start_incremental
 if {$mode eq "func"} {
     repair_electrical
     repair_timing -setup -setup_margin 0.1
@@ -84,6 +110,11 @@ global_route -end_incremental
 
 # Route the changed nets and time the result again
 detailed_route -output_drc $flow_dir/reports/eco_${mode}_drc.rpt -verbose 1
+extract_for_timing 8_eco_${mode}_first
+
+if {$mode eq "func"} {
+    size_round eco_func_size
+}
 extract_for_timing 8_eco_$mode
 
 # Save the stage

@@ -1,6 +1,6 @@
 # Final stage of venc
 
-set stage_input 8_eco_shift
+set stage_input 8_eco_size
 set clock_tree_built 1
 source flow/open.tcl
 

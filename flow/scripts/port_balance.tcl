@@ -4,7 +4,8 @@
 # port register that the tree clocks earlier than 0.3 ns before its clock's
 # mean arrival, by clkbuf_4 cells in front of its clock pin, 16 pins each at
 # most so that the clock pins stay sharp, and reports the
-# port registers that arrive later than 0.3 ns after it.
+# port registers that arrive later than 0.3 ns after it, after moving each
+# one that can up its leaf tree.
 set early_limit 0.3
 set step_ns 0.35
 
@@ -50,6 +51,52 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     reach_registers [$bterm getNet] $direction 0 port_cells
 }
 
+# Move a late port register's clock pin up its leaf tree, to the tree's net
+# whose arrival lies nearest the mean and not more than the limit before it
+# The walk climbs through the tree builder's buffers only: it stops at a clock
+# gate, whose registers must stay behind it, and at the trunk, whose cells
+# the trunk list names. Returns 1 if the pin moved.
+proc move_up {pin mean} {
+    global early_limit trunk_insts
+    set block [ord::get_db_block]
+    set iterm [$block findITerm [get_full_name $pin]]
+    set net [$iterm getNet]
+    set best ""
+    set best_gap [expr {[get_property $pin arrival_max_rise] - $mean}]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[$inst getName] in $trunk_insts || ![string match *clkbuf* [[$inst getMaster] getName]]} break
+        set up [[$inst findITerm A] getNet]
+        set up_driver [net_driver $up]
+        if {$up_driver eq ""} break
+        set up_pin [get_pins [[$up_driver getInst] getName]/[[$up_driver getMTerm] getName]]
+        set up_arrival [get_property $up_pin arrival_max_rise]
+        if {$up_arrival < $mean - $early_limit} break
+        if {abs($up_arrival - $mean) < abs($best_gap)} {
+            set best $up
+            set best_gap [expr {$up_arrival - $mean}]
+        }
+        set net $up
+    }
+    if {$best eq ""} {
+        return 0
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "port_balance: %s moved to %s, %.3f ns from the mean" [get_full_name $pin] [$best getName] $best_gap]
+    return 1
+}
+proc net_driver {net} {
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return $other
+        }
+    }
+    return ""
+}
+
 # Delay the early ones, grouped by the net that clocks them and by the delay
 # that they need
 set inserted 0
@@ -59,6 +106,7 @@ foreach clock {clk hclk} {
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     set groups {}
     set late 0
+    set moved 0
     set count 0
     foreach pin $pins latency $latencies {
         set cell [get_name [get_cells -of_objects $pin]]
@@ -67,7 +115,11 @@ foreach clock {clk hclk} {
         incr count
         set offset [expr {$latency - $mean}]
         if {$offset > $early_limit} {
-            incr late
+            if {[move_up $pin $mean]} {
+                incr moved
+            } else {
+                incr late
+            }
         } elseif {$offset < -$early_limit} {
             set buffers [expr {int(round(-$offset / $step_ns))}]
             set net [get_name [get_nets -of_objects $pin]]
@@ -85,7 +137,7 @@ foreach clock {clk hclk} {
             }
         }
     }
-    puts [format "port_balance: %s: %d port registers, mean arrival %.3f ns, %d groups delayed, %d later than %.1f ns after the mean" \
-        $clock $count $mean [dict size $groups] $late $early_limit]
+    puts [format "port_balance: %s: %d port registers, mean arrival %.3f ns, %d groups delayed, %d moved up their tree, %d later than %.1f ns after the mean" \
+        $clock $count $mean [dict size $groups] $moved $late $early_limit]
 }
 puts "port_balance: $inserted clkbuf_4 cells inserted"
