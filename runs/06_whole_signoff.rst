@@ -82,7 +82,8 @@ repair left the same -0.498 ns. The change was taken back, so the flow is
 the one of this run, and the port skew stays listed in ``signoff/pending``.
 The weak repeaters that the routed slew repair chooses on the long
 through-bus nets, which its estimate does not see, are the cause to mend
-next.
+next. Run 07 brings the move back, behind a sizing round on the extracted
+wires after each routed repair.
 
 =============================== ============== ==============
 Figure                          Run 04         This run
