@@ -51,13 +51,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     reach_registers [$bterm getNet] $direction 0 port_cells
 }
 
-# Move a late port register's clock pin up its leaf tree, to the tree's net
-# whose arrival lies nearest the mean and not more than the limit before it
+# Move a late port register's clock pin up its leaf tree, behind a clkbuf_4
+# of its own that keeps the pin sharp, to the tree's net from which it then
+# arrives nearest the mean and not more than the limit before it
+# Hung on a higher net without a buffer, the pin's slew reached 202 ps at the
+# typical corner, against 150.
 # The walk climbs through the tree builder's buffers only: it stops at a clock
 # gate, whose registers must stay behind it, and at the trunk, whose cells
 # the trunk list names. Returns 1 if the pin moved.
 proc move_up {pin mean} {
-    global early_limit trunk_insts
+    global early_limit trunk_insts step_ns
     set block [ord::get_db_block]
     set iterm [$block findITerm [get_full_name $pin]]
     set net [$iterm getNet]
@@ -72,7 +75,7 @@ proc move_up {pin mean} {
         set up_driver [net_driver $up]
         if {$up_driver eq ""} break
         set up_pin [get_pins [[$up_driver getInst] getName]/[[$up_driver getMTerm] getName]]
-        set up_arrival [get_property $up_pin arrival_max_rise]
+        set up_arrival [expr {[get_property $up_pin arrival_max_rise] + $step_ns}]
         if {$up_arrival < $mean - $early_limit} break
         if {abs($up_arrival - $mean) < abs($best_gap)} {
             set best $up
@@ -83,9 +86,12 @@ proc move_up {pin mean} {
     if {$best eq ""} {
         return 0
     }
+    set name [get_full_name $pin]
     $iterm disconnect
     $iterm connect $best
-    puts [format "port_balance: %s moved to %s, %.3f ns from the mean" [get_full_name $pin] [$best getName] $best_gap]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $name] \
+        -buffer_name port_lift -net_name port_lift
+    puts [format "port_balance: %s moved to %s behind a clkbuf_4, about %.3f ns from the mean" $name [$best getName] $best_gap]
     return 1
 }
 proc net_driver {net} {
