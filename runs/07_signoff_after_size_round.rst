@@ -75,6 +75,10 @@ Standard cells, final stage     160,821        162,941
 Cell area, final (um2)          1,599,563      1,608,097
 =============================== ============== ==============
 
+The scan shift simulation (``tb/scan/run.sh build/flow/9_final.v``) on this
+layout's final netlist printed ``scan: 22698 flops in 8 chains, 0 mismatches
+over 8256 shifts`` and ``SCAN PASS``.
+
 The scanned netlist and the outline are as in run 06 (``make area-report``:
 123,389 cells, 1,324,298 um2 after the scan swap; 55% gives a core of
 3,240 x 2,493 um and a die of 3,280 x 2,533 um; the present core is
