@@ -28,8 +28,23 @@ Sign-off's clocks, slack and electrical checks on this layout (run b25,
                       hold/func/ff_n40C_1v95: 0.14271 ns
     PASS  electrical  19 of 19 items; slew/func/ss_100C_1v60: 0 pins over
 
-The whole sign-off of this layout (run full4) was started after run b25;
-its outcome is given below once it has ended.
+The whole sign-off of this layout (run full4, ``-j 8 --record``) started
+after run b25 and had not ended when these records were written: routing,
+drc and goals were still running after 43 minutes. Every check that had
+ended passed (lock, design, size, bench, coverage, structure, equiv,
+antenna, crossings, placement, mutants, electrical, parasitics, slack,
+corners, power, lvs, gatesim, rtl, grid, ir, exceptions, constrained, sdc,
+macros) but clocks, whose 16 measured items passed and whose 17th failed
+only because the run had read ``signoff/pending`` while it still held the
+slew row of run 07::
+
+    FAIL  clocks       16 of 17 items passed, 2010 s
+            fail pending/slew/*/tt_025C_1v80: nothing fails under the pending row
+                 venc:clocks:slew/*/tt_025C_1v80: remove the row
+
+The row is removed in the same commit as this record, so a run of the
+present files does not meet it. ``runs/signoff.csv`` still holds run full3's
+figures.
 
 =============================== ============== ==============
 Figure                          Run 07         This run
