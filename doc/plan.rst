@@ -382,11 +382,28 @@ one waveform, scan_en and scan_mode are held at 1 and the eight chains shift.
 In func both are held at 0.
 
 Each clock's tree has a trunk from the port to the first-level gates, which
-are the clock gates and the roots of the leaf trees. The trunk is placed by
-script from clkbuf_16 cells and routed on met4 and met5 only, at twice the
-minimum width and spacing, and the tool builds only the leaf trees below it.
-Every unit has its own clock gates (venc_clock_gate around
+are the clock gates and the drivers of the ungated registers. The trunk is
+placed by script and routed on met4 and met5 only, at twice the minimum width
+and spacing. Every unit has its own clock gates (venc_clock_gate around
 sky130_fd_sc_hd__sdlclkp, test enable on scan_en).
+
+The clk trunk is a clkbuf_16 at the north pin, a clkinv_16 halfway to the
+centre of the registers, and six levels of clkinv_16 pairs. Each level cuts
+its registers in two at the middle of their spread, so the 64 groups at the
+bottom lie within an eighth of the core's width and height. A clkinv_16 stage
+takes about 0.3 ns at the aged slow corner where a clkbuf_16 stage takes
+0.5 ns, and every inverter drives a single branch, under 0.3 pF. Each group
+has inverting taps, one for every 0.1 pF of pins within 200 um, which drive
+the clock gates and the drivers of the ungated registers. That is eight
+inversions from the pin to the taps.
+
+A clock gate is copied for each part of its registers of at most 128 within
+250 um, and each copy stands at the centre of its registers. Below a gate, and
+below a tap for the ungated registers, a clkinv_16 driver feeds clkinv_16
+cluster inverters, each for at most 32 clock pins within 150 um. Every path
+from the pin to a register thus passes ten inverters, or ten and a gate. The
+hclk trunk is a clkbuf_16 at the south pin with two repeaters to each of two
+taps, and the tool builds its leaf trees.
 
 Resets and crossings are described in :doc:`interface`, section Resets.
 Configuration crosses from hclk to clk as a held register set with a request

@@ -17,16 +17,27 @@ create_ndr -name clock_trunk -width {met4 *2 met5 *2} -spacing {met4 *2 met5 *2}
 # name and a net named like a cell lost its parasitics there. The
 # buffer's middle goes halfway between two met4 straps (one every 27.14 um,
 # from 13.57 um into the core), so that its pins reach met4 straight up.
-proc trunk_buffer {name x y input {output_kind trunk}} {
+proc trunk_buffer {name x y input {output_kind trunk} {master ""}} {
     global block buffer dbu trunk_insts trunk_nets
+    if {$master eq ""} {
+        set master $buffer
+    }
     set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-    set half_width [expr {[$buffer getWidth] / 2.0 / $dbu}]
+    set half_width [expr {[$master getWidth] / 2.0 / $dbu}]
     set x [expr {$core_x0 + 27.14 * (round(($x - $core_x0) / 27.14)) - $half_width}]
-    set inst [odb::dbInst_create $block $buffer $name]
-    [$inst findITerm A] connect $input
+    set inst [odb::dbInst_create $block $master $name]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            set input_pin [$mterm getName]
+        } else {
+            set output_pin [$mterm getName]
+        }
+    }
+    [$inst findITerm $input_pin] connect $input
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    [$inst findITerm X] connect $output
+    [$inst findITerm $output_pin] connect $output
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     lappend trunk_insts $name
@@ -122,19 +133,23 @@ proc compare_place {axis a b} {
 }
 
 # Copy each clock gate whose flops are many or spread wide into one gate for
-# each part of at most 300 sinks and 500 um, with the same clock, enable and
+# each part of at most 128 sinks and 250 um, with the same clock, enable and
 # test enable
-# A gate whose flops spread over a millimetre got a tree of six to eight
-# levels, at 0.4 ns each; a copy for each compact part gets a shallower tree.
+# A gate drives one inverter at most 0.05 pF away without slowing past 0.5 ns,
+# and one inverter serves four clusters of 32 registers.
 proc clone_large_gates {} {
-    global block
+    global block dbu
     set copies 0
     foreach inst [$block getInsts] {
         if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
         set gated [[$inst findITerm GCLK] getNet]
-        set sinks [lsearch -all -inline -not [lmap iterm [$gated getITerms] \
-            {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-        set parts [split_by_place $sinks 300 500]
+        set items {}
+        foreach iterm [gated_sinks $inst] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend items [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+        }
+        set sinks [lmap item $items {lindex $item 2}]
+        set parts [lmap part [split_items $items 128 250] {lmap item $part {lindex $item 2}}]
         if {[llength $parts] < 2} continue
         set index 0
         foreach part [lrange $parts 1 end] {
@@ -162,8 +177,8 @@ proc clone_large_gates {} {
     return $copies
 }
 
-# Build one region's end of the trunk: tap buffers that drive the region's
-# clock gates and the roots of its leaf trees
+# Build one region's end of the fabric clock's trunk: tap buffers that drive
+# the region's clock gates and the roots of its leaf trees
 # The gates and the leaf roots are moved next to the taps, so that the taps'
 # nets stay short and every gated tree starts at the same point of the trunk;
 # the tree builder then carries each gated clock to its flops. Each tap drives
@@ -226,43 +241,311 @@ proc region_tap {clock index sinks place input} {
         $clock $index [llength $gates] [llength $leaves] [dict size $groups] $tap_count {*}$place]
 }
 
+# Split items that start with x and y in um in two along the longer side of
+# their spread, until no part holds more than a given count or spreads
+# further than a given span
+proc split_items {items most span} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $most && max($dx, $dy) <= $span)} {
+        return [list $items]
+    }
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_items [lrange $sorted 0 [expr {$half - 1}]] $most $span] \
+        [split_items [lrange $sorted $half end] $most $span]
+}
+
+# Split items of x and y in um and a load in fF in two along the longer side
+# of their spread, until no part loads more than a limit or spreads further
+# than a given span
+proc split_load {items limit span} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set load [tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]]
+    if {[llength $items] == 1 || ($load <= $limit && max($dx, $dy) <= $span)} {
+        return [list $items]
+    }
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_load [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_load [lrange $sorted $half end] $limit $span]
+}
+
+# Find the mean place of items that start with x and y in um
+proc items_centre {items} {
+    set count [llength $items]
+    list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}]
+}
+
+# Place one clock inverter, driven by a net, with a net of its own
+proc clock_inverter {name x y input} {
+    global block dbu inverter
+    set inst [odb::dbInst_create $block $inverter $name]
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Plan the two levels of inverters below a clock net: one at the centre of
+# each cluster of at most 32 pins within 150 um, and a driver for each six
+# clusters within 400 um, or as many as given
+# Returns a list of drivers, each its place and its clusters, and each
+# cluster its place and its pins.
+proc plan_leaves {pins {most 6} {span 400}} {
+    global dbu
+    set items {}
+    foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend items [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+    }
+    set clusters {}
+    foreach part [split_items $items 32 150] {
+        lappend clusters [concat [items_centre $part] [list [lmap item $part {lindex $item 2}]]]
+    }
+    set drivers {}
+    foreach part [split_items $clusters $most $span] {
+        lappend drivers [concat [items_centre $part] [list $part]]
+    }
+    return $drivers
+}
+
+# Build one planned driver and its cluster inverters below a net
+proc build_leaves {name input driver} {
+    lassign $driver x y clusters
+    set net [clock_inverter $name $x $y $input]
+    set index 0
+    foreach cluster $clusters {
+        lassign $cluster cluster_x cluster_y pins
+        set cluster_net [clock_inverter ${name}_$index $cluster_x $cluster_y $net]
+        foreach iterm $pins {
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            $iterm connect $cluster_net
+        }
+        incr index
+    }
+    return [llength $clusters]
+}
+
+# Build one tap group of the core clock: inverting taps that drive the
+# group's clock gates, each moved to the centre of its registers, and the
+# leaf drivers of its other sinks
+# Each tap drives at most 0.1 pF of pins within 200 um, a clock gate's clock
+# pin counting 4 fF and an inverter 38 fF, and stands at their centre.
+proc clock_group {index sinks place input} {
+    global dbu inverter
+    set gates [expr {[dict exists $sinks $index,gates] ? [dict get $sinks $index,gates] : {}}]
+    set leaves [expr {[dict exists $sinks $index,leaves] ? [dict get $sinks $index,leaves] : {}}]
+    set loads {}
+    foreach iterm $gates {
+        set gate [$iterm getInst]
+        lassign [centroid [gated_sinks $gate]] x y
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        lappend loads [list $x $y 4 gate $iterm]
+    }
+    if {[llength $leaves]} {
+        foreach driver [plan_leaves $leaves] {
+            lappend loads [list [lindex $driver 0] [lindex $driver 1] 38 leaves $driver]
+        }
+    }
+    set tap_index 0
+    set cluster_count 0
+    foreach part [split_load $loads 100 200] {
+        set name clk_tap_${index}_$tap_index
+        set tap [trunk_buffer $name {*}[items_centre $part] $input trunk $inverter]
+        set driver_index 0
+        foreach load $part {
+            lassign $load x y weight kind payload
+            if {$kind eq "gate"} {
+                $payload connect $tap
+            } else {
+                incr cluster_count [build_leaves clk_leaf_${index}_${tap_index}_$driver_index $tap $payload]
+                incr driver_index
+            }
+        }
+        incr tap_index
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    puts [format "cts: clk group %d: %d clock gates, %d other sinks in %d clusters, %d taps at (%.0f, %.0f), loads over %.0f x %.0f um" \
+        $index [llength $gates] [llength $leaves] $cluster_count $tap_index {*}$place \
+        [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Build the gated trees of the core clock, each gate driving its registers
+# through two levels of inverters
+# A gate that drove 16 registers itself slewed 0.48 ns at them.
+proc gated_leaves {} {
+    global block built_gates
+    set gate_index 0
+    foreach inst [$block getInsts] {
+        if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net eq "NULL" || ![string match clk_tap_* [$clock_net getName]]} continue
+        lappend built_gates [$inst getName]
+        set pins [gated_sinks $inst]
+        set drivers [plan_leaves $pins 8 500]
+        set output [[$inst findITerm GCLK] getNet]
+        set driver_index 0
+        foreach driver $drivers {
+            build_leaves clk_gated_${gate_index}_$driver_index $output $driver
+            incr driver_index
+        }
+        incr gate_index
+    }
+    puts "cts: $gate_index gated clocks of clk behind inverter pairs, [llength $built_gates] gates on the taps"
+}
+
+# Find the clock pins behind a clock gate
+proc gated_sinks {gate} {
+    set sinks {}
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend sinks $load
+        }
+    }
+    return $sinks
+}
+
+# Find where a clock sink counts, and with what weight: a clock gate at the
+# centre of its gated sinks, with their count, and any other pin where it is,
+# with one
+proc sink_item {iterm} {
+    global dbu
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        set sinks [gated_sinks $inst]
+        if {[llength $sinks]} {
+            return [concat [centroid $sinks] [llength $sinks] [list $iterm]]
+        }
+    }
+    lassign [$inst getLocation] x y
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] 1 $iterm
+}
+
+# Find the weighted mean place of a set of sinks, in um
+proc weighted_centre {items} {
+    set sx 0.0
+    set sy 0.0
+    set sw 0.0
+    foreach item $items {
+        lassign $item x y weight
+        set sx [expr {$sx + $x * $weight}]
+        set sy [expr {$sy + $y * $weight}]
+        set sw [expr {$sw + $weight}]
+    }
+    list [expr {$sx / $sw}] [expr {$sy / $sw}]
+}
+
+# Cut a set of sinks in two at the middle of the longer side of their spread
+# Cut by place rather than by weight, every group stays within an eighth of
+# the die's width and height, and a dense group gets more taps.
+proc bisect {items} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set low_x [tcl::mathfunc::min {*}$xs]
+    set low_y [tcl::mathfunc::min {*}$ys]
+    set high_x [tcl::mathfunc::max {*}$xs]
+    set high_y [tcl::mathfunc::max {*}$ys]
+    if {$high_x - $low_x >= $high_y - $low_y} {
+        set axis 0
+        set middle [expr {($low_x + $high_x) / 2.0}]
+    } else {
+        set axis 1
+        set middle [expr {($low_y + $high_y) / 2.0}]
+    }
+    set low {}
+    set high {}
+    foreach item $items {
+        if {[lindex $item $axis] < $middle} {
+            lappend low $item
+        } else {
+            lappend high $item
+        }
+    }
+    list $low $high
+}
+
+# Build one node of the core clock's tree: an inverter for each half of the
+# node's sinks, placed at the node and driving the wire to that half's node,
+# down to the tap groups
+proc clock_node {name items depth input} {
+    global inverter tap_groups
+    set place [weighted_centre $items]
+    if {$depth == 0} {
+        set index [dict size $tap_groups]
+        set sinks {}
+        foreach item $items {
+            set iterm [lindex $item 3]
+            set kind [expr {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] ? "gates" : "leaves"}]
+            dict lappend sinks $index,$kind $iterm
+        }
+        dict set tap_groups $index [list $place $sinks $input]
+        return
+    }
+    set half 0
+    foreach part [bisect $items] {
+        if {[llength $part]} {
+            set net [trunk_buffer ${name}_$half {*}$place $input trunk $inverter]
+            clock_node ${name}_$half $part [expr {$depth - 1}] $net
+        }
+        incr half
+    }
+}
+
 set trunk_insts {}
 set trunk_nets {}
 set leaf_nets {}
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
-set mid_x [expr {$die_width / 2}]
-set mid_y [expr {$die_height / 2}]
 
-# Core clock: from the north pin down the middle to a buffer at the die's
-# centre, then west and east to a buffer each, up and down to a buffer for
-# each quarter of the die, and across to the quarter's taps
-# Extraction gives the trunk 0.2 to 0.3 fF/um at twice the width, and a
-# clkbuf_16 slews past 0.40 ns above about 0.25 pF, where it also slows the
-# next stage. So the trunk has five levels of two branches each, every net
-# under about 700 um of wire.
-set regions {}
-foreach column {0 1} {
-    foreach row {0 1} {
-        lappend regions [list [expr {$column * $die_width / 2}] [expr {$row * $die_height / 2}] \
-            [expr {($column + 1) * $die_width / 2}] [expr {($row + 1) * $die_height / 2}]]
-    }
-}
+# Core clock: a buffer at the north pin, an inverter halfway to the sinks'
+# centre, six levels of inverters that halve the sinks at each level, and an
+# inverting tap at each of the 64 groups' centres, eight inversions in all
+# An inverter stage takes about 0.3 ns at the aged slow corner where a
+# clkbuf_16 stage takes 0.5, and each inverter drives one branch, under about
+# 0.3 pF, so that it stays under the clock nets' transition limit. The groups
+# are cut by place, and the gates and leaf drivers stand among their own
+# registers.
+set tree_depth 6
+set inverter [$db findMaster $trunk_inverter]
 puts "cts: [clone_large_gates] clock gate copies"
-set sinks [take_sinks clk $regions]
 set port_net [[$block findBTerm clk] getNet]
+set items {}
+foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend items [sink_item $iterm]
+}
+foreach item $items {
+    [lindex $item 3] disconnect
+}
 lappend trunk_nets [$port_net getName]
 set port_x [expr {[[[$block findBTerm clk] getBBox] xMin] / double($dbu)}]
-set root [trunk_buffer clk_root $port_x [expr {$die_height - 100}] $port_net]
-set centre [trunk_buffer clk_centre $mid_x [expr {$mid_y + 60}] $root]
-foreach side {west east} share {0.42 0.58} pair {{0 1} {2 3}} tap_share {0.30 0.70} {
-    set feed [trunk_buffer clk_$side [expr {$share * $die_width}] [expr {$mid_y + 60}] $centre]
-    foreach index $pair offset {-330 330} half {south north} {
-        set quarter [trunk_buffer clk_${side}_$half [expr {$share * $die_width}] [expr {$mid_y + $offset}] $feed]
-        region_tap clk $index $sinks [list [expr {$tap_share * $die_width}] [expr {$mid_y + $offset}]] $quarter
-    }
+set root_y [expr {$die_height - 100}]
+set root [trunk_buffer clk_root $port_x $root_y $port_net]
+lassign [weighted_centre $items] centre_x centre_y
+set feed [trunk_buffer clk_feed [expr {($port_x + $centre_x) / 2}] [expr {($root_y + $centre_y) / 2}] \
+    $root trunk $inverter]
+set tap_groups {}
+clock_node clk_tree $items $tree_depth $feed
+set built_gates {}
+dict for {index group} $tap_groups {
+    lassign $group place sinks input
+    clock_group $index $sinks $place $input
 }
+gated_leaves
 
 # Fabric clock: from the south pin to a tap at the through-bus fence in the
 # centre and a tap for the host interface and all other hclk sinks, each
@@ -306,7 +589,7 @@ close $trunk_file
 # Options of the tools' own tree builder come from their hook.
 set gated_nets {}
 foreach inst [$block getInsts] {
-    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && [$inst getName] ni $built_gates} {
         lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }

@@ -76,8 +76,13 @@ if {$mode eq "size"} {
 }
 
 # Repair, legalize and update the global routes of the changed nets
+# The port registers are balanced again on the extracted clock tree, whose
+# arrivals rose by 0.66 ns on the mean from the estimate at the tree stage
+# and by 0.2 ns at some port registers.
 global_route -start_incremental
 if {$mode eq "func"} {
+    set trunk_insts $trunk_cells
+    source flow/scripts/port_balance.tcl
     repair_electrical
     repair_timing -setup -setup_margin 0.1
 

@@ -49,6 +49,7 @@ set dont_use_cells {
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
 set trunk_master sky130_fd_sc_hd__clkbuf_16
+set trunk_inverter sky130_fd_sc_hd__clkinv_16
 set lockup_master sky130_fd_sc_hd__dlxtn_1
 set filler_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set decap_masters {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
