@@ -96,18 +96,26 @@ area-report:
 	done
 trunk-report:
 	python3 flow/scripts/trunk_report.py --def $(FLOW_DIR)/9_final.def --trunk $(FLOW_DIR)/clock_trunk.tcl \
-	  | tee $(FLOW_DIR)/reports/trunk_report.txt
+	  > $(FLOW_DIR)/reports/trunk_report.txt; status=$$?; cat $(FLOW_DIR)/reports/trunk_report.txt; exit $$status
 
 # The floorplan check on a damaged copy of the placed design, which must fail
 check-floorplan-fault:
 	FLOOR_DB=$(FLOW_DIR)/5_scan_stitch.odb FAULT_DB=$(FLOW_DIR)/fault_floorplan.odb $(call pnr_script,flow/scripts/floorplan_fault.tcl)
 	! FLOOR_DB=$(FLOW_DIR)/fault_floorplan.odb $(call pnr_script,flow/check_floorplan.tcl)
 
-# Sign-off before routing, on the placed DEF, and in full
+# Sign-off before routing, on the placed DEF, and in full with the project's
+# own checks on the same layout, each run even when one before it fails
 early:
 	signoff run signoff/venc.toml --early $(FLOW_DIR)/5_scan_stitch.def
 signoff: final gds views
-	signoff run signoff/venc.toml
+	status=0; \
+	signoff run signoff/venc.toml || status=1; \
+	tb/scan/run.sh $(FLOW_DIR)/9_final.v || status=1; \
+	tools/xcheck.sh || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) trunk-report || status=1; \
+	$(MAKE) equiv || status=1; \
+	exit $$status
 
 # Layout picture for the README and runs/
 picture: $(FLOW_DIR)/9_final.odb flow/scripts/picture.tcl
