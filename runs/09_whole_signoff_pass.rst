@@ -26,7 +26,11 @@ Every check passed::
 
 Coverage was 98.13% of lines and 96.78% of branches, mutants 29 of 30
 (control 19 of 20), power 215.8 mW on the workload at the typical corner.
-``runs/signoff.csv`` holds this run's figures.
+``runs/signoff.csv`` holds this run's figures. The scan shift simulation of
+its final netlist (``tb/scan/run.sh``) passed::
+
+    scan: 22698 flops in 8 chains, 0 mismatches over 8256 shifts
+    SCAN PASS
 
 What stays open
 ---------------
