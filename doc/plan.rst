@@ -397,10 +397,13 @@ has inverting taps, one for every 0.1 pF of pins within 200 um, which drive
 the clock gates and the drivers of the ungated registers. That is eight
 inversions from the pin to the taps.
 
-A clock gate is copied for each part of its registers of at most 128 within
-250 um, and each copy stands at the centre of its registers. Below a gate, and
-below a tap for the ungated registers, a clkinv_16 driver feeds clkinv_16
-cluster inverters, each for at most 32 clock pins within 150 um. Every path
+A clock gate is copied for each part of its registers of at most 96 within
+200 um, and each copy stands at the centre of its registers. Below a gate, and
+below a tap for the ungated registers, a driver inverter feeds cluster
+inverters, each for clock pins of at most 120 fF of estimated load (pins and
+wire), which keeps the pins under 150 ps at the typical corner. Each inverter
+is a clkinv_4, clkinv_8 or clkinv_16 by its load, and no clock cell stands
+within 50 um of an SRAM, whose pin edges need the channels. Every path
 from the pin to a register thus passes ten inverters, or ten and a gate. The
 hclk trunk is a clkbuf_16 at the south pin with two repeaters to each of two
 taps, and the tool builds its leaf trees.

@@ -60,18 +60,25 @@ proc trunk_edge {name net from to count} {
     return $net
 }
 
+# Find the middle of a pin's shapes, in um
+# An SRAM's clock pins lie some 400 um from the macro's origin.
+proc pin_place {iterm} {
+    global dbu
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
 # Find the mean place of a set of pins, in um
 proc centroid {iterms} {
-    global dbu
     set sx 0.0
     set sy 0.0
     foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
+        lassign [pin_place $iterm] x y
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
     }
     set count [llength $iterms]
-    list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]
+    list [expr {$sx / $count}] [expr {$sy / $count}]
 }
 
 # Take every clock sink off a port's net, sorted into regions
@@ -133,10 +140,11 @@ proc compare_place {axis a b} {
 }
 
 # Copy each clock gate whose flops are many or spread wide into one gate for
-# each part of at most 128 sinks and 250 um, with the same clock, enable and
+# each part of at most 96 sinks and 200 um, with the same clock, enable and
 # test enable
-# A gate drives one inverter at most 0.05 pF away without slowing past 0.5 ns,
-# and one inverter serves four clusters of 32 registers.
+# A gate drives one inverter close by without slowing past 0.5 ns; one that
+# drove two slewed 0.56 ns. One inverter serves the clusters of about 100
+# registers.
 proc clone_large_gates {} {
     global block dbu
     set copies 0
@@ -145,11 +153,10 @@ proc clone_large_gates {} {
         set gated [[$inst findITerm GCLK] getNet]
         set items {}
         foreach iterm [gated_sinks $inst] {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend items [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+            lappend items [concat [pin_place $iterm] [list $iterm]]
         }
         set sinks [lmap item $items {lindex $item 2}]
-        set parts [lmap part [split_items $items 128 250] {lmap item $part {lindex $item 2}}]
+        set parts [lmap part [split_items $items 96 200] {lmap item $part {lindex $item 2}}]
         if {[llength $parts] < 2} continue
         set index 0
         foreach part [lrange $parts 1 end] {
@@ -283,10 +290,62 @@ proc items_centre {items} {
         [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}]
 }
 
+# Choose the clock inverter for an estimated load in fF
+# clkinv_4 and clkinv_8 keep a small cluster's pins as sharp as clkinv_16
+# does a full one, with a quarter or half of its area and input load, which
+# left the channels beside the SRAMs free for signal wires.
+proc inverter_for {load} {
+    global db
+    if {$load <= 35} {
+        return [$db findMaster sky130_fd_sc_hd__clkinv_4]
+    } elseif {$load <= 70} {
+        return [$db findMaster sky130_fd_sc_hd__clkinv_8]
+    }
+    return [$db findMaster sky130_fd_sc_hd__clkinv_16]
+}
+
+# Estimate the load of pins of a given input load in fF spread over a box of
+# the given sides in um, at 0.2 fF/um of wire
+proc spread_load {count pin_ff dx dy} {
+    expr {$count * $pin_ff + 0.2 * ($dx + $dy) * (1 + sqrt($count)) / 2}
+}
+
+# Move a place in um out of the 50 um around every SRAM
+# Clock cells beside the SRAMs' pin edges crowded the channels there, where
+# the router then took detours of up to 1.9 mm for repair buffers' wires.
+proc clear_of_macros {x y} {
+    global block dbu
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] / double($dbu) - 50}]
+        set y1 [expr {[$box yMin] / double($dbu) - 50}]
+        set x2 [expr {[$box xMax] / double($dbu) + 50}]
+        set y2 [expr {[$box yMax] / double($dbu) + 50}]
+        if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+        set best {}
+        foreach move [list [list [expr {$x1 - $x}] 0] [list [expr {$x2 - $x}] 0] \
+            [list 0 [expr {$y1 - $y}]] [list 0 [expr {$y2 - $y}]]] {
+            set length [expr {abs([lindex $move 0]) + abs([lindex $move 1])}]
+            if {$best eq "" || $length < $best_length} {
+                set best $move
+                set best_length $length
+            }
+        }
+        set x [expr {$x + [lindex $best 0]}]
+        set y [expr {$y + [lindex $best 1]}]
+    }
+    list $x $y
+}
+
 # Place one clock inverter, driven by a net, with a net of its own
-proc clock_inverter {name x y input} {
+proc clock_inverter {name x y input {master ""}} {
     global block dbu inverter
-    set inst [odb::dbInst_create $block $inverter $name]
+    if {$master eq ""} {
+        set master $inverter
+    }
+    lassign [clear_of_macros $x $y] x y
+    set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
@@ -297,19 +356,20 @@ proc clock_inverter {name x y input} {
 }
 
 # Plan the two levels of inverters below a clock net: one at the centre of
-# each cluster of at most 32 pins within 150 um, and a driver for each six
-# clusters within 400 um, or as many as given
+# each cluster of pins whose estimated load stays under 120 fF, and a driver
+# for each six clusters within 400 um, or as many as given
+# A cluster inverter at 0.25 pF slewed 0.25 ns at the aged slow corner and
+# 193 ps at the typical one, against 150.
 # Returns a list of drivers, each its place and its clusters, and each
 # cluster its place and its pins.
 proc plan_leaves {pins {most 6} {span 400}} {
     global dbu
     set items {}
     foreach iterm $pins {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend items [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+        lappend items [concat [pin_place $iterm] [list $iterm]]
     }
     set clusters {}
-    foreach part [split_items $items 32 150] {
+    foreach part [split_cluster $items 120] {
         lappend clusters [concat [items_centre $part] [list [lmap item $part {lindex $item 2}]]]
     }
     set drivers {}
@@ -319,14 +379,57 @@ proc plan_leaves {pins {most 6} {span 400}} {
     return $drivers
 }
 
-# Build one planned driver and its cluster inverters below a net
+# Estimate the load of a cluster of clock pins in fF, a register's clock pin
+# counting 2 fF and an SRAM's 6.9 fF
+proc cluster_load {items} {
+    set pin_load 0.0
+    foreach item $items {
+        set pin_load [expr {$pin_load + ([[[[lindex $item 2] getInst] getMaster] isBlock] ? 6.9 : 2.0)}]
+    }
+    expr {$pin_load + [spread_load [llength $items] 0.0 {*}[items_spread $items]]}
+}
+
+# Split clock pins, items of x and y in um and the pin, in two along the
+# longer side of their spread until each part's estimated load is under a
+# limit in fF
+proc split_cluster {items limit} {
+    if {[llength $items] == 1 || [cluster_load $items] <= $limit} {
+        return [list $items]
+    }
+    lassign [items_spread $items] dx dy
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_cluster [lrange $sorted $half end] $limit]
+}
+
+# Find the spread of items that start with x and y in um
+proc items_spread {items} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Build one planned driver and its cluster inverters below a net, each sized
+# for its load
 proc build_leaves {name input driver} {
+    global dbu
     lassign $driver x y clusters
-    set net [clock_inverter $name $x $y $input]
-    set index 0
+    set masters {}
+    set driver_load 0.0
     foreach cluster $clusters {
         lassign $cluster cluster_x cluster_y pins
-        set cluster_net [clock_inverter ${name}_$index $cluster_x $cluster_y $net]
+        set master [inverter_for [cluster_load [lmap iterm $pins {concat [pin_place $iterm] [list $iterm]}]]]
+        lappend masters $master
+        set driver_load [expr {$driver_load + [dict get {sky130_fd_sc_hd__clkinv_4 10.3 sky130_fd_sc_hd__clkinv_8 20.4 sky130_fd_sc_hd__clkinv_16 38.3} [$master getName]]}]
+    }
+    set driver_load [expr {$driver_load + [spread_load [llength $clusters] 0.0 {*}[items_spread $clusters]]}]
+    set net [clock_inverter $name $x $y $input [inverter_for $driver_load]]
+    set index 0
+    foreach cluster $clusters master $masters {
+        lassign $cluster cluster_x cluster_y pins
+        set cluster_net [clock_inverter ${name}_$index $cluster_x $cluster_y $net $master]
         foreach iterm $pins {
             if {[$iterm getNet] ne "NULL"} {
                 $iterm disconnect
@@ -338,36 +441,43 @@ proc build_leaves {name input driver} {
     return [llength $clusters]
 }
 
-# Build one tap group of the core clock: inverting taps that drive the
-# group's clock gates, each moved to the centre of its registers, and the
-# leaf drivers of its other sinks
-# Each tap drives at most 0.1 pF of pins within 200 um, a clock gate's clock
-# pin counting 4 fF and an inverter 38 fF, and stands at their centre.
-proc clock_group {index sinks place input} {
-    global dbu inverter
-    set gates [expr {[dict exists $sinks $index,gates] ? [dict get $sinks $index,gates] : {}}]
-    set leaves [expr {[dict exists $sinks $index,leaves] ? [dict get $sinks $index,leaves] : {}}]
+# Plan the taps of one group of the core clock's sinks: the loads are the
+# clock gates, each at the centre of its registers, and the leaf drivers of
+# the other sinks, split into taps of at most 0.1 pF of pins within 200 um,
+# a clock gate's clock pin counting 4 fF and an inverter 38 fF
+proc plan_taps {items} {
     set loads {}
-    foreach iterm $gates {
-        set gate [$iterm getInst]
-        lassign [centroid [gated_sinks $gate]] x y
-        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        lappend loads [list $x $y 4 gate $iterm]
+    set leaves {}
+    foreach item $items {
+        lassign $item x y weight iterm
+        if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads [list $x $y 4 gate $iterm]
+        } else {
+            lappend leaves $iterm
+        }
     }
     if {[llength $leaves]} {
         foreach driver [plan_leaves $leaves] {
             lappend loads [list [lindex $driver 0] [lindex $driver 1] 38 leaves $driver]
         }
     }
-    set tap_index 0
-    set cluster_count 0
-    foreach part [split_load $loads 100 200] {
+    split_load $loads 100 200
+}
+
+# Build planned taps from a net: each inverting tap stands at the centre of
+# its loads and drives the clock gates, moved there, and the leaf drivers
+proc build_taps {index first taps input} {
+    global dbu inverter tap_count cluster_count
+    set tap_index $first
+    foreach part $taps {
         set name clk_tap_${index}_$tap_index
-        set tap [trunk_buffer $name {*}[items_centre $part] $input trunk $inverter]
+        set tap [trunk_buffer $name {*}[clear_of_macros {*}[items_centre $part]] $input trunk $inverter]
         set driver_index 0
         foreach load $part {
             lassign $load x y weight kind payload
             if {$kind eq "gate"} {
+                lassign [clear_of_macros $x $y] x y
+                [$payload getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
                 $payload connect $tap
             } else {
                 incr cluster_count [build_leaves clk_leaf_${index}_${tap_index}_$driver_index $tap $payload]
@@ -375,12 +485,8 @@ proc clock_group {index sinks place input} {
             }
         }
         incr tap_index
+        incr tap_count
     }
-    set xs [lmap load $loads {lindex $load 0}]
-    set ys [lmap load $loads {lindex $load 1}]
-    puts [format "cts: clk group %d: %d clock gates, %d other sinks in %d clusters, %d taps at (%.0f, %.0f), loads over %.0f x %.0f um" \
-        $index [llength $gates] [llength $leaves] $cluster_count $tap_index {*}$place \
-        [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
 # Build the gated trees of the core clock, each gate driving its registers
@@ -395,7 +501,7 @@ proc gated_leaves {} {
         if {$clock_net eq "NULL" || ![string match clk_tap_* [$clock_net getName]]} continue
         lappend built_gates [$inst getName]
         set pins [gated_sinks $inst]
-        set drivers [plan_leaves $pins 8 500]
+        set drivers [plan_leaves $pins 1000 1000]
         set output [[$inst findITerm GCLK] getNet]
         set driver_index 0
         foreach driver $drivers {
@@ -430,8 +536,7 @@ proc sink_item {iterm} {
             return [concat [centroid $sinks] [llength $sinks] [list $iterm]]
         }
     }
-    lassign [$inst getLocation] x y
-    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] 1 $iterm
+    concat [pin_place $iterm] 1 [list $iterm]
 }
 
 # Find the weighted mean place of a set of sinks, in um
@@ -480,25 +585,27 @@ proc bisect {items} {
 # Build one node of the core clock's tree: an inverter for each half of the
 # node's sinks, placed at the node and driving the wire to that half's node,
 # down to the tap groups
+# Above a group, the last level gives each three taps an inverter of their
+# own, since one that drove six taps slewed 0.48 ns at them.
 proc clock_node {name items depth input} {
-    global inverter tap_groups
+    global inverter group_count
     set place [weighted_centre $items]
-    if {$depth == 0} {
-        set index [dict size $tap_groups]
-        set sinks {}
-        foreach item $items {
-            set iterm [lindex $item 3]
-            set kind [expr {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] ? "gates" : "leaves"}]
-            dict lappend sinks $index,$kind $iterm
-        }
-        dict set tap_groups $index [list $place $sinks $input]
-        return
-    }
     set half 0
     foreach part [bisect $items] {
-        if {[llength $part]} {
+        if {![llength $part]} {
+            incr half
+            continue
+        }
+        if {$depth > 1} {
             set net [trunk_buffer ${name}_$half {*}$place $input trunk $inverter]
             clock_node ${name}_$half $part [expr {$depth - 1}] $net
+        } else {
+            set taps [plan_taps $part]
+            for {set first 0} {$first < [llength $taps]} {incr first 3} {
+                set net [trunk_buffer ${name}_${half}_[expr {$first / 3}] {*}$place $input trunk $inverter]
+                build_taps $group_count $first [lrange $taps $first [expr {$first + 2}]] $net
+            }
+            incr group_count
         }
         incr half
     }
@@ -538,13 +645,12 @@ set root [trunk_buffer clk_root $port_x $root_y $port_net]
 lassign [weighted_centre $items] centre_x centre_y
 set feed [trunk_buffer clk_feed [expr {($port_x + $centre_x) / 2}] [expr {($root_y + $centre_y) / 2}] \
     $root trunk $inverter]
-set tap_groups {}
-clock_node clk_tree $items $tree_depth $feed
+set group_count 0
+set tap_count 0
+set cluster_count 0
 set built_gates {}
-dict for {index group} $tap_groups {
-    lassign $group place sinks input
-    clock_group $index $sinks $place $input
-}
+clock_node clk_tree $items $tree_depth $feed
+puts "cts: clk: $group_count groups, $tap_count taps, $cluster_count clusters of ungated sinks"
 gated_leaves
 
 # Fabric clock: from the south pin to a tap at the through-bus fence in the
