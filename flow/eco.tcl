@@ -58,9 +58,29 @@ proc repair_electrical {} {
 # it read +0.100 ns where the routed wires of buf_2 repeaters on a through-bus
 # input gave -0.498 ns. Sizing alone keeps the wires, so this round works on
 # the extraction, and only the resized cells' pins are routed again.
-proc size_round {name} {
+# Give each port delay buffer of the tree stage that drives more than eight
+# clock pins a clkbuf_8 in place of its clkbuf_4
+# With 16 pins a clkbuf_4 slewed 167 ps at the typical corner, against 150.
+# Resizing here keeps every other wire as routed.
+proc strong_port_delays {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match port_delay* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {[llength [$net getITerms]] > 9} {
+            replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__clkbuf_8
+            incr count
+        }
+    }
+    puts "eco: $count port delay buffers made clkbuf_8"
+}
+
+proc size_round {name {port_delays 0}} {
     global flow_dir
     global_route -start_incremental
+    if {$port_delays} {
+        strong_port_delays
+    }
     repair_electrical
     repair_timing -setup -setup_margin 0.05 -sequence size
     detailed_placement
@@ -68,7 +88,7 @@ proc size_round {name} {
     detailed_route -output_drc $flow_dir/reports/${name}_drc.rpt -verbose 1
 }
 if {$mode eq "size"} {
-    size_round eco_size
+    size_round eco_size 1
     extract_for_timing 8_eco_size
     write_db $flow_dir/8_eco_size.odb
     write_def $flow_dir/8_eco_size.def
