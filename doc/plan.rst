@@ -404,9 +404,10 @@ inverters, each for clock pins of at most 120 fF of estimated load (pins and
 wire), which keeps the pins under 150 ps at the typical corner. Each inverter
 is a clkinv_4, clkinv_8 or clkinv_16 by its load, and no clock cell stands
 within 50 um of an SRAM, whose pin edges need the channels. Every path
-from the pin to a register thus passes ten inverters, or ten and a gate. The
-hclk trunk is a clkbuf_16 at the south pin with two repeaters to each of two
-taps, and the tool builds its leaf trees.
+from the pin to a register thus passes the pin's buffer and ten inverters,
+and a gate where the register is gated. The hclk trunk is a clkbuf_16 at the
+south pin with two repeaters to each of two taps, and the tool builds its
+leaf trees.
 
 Resets and crossings are described in :doc:`interface`, section Resets.
 Configuration crosses from hclk to clk as a held register set with a request
