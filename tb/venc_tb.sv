@@ -1012,6 +1012,7 @@ module venc_tb;
 
   `include "venc_tb_host_runs.svh"
   `include "venc_tb_reset_runs.svh"
+  `include "venc_tb_stop_runs.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1034,6 +1035,7 @@ module venc_tb;
       "refresh": begin
         run_case("refresh");
         encode_stop_in_frame("refresh", 3);
+        run_stop_edges();
       end
       "minframe": run_minframe();
       "rowqp": run_case("rowqp");
