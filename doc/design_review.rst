@@ -168,3 +168,17 @@ runs are named by their ``+test`` argument.
        the same address. Every SRAM wrapper asserts in simulation that the two
        never meet.
      - The wrapper assertion in every bench run, and the arbiter's unit test.
+   * - V4
+     - With all eight source slots full, frame n+1 starts when the DMA offers
+       its first beat, but that beat is taken only when a slot frees, about
+       290 cycles later in bench run refresh. A stop written in between ends
+       the encode after frame n+1, while the interface put the frame's start
+       at its first beat taken and so promised the end after frame n. No bench
+       run took a stop near a frame's start, and a sign-off mutant that drops
+       the stop's term in the frame offer survived.
+     - medium
+     - The interface defines each frame's start edge and the edge at which
+       the core takes a CTRL command, both from the ports, and gives the
+       outcome of a stop on either side of a start edge. The RTL is unchanged.
+     - Bench run refresh, whose stop trials take the stop from two cycles
+       before to one cycle after the start edges of frames 0, 1 and 2.

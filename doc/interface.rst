@@ -320,9 +320,59 @@ until the next start. A start while busy is 1 is ignored.
 
 IRQ_STATUS.frame_done is set once for each frame, when both the frame's last
 byte-stream word and its last writeback beat have been sent. After FRAME_COUNT
-frames, or after the frame in progress when CTRL.stop is written, busy falls
-once the last frame is complete. A frame is in progress from the acceptance of
-its first source beat.
+frames, or after the last frame that started before the core took CTRL.stop,
+busy falls once that frame is complete.
+
+Frame start and stop
+~~~~~~~~~~~~~~~~~~~~
+
+A frame is in progress from its start edge, a rising edge of ``clk``, until its
+frame_done. A frame that has started is always encoded in full. The source
+stream sets the start edge:
+
+* Frame 0 starts at the first edge at which ``src_valid`` is 1, counted from
+  the third edge after the one at which the core takes the start.
+* Frame n+1 starts at the first edge at which ``src_valid`` is 1, counted from
+  the edge that took the last source beat of frame n, plus one cycle when
+  frame n is the IDR frame and plus nine cycles when it is a P frame.
+
+The block takes a frame's first source beat at the third edge after its start
+edge at the earliest. While every source slot is full it takes the beat only
+when a slot frees, which can be several hundred cycles later.
+
+The core takes a CTRL command at one rising edge of ``clk``, and the command
+acts in the cycle that this edge begins. It is the third edge after the end of
+the write's first wait state, that is, after the first rising edge of ``hclk``
+at which ``ahb_hreadyout`` is 0 in the write's data phase. Because the clocks
+are asynchronous, a ``clk`` edge inside the synchronizer's setup and hold
+window around that ``hclk`` edge can add one cycle. The write completes some
+cycles later, once the acknowledge has crossed back.
+
+.. list-table:: Stop command
+   :header-rows: 1
+   :widths: 40 60
+
+   * - The core takes CTRL.stop
+     - Outcome
+   * - while STATUS.busy is 0
+     - None. The write completes with OKAY.
+   * - in the same write as start (CTRL 0x3)
+     - The start is checked and the counters return to 0 as for any start,
+       but no frame starts. STATUS.busy reads 0 once the write has
+       completed, and no source beat is taken.
+   * - before the start edge of frame 0
+     - The encode ends with no frame. Nothing is sent, frame_done is not set
+       and FRAMES_DONE reads 0.
+   * - at the start edge of frame n or later, and before the start edge of
+       frame n+1
+     - The encode ends after frame n. busy falls once frame n is complete, and
+       no source beat of frame n+1 is taken.
+   * - after the start edge of the last of FRAME_COUNT frames
+     - None. The encode ends after that frame.
+
+A source beat that the DMA offers for a frame that does not start stays
+untaken. The DMA must withdraw it, or the next start takes it as the first
+beat of frame 0.
 
 Minimum frame
 ~~~~~~~~~~~~~
@@ -428,6 +478,10 @@ Ordering and shared resources
    * - CTRL write against the crossing
      - The write completes only when the core side has taken the command. A
        second CTRL write waits behind the first.
+   * - CTRL.stop against the start of a frame
+     - A stop taken at a frame's start edge or later lets that frame be
+       encoded, and a stop taken before it does not (section Frame start and
+       stop).
    * - Counter reads against core updates
      - A read returns the last held copy. Copies are taken one at a time and
        each is consistent in itself. Counters from different copies can differ
