@@ -39,6 +39,9 @@ step "libraries" - make libs
 step "signoff function" - signoff run signoff/venc.toml --only lock,design,bench,mutants \
   -j "$threads" --out build/signoff/ci_function
 
+# Proof of the line-above write order, which shows a surviving mutant equivalent
+step "formal" - tb/formal/run.sh
+
 # Flow at full size through detailed routing, the routed repair and fill
 step "flow" - make final THREADS="$threads"
 
