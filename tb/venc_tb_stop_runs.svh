@@ -99,7 +99,7 @@
     src_gap = 0;
   endtask
 
-  // Stops that each trial aimed at: d is the stop's edge minus the start edge
+  // Distances met by some trial, the stop's edge minus the start edge, by frame and held beat
   int trials_run = 0;
   bit aimed [3][2][-1:0];
 
@@ -258,9 +258,9 @@
     // Fail when no trial took the stop in the cycle before a start, or in the start's own cycle
     for (int next = 0; next < 3; next++)
       for (int hold_last = 0; hold_last < 2; hold_last++)
-        for (int distance = -1; distance <= 0; distance++)
-          if ((hold_last == 0 || next > 0) && !aimed[next][hold_last][distance])
+        for (int offset = -1; offset <= 0; offset++)
+          if ((hold_last == 0 || next > 0) && !aimed[next][hold_last][offset])
             fail($sformatf("no trial took the stop %0d cycles from the start of frame %0d with the %s beat held",
-                           distance, next, hold_last ? "last" : "first"));
+                           offset, next, hold_last ? "last" : "first"));
     note($sformatf("%0d stop trials ended after the frames that their stop edges give", trials_run));
   endtask
