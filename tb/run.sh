@@ -3,7 +3,10 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb/bench
+# LANES=N builds the block at N SATD lanes instead of its default, and BENCH_EXTRA adds bench
+# files (such as the schedule monitor) under the build name BENCH_BUILD
+lanes=${LANES:-}
+build=$root/build/tb/${BENCH_BUILD:-bench}${lanes:+_l$lanes}
 mkdir -p "$build"
 cd "$root"
 
@@ -21,19 +24,19 @@ elif [[ -f design.json ]]; then
 else
   design=(rtl/venc_pkg.sv $(ls rtl/*.sv | grep -v venc_pkg.sv))
 fi
-bench=(tb/venc_tb_ahb_master.sv tb/venc_tb_stream_sink.sv tb/venc_tb.sv)
+bench=(tb/venc_tb_ahb_master.sv tb/venc_tb_stream_sink.sv tb/venc_tb.sv ${BENCH_EXTRA:-})
 
 # Write models of the SRAM macros and kit cells that the RTL uses, as the sign-off build does
 models=$build/models.sv
 python3 tb/kit_models.py "${design[@]}" > "$models"
 
 # Build as the sign-off bench check does
-echo "run.sh: building the bench from ${#design[@]} design files"
+echo "run.sh: building the bench from ${#design[@]} design files${lanes:+ at LANES $lanes}"
 start=$(date +%s.%N)
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --Mdir "$build/obj" --prefix Vbench --top-module venc_tb -o bench -j "$jobs" \
-  -CFLAGS -O1 -Itb -Irtl -I. "$models" "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1 || {
+  ${lanes:+-DLANES=$lanes} -CFLAGS -O1 -Itb -Irtl -I. "$models" "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1 || {
     grep -m 5 '%Error' "$build/build.log" || tail -20 "$build/build.log"
     echo "run.sh: the bench does not build; see $build/build.log"
     exit 1

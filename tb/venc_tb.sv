@@ -94,7 +94,12 @@ module venc_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
+  // Define LANES to build the block at another lane count than its default
+`ifdef LANES
+  venc #(.LANES(`LANES)) dut (
+`else
   venc dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .src_valid(src_valid),

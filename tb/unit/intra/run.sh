@@ -9,7 +9,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tb/unit/intra
-lanes=9
+lanes=3
 ready=80
 seed=1
 names=()
