@@ -468,6 +468,7 @@ module venc_intra
   window_t     win_issue;
   window_t     win_hold;
   logic        win_start;
+  logic        win_early;
   logic [1:0]  win_row;
   logic        win_active;
   logic [5:0]  score_item;
@@ -479,6 +480,7 @@ module venc_intra
   logic        rec_ok;
   logic        copy_ok;
   logic        rec_into_fwd;
+  logic        fwd_into_rec;
   window_t     copy_pick;
   window_t     score_pick;
   window_t     fwd_pick;
@@ -499,7 +501,7 @@ module venc_intra
   logic        i16_decide_now;
   logic        ch_decide_now;
 
-  // Pair buffers: first passes in one, second passes in the other
+  // Pair buffers: first passes in one, second passes in the other, each lending its own when idle
   logic                       fwd_busy;
   logic                       rec_busy;
   logic                       side_job_valid;
@@ -531,7 +533,7 @@ module venc_intra
     score_pick.kind = kind;
     score_pick.pair = pair;
     score_pick.group = group;
-    score_ok = (item < SCORE_ITEMS) && ((pair_item < 4) ? chroma_ready : luma_ready);
+    score_ok = (item < SCORE_ITEMS) && ((pair_item < 4) ? chroma_ready : luma_ready) && !win_early;
   end
 
   // Job pairs in order: Cb and Cr, then eight luma pairs, in each buffer
@@ -559,12 +561,16 @@ module venc_intra
       rec_pick.pair = 3'(rec_item - 4'd4);
       rec_ok = (i16_fwd_taken == 5'd16) && (rec_item < 4'd12);
     end
-    // Second passes also take the first-pass buffer once every first pass has left it
+
+    // A pass takes the other buffer while its own is busy: first passes once the I_PCM copies
+    // are out, second passes once every first pass has left
+    fwd_into_rec = fwd_busy && !rec_busy && (copy_item == 3'd4);
     rec_into_fwd = rec_busy && (fwd_item == 4'd12) && !fwd_busy;
+    fwd_pick.second = fwd_into_rec;
     rec_pick.second = rec_into_fwd;
     fwd_pick.mode = (fwd_pick.kind == 2'd0) ? i16_mode : ch_mode;
     rec_pick.mode = (rec_pick.kind == 2'd0) ? i16_mode : ch_mode;
-    fwd_ok = fwd_ok && !fwd_busy;
+    fwd_ok = fwd_ok && (!fwd_busy || fwd_into_rec);
     rec_ok = rec_ok && (!rec_busy || rec_into_fwd);
 
     // Chroma source rows for the I_PCM copy, through the second-pass buffer while it is idle
@@ -577,9 +583,12 @@ module venc_intra
     copy_ok = (copy_item < 3'd4) && !rec_busy;
   end
 
-  // Pick the work of a window in the cycle before its first read, then repeat it for four rows
+  // Pick the work of a window in the cycle before its first read, then repeat it for four rows.
+  // With more than one pass the source port is free from cycle 3 while the lanes still score
+  // the 4x4 modes, so the windows there carry jobs and copies but no scoring.
+  assign win_early = (sc < 5'(S_WIN - 2)) && (sc[1:0] == 2'd2);
   assign win_start = (state == ST_RUN) && !hold &&
-                     ((sc == 5'(S_WIN - 2)) || (sc == 5'(S_WIN + 2)) ||
+                     (win_early || (sc == 5'(S_WIN - 2)) || (sc == 5'(S_WIN + 2)) ||
                       (sc == 5'(S_WIN + 6)) || (sc == 5'(S_WIN + 10)));
 
   always_comb begin
@@ -788,6 +797,14 @@ module venc_intra
         extra <= (i4_mode_extra == pred_mode) ? {3'd0, lambda, 1'b0} : {1'b0, lambda, 3'd0};
       end else begin
         extra <= 11'd0;
+      end
+    end
+
+    // A window must not feed the lane while a 4x4 pass does
+    always_ff @(posedge clk) begin
+      if (rst_n && score_feed && task_ok) begin
+        assert (!i4_load)
+          else $error("venc_intra: scoring window and 4x4 pass meet in lane %0d", i);
       end
     end
 
@@ -1159,10 +1176,11 @@ module venc_intra
 
   assign job_feed = win_d2.valid && !win_d2.score;
 
-  // Buffer of each job window
-  assign fwd_load = win_start && (fwd_ok || (!fwd_ok && rec_ok && rec_into_fwd));
+  // Buffer of each job window; a window marked second goes to the other pass's buffer
+  assign fwd_load = win_start && (fwd_ok ? !fwd_into_rec : (rec_ok && rec_into_fwd));
   assign fwd_load_pick = fwd_ok ? fwd_pick : rec_pick;
-  assign rec_load = win_start && !fwd_ok && ((rec_ok && !rec_into_fwd) || (!rec_ok && !score_ok && copy_ok));
+  assign rec_load = win_start && (fwd_ok ? fwd_into_rec
+                                         : ((rec_ok && !rec_into_fwd) || (!rec_ok && !score_ok && copy_ok)));
 
   venc_intra_pairbuf u_fwd_buffer (
     .clk(clk),
@@ -1174,7 +1192,7 @@ module venc_intra
     .load_pair(fwd_load_pick.pair),
     .load_rec(fwd_load_pick.rec),
     .load_copy(1'b0),
-    .row_write(job_feed && (!win_d2.rec || win_d2.second)),
+    .row_write(job_feed && (win_d2.rec == win_d2.second)),
     .row_index(win_d2.row),
     .row_src(src_p1_rdata),
     .row_pred(job_pred_row),
@@ -1199,9 +1217,9 @@ module venc_intra
     .load(rec_load),
     .load_kind(win_issue.kind),
     .load_pair(win_issue.pair),
-    .load_rec(1'b1),
+    .load_rec(win_issue.rec),
     .load_copy(win_issue.copy),
-    .row_write(job_feed && win_d2.rec && !win_d2.second),
+    .row_write(job_feed && (win_d2.rec != win_d2.second)),
     .row_index(win_d2.row),
     .row_src(src_p1_rdata),
     .row_pred(job_pred_row),
@@ -1240,10 +1258,10 @@ module venc_intra
       if (!side_job_take) begin
         prefer_rec <= !prefer_rec;
       end
-      if (fwd_take && fwd_job_kind == JOB_I16_FWD) begin
+      if (side_job_take && rj_kind == JOB_I16_FWD) begin
         i16_fwd_taken <= i16_fwd_taken + 5'd1;
       end
-      if (fwd_take && fwd_job_kind == JOB_CH_FWD) begin
+      if (side_job_take && rj_kind == JOB_CH_FWD) begin
         ch_fwd_taken <= ch_fwd_taken + 4'd1;
       end
     end
@@ -1464,6 +1482,18 @@ module venc_intra
     if (rst_n && skip_push) begin
       assert (cv_trailing != 4'd15)
         else $error("venc_intra: too many skipped MBs awaiting release");
+    end
+  end
+
+  // A window must find its pair buffer empty, whichever pass lent it
+  always_ff @(posedge clk) begin
+    if (rst_n && fwd_load) begin
+      assert (!fwd_busy)
+        else $error("venc_intra: window loaded into the busy first-pass buffer");
+    end
+    if (rst_n && rec_load) begin
+      assert (!rec_busy)
+        else $error("venc_intra: window loaded into the busy second-pass buffer");
     end
   end
 

@@ -63,18 +63,20 @@ module venc_recon_wb_writer (
     full = allocated == 2'd3;
   end
 
-  // Pick the block to write: Intra 4x4 first, then the head of the queue
+  // Pick the word to write: Intra 4x4 first, then the source words, then the head of the queue.
+  // The source words go ahead of the queue because the intra loop holds its slot until the
+  // block's source words are out, while a full queue only holds back second-pass jobs.
   always_comb begin
     issue = 1'b0;
     source = 2'd0;
     if (ready[0]) begin
       issue = 1'b1;
-    end else if (ready[head]) begin
+    end else if (ready[head] && !sc_valid) begin
       issue = 1'b1;
       source = head;
     end
     finish = issue && (row[source] == 2'd3);
-    sc_ready = !issue;
+    sc_ready = !ready[0];
     idle = (allocated == 2'd0) && !ready[0];
   end
 
@@ -156,7 +158,7 @@ module venc_recon_wb_writer (
     end
   end
 
-  // Drive the port from registers; source words for I_PCM fill the free cycles
+  // Drive the port from registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wbram_p0_en <= 1'b0;
