@@ -49,8 +49,9 @@ runs are named by their ``+test`` argument.
        cycles, against 400 and 460.
      - medium
      - MB overhead outside the sixteen slots is planned at 12 cycles, giving
-       332, 396 and 460 cycles for 9, 5 to 8, and 3 or 4 lanes. As built with
-       nine lanes the bench measures 384 at worst, under the 400 limit.
+       332, 396 and 460 cycles for 9, 5 to 8, and 3 or 4 lanes. As built the
+       bench measures 370 with nine lanes, under the 400 limit, and 512 with
+       three, over 460 (V1).
      - FIGURE coded_mb_cycles in bench run workload.
    * - R5
      - With one IDR frame and only P frames, the picture order count of type 2
@@ -168,3 +169,18 @@ runs are named by their ``+test`` argument.
        the same address. Every SRAM wrapper asserts in simulation that the two
        never meet.
      - The wrapper assertion in every bench run, and the arbiter's unit test.
+   * - V1
+     - At nine lanes the scanned netlist is 123,389 cells, 45% over the
+       planned 85,000. Three lanes is the setting nearest the planned size,
+       and the as-built schedule then spends 109 cycles outside the sixteen
+       28-cycle slots, 557 cycles per coded MB against 460.
+     - high
+     - LANES is 3 by default. Windows in the source port's idle slot cycles
+       carry the side jobs, the pair buffers lend to each other, and source
+       words go ahead of queued reconstructions. A coded MB takes 512 cycles,
+       which still misses 460, because the lanes leave four scoring windows a
+       slot and the coefficient SRAM takes one word a cycle after the last
+       mode decision (Plan, section MB schedule).
+     - FIGURE coded_mb_cycles in bench run workload at LANES 3 (512) and
+       LANES 9 (370). ``tb/schedule/run.sh``. All twelve bench runs at both
+       lane counts.

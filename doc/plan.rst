@@ -64,8 +64,12 @@ Four stages are decoupled by SRAMs, so that each one works on a different MB.
      - 400
 
 One SATD lane is about 3,600 cells, so the parameter ``LANES`` (legal 3 to 9,
-planned 9) moves the block between about 63,000 and 85,000 cells. With fewer
-than nine lanes the nine 4x4 modes are scored in ceil(9/LANES) passes.
+planned 9) moves the block between about 63,000 and 85,000 cells. The first
+full pass measured 123,389 cells after the scan swap at nine lanes, so
+``LANES`` is 3 by default, the setting nearest the planned size (V1 of
+:doc:`design_review`). With fewer than nine lanes the nine 4x4 modes are
+scored in ceil(9/LANES) passes. The lane count changes no bit of the bitstream
+or the writeback stream, only the schedule.
 
 Stage 1 (u_input) takes both streams at one 64-bit beat a cycle and sums the
 SAD over all 384 bytes as the beats arrive. A 32-bit macro takes one word a
@@ -77,9 +81,12 @@ contribution to its neighbours. They are gathered in registers and written to
 the slot's spare words in the cycles after the 48 beats, so a skipped MB costs
 64 cycles.
 
-Stage 2 (u_intra and u_recon) is planned to code one MB in at most 332 cycles
-with nine lanes; the RTL as built takes at most 384 (see MB schedule). Stage 3 (u_cavlc and u_rate) codes the MB's headers and coefficients
-while stage 2 works on the next MB. Stage 4 drains the writeback SRAM on the
+Stage 2 (u_intra and u_recon) codes one MB in sixteen slots of the 4x4 loop
+and a short tail. It was planned at 460 cycles with three lanes and 332 with
+nine. As built it takes at most 512 cycles with three lanes, which misses the
+460 of the specification, and 370 with nine (see MB schedule). Stage 3
+(u_cavlc and u_rate) codes the MB's headers and coefficients while stage 2
+works on the next MB. Stage 4 drains the writeback SRAM on the
 writeback stream and the bitstream buffer on the byte stream.
 
 The 4x4 loop
@@ -126,17 +133,17 @@ reconstruction stand, and no further pass is needed.
 MB schedule
 ~~~~~~~~~~~
 
-The work outside the sixteen slots takes at most 12 cycles, because the
-neighbour reads for MB x+1 run during MB x and MB x's neighbour writes run
-during the first slot of MB x+1. With ceil(9/LANES) passes the loop takes 20,
-24 or 28 cycles.
+The plan allows 12 cycles outside the sixteen slots, because the neighbour
+reads for MB x+1 run during MB x and MB x's neighbour writes run during the
+first slot of MB x+1. With ceil(9/LANES) passes the loop takes 20, 24 or 28
+cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
      - Loop
-     - Coded MB
+     - Coded MB, planned
    * - 9
      - 20
      - 16 x 20 + 12 = 332
@@ -147,17 +154,107 @@ during the first slot of MB x+1. With ceil(9/LANES) passes the loop takes 20,
      - 28
      - 16 x 28 + 12 = 460
 
-As built, the longest interval between two coded MBs in the bench's workload
-run is 384 cycles with nine lanes (FIGURE coded_mb_cycles), and between two
-skipped MBs 58 (FIGURE skipped_mb_cycles). With the sixteen slots at 20
-cycles, up to 64 cycles of an MB interval lie outside them, not the 12
-planned; how those cycles divide between the steps was not measured. Both
-figures stay within the limits below.
+The neighbour rows of the next MB are read ahead during the current MB, and a
+coded MB inside a row starts its first slot one cycle after the intra unit
+takes it. The Intra 16x16 and chroma work runs in windows of four source rows
+beside the 4x4 passes. A scoring window needs the lanes, so it fits only after
+the last pass of the slot, four windows a slot. With more than one pass the
+source port is idle from slot cycle 3 to the first scoring window, and the
+windows there carry first passes, second passes and I_PCM copies, which need
+no lane (two more a slot with three lanes, one with five to eight). First and
+second passes each lend their pair buffer to the other while it is idle, and
+the writeback writer takes the block's source words ahead of its queue of
+second-pass reconstructions, because a late source word holds the slot.
+
+The table gives the longest interval between two coded MBs and between two
+skipped MBs of the bench's workload run, where the figures are taken, split
+into steps by ``tb/schedule/run.sh``. The longest coded interval is the first
+MB of a row, which waits four cycles for its row QP. "Before" is the RTL of
+commit 688a17f, built at each lane count, and "after" is that of commit
+ee35db5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Step of a coded MB
+     - 3 lanes, before
+     - 3 lanes, after
+     - 9 lanes, before
+     - 9 lanes, after
+   * - start handshake and row QP, to the first slot
+     - 5
+     - 5
+     - 5
+     - 5
+   * - sixteen slots
+     - 448
+     - 448
+     - 320
+     - 320
+   * - slots held for the source copy
+     - 0
+     - 0
+     - 53
+     - 0
+   * - side jobs and copies after the sixteenth slot
+     - 89
+     - 44
+     - 1
+     - 26
+   * - reconstruction unit drain to its MB summary
+     - 12
+     - 12
+     - 2
+     - 16
+   * - MB decision
+     - 1
+     - 1
+     - 1
+     - 1
+   * - line and mode writes, descriptor
+     - 2
+     - 2
+     - 2
+     - 2
+   * - interval (FIGURE coded_mb_cycles)
+     - 557
+     - 512
+     - 384
+     - 370
+   * - outside the sixteen slots
+     - 109
+     - 64
+     - 64
+     - 50
+
+A skipped MB takes 58 cycles at both lane counts, before and after. The intra
+unit needs 3 cycles to its first edge read, 10 for the eight edge reads and 5
+for its writes and descriptor, and then waits 40 cycles for stage 1, which
+takes the 48 beats of the next MB and writes its edge words. The wait for the
+next MB is 0 cycles in every coded interval above.
+
+Three lanes miss 460 by 52 cycles. Two limits meet at the tail of the MB.
+The 4x4 passes hold the lanes for 12 of the 28 cycles of a slot, so the 36
+scoring windows of the Intra 16x16 and chroma modes take nine slots. Chroma is
+scored first, and the window trace of MB 100 (``+schedule_windows=100``) puts
+the Intra 16x16 decision at cycle 315 of the MB. The coefficient SRAM takes
+the levels through its single write port at one word a cycle. An MB writes 320
+words, and after that decision about 180 of them are still to come: 128 of
+the 16x16 first passes and those of the remaining 4x4 blocks. The 16x16 second
+passes wait for all sixteen first passes and the DC transform. A trial build
+that scored luma first moved the decision to cycle 199 but left the 64 chroma
+words behind it as well. It gave 509 cycles with three lanes and 413 with
+nine, so the chroma order stays. Closing the rest needs the
+side work of MB n to overlap the slots of MB n+1. That needs a fourth luma
+coefficient region, and the coefficient SRAM is full at three of 128 words
+and two of 64, and the next MB's 16x16 and chroma predictors need MB n's
+decision and reconstructed right column first.
 
 A coded MB may take at most 400 cycles, which gives 1080p30 with nothing
 skipped (8,160 MBs at 30 frames is 244,800 MBs a second, and 104 MHz allows
-424.8 cycles per MB). Three or four lanes are accepted at 460 cycles. A skipped
-MB takes 64 cycles.
+424.8 cycles per MB). Three lanes are accepted at 460 cycles. A skipped MB
+takes 64 cycles.
 
 Stage 3 reads one coefficient word, two levels, a cycle and codes both, with
 each block's coeff_token and the header elements packed beside the levels. An
