@@ -245,7 +245,11 @@ the 16x16 first passes and those of the remaining 4x4 blocks. The 16x16 second
 passes wait for all sixteen first passes and the DC transform. A trial build
 that scored luma first moved the decision to cycle 199 but left the 64 chroma
 words behind it as well. It gave 509 cycles with three lanes and 413 with
-nine, so the chroma order stays. Closing the rest needs the
+nine, so the chroma order stays. The windows alone come close to the limit as
+well. The intra unit bench with a stand-in reconstruction unit that has no
+write port and holds second passes only for the DC transforms
+(``tb/unit/intra/run.sh --ready 100``, cases small and qp0) gives 457 to 465
+cycles a coded MB at three lanes. Closing the rest needs the
 side work of MB n to overlap the slots of MB n+1. That needs a fourth luma
 coefficient region, and the coefficient SRAM is full at three of 128 words
 and two of 64, and the next MB's 16x16 and chroma predictors need MB n's
