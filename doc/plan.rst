@@ -237,10 +237,11 @@ next MB is 0 cycles in every coded interval above.
 Three lanes miss 460 by 52 cycles. Two limits meet at the tail of the MB.
 The 4x4 passes hold the lanes for 12 of the 28 cycles of a slot, so the 36
 scoring windows of the Intra 16x16 and chroma modes take nine slots. Chroma is
-scored first, and the window trace of MB 100 (``+schedule_windows=100``) puts
-the Intra 16x16 decision at cycle 315 of the MB. The coefficient SRAM takes
+scored first, and the window trace of MB 100 in the workload run
+(``+schedule_windows=100``, commit ee35db5) finds the chroma decision made by
+cycle 119 of the MB and the Intra 16x16 decision by cycle 319. The coefficient SRAM takes
 the levels through its single write port at one word a cycle. An MB writes 320
-words, and after that decision about 180 of them are still to come: 128 of
+words, and after that decision about 170 of them are still to come: 128 of
 the 16x16 first passes and those of the remaining 4x4 blocks. The 16x16 second
 passes wait for all sixteen first passes and the DC transform. A trial build
 that scored luma first moved the decision to cycle 199 but left the 64 chroma
