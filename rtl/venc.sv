@@ -1,7 +1,7 @@
 // VENC encoder block
 
 module venc #(
-  parameter int LANES = 3
+  parameter int LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

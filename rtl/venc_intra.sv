@@ -3,7 +3,7 @@
 module venc_intra
   import venc_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

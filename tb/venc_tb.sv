@@ -884,6 +884,7 @@ module venc_tb;
     int gap;
     bit all_coded;
     bit all_skipped;
+    int coded_limit;
 
     // The capture front end writes through the block while it encodes, so the through-bus carries traffic
     thru_random = 1;
@@ -912,6 +913,14 @@ module venc_tb;
       fail("the workload has no run of ten coded or of ten skipped MBs");
     $display("FIGURE coded_mb_cycles %0d", coded_worst);
     $display("FIGURE skipped_mb_cycles %0d", skipped_worst);
+
+    // Hold the figures to the throughput of the lane count built
+    // Three lanes are allowed 460 cycles for a coded MB, every other count 400.
+    coded_limit = (dut.LANES == 3) ? 460 : 400;
+    if (coded_worst > coded_limit)
+      fail($sformatf("a coded MB takes %0d cycles at %0d lanes, over %0d", coded_worst, dut.LANES, coded_limit));
+    if (skipped_worst > 64)
+      fail($sformatf("a skipped MB takes %0d cycles, over 64", skipped_worst));
   endtask
 
   task automatic run_stalls();

@@ -8,7 +8,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-lanes=${1:-3}
+lanes=${1:-8}
 
 # Run the workload with the monitor
 echo "schedule: workload at LANES $lanes"

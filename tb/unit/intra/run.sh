@@ -9,7 +9,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tb/unit/intra
-lanes=3
+lanes=8
 ready=80
 seed=1
 names=()

@@ -5,7 +5,7 @@
 module venc_intra_tb
   import venc_pkg::*;
 #(
-  parameter int LANES = 3,
+  parameter int LANES = 8,
   parameter bit REAL_RECON = 0
 );
 
