@@ -72,15 +72,25 @@ $(FLOW_DIR)/venc.gds: $(FLOW_DIR)/9_final.odb flow/scripts/merge_gds.py
 	  -rd gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach s,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(s).gds)" \
 	  -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty per corner, netlists, SPEF and SDC
+# One session a corner for the timing views and one a mode for the SDCs. The
+# SDCs are written after the slow corner, whose wires they are resolved on,
+# and name the SRAMs' libraries by pattern, since that corner reads aged copies.
+VIEW_STEPS := slow typical fast sdc_func sdc_shift
 views: $(VIEW_DIR)/.done
-$(VIEW_DIR)/.done: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/venc.gds flow/views.tcl
-	mkdir -p $(VIEW_DIR)
-	for corner in slow typical fast; do \
-	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(call pnr_script,flow/views.tcl) > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
+$(VIEW_DIR)/.done: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/venc.gds $(FLOW_DIR)/scan_chains.tsv flow/views.tcl flow/scripts/lef_obstructions.py \
+		constraints/venc_func.sdc constraints/venc_shift.sdc constraints/venc_environment.sdc
+	test -n "$(PYTHON_EXE)"
+	mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs
+	for step in $(VIEW_STEPS); do \
+	  echo "views: $$step"; \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_STEP=$$step $(call pnr_script,flow/views.tcl) > $(FLOW_DIR)/logs/views_$$step.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/views_$$step.log; exit 1; }; \
 	done
+	$(PYTHON_EXE) flow/scripts/lef_obstructions.py $(FLOW_DIR)/venc_abstract.lef $(VIEW_DIR)/venc.lef
+	sed -i 's|get_lib_cells {[^/}]*/|get_lib_cells {*/|' $(VIEW_DIR)/venc_func.sdc $(VIEW_DIR)/venc_shift.sdc
 	cp $(FLOW_DIR)/venc.gds $(VIEW_DIR)/venc.gds
-	cp constraints/venc_func.sdc constraints/venc_shift.sdc constraints/venc_environment.sdc $(VIEW_DIR)/
+	cp $(FLOW_DIR)/scan_chains.tsv $(VIEW_DIR)/venc_scan_chains.tsv
 	touch $@
 
 # Project checks of the floorplan, scan, clock insertion and trunks, on the

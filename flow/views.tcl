@@ -1,33 +1,64 @@
 # Hand-off views of venc
 
-# One corner a session, so that each view holds that corner's delays alone
+# Each session writes one corner's timing view, or one mode's constraints,
+# because a second corner or SDC read into a session mixes with the first.
 source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
 set view_dir $::env(VIEW_DIR)
-set corner $::env(VIEW_CORNER)
-set corner_name [dict get {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95} $corner]
+set step $::env(VIEW_STEP)
+set corner_names {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 
-# Read the corner's Liberty and the final design
+# Read one corner's Liberty and the final design
+set corner [expr {[string match sdc_* $step] ? "slow" : $step}]
+set corner_name [dict get $corner_names $corner]
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
 read_db $flow_dir/9_final.odb
-
-# Read the constraints without the port drivers, which a parent counts itself
-set ::env(VIEW_WITHOUT_DRIVERS) 1
 set clock_tree_built 1
+
+# Write a mode's constraints as sign-off reads them, port drivers included,
+# with the budgets' reference registers resolved on the slow corner's wires
+if {[string match sdc_* $step]} {
+    set mode [string range $step 4 end]
+    if {$mode eq "func"} {
+        set ::env(TEST_PINS) held
+    }
+    read_spef $view_dir/venc_$corner_name.spef
+    read_sdc constraints/venc_$mode.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -digits 4 $view_dir/venc_$mode.sdc
+    puts "views: wrote $view_dir/venc_$mode.sdc"
+    exit 0
+}
+
+# Read the functional constraints as sign-off does, without the port drivers,
+# which a parent counts into its own paths
+set ::env(TEST_PINS) held
+set ::env(VIEW_WITHOUT_DRIVERS) 1
 read_sdc constraints/venc_func.sdc
 set_propagated_clock [all_clocks]
 
-# Extract the corner's parasitics and write the timing view
+# Extract the corner's parasitics
 set_cut_resistances
 extract_parasitics -ext_model_file [dict get $rc_rules $corner]
 write_spef $view_dir/venc_$corner_name.spef
 read_spef $view_dir/venc_$corner_name.spef
-write_timing_model -library_name venc_$corner_name $view_dir/venc_$corner_name.lib
+puts "views: wrote $view_dir/venc_$corner_name.spef"
 
-# Write the abstract and the netlist once
-if {$corner eq "slow"} {
-    write_abstract_lef $view_dir/venc.lef
-    write_verilog $view_dir/venc.v
+# Write the timing view with the clock tree in its arcs
+write_timing_model -library_name venc_$corner_name $view_dir/venc_$corner_name.lib
+puts "views: wrote $view_dir/venc_$corner_name.lib"
+if {$corner ne "slow"} {
+    exit 0
 }
+
+# Write the abstract, with each layer's shapes as obstructions; the Makefile
+# keeps those of the routing layers
+write_abstract_lef $flow_dir/venc_abstract.lef
+puts "views: wrote $flow_dir/venc_abstract.lef"
+
+# Write the netlist without fill and taps, and with them and the supplies
+write_verilog -remove_cells [concat $filler_masters $decap_masters $tap_master] $view_dir/venc.v
+write_verilog -include_pwr_gnd $view_dir/venc_physical.v
+puts "views: wrote $view_dir/venc.v and $view_dir/venc_physical.v"
