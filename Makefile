@@ -6,7 +6,8 @@ include tools/equiv.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts route final gds views signoff early \
-	check-floorplan check-floorplan-fault clock-report area-report trunk-report picture pin-order power-sources tool-versions clean-flow
+	check-floorplan check-floorplan-fault clock-report area-report trunk-report picture pin-order power-sources tool-versions clean-flow \
+	views-check views-check-fault
 
 all: final gds views
 
@@ -92,6 +93,45 @@ $(VIEW_DIR)/.done: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/venc.gds $(FLOW_DIR)/scan
 	cp $(FLOW_DIR)/venc.gds $(VIEW_DIR)/venc.gds
 	cp $(FLOW_DIR)/scan_chains.tsv $(VIEW_DIR)/venc_scan_chains.tsv
 	touch $@
+
+# The block's own port slack and clock insertion on the final layout, which the
+# view check compares a parent's with
+VIEW_CHECK_DIR := build/views_check
+CORNER_NAME_slow := ss_100C_1v60
+CORNER_NAME_typical := tt_025C_1v80
+CORNER_NAME_fast := ff_n40C_1v95
+$(VIEW_CHECK_DIR)/block_%.tsv: $(VIEW_DIR)/.done flow/scripts/block_port_slack.tcl $(STAGE_COMMON)
+	mkdir -p $(VIEW_CHECK_DIR)
+	SLACK_CORNER=$* SLACK_DEF=$(FLOW_DIR)/9_final.def SLACK_SPEF=$(VIEW_DIR)/venc_$(CORNER_NAME_$*).spef SLACK_OUT=$@.part \
+	  openroad -no_init -exit -threads $(THREADS) flow/scripts/block_port_slack.tcl > $(VIEW_CHECK_DIR)/block_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_CHECK_DIR)/block_$*.log; exit 1; }
+	grep '^block_port_slack' $(VIEW_CHECK_DIR)/block_$*.log
+	mv $@.part $@
+
+# Check the views against each other and a parent's timing against the block's
+VIEW_CHECK_INPUTS := $(VIEW_DIR)/.done $(foreach corner,slow typical fast,$(VIEW_CHECK_DIR)/block_$(corner).tsv) \
+	flow/scripts/views_check.sh flow/scripts/views_check.py flow/scripts/parent_port_slack.tcl constraints/venc_parent.sdc
+views-check: $(VIEW_CHECK_INPUTS)
+	grep -H '^insertion' $(VIEW_CHECK_DIR)/block_slow.tsv $(VIEW_CHECK_DIR)/block_typical.tsv $(VIEW_CHECK_DIR)/block_fast.tsv
+	flow/scripts/views_check.sh $(VIEW_DIR) $(VIEW_CHECK_DIR) $(VIEW_CHECK_DIR)
+
+# The same check on a damaged copy of the views, which must fail on each
+# damage: one LEF pin moved by 1 um, one port dropped from the typical
+# Liberty and the setup arcs of one input made 0.2 ns longer in the slow one
+VIEW_FAULT_DIR := build/views_fault
+views-check-fault: $(VIEW_CHECK_INPUTS) flow/scripts/views_fault.py
+	rm -rf $(VIEW_FAULT_DIR)
+	mkdir -p $(VIEW_FAULT_DIR)/views
+	for file in venc.gds venc.v venc_physical.v venc_ff_n40C_1v95.lib; do \
+	  ln -s $(abspath $(VIEW_DIR))/$$file $(VIEW_FAULT_DIR)/views/$$file; \
+	done
+	python3 flow/scripts/views_fault.py $(VIEW_DIR) $(VIEW_FAULT_DIR)/views
+	! flow/scripts/views_check.sh $(VIEW_FAULT_DIR)/views $(VIEW_FAULT_DIR)/check $(VIEW_CHECK_DIR) > $(VIEW_FAULT_DIR)/check.log 2>&1
+	grep 'FAIL' $(VIEW_FAULT_DIR)/check.log
+	grep -q 'LEF pin src_data\[7\] on met2 .* has no GDS pin there' $(VIEW_FAULT_DIR)/check.log
+	grep -q 'port bs_ready of the netlist is not a pin of .*venc_tt_025C_1v80.lib' $(VIEW_FAULT_DIR)/check.log
+	grep -q 'setup, aged slow corner: port wb_ready slack' $(VIEW_FAULT_DIR)/check.log
+	@echo "views-check-fault: the check failed on each damage, as it must"
 
 # Project checks of the floorplan, scan, clock insertion and trunks, on the
 # databases that the stages left; they rebuild nothing. The clock report runs

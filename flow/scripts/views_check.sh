@@ -1,0 +1,58 @@
+#!/bin/bash
+# Hand-off view check of venc
+# Usage: flow/scripts/views_check.sh VIEW_DIR CHECK_DIR BLOCK_SLACK_DIR
+
+view_dir=$1
+check_dir=$2
+block_dir=$3
+if [ -z "$view_dir" ] || [ -z "$check_dir" ] || [ -z "$block_dir" ]; then
+    echo "usage: $0 VIEW_DIR CHECK_DIR BLOCK_SLACK_DIR" >&2
+    exit 2
+fi
+if [ -z "$PYTHON_EXE" ]; then
+    echo "views_check: FAIL  PYTHON_EXE is not set, so the GDS cannot be read" >&2
+    exit 1
+fi
+mkdir -p "$check_dir"
+status=0
+
+# Compare pins, ports and shapes across the LEF, GDS, netlists and Liberty
+echo "views_check: structure of $view_dir"
+"$PYTHON_EXE" flow/scripts/views_check.py structure --view-dir "$view_dir" --lef "$view_dir/venc.lef" \
+    --gds "$view_dir/venc.gds" --netlist "$view_dir/venc.v" --physical-netlist "$view_dir/venc_physical.v" || status=1
+
+# Time a parent of one instance from each view and compare its port slack
+# with the block's own timing of the final layout
+python3 flow/scripts/views_check.py parent --netlist "$view_dir/venc.v" --out "$check_dir/venc_parent.v" || status=1
+for corner in slow fast; do
+    case $corner in
+        slow) view=venc_ss_100C_1v60.lib; label="setup, aged slow corner" ;;
+        fast) view=venc_ff_n40C_1v95.lib; label="hold, fast corner" ;;
+    esac
+    block=$block_dir/block_$corner.tsv
+    insertion() {
+        awk -F'\t' -v clock="$1" -v field="$2" '$1 == "insertion" && $2 == clock { print $field }' "$block"
+    }
+    echo "views_check: parent at the $corner corner from $view_dir/$view"
+    rm -f "$check_dir/parent_$corner.tsv"
+    PARENT_CLK_EARLY=$(insertion clk 4) PARENT_CLK_LATE=$(insertion clk 5) \
+    PARENT_HCLK_EARLY=$(insertion hclk 4) PARENT_HCLK_LATE=$(insertion hclk 5) \
+    SLACK_CORNER=$corner SLACK_VIEW="$view_dir/$view" SLACK_PARENT="$check_dir/venc_parent.v" \
+    SLACK_OUT="$check_dir/parent_$corner.tsv" \
+        sta -no_init -exit flow/scripts/parent_port_slack.tcl > "$check_dir/parent_$corner.log" 2>&1
+    if ! grep -q "^parent_port_slack: wrote" "$check_dir/parent_$corner.log"; then
+        echo "views_check: FAIL  the parent at the $corner corner did not finish, see $check_dir/parent_$corner.log"
+        tail -5 "$check_dir/parent_$corner.log"
+        status=1
+        continue
+    fi
+    python3 flow/scripts/views_check.py slack --label "$label" --block "$block" \
+        --parent "$check_dir/parent_$corner.tsv" || status=1
+done
+
+if [ $status -ne 0 ]; then
+    echo "views_check: FAIL"
+else
+    echo "views_check: PASS"
+fi
+exit $status
