@@ -1,94 +1,405 @@
 Integration notes
 =================
 
-``venc`` is delivered as a hard block with its GDS, LEF, Liberty for the slow,
-typical and fast corners, the routed netlist, SPEF, the SDCs of both modes and
-the edge pin order. ``make views`` writes them into ``build/views``. This page
-tells you what the chip around the block must provide.
+``venc`` is a hard block of 3,280.26 x 2,535.04 um on sky130hd with two
+clocks (``clk``, ``hclk``), one supply pair (``VDD``, ``VSS``), 703 signal
+pins on met2 and met3 at the die edges and a power grid whose met4 and met5
+straps end on the die edges. It uses every routing layer from li1 to met5.
+This page tells you what the chip around it must provide and what it may
+rely on. The ports, registers and operation are specified in
+:doc:`interface`, and the budgets are derived in :doc:`plan`, section Sizes
+and margins.
+
+Unless a row says otherwise, the figures on this page come from the present
+LANES 9 layout, the final layout of run 10 (commit b9c2482, whole sign-off
+run full7), through the make targets named with them. They will be refreshed
+when the final layout is rebuilt at LANES 3.
+
+Views
+-----
+
+``make views`` writes the views into ``build/views`` from the final
+database, ``make handoff-reports`` writes the edge pin table and the trunk
+report into ``doc/handoff``, and ``make views-check`` checks the views
+against each other and against the block's own timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - File
+     - Content
+     - Made by
+   * - ``venc.gds``
+     - the routed layout merged with the cell and SRAM layouts in KLayout.
+       Every top-level pin shape is on its metal's pin layer (datatype 16)
+       and drawn on its metal (datatype 20), with its name as a label
+       (datatype 5)
+     - ``make gds``, ``flow/scripts/merge_gds.py``
+   * - ``venc.lef``
+     - abstract: size, pins with their layers and shapes, and obstructions
+       of li1 to met5
+     - ``make views``, ``flow/views.tcl``, ``flow/scripts/lef_obstructions.py``
+   * - ``venc_ss_100C_1v60.lib``, ``venc_tt_025C_1v80.lib``,
+       ``venc_ff_n40C_1v95.lib``
+     - timing views of the functional mode at the aged slow, typical and fast
+       corners, each written in a session of its own
+     - ``make views``
+   * - ``venc.v``, ``venc_physical.v``
+     - routed netlist without fill and tap cells, and with them and the
+       supply connections (for LVS at the chip)
+     - ``make views``
+   * - ``venc_ss_100C_1v60.spef``, ``venc_tt_025C_1v80.spef``,
+       ``venc_ff_n40C_1v95.spef``
+     - extracted parasitics of each corner
+     - ``make views``
+   * - ``venc_func.sdc``, ``venc_shift.sdc``
+     - the constraints of the functional and scan shift modes as sign-off
+       reads them, written out by the timer on the slow corner's wires
+     - ``make views``
+   * - ``venc_scan_chains.tsv``
+     - scan chain order: chain, position, instance and clock
+     - ``make views``, from the scan stitching stage
+   * - ``doc/handoff/edge_pins.rst``
+     - edge pin table: pin, direction, edge, layer, position and width
+     - ``make handoff-reports``, ``flow/scripts/pin_table.py``
+   * - ``doc/handoff/trunk_report.txt``
+     - each clock trunk net with its layers, widths and exceptions
+     - ``make handoff-reports``, ``flow/scripts/trunk_report.py``
+
+The abstract
+~~~~~~~~~~~~
+
+The obstructions follow the block's own shapes on each layer, grown until
+neighbours merge, so a parent can route over the block only where the block
+leaves room. In practice there is little: the share of the die left open is
+41.4% on li1, 4.0% on met1, 22.3% on met2, 18.6% on met3, 21.2% on met4 and
+6.4% on met5 (``make views-check`` on the layout of run 10), and that share is
+scattered. Route around the block. Each pin shape is cut out of the
+obstructions of its layer, because the grown shapes of the neighbouring pin
+wires covered the outer end of 187 edge pins, every ``cap_wr_in`` pin among
+them, in the abstract as written.
+
+The timing views
+~~~~~~~~~~~~~~~~
+
+Each view describes the block as one cell with setup and hold arcs at its
+inputs, clock-to-output arcs at its outputs and clock tree arcs on ``clk`` and
+``hclk``. The views were written from ``constraints/venc_func.sdc`` with the
+test pins held low and without the port drivers, which a parent counts
+itself. The clock insertion is inside the arcs. Read them as follows:
+
+* Time the parent with propagated clocks. With ideal clocks the timer takes
+  the block's insertion back out of the setup arcs (reported as macro clock
+  tree delay), which made ``wb_ready`` 2.7 ns worse than the block's own
+  timing.
+* Derate the block instance's cell delays by 0.95 early and 1.05 late. The
+  clock-to-output arcs are written without the on-chip variation that the
+  block signs off with, while the setup and hold arcs include it. Without
+  the derate the parent's output slack was better than the block's own by
+  0.21 to 0.34 ns for setup at the aged slow corner and by 0.07 to 0.11 ns
+  for hold at the fast corner.
+* ``hresetn`` also reaches the core clock's reset synchronizer, a crossing
+  that the block bounds to 9.6 ns with ``set_max_delay`` and that no view
+  carries. Time ``hresetn`` against ``hclk`` only, and meet its 5.0 ns budget.
+* The views state a minimum period for ``clk`` of 9.663 ns at the aged slow
+  corner, above the 9.615 ns period, where the block's own timing gives
+  9.56 ns (``report_clock_min_period`` on the final layout). A
+  minimum-period check of the parent fails on it (-0.05 ns at ``u_venc/clk``
+  in OpenSTA's ``report_check_types -min_period``). Take the block's setup
+  slack instead (see What is open).
+
+``constraints/venc_parent.sdc`` is a parent set up in this way, with the
+budgets of the specification. ``make views-check`` times it in OpenSTA from
+the slow and the fast view and compares each port's slack with the block's
+own timing of the final DEF and SPEF with ``constraints/venc_func.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Ports compared
+     - Largest difference (parent minus block)
+     - Tolerance
+   * - setup, aged slow corner
+     - 673
+     - +0.018 ns (``cap_wr_in[12]``)
+     - 25 ps
+   * - hold, fast corner
+     - 673
+     - +0.008 ns (``cap_wr_in[112]``)
+     - 25 ps
+
+The tolerance covers the interpolation of the views' tables over input slew
+and load. The clocks, ``rst_n``, the scan pins and the nine AHB inputs that
+no cell reads are not compared.
+
+The SDCs
+~~~~~~~~
+
+The SDCs of the views count every port budget from a reference register, the
+one nearest the mean clock arrival. Which register that is
+depends on the wires that the timer has read when the SDC is sourced. The
+views' SDCs and the view check read the extracted wires first. Read before
+them, as the flow's own stages do, the ``clk`` budgets counted from a
+register clocked 0.10 ns earlier at the slow corner (3.72 ns late, against
+3.825 ns), which made the block's own slack at the ``clk`` ports 0.10 ns
+better (``wb_ready`` +0.647 ns, against +0.546 ns).
 
 Clocks
 ------
 
 ``clk`` enters at the centre of the north edge and ``hclk`` at the centre of
-the south edge. The two clocks are asynchronous to each other, and the block
-synchronizes everything that crosses between them. Drive each clock with its
-own tree stub at the pin. The block's own trunks start at the pins, so the
-insertion delay inside the block (at most 4.5 ns at the aged slow corner) adds
-to your tree's latency at the block's port registers. The Liberty views carry
-that latency in their arcs.
+the south edge. The two clocks are asynchronous, and the block synchronizes
+everything that crosses between them. Each clock's trunk starts at its pin
+with a clkbuf_16. The block was timed with each clock pin driven by a
+sky130_fd_sc_hd__buf_4, which gave 0.13 ns of slew at the pin at the aged
+slow corner. Drive each pin from your own tree no weaker than that.
 
-In scan shift both clocks run at 25 MHz with one waveform.
+The block's budgets count from the clock arrival at a reference register
+near the mean of its registers, the one that the SDCs name. The flops outside
+that drive and capture the block's ports must therefore be clocked at that
+time. Balance your tree so that those flops see the reference register's
+arrival below (the middle of its early-to-late range), on top of whatever
+your tree takes to the block's pin. For ``hclk`` that register is clocked
+0.13 ns after the mean at the aged slow corner and 0.04 ns after it at the
+fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean insertion (ns)
+     - Reference register, early to late (ns)
+   * - clk
+     - aged slow
+     - 3.643
+     - 3.461 to 3.825
+   * - clk
+     - typical
+     - 1.848
+     - 1.755 to 1.940
+   * - clk
+     - fast
+     - 1.259
+     - 1.196 to 1.321
+   * - hclk
+     - aged slow
+     - 2.505
+     - 2.500 to 2.763
+   * - hclk
+     - typical
+     - 1.280
+     - 1.278 to 1.413
+   * - hclk
+     - fast
+     - 0.862
+     - 0.860 to 0.951
+
+These figures are from ``make views-check`` on the layout of run 10, timed
+with the port drivers of ``constraints/venc_environment.sdc`` and the
+extracted wires of each corner. They count from the input of the buf_4 that
+drives the clock pin, which adds 0.11 ns at the aged slow corner. The early
+and late arrivals differ by the 5% on-chip variation. The block's budgets
+take the late arrival for setup and the early one for hold, so a parent that
+times its paths to the block must do the same, as
+``constraints/venc_parent.sdc`` does.
+
+At the aged slow corner every ``clk`` register is clocked 2.895 to 4.342 ns
+after the pin and every ``hclk`` register 2.311 to 2.796 ns after it
+(``make clock-report`` on the layout of run 10), against the specification's
+4.5 ns.
+
+In scan shift both clocks run at 25 MHz with one waveform (period 40 ns,
+rising at 0).
 
 Resets
 ------
 
-``rst_n`` may be asserted and released at any time. The block releases it
-through its own synchronizer. ``hresetn`` must be released in step with
-``hclk``, as AHB-Lite requires, because the fabric side takes it directly and
-a master may start a transfer in the next cycle. Hold each reset for at least
-8 cycles of ``clk`` and 8 cycles of ``hclk``. A reset of one domain alone is
+``rst_n`` is asynchronous and may be asserted and released at any time. The
+block releases it through its own two-stage synchronizer in ``clk``.
+``hresetn`` must be released in step with ``hclk``, as AHB-Lite requires,
+because the fabric side takes it directly and a master may start a transfer
+in the next cycle. It is a timed input with the 5.0 ns budget of the AHB
+inputs.
+
+Hold each reset asserted for at least 8 cycles of ``clk`` and 8 cycles of
+``hclk``, whichever is longer. That covers the synchronizer into the other
+domain and the handshake toggles in flight. A reset of one domain alone is
 allowed while the other keeps running, with the effects listed in
-:doc:`interface`, section Resets.
+:doc:`interface`, section Resets. No port accepts a transfer while the logic
+behind it is in reset.
 
-DMA
----
+Ports and budgets
+-----------------
 
-The DMA must keep the order of its own requests on the reference read and the
-writeback write, because the frame store is updated in place. It may read
-ahead at most four MBs on each stream. Under those two rules any frame of 16
-MBs or more is safe, and the block refuses smaller frames. The source and
-reference streams of a P frame are consumed beat for beat together, so a DMA
-that serves them from one request queue keeps both full.
-
-Port timing
------------
-
-The block's budgets are the specification's and are written into
-``constraints/venc_func.sdc``. Budgets count from the mean clock arrival at
-the block's port registers.
+Every port but the clocks, the resets, the AHB inputs and the scan pins is
+registered at the block edge. The budgets are the specification's and are
+written into ``constraints/venc_func.sdc``.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Clock
      - Input delay (ns)
      - Output delay (ns)
    * - ``src_*``, ``ref_*``, ``wb_*``
+     - clk
      - 4.3
      - 4.3
    * - ``bs_*``
+     - clk
      - 4.3
      - 3.8
    * - ``ahb_*``, ``hresetn``, ``irq``
+     - hclk
      - 5.0
      - 5.0
    * - ``cap_*``
+     - hclk
      - 5.5
      - 5.0
 
-Every input is expected to be driven by a cell no weaker than
-sky130_fd_sc_hd__buf_4, and every output loaded with at most 10 fF at the block
-edge. Place repeaters outside the block for longer wires.
+The block was timed with every input driven by a sky130_fd_sc_hd__buf_4 and
+every output loaded with 10 fF at its pin. Place repeaters outside the block
+for longer wires. The place of every pin is given in
+``doc/handoff/edge_pins.rst``. The streams, ``clk`` and ``rst_n`` are on the
+north edge, and the byte stream, AHB, ``hclk``, ``hresetn``, ``irq`` and the
+scan pins on the south edge, all on met2. The through-bus is on met3 on the
+west and east edges.
 
-The through-bus crosses the block from west to east on met3, bit i at the same
-height on both edges, so the capture front end and the memory controller can
-abut with straight wires.
+Through-bus
+-----------
+
+The capture write path ``cap_wr_in[173:0]`` enters on the west edge and
+leaves as ``cap_wr_out[173:0]`` on the east edge, and the credit return
+``cap_credit_in[3:0]`` enters on the east edge and leaves as
+``cap_credit_out[3:0]`` on the west edge. All are on met3, 0.3 um wide, and
+bit i sits at exactly the same height on both edges, so the capture front
+end and the memory controller can abut the block with straight wires.
+``make views-check`` checks this on the LEF for all 178 pairs. Each bit has
+one register stage at the centre of the block. The stage has no reset and
+keeps running while ``hresetn`` is asserted.
+
+DMA
+---
+
+The source and reference streams of a P frame are consumed beat for beat
+together, and a beat moves only when both valids and the ready are 1. A DMA
+that serves both reads from one request queue keeps both full.
+
+The frame store is updated in place, so the DMA must read the reference of
+MB k before it writes the reconstruction of MB k. It must keep the order of
+its own requests on the reference read and the writeback write, and it may
+read ahead at most four MBs on each stream. The block holds at most 11 MBs
+between accepting a reference and sending its reconstruction, so with the
+read-ahead 15 MBs can be in flight. Under these rules any frame of 16 MBs or
+more is safe, and the block refuses a smaller frame at start.
 
 Power
 -----
 
-The block has one supply pair, vccd1 and vssd1, on its met4 and met5 straps.
-The straps end on the die edges, where the chip grid must join them. The block
-was signed off with a static drop of at most 3% of the supply per rail, with
-the straps fed at their ends. In a hierarchy the drops of the levels add, so
-the chip grid up to the block's strap ends must stay within your own share of
-the chip's budget.
+The supply pins are ``VDD`` and ``VSS``. The grid has met1 rails, met4
+vertical straps and met5 horizontal straps, each 1.6 um wide, with one strap
+of each net every 54.28 um on met4 and every 40.8 um on met5. The met4 straps
+end on the north and south edges and the met5 straps on the west and east
+edges (59 ``VDD`` and 60 ``VSS`` strap ends on each of the north and south
+edges, 61 of each on the west and east edges, listed in
+``doc/handoff/edge_pins.rst``). Join every strap end to your grid: the block's
+drop was analysed with all of them fed.
+
+The specification allows a static drop of 3% of the supply on each rail, and
+the drops of the levels add. The block's own drop, with 5 mW drawn by each
+SRAM, is 0.59% on ``VDD`` and 0.58% on ``VSS`` (sign-off run full7, ir).
+That leaves 2.41% on ``VDD`` and 2.42% on ``VSS`` (43 mV at 1.8 V) to the
+chip's grid from its supply to the block's strap ends.
 
 Test
 ----
 
-Full scan has eight chains, balanced within 1%. ``scan_en`` and ``scan_mode``
-are held at 1 during shift and at 0 in functional mode. ``scan_mode`` also
-bypasses the core reset synchronizer, so the tester drives ``rst_n``
-directly. The through-bus flops are in the chains. Chain 0 starts with the
-``hclk`` flops and passes to ``clk`` flops through a lockup latch.
+Full scan has eight chains, through-bus flops included. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``, and ``venc_scan_chains.tsv`` gives the
+order of every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Length
+     - Clocks
+   * - 0
+     - 2,838 flops and a lockup latch
+     - 461 ``hclk`` flops, then a dlxtn lockup latch, then 2,377 ``clk`` flops
+   * - 1
+     - 2,838 flops
+     - clk
+   * - 2 to 7
+     - 2,837 flops each
+     - clk
+
+To shift, hold ``scan_en`` and ``scan_mode`` at 1, hold ``rst_n`` and
+``hresetn`` at 1, and run ``clk`` and ``hclk`` at 25 MHz with one waveform.
+``scan_mode`` also bypasses the core reset synchronizer, so the tester drives
+``rst_n`` directly. In functional operation both test pins are
+held at 0. The scan shift simulation of the final netlist of run 10 shifted
+through all 22,698 flops with no mismatch (``tb/scan/run.sh``).
+
+What is open
+------------
+
+The block is not signed off. These items stand open on the layout of run 10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Figure
+     - Run
+   * - Trunk report
+     - 20 exceptions, pieces of 5.5 to 16.1 um of trunk at minimum width where
+       the router narrows the trunk near its pins
+     - ``make trunk-report``, run 10
+   * - Equivalence of the routed netlist to the RTL
+     - undecided within its budget (14,999 points undecided)
+     - ``make equiv``, run 10
+   * - Minimum period in the timing views
+     - the slow view states 9.663 ns for ``clk`` against a 9.615 ns period;
+       the block's own timing gives 9.56 ns
+     - ``make views`` and ``make views-check``, run 10
+   * - Timing views of the scan shift mode
+     - not written; shift is timed in the block only, where setup has
+       +16.8 ns and hold +0.125 ns
+     - sign-off run full7 (slack)
+
+SRAM timing rests on the macros' typical-only Liberty, so every figure with
+an SRAM on its path is an estimate.
+
+ECO
+---
+
+``flow/eco.tcl`` changes the routed database in place and is the stage where
+you, as the block's owner, make timing changes after routing. It runs three
+rounds, each in a session of its own: ``func`` (port register balancing,
+slew and load repair, setup and hold repair, and a buffer back at every port
+whose buffer the repairs took out), ``shift`` (hold repair in the scan shift
+mode) and ``size`` (slew repair and setup sizing on the extracted wires). It
+takes these changes:
+
+* buffers and delay cells inserted on existing nets, and cells resized,
+* placement of the new and resized cells by incremental legalization,
+* routes of the changed nets by incremental global and detailed routing.
+
+It takes no change of logic, pins, macros, the power grid or the clock
+trunk. Such a change means a new synthesis or floorplan and a whole new
+layout. A change asked for as an ECO on a frozen design is a script of its
+own on the routed database, with any RTL or test change as a patch, and has
+its own sign-off configuration with the same limits and a frozen table.
+
+After any ECO, run again ``make final gds views``, the whole sign-off
+(``make signoff``, which also runs the scan shift simulation, the four-state
+check, the clock and trunk reports and the routed equivalence), then
+``make views-check`` and ``make handoff-reports``, and hand over the new
+views together.
