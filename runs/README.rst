@@ -20,6 +20,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 08  ``08_moved_pin_buffer.rst``         signoff       +0.05     0         +0.16     0           0          not kept
 09  ``09_whole_signoff_pass.rst``       signoff       +0.05     0         +0.16     0           0          4,722,706
 10  ``10_inverter_clock_tree.rst``      signoff       +0.05     0         +0.13     0           0          4,709,436
+11  ``11_handoff_views.rst``            views         as run 10 as run 10 as run 10 as run 10   as run 10  as run 10
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -41,4 +42,5 @@ shows the floorplan with its
 power grid (met4 vertical, met5 horizontal straps) from the power grid stage
 of run 02, and ``venc_layout.png`` the routed layout of run 10.
 ``signoff.csv`` holds the figures of run full7 (run 10), written by
-sign-off's ``--record``.
+sign-off's ``--record``. Run 11 writes the hand-off views of run 10's layout
+and checks them.
