@@ -54,7 +54,7 @@ if {$corner ne "slow"} {
 }
 
 # Write the abstract, with each layer's shapes as obstructions; the Makefile
-# keeps those of the routing layers
+# keeps those of the routing layers and cuts the pins out of them
 write_abstract_lef $flow_dir/venc_abstract.lef
 puts "views: wrote $flow_dir/venc_abstract.lef"
 

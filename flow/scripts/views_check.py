@@ -83,13 +83,24 @@ def read_liberty(path):
         pins[match.group(1)] = match.group(2)
     supplies = set(re.findall(r"\bpg_pin\s*\(\s*\"?([^\")]+)\"?\s*\)", text))
     insertion = {}
+    periods = {}
     for clock in ("clk", "hclk"):
         start = text.find('pin("%s")' % clock)
         end = text.find("\n    pin(", start + 1)
         body = text[start:end] if start >= 0 else ""
         kinds = set(re.findall(r"timing_type\s*:\s*(\w+_clock_tree_path)", body))
         insertion[clock] = kinds
-    return cell.group(1), pins, supplies, insertion
+        period = re.search(r"timing_type\s*:\s*minimum_period\s*;.*?values\(\"([-\d.]+)\"\)", body, re.S)
+        periods[clock] = float(period.group(1)) if period else None
+    return cell.group(1), pins, supplies, insertion, periods
+
+
+def read_periods(path):
+    text = open(path).read()
+    periods = {name: float(value) for name, value in re.findall(r"create_clock\s+-name\s+(\w+)\s+-period\s+([\d.]+)", text)}
+    if set(periods) != {"clk", "hclk"}:
+        sys.exit("views_check: no periods of clk and hclk in %s" % path)
+    return periods
 
 
 def check_structure(args):
@@ -121,9 +132,10 @@ def check_structure(args):
     for name in sorted(set(ports) - set(physical_ports)):
         fail("port %s is missing from the netlist with physical cells" % name)
 
+    periods = read_periods(args.sdc)
     for corner in CORNERS:
         path = "%s/venc_%s.lib" % (args.view_dir, corner)
-        cell, lib_pins, lib_supplies, insertion = read_liberty(path)
+        cell, lib_pins, lib_supplies, insertion, minimum_periods = read_liberty(path)
         print("views_check: Liberty %s, cell %s, %d pins" % (path, cell, len(lib_pins)))
         if cell != "venc":
             fail("%s describes cell %s, not venc" % (path, cell))
@@ -140,6 +152,14 @@ def check_structure(args):
         for clock, kinds in insertion.items():
             if kinds != {"min_clock_tree_path", "max_clock_tree_path"}:
                 fail("%s has no clock tree arcs on %s (found %s)" % (path, clock, sorted(kinds) or "none"))
+
+        # A parent's minimum-period check reads the view's own figure
+        for clock, period in periods.items():
+            if minimum_periods.get(clock) is None:
+                fail("%s states no minimum period for %s" % (path, clock))
+            elif minimum_periods[clock] > period:
+                fail("%s states a minimum period of %.3f ns for %s, above its %.3f ns period"
+                     % (path, minimum_periods[clock], clock, period))
 
     # Read the GDS top cell and its pin, drawing and label layers
     layout = db.Layout()
@@ -345,6 +365,7 @@ def main():
     structure.add_argument("--gds", required=True)
     structure.add_argument("--netlist", required=True)
     structure.add_argument("--physical-netlist", required=True)
+    structure.add_argument("--sdc", required=True, help="functional constraints, for the clock periods")
     slack = commands.add_parser("slack")
     slack.add_argument("--label", required=True)
     slack.add_argument("--block", required=True)

@@ -19,7 +19,8 @@ status=0
 # Compare pins, ports and shapes across the LEF, GDS, netlists and Liberty
 echo "views_check: structure of $view_dir"
 "$PYTHON_EXE" flow/scripts/views_check.py structure --view-dir "$view_dir" --lef "$view_dir/venc.lef" \
-    --gds "$view_dir/venc.gds" --netlist "$view_dir/venc.v" --physical-netlist "$view_dir/venc_physical.v" || status=1
+    --gds "$view_dir/venc.gds" --netlist "$view_dir/venc.v" --physical-netlist "$view_dir/venc_physical.v" \
+    --sdc constraints/venc_func.sdc || status=1
 
 # Time a parent of one instance from each view and compare its port slack
 # with the block's own timing of the final layout
