@@ -131,7 +131,8 @@ own timing of the final DEF and SPEF with ``constraints/venc_func.sdc``:
      - 25 ps
 
 The tolerance covers the interpolation of the views' tables over input slew
-and load. The clocks, ``rst_n``, the scan pins and the nine AHB inputs that
+and load. The check also compares each view's minimum period with the clock
+period, and fails on the slow view's ``clk`` (see What is open). The clocks, ``rst_n``, the scan pins and the nine AHB inputs that
 no cell reads are not compared.
 
 The SDCs
@@ -366,9 +367,10 @@ The block is not signed off. These items stand open on the layout of run 10:
      - undecided within its budget (14,999 points undecided)
      - ``make equiv``, run 10
    * - Minimum period in the timing views
-     - the slow view states 9.663 ns for ``clk`` against a 9.615 ns period;
-       the block's own timing gives 9.56 ns
-     - ``make views`` and ``make views-check``, run 10
+     - the slow view states 9.663 ns for ``clk`` against a 9.615 ns period,
+       so ``make views-check`` fails (listed as ``views_check``); the
+       block's own timing gives 9.56 ns
+     - ``make views-check``, run 10
    * - Timing views of the scan shift mode
      - not written; shift is timed in the block only, where setup has
        +16.8 ns and hold +0.125 ns

@@ -86,14 +86,24 @@ each::
     views_check: FAIL  LEF pin src_data[7] on met2 at (340.11, 2534.04, 340.39, 2535.04) has no GDS pin there
     views_check: FAIL  setup, aged slow corner: port wb_ready slack 0.354 ns in the parent, 0.546 ns in the block, -0.192 apart
 
-Not checked
------------
+Minimum period
+--------------
 
 The views state a minimum period for ``clk`` of 9.663 ns at the aged slow
 corner and 3.28 ns at the fast one, where ``report_clock_min_period`` on the
-block gives 9.56 and 3.09 ns, and 9.87 ns at the slow corner with the
-clock reconvergence pessimism left in. The cause was not found, and a parent's
-minimum-period check fails on the slow view by 0.05 ns. The typical view and
-the SDCs are not timed against the block, and no timing view of the scan
-shift mode was written. The GDS was not run through DRC or LVS after the
-views were added, since its pins are those of run full7's GDS.
+block gives 9.56 and 3.09 ns, and 9.87 ns at the slow corner with the clock
+reconvergence pessimism left in. The typical view's 4.689 ns agrees with the
+block's 4.69 ns. The cause was not found. A parent's minimum-period check
+fails on the slow view by 0.05 ns, so ``make views-check`` compares each
+view's minimum period with the clock's period and fails on it::
+
+    views_check: FAIL  build/views/venc_ss_100C_1v60.lib states a minimum period of 9.663 ns for clk, above its 9.615 ns period
+
+It stands in ``signoff/pending`` as ``views_check``.
+
+Not checked
+-----------
+
+The typical view and the SDCs are not timed against the block, and no timing
+view of the scan shift mode was written. The GDS was not run through DRC or
+LVS after the views were added, since its pins are those of run full7's GDS.
