@@ -6,7 +6,8 @@ include tools/equiv.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts route final gds views signoff early \
-	check-floorplan check-floorplan-fault clock-report area-report trunk-report picture pin-order power-sources tool-versions clean-flow
+	check-floorplan check-floorplan-fault clock-report area-report trunk-report picture pin-order power-sources tool-versions clean-flow \
+	views-check views-check-fault handoff-reports
 
 all: final gds views
 
@@ -72,16 +73,78 @@ $(FLOW_DIR)/venc.gds: $(FLOW_DIR)/9_final.odb flow/scripts/merge_gds.py
 	  -rd gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach s,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(s).gds)" \
 	  -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty per corner, netlists, SPEF and SDC
+# One session a corner for the timing views and one a mode for the SDCs. The
+# SDCs are written after the slow corner, whose wires they are resolved on,
+# and name the SRAMs' libraries by pattern, since that corner reads aged copies.
+VIEW_STEPS := slow typical fast sdc_func sdc_shift
 views: $(VIEW_DIR)/.done
-$(VIEW_DIR)/.done: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/venc.gds flow/views.tcl
-	mkdir -p $(VIEW_DIR)
-	for corner in slow typical fast; do \
-	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(call pnr_script,flow/views.tcl) > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
+$(VIEW_DIR)/.done: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/venc.gds $(FLOW_DIR)/scan_chains.tsv flow/views.tcl flow/scripts/lef_obstructions.py \
+		constraints/venc_func.sdc constraints/venc_shift.sdc constraints/venc_environment.sdc
+	test -n "$(PYTHON_EXE)"
+	mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs
+	for step in $(VIEW_STEPS); do \
+	  echo "views: $$step"; \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_STEP=$$step $(call pnr_script,flow/views.tcl) > $(FLOW_DIR)/logs/views_$$step.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/views_$$step.log; exit 1; }; \
 	done
+	$(PYTHON_EXE) flow/scripts/lef_obstructions.py $(FLOW_DIR)/venc_abstract.lef $(VIEW_DIR)/venc.lef
+	sed -i 's|get_lib_cells {[^/}]*/|get_lib_cells {*/|' $(VIEW_DIR)/venc_func.sdc $(VIEW_DIR)/venc_shift.sdc
 	cp $(FLOW_DIR)/venc.gds $(VIEW_DIR)/venc.gds
-	cp constraints/venc_func.sdc constraints/venc_shift.sdc constraints/venc_environment.sdc $(VIEW_DIR)/
+	cp $(FLOW_DIR)/scan_chains.tsv $(VIEW_DIR)/venc_scan_chains.tsv
 	touch $@
+
+# The block's own port slack and clock insertion on the final layout, which the
+# view check compares a parent's with
+VIEW_CHECK_DIR := build/views_check
+CORNER_NAME_slow := ss_100C_1v60
+CORNER_NAME_typical := tt_025C_1v80
+CORNER_NAME_fast := ff_n40C_1v95
+$(VIEW_CHECK_DIR)/block_%.tsv: $(VIEW_DIR)/.done flow/scripts/block_port_slack.tcl $(STAGE_COMMON)
+	mkdir -p $(VIEW_CHECK_DIR)
+	SLACK_CORNER=$* SLACK_DEF=$(FLOW_DIR)/9_final.def SLACK_SPEF=$(VIEW_DIR)/venc_$(CORNER_NAME_$*).spef SLACK_OUT=$@.part \
+	  openroad -no_init -exit -threads $(THREADS) flow/scripts/block_port_slack.tcl > $(VIEW_CHECK_DIR)/block_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_CHECK_DIR)/block_$*.log; exit 1; }
+	grep '^block_port_slack' $(VIEW_CHECK_DIR)/block_$*.log
+	mv $@.part $@
+
+# Check the views against each other and a parent's timing against the block's
+VIEW_CHECK_INPUTS := $(VIEW_DIR)/.done $(foreach corner,slow typical fast,$(VIEW_CHECK_DIR)/block_$(corner).tsv) \
+	flow/scripts/views_check.sh flow/scripts/views_check.py flow/scripts/parent_port_slack.tcl constraints/venc_parent.sdc
+views-check: $(VIEW_CHECK_INPUTS)
+	grep -H '^insertion' $(VIEW_CHECK_DIR)/block_slow.tsv $(VIEW_CHECK_DIR)/block_typical.tsv $(VIEW_CHECK_DIR)/block_fast.tsv
+	flow/scripts/views_check.sh $(VIEW_DIR) $(VIEW_CHECK_DIR) $(VIEW_CHECK_DIR)
+
+# The same check on a damaged copy of the views, which must fail on each
+# damage: one LEF pin moved by 1 um, one port dropped from the typical
+# Liberty and the setup arcs of one input made 0.2 ns longer in the slow one
+VIEW_FAULT_DIR := build/views_fault
+views-check-fault: $(VIEW_CHECK_INPUTS) flow/scripts/views_fault.py
+	rm -rf $(VIEW_FAULT_DIR)
+	mkdir -p $(VIEW_FAULT_DIR)/views
+	for file in venc.gds venc.v venc_physical.v venc_ff_n40C_1v95.lib; do \
+	  ln -s $(abspath $(VIEW_DIR))/$$file $(VIEW_FAULT_DIR)/views/$$file; \
+	done
+	python3 flow/scripts/views_fault.py $(VIEW_DIR) $(VIEW_FAULT_DIR)/views
+	! flow/scripts/views_check.sh $(VIEW_FAULT_DIR)/views $(VIEW_FAULT_DIR)/check $(VIEW_CHECK_DIR) > $(VIEW_FAULT_DIR)/check.log 2>&1
+	grep 'FAIL' $(VIEW_FAULT_DIR)/check.log
+	grep -q 'LEF pin src_data\[7\] on met2 .* has no GDS pin there' $(VIEW_FAULT_DIR)/check.log
+	grep -q 'port bs_ready of the netlist is not a pin of .*venc_tt_025C_1v80.lib' $(VIEW_FAULT_DIR)/check.log
+	grep -q 'setup, aged slow corner: port wb_ready slack' $(VIEW_FAULT_DIR)/check.log
+	@echo "views-check-fault: the check failed on each damage, as it must"
+
+# Edge pin table and trunk report of the final layout, committed under
+# doc/handoff; RUN names the run whose layout they are taken from
+handoff-reports: $(FLOW_DIR)/9_final.odb flow/scripts/pin_table.py flow/scripts/trunk_report.py
+	test -n "$(RUN)" || { echo "handoff-reports: name the layout's run, as in RUN='run 10, LANES 9'"; exit 1; }
+	mkdir -p doc/handoff
+	python3 flow/scripts/pin_table.py --def $(FLOW_DIR)/9_final.def --run "$(RUN)" > doc/handoff/edge_pins.rst
+	{ echo "Trunk report of the final layout of $(RUN)"; \
+	  echo "Generated by make handoff-reports (flow/scripts/trunk_report.py) from the final DEF. Do not edit."; \
+	  echo; \
+	  python3 flow/scripts/trunk_report.py --def $(FLOW_DIR)/9_final.def --trunk $(FLOW_DIR)/clock_trunk.tcl; \
+	  echo "trunk_report: exit status $$?"; } > doc/handoff/trunk_report.txt
+	tail -2 doc/handoff/trunk_report.txt
 
 # Project checks of the floorplan, scan, clock insertion and trunks, on the
 # databases that the stages left; they rebuild nothing. The clock report runs
