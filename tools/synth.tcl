@@ -24,6 +24,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Name every cell by the unit that it serves
+# The logic is still optimised across the unit borders, so the netlist is the
+# flat one cell for cell, but made-up cell names begin with their unit's path.
+set_keep_hierarchy -all -across
+
 # Read the design and the functional constraints with the test pins free
 read_rtl -top venc {*}$sources
 read_sdc -read_dir /opt/signoff constraints/venc_func.sdc
@@ -32,4 +37,4 @@ read_sdc -read_dir /opt/signoff constraints/venc_func.sdc
 synthesize -stages [file rootname $netlist].stages
 report_results
 report_cell_usage
-write_netlist $netlist
+write_netlist -flat -paths $netlist
