@@ -6,7 +6,7 @@ include tools/equiv.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts route final gds views signoff early \
-	check-floorplan check-floorplan-fault clock-report area-report trunk-report picture pin-order power-sources tool-versions clean-flow
+	check-floorplan check-floorplan-fault clock-report area-report trunk-report picture pictures unit-cells pin-order power-sources tool-versions clean-flow
 
 all: final gds views
 
@@ -121,6 +121,24 @@ signoff: final gds views
 picture: $(FLOW_DIR)/9_final.odb flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/9_final.def PICTURE_PNG=runs/venc_layout.png \
 	  PICTURE_WIDTH=800 openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+
+# Pictures of the final layout for runs/: cells coloured by unit without the
+# grid, the clock trunk, and the congestion map of the last global route
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach s,$(SRAMS),$(LIB_DIR)/runtime/$(s).lef)
+pictures: $(FLOW_DIR)/9_final.odb flow/scripts/layout_picture.py
+	klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(FLOW_DIR)/9_final.def -rd lefs="$(LAYOUT_LEFS)" \
+	  -rd mode=units -rd out=runs/venc_units.png
+	klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(FLOW_DIR)/9_final.def -rd lefs="$(LAYOUT_LEFS)" \
+	  -rd mode=trunk -rd trunk=$(FLOW_DIR)/clock_trunk.tcl -rd out=runs/venc_trunk.png
+
+# Cells of each unit at three and nine lanes, from the synthesized netlist
+unit-cells: $(RTL) tools/unit_cells.tcl flow/scripts/unit_cells.py $(LIB_DIR)/.done
+	mkdir -p $(SYNTH_DIR)
+	for lanes in 3 9; do \
+	  $(call unit_cells_run,$(SYNTH_DIR)/units_$$lanes.v,$$lanes,$(RTL)) > $(SYNTH_DIR)/units_$$lanes.log 2>&1 || exit 1; \
+	  echo "unit_cells: LANES $$lanes"; \
+	  python3 flow/scripts/unit_cells.py $(SYNTH_DIR)/units_$$lanes.v || exit 1; \
+	done
 
 # Supply feed points for sign-off from the grid's strap ends; written into
 # signoff/venc.toml, which is committed
