@@ -94,7 +94,12 @@ module venc_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
+  // Define LANES to build the block at another lane count than its default
+`ifdef LANES
+  venc #(.LANES(`LANES)) dut (
+`else
   venc dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .src_valid(src_valid),
@@ -879,6 +884,7 @@ module venc_tb;
     int gap;
     bit all_coded;
     bit all_skipped;
+    int coded_limit;
 
     // The capture front end writes through the block while it encodes, so the through-bus carries traffic
     thru_random = 1;
@@ -907,6 +913,14 @@ module venc_tb;
       fail("the workload has no run of ten coded or of ten skipped MBs");
     $display("FIGURE coded_mb_cycles %0d", coded_worst);
     $display("FIGURE skipped_mb_cycles %0d", skipped_worst);
+
+    // Hold the figures to the throughput of the lane count built
+    // Three lanes are allowed 460 cycles for a coded MB, every other count 400.
+    coded_limit = (dut.LANES == 3) ? 460 : 400;
+    if (coded_worst > coded_limit)
+      fail($sformatf("a coded MB takes %0d cycles at %0d lanes, over %0d", coded_worst, dut.LANES, coded_limit));
+    if (skipped_worst > 64)
+      fail($sformatf("a skipped MB takes %0d cycles, over 64", skipped_worst));
   endtask
 
   task automatic run_stalls();
@@ -1012,6 +1026,7 @@ module venc_tb;
 
   `include "venc_tb_host_runs.svh"
   `include "venc_tb_reset_runs.svh"
+  `include "venc_tb_stop_runs.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1034,6 +1049,7 @@ module venc_tb;
       "refresh": begin
         run_case("refresh");
         encode_stop_in_frame("refresh", 3);
+        run_stop_edges();
       end
       "minframe": run_minframe();
       "rowqp": run_case("rowqp");
