@@ -131,10 +131,10 @@ pictures: $(FLOW_DIR)/9_final.odb flow/scripts/layout_picture.py
 	klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(FLOW_DIR)/9_final.def -rd lefs="$(LAYOUT_LEFS)" \
 	  -rd mode=trunk -rd trunk=$(FLOW_DIR)/clock_trunk.tcl -rd out=runs/venc_trunk.png
 
-# Cells of each unit at three and nine lanes, from the synthesized netlist
+# Cells of each unit at three, eight and nine lanes, from the synthesized netlist
 unit-cells: $(RTL) tools/unit_cells.tcl flow/scripts/unit_cells.py $(LIB_DIR)/.done
 	mkdir -p $(SYNTH_DIR)
-	for lanes in 3 9; do \
+	for lanes in 3 8 9; do \
 	  $(call unit_cells_run,$(SYNTH_DIR)/units_$$lanes.v,$$lanes,$(RTL)) > $(SYNTH_DIR)/units_$$lanes.log 2>&1 || exit 1; \
 	  echo "unit_cells: LANES $$lanes"; \
 	  python3 flow/scripts/unit_cells.py $(SYNTH_DIR)/units_$$lanes.v || exit 1; \

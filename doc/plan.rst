@@ -20,56 +20,117 @@ Four stages are decoupled by SRAMs, so that each one works on a different MB.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 52 18
+   :widths: 10 16 38 9 9 9 9
 
    * - Instance
      - Module
      - Function
-     - Planned cells
+     - Planned
+     - LANES 3
+     - LANES 8
+     - LANES 9
    * - u_input
      - venc_input
      - stream intake, source buffer, SAD and skip decision, refresh column, reference edges
      - 5,000
+     - 2,010
+     - 2,020
+     - 2,052
    * - u_intra
      - venc_intra
      - intra predictors, LANES SATD lanes (venc_satd_lane), mode costs and decision, neighbour pixels
      - 38,000
+     - 34,331
+     - 47,887
+     - 50,360
    * - u_recon
      - venc_recon
      - 4x4 integer transform, quantization, inverse quantization and transform, DC transforms, reconstruction
      - 15,000
+     - 51,022
+     - 51,413
+     - 50,779
    * - u_cavlc
      - venc_cavlc
      - MB headers, CAVLC of coefficients, bit packing
      - 10,000
+     - 9,463
+     - 9,564
+     - 9,360
    * - u_rate
      - venc_rate
      - QP per MB row, NAL and slice framing, emulation prevention, bitstream buffer and output
      - 6,000
+     - 4,155
+     - 4,153
+     - 4,159
    * - u_wb
      - venc_writeback
      - writeback stream
      - 1,500
+     - 667
+     - 661
+     - 664
    * - u_ctrl
      - venc_ctrl
      - frame and MB sequencing, stalls, neighbour SRAM arbiter
      - 3,000
+     - 1,153
+     - 1,142
+     - 1,178
    * - u_host
      - venc_host
      - AHB-Lite slave, registers, interrupt, clock-domain crossings
      - 4,500
+     - 993
+     - 971
+     - 1,016
    * - u_thru
      - venc_thru
      - through-bus pipeline stage
      - 400
+     - 178
+     - 178
+     - 178
+   * - u_*_ram
+     - venc_sram_512x32, venc_sram_256x32
+     - SRAM wrappers, read registers and collision checks, without the macros
+     - 
+     - 1,646
+     - 1,603
+     - 1,604
+   * - (top)
+     - venc
+     - port buffers and glue between the units
+     - 
+     - 817
+     - 697
+     - 773
+   * - total
+     -
+     - standard cells
+     - 85,000
+     - 106,435
+     - 120,289
+     - 122,123
 
-One SATD lane is about 3,600 cells, so the parameter ``LANES`` (legal 3 to 9,
-planned 9) moves the block between about 63,000 and 85,000 cells. The first
-full pass measured 123,389 cells after the scan swap at nine lanes, so
-``LANES`` is 3 by default, the setting nearest the planned size (V1 of
-:doc:`design_review`). With fewer than nine lanes the nine 4x4 modes are
-scored in ceil(9/LANES) passes. The lane count changes no bit of the bitstream
-or the writeback stream, only the schedule.
+The last three columns are the synthesized cells of each unit, before the
+scan swap and layout (``make unit-cells`` on the RTL of commit fad19fb, which
+synthesizes with the logic optimised across the unit borders and then counts
+the cells under each instance). The plan missed u_recon by more
+than three times: at eight lanes its quantizer (u_quant) takes 18,126 cells,
+the inverse transform 7,878, the coefficient writer 5,115 and the
+dequantizer 4,910. u_host and u_rate come out below plan.
+
+One SATD lane is about 3,000 cells (u_intra at 9 lanes against 3), so the
+parameter ``LANES`` (legal 3 to 9, planned 9) moves the block between 106,435
+and 122,123 cells. Even three lanes leave the block 25% over the planned
+85,000, and three lanes miss their 460 cycles per coded MB (see MB schedule),
+so ``LANES`` is 8 by default: the count nearest the planned size that meets
+its own limit of 400 cycles (398 in bench run workload), as review finding V1
+of :doc:`design_review` states. With fewer than nine lanes the nine 4x4 modes
+are scored in ceil(9/LANES) passes. The lane count changes no bit of the
+bitstream or the writeback stream, only the schedule.
 
 Stage 1 (u_input) takes both streams at one 64-bit beat a cycle and sums the
 SAD over all 384 bytes as the beats arrive. A 32-bit macro takes one word a
@@ -83,8 +144,9 @@ the slot's spare words in the cycles after the 48 beats, so a skipped MB costs
 
 Stage 2 (u_intra and u_recon) codes one MB in sixteen slots of the 4x4 loop
 and a short tail. It was planned at 460 cycles with three lanes and 332 with
-nine. As built it takes at most 512 cycles with three lanes, which misses the
-460 of the specification, and 370 with nine (see MB schedule). Stage 3
+nine. As built it takes at most 398 cycles with eight lanes, 512 with three,
+which misses the 460 of the specification, and 370 with nine (see MB
+schedule). Stage 3
 (u_cavlc and u_rate) codes the MB's headers and coefficients while stage 2
 works on the next MB. Stage 4 drains the writeback SRAM on the
 writeback stream and the bitstream buffer on the byte stream.
@@ -260,6 +322,36 @@ A coded MB may take at most 400 cycles, which gives 1080p30 with nothing
 skipped (8,160 MBs at 30 frames is 244,800 MBs a second, and 104 MHz allows
 424.8 cycles per MB). Three lanes are accepted at 460 cycles. A skipped MB
 takes 64 cycles.
+
+With three lanes out of reach, the block is built with the smallest lane
+count that meets 400 cycles. The workload run on the RTL of commits ee35db5
+and fad19fb, which differ only in the default lane count, gives these
+figures, and it fails when a figure is over the limit of its lane count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Coded MB
+     - Limit
+   * - 3
+     - 512
+     - 460
+   * - 4
+     - 462
+     - 400
+   * - 5 to 7
+     - 436
+     - 400
+   * - 8 (default)
+     - 398
+     - 400
+   * - 9
+     - 370
+     - 400
+
+Eight lanes leave 2 cycles of the limit in the workload run, whose MBs have
+every level nonzero at qp_min.
 
 Stage 3 reads one coefficient word, two levels, a cycle and codes both, with
 each block's coeff_token and the header elements packed beside the levels. An
