@@ -6,7 +6,7 @@ include tools/equiv.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts route final gds views signoff early \
-	check-floorplan check-floorplan-fault clock-report area-report trunk-report picture pin-order power-sources tool-versions clean-flow
+	check-floorplan check-floorplan-fault signoff-equiv clock-report area-report trunk-report picture pin-order power-sources tool-versions clean-flow
 
 all: final gds views
 
@@ -116,6 +116,11 @@ signoff: final gds views
 	$(MAKE) trunk-report || status=1; \
 	$(MAKE) equiv || status=1; \
 	exit $$status
+
+# Sign-off's equiv check alone, the routed netlist against the synthesized
+# one, which is the second link of the equivalence chain after make equiv
+signoff-equiv:
+	signoff run signoff/venc.toml --only equiv -j $(THREADS) --out build/signoff/equiv
 
 # Layout picture for the README and runs/
 picture: $(FLOW_DIR)/9_final.odb flow/scripts/picture.tcl

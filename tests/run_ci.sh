@@ -51,8 +51,12 @@ step "floorplan check" - make check-floorplan
 # Router violations and slack of the routed design against signoff/pending
 step "routed results" - make check-routed
 
-# Routed netlist against the RTL
+# Equivalence chain: the synthesized netlist against the RTL, then sign-off's
+# equiv check of the routed netlist against the synthesized one, each within
+# its wall budget
 step "equivalence" routed_equivalence make equiv
+step "signoff equiv" - timeout 1800 signoff run signoff/venc.toml --only equiv -j "$threads" \
+  --out build/signoff/ci_equiv
 
 echo "${passed} passed, ${failed} failed"
 [[ $failed -eq 0 ]]
