@@ -168,3 +168,18 @@ runs are named by their ``+test`` argument.
        the same address. Every SRAM wrapper asserts in simulation that the two
        never meet.
      - The wrapper assertion in every bench run, and the arbiter's unit test.
+   * - V3
+     - The routed netlist was proved against the RTL directly. With scan
+       flops, 486 clock gate copies and the RTL's x values, the proof ended
+       undecided with 14,999 points open, and a check with registers paired
+       by name reported 1,995 differing points that were never classified,
+       so a real difference could hide among them.
+     - high
+     - The proof is split at the synthesized netlist: make equiv proves it
+       against the RTL from reset, and sign-off's equiv check proves the
+       routed netlist against it register by register. The differing points
+       were classified as the RTL's x values taken as free, wrong pairs,
+       states not known to be reachable and registers without partner, none
+       of them a real difference.
+     - make equiv and sign-off's equiv check in the test command, make
+       equiv-fault, and run 11.

@@ -1,0 +1,218 @@
+Equivalence of the routed netlist through synthesis
+===================================================
+
+The routed netlist of run 10's layout (run full7, commit b9c2482, LANES 9,
+with the RTL unchanged at commit 688a17f) had never been proved equal to the
+RTL. Checked directly, the proof ended undecided, and a check with registers
+paired by name reported differing points that were never classified. This run
+classifies them and replaces the direct proof with a chain of two proofs that
+both pass.
+
+Direct check of the routed netlist
+----------------------------------
+
+``make equiv`` used to check ``9_final.v`` against the RTL, from reset with
+free registers and a 20-minute budget. It never decided:
+
+=============================== ========================================
+Layout                          Result of the test command's run
+=============================== ========================================
+run full2                       15,006 points undecided, first
+                                u_src_ram.u_macro.din0
+run full3                       10,653 points undecided, 468 registers
+                                without partner
+run full7 (this layout)         14,999 points undecided, first
+                                u_src_ram.u_macro.din0[9], 486 clock
+                                gate copies made by the tree stage
+=============================== ========================================
+
+A 40-minute budget with clock gates read as enables and their copies
+allowed ended the same on run full3's layout. That check is kept as ``make
+equiv-routed`` for diagnosis and is no longer part of CI or ``make signoff``.
+Run again on this layout with 4 threads and a 1,200 s budget, it ended the
+same way after 15 minutes::
+
+    equiv: 896.08 s wall, 3442852 KiB peak memory
+    diagnosis: 882 registers have no partner
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 892 s; no-proof no relation between the registers was found
+    equiv: 0 points differ in unproven states, 26074 undecided
+
+Register pairing
+----------------
+
+``make equiv-paired`` checks the same netlist with registers paired by name,
+which the checker accepts only with the RTL's x values taken as free. On run
+full3's layout it gave 1,995 differing points. On this layout, with 4
+threads, each run ended in under 90 s::
+
+    diagnosis: points that differ, with registers paired by name or behaviour (3280): u_above_y_ram.u_macro.din0[28], u_above_y_ram.u_macro.din0[2], u_above_c_ram.u_macro.din0[28], u_above_c_ram.u_macro.din0[2] and 3276 more
+    diagnosis: registers without partner (merged): candidate u_intra.pf_y_valid[0]$_DFF_PP0_, candidate u_recon.stage_valid[8]$_DFF_PP0_
+    diagnosis: 1384 points rest on registers without partner and were not compared in full
+    diagnosis: 894 registers have no partner
+    Verdict: INCONCLUSIVE (exit 2): unmatched-registers
+
+The count is not stable: a second run of the same job reported 3,448
+differing points, and a run with clock gate copies allowed and gates read as
+enables reported 386 with 1,104 registers without partner. The 1,995 of run
+full3 is the same kind of count. The checker writes 16 counterexamples a run.
+Raising ``max_reported_differences`` to 500 or 5,000 dropped the diagnosis
+from the report, so only those 16 per run were read (48 in all). They fall
+into four classes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Class
+     - Counterexample read
+     - Cause
+   * - x values of the RTL taken as free
+     - u_intra.g_lane[0].i4_row[0] to [15], RTL 1 and netlist 0 or the
+       reverse, with u_intra.sc at 0
+     - ``i4_row`` loads ``pred_all[...][4 * ((sc - 1) % 4) +: 4]``, a
+       part-select at -4 when sc is 0, which is x in the RTL. Pairing makes
+       the netlist match every value of that x, which no netlist can. The
+       reference writer lists seven such reads (``venc_intra.sv`` lines 132,
+       323 and 760, ``venc_recon_coef_writer.sv`` line 96,
+       ``venc_writeback.sv`` lines 273, 281 and 282).
+   * - Registers paired by behaviour with unrelated ones
+     - bits 48, 50 and 55 of u_input.g_edge[0].g_column.word compared with
+       u_cavlc.i4_rem[37], [39] and [43]
+     - The reference keeps each RTL vector as one word register with a
+       generated cell name (here ``_16136_``), and bits that name pairing
+       misses are paired by behaviour, here with a CAVLC register of another
+       unit.
+   * - Points that rest on paired registers only
+     - u_nbr_ram.u_macro.addr0[7:6], csb0, web0, addr1[7:6], csb1, and
+       din0[2], din0[28], csb0, web0 of u_above_y_ram and u_above_c_ram,
+       for example addr0[7] with u_intra.modes_write_pending at 0 and
+       u_cavlc.u_context.write_left at 1
+     - A paired check starts from any state in which the pairs agree, and the
+       report calls these "points that differ in unproven states". The
+       states or the pairs may be wrong, and the report does not say which.
+       The counterexample of din0[28] reads bit 98 of u_intra.work_top where
+       the RTL selects bit 124, which points to a wrong pair inside that
+       128-bit word.
+   * - Registers without partner
+     - 235 clock gates, nearly all of them copies made by the tree stage
+       (``u_cell_copy_N``), the lockup latch scan_lockup_0,
+       u_recon.luma_dc_pending, two registers equal to others, and 17
+       reference bits that the netlist has no register for, most of them
+       bit 0 of u_rate's flag fields (held_flags, op_flags, the FIFO's
+       flags). The report lists 256 of the 894.
+     - Clock gate copies and the lockup latch exist in the netlist only, and
+       the synthesized netlist already lacks held_flags[0] and op_flags[0].
+       1,384 points rest on these registers and were not compared.
+
+The same paired job on the synthesized netlist stopped after 15 s on 395
+registers without partner, bits that synthesis did not keep (such as
+held_flags[0]), and reported no differing point. Its diagnosis looked only at
+the points near the first open one, so this does not show that the RTL's x
+values play no part there.
+
+None of the classes is a real difference. The two proofs below show the
+routed netlist equal to the RTL in every state reachable from reset, under
+the assumptions that they state, so each of these counterexamples rests on
+an x of the RTL, a wrong pair, a register without partner or a state that
+reset never leads to.
+
+The chain
+---------
+
+The proof is split at the synthesized netlist, which still has the RTL's
+register names and no clock tree or scan:
+
+=================================== ======================================== =========================================
+Link                                Command                                  Claim
+=================================== ======================================== =========================================
+Synthesized netlist against the RTL ``make equiv``                           from reset with free registers, x of the
+                                                                             RTL as don't-care, scan_en at 0
+Routed against synthesized netlist  ``make signoff-equiv`` (sign-off's       register by register, with each
+                                    equiv check)                             register's clock, edge, reset and set,
+                                                                             scan_en at 0
+=================================== ======================================== =========================================
+
+Both links hold scan_en alone at 0, so scan_mode is free in both. The first
+run of the first link also held scan_mode at 0 and passed in 122 s. The test
+command runs both links one after the other.
+
+Results
+-------
+
+Both links were run with 4 threads on the netlists described above
+(synthesized netlist sha256 25b7dbf50fce, routed DEF c0a155263827):
+
+``make equiv``::
+
+    equiv: 119.45 s wall, 970176 KiB peak memory
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset, no tick of any clock counted: rst_n=0, hresetn=0, all at once; the golden powers up in whatever state serves; golden_x: dont_care (an x in the golden may be any value); control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 11
+    equiv: PASS
+
+It compared 1,299 points (319 outputs, 647 SRAM input pins and 333
+sequential inputs), with 23,204 stores in the reference and 22,809 in the
+netlist.
+
+``make signoff-equiv``, 93 s in all::
+
+    PASS  equiv        6 of 6 items passed, 88 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+
+Its items prove 319 of 319 outputs, 22,698 of 22,698 registers' next
+states, clocks and edges, resets and sets, and 647 of 647 SRAM inputs equal
+to the synthesized netlist.
+
+============================== ============================= ===========================
+Check                          Before                        After
+============================== ============================= ===========================
+``make equiv``                 routed netlist, undecided in  synthesized netlist,
+                               1,200 s (14,999 points)       equivalent in 119 s, 1.0 GB
+Routed against synthesized     whole sign-off runs only      CI step, passes in 93 s,
+                                                             1.4 GB
+``make equiv-fault``           passed on any nonzero exit    needs exit 1 (not
+                                                             equivalent)
+============================== ============================= ===========================
+
+The wall budgets are 900 s for the first link (the checker is stopped 300 s
+later should it overrun) and 1,800 s for the sign-off step in the test
+command, so the chain adds at most about 50 minutes to CI, and about 4
+minutes as measured.
+
+Fault runs
+----------
+
+``make equiv-fault`` checks a copy of the synthesized netlist in which one
+flop is changed. The first fault tried, the 1,001st NAND2 made a NOR2, ended
+undecided, which fails the check but shows no difference::
+
+    equiv: 739.85 s wall, 2031096 KiB peak memory
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 739 s; no-proof no relation between the registers was found
+
+The target now flips the reset value of the bs_valid flop (dfrtp to dfstp)
+and requires exit 1, which it got in 118 s::
+
+    fault: build/equiv/fault/venc.v: \u_rate.u_fifo.bs_valid$_DFFE_PP0P_ sets bs_valid at reset instead of clearing it
+    Verdict: NOT-EQUIVALENT (exit 1)
+    equiv: verdict NOT-EQUIVALENT, exit 1: the designs differ at bs_valid in frame 9; suspect cell u_rate.u_fifo.bs_valid$_DFFE_PP0P_ (sky130_fd_sc_hd__dfstp_1)
+    equiv-fault: checker exit 1 on the changed netlist
+
+The second link is sign-off's own check, so the project runs no fault
+against it.
+
+What the chain leaves out
+-------------------------
+
+* Scan shift (scan_en at 1) is not compared. The scan shift simulation
+  covers it.
+* Glitches on clocks and resets are not looked for in the first link
+  (``control_rule: off``, needed with two clocks).
+* The x values of the RTL may take any value. Seven reads of the RTL can
+  pass the end of their array (listed above), where simulation gives x and
+  the netlist some value. Whether any of them reaches an output in use was
+  not checked. The fix proposed for the RTL is to clamp or widen each index
+  to its array, with a bench assertion on each index wherever its result is
+  used.
+* The chain holds only while the layout starts from the synthesized netlist
+  in ``build/synth``. A newer synthesis makes the second link fail.
+* These runs are on the LANES 9 netlists. The LANES 3 netlists have not been
+  checked.
