@@ -20,7 +20,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 08  ``08_moved_pin_buffer.rst``         signoff       +0.05     0         +0.16     0           0          not kept
 09  ``09_whole_signoff_pass.rst``       signoff       +0.05     0         +0.16     0           0          4,722,706
 10  ``10_inverter_clock_tree.rst``      signoff       +0.05     0         +0.13     0           0          4,709,436
-11  ``11_equivalence.rst``             equivalence   as run 10 as run 10 as run 10 as run 10   as run 10  as run 10
+11  ``11_equivalence.rst``              equivalence   as run 10 as run 10 as run 10 as run 10   as run 10  as run 10
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
