@@ -31,7 +31,7 @@ equiv: $(NETLIST) $(EQUIV_INPUTS)
 # The same check on a copy of the synthesized netlist whose bs_valid flop
 # sets at reset, which must end not equivalent (exit 1), not undecided.
 # A NAND2 turned into a NOR2 deep in the logic ended undecided after 740 s
-# (run 11), so the fault sits where the first cycle after reset shows it.
+# (run 12), so the fault sits where the first cycle after reset shows it.
 EQUIV_FAULT_DIR ?= build/equiv/fault
 EQUIV_FAULT ?= --reset-of bs_valid
 equiv-fault: $(NETLIST) $(EQUIV_INPUTS) tools/equiv/fault.py
