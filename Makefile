@@ -193,11 +193,13 @@ picture: $(FLOW_DIR)/9_final.odb flow/scripts/picture.tcl
 # Pictures of the final layout for runs/: cells coloured by unit without the
 # grid, the clock trunk, and the congestion map of the last global route
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach s,$(SRAMS),$(LIB_DIR)/runtime/$(s).lef)
-pictures: $(FLOW_DIR)/9_final.odb flow/scripts/layout_picture.py
+pictures: $(FLOW_DIR)/9_final.odb flow/scripts/layout_picture.py flow/scripts/congestion_map.py
 	klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(FLOW_DIR)/9_final.def -rd lefs="$(LAYOUT_LEFS)" \
 	  -rd mode=units -rd out=runs/venc_units.png
 	klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(FLOW_DIR)/9_final.def -rd lefs="$(LAYOUT_LEFS)" \
 	  -rd mode=trunk -rd trunk=$(FLOW_DIR)/clock_trunk.tcl -rd out=runs/venc_trunk.png
+	klayout -zz -r flow/scripts/congestion_map.py -rd guides=$(FLOW_DIR)/reports/global_route.guide \
+	  -rd def_file=$(FLOW_DIR)/6_cts.def -rd lefs="$(LAYOUT_LEFS)" -rd out=runs/venc_congestion.png
 
 # Cells of each unit at three, eight and nine lanes, from the synthesized netlist
 unit-cells: $(RTL) tools/unit_cells.tcl flow/scripts/unit_cells.py $(LIB_DIR)/.done
