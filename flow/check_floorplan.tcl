@@ -51,8 +51,8 @@ check [expr {$utilization >= 54.5 && $utilization <= 58.0}] [format "utilization
 # SRAMs: orientation by the owners of their ports, 44 um from the west and east
 # core edges, flush with the north and south edges or 14 um from them
 set orientations {
-    u_src_ram MX u_ref_ram MX u_wb_ram R0 u_above_y_ram R0 u_coef_ram MX
-    u_above_c_ram MX u_nbr_ram MX u_bs_ram0 MX u_bs_ram1 MX u_bs_ram2 MX u_bs_ram3 MX
+    u_src_ram MX u_ref_ram MX u_wb_ram R0 u_above_y_ram MX u_coef_ram MX
+    u_above_c_ram R0 u_nbr_ram MX u_bs_ram0 MX u_bs_ram1 MX u_bs_ram2 MX u_bs_ram3 MX
 }
 check [expr {[llength $macros] == 11}] "[llength $macros] SRAMs, target 11"
 foreach {wrapper orient} $orientations {

@@ -111,16 +111,17 @@ set bs_x [expr {round(($core_width - $bs_row_width) / 2 / $site_width) * $site_w
 # source and reference (MX) write from the north stream registers and are read
 # by the lanes below, writeback (R0) is written from the core and read to the
 # north pins, coefficients (MX) are written from above and read by the entropy
-# coder below the corridor, the line-above and neighbour SRAMs face port 0 to
-# the open floor beside the corridor, and the bitstream row (MX) is written
-# from the rate unit above and read to the south pins.
+# coder below the corridor, the line-above SRAMs (above_y MX, above_c R0) turn
+# their read port to the lanes beside the corridor and their write port to the
+# channel, the neighbour SRAM faces port 0 to the open floor, and the bitstream
+# row (MX) is written from the rate unit above and read to the south pins.
 set ram_places {
     u_src_ram      side                         a MX
     u_ref_ram      {side + ram_pitch}           a MX
     u_wb_ram       east_x                       a R0
-    u_above_y_ram  side                         b R0
+    u_above_y_ram  side                         b MX
     u_coef_ram     east_x                       b MX
-    u_above_c_ram  side                         c MX
+    u_above_c_ram  side                         c R0
     u_nbr_ram      {core_width - side - nbr_width} c MX
     u_bs_ram0      bs_x                         d MX
     u_bs_ram1      {bs_x + ram_pitch}           d MX
@@ -177,6 +178,22 @@ foreach first $macros {
     }
 }
 
+# Keep a routing lane free of cells along the west edges of the east column
+# u_wb_ram stands over u_coef_ram against the east core edge, so every net
+# between the north band's east half and the core passes the column on its
+# west side, where the macros' port 0 control and address pins also take the
+# vertical tracks. With cells placed up to the macros' keep-outs the router
+# took detours of up to 1.6 mm there.
+set lane 40.0
+set column [lmap name {u_wb_ram u_coef_ram} { [$block findInst $name.u_macro] getBBox }]
+set lane_x2 [tcl::mathfunc::min {*}[lmap box $column { $box xMin }]]
+set lane_x1 [expr {$lane_x2 - round(($lane + $keepout) * $dbu)}]
+set lane_y1 [tcl::mathfunc::min {*}[lmap box $column { $box yMin }]]
+set lane_y2 [tcl::mathfunc::max {*}[lmap box $column { $box yMax }]]
+set lane_blockage [odb::dbBlockage_create $block $lane_x1 $lane_y1 $lane_x2 $lane_y2]
+puts [format "floorplan: routing lane %.0f um wide west of the east column, y %.1f to %.1f" \
+    $lane [expr {$lane_y1 / double($dbu)}] [expr {$lane_y2 / double($dbu)}]]
+
 # Fence the through-bus stage registers at the die's centre
 # The stage has one register a bit, so a box at half density holds it.
 set thru_insts [lsearch -all -inline -glob [lmap i [$block getInsts] {$i getName}] u_thru.*]
@@ -220,6 +237,20 @@ foreach {pin tracks} $east_pins {
 
 # Cut the rows around the SRAMs and place the taps
 tapcell -distance 14 -tapcell_master $tap_master -halo_width_x $keepout -halo_width_y $keepout
+
+# Take the taps out of the routing lane, which holds no cells to tap
+set lane_box [$lane_blockage getBBox]
+set lane_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > [$lane_box xMin] && [$box xMin] < [$lane_box xMax] &&
+            [$box yMax] > [$lane_box yMin] && [$box yMin] < [$lane_box yMax]} {
+        odb::dbInst_destroy $inst
+        incr lane_taps
+    }
+}
+puts "floorplan: $lane_taps taps taken out of the routing lane"
 
 # Save the stage
 write_db $flow_dir/1_floorplan.odb

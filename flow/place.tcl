@@ -18,9 +18,10 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
 # Place globally, timing-driven
-# The cells fill about a quarter of the floor beside the SRAMs; a target density
-# of 0.55 keeps the units compact without packing the channel mouths.
-global_placement -timing_driven -density 0.55
+# The cells fill about a quarter of the floor beside the SRAMs. A target
+# density of 0.50 keeps the units compact, and against 0.55 it thinned the
+# u_recon cluster beside the east column, where the router took detours.
+global_placement -timing_driven -density 0.50
 
 # Repair slew, load and fanout, then legalize
 # Keep 10% of the slew limit in hand for what routing adds, and lift scan
