@@ -213,3 +213,27 @@ runs are named by their ``+test`` argument.
        outcome of a stop on either side of a start edge. The RTL is unchanged.
      - Bench run refresh, whose stop trials take the stop from two cycles
        before to one cycle after the start edges of frames 0, 1 and 2.
+   * - V5
+     - u_wb_ram stands over u_coef_ram against the east core edge, a wall of
+       900 um, so every net between the north band's east half and the core
+       passes it on the west side, where both macros' port 0 control and
+       address pins also need the vertical tracks. With cells placed up to the
+       macros' keep-outs the router took detours of up to 1.9 mm there at nine
+       lanes, and at eight lanes 42 nets ran more than twice their span, the
+       worst 2,048 um of wire for a link of 445 um.
+     - medium
+     - A 40 um placement blockage keeps a routing lane free of cells along the
+       column's west edges, and the placement density is 0.50, which thins the
+       u_recon cluster beside it. The line-above SRAMs turn their read port to
+       the lanes.
+     - Run 13: congestion maps of the first global route before and after,
+       and the count of nets routed more than twice their span.
+   * - V6
+     - The layout pictures show the supply grid over everything, so the units'
+       places against the data flow and the clock trunk cannot be judged.
+     - low
+     - ``make pictures`` draws the final layout with the cells coloured by
+       unit and without the grid, the trunk nets alone, and the congestion map
+       of the first global route.
+     - ``runs/venc_units.png``, ``runs/venc_trunk.png`` and
+       ``runs/venc_congestion.png`` of the final layout.
