@@ -237,3 +237,85 @@ runs are named by their ``+test`` argument.
        of the first global route.
      - ``runs/venc_units.png``, ``runs/venc_trunk.png`` and
        ``runs/venc_congestion.png`` of the final layout.
+   * - W1
+     - The plan's window rule (four scoring windows a slot after the last
+       pass, 36 windows, one coefficient word a cycle after the Intra 16x16
+       decision) gives at least 408 cycles for the first MB of a row at eight
+       lanes, while 398 is measured, and it names no reason why five to seven
+       lanes take 436 and eight 398 with the same slot. The default rests on
+       one measurement, 2 cycles under the limit.
+     - high
+     - None in the schedule. The window count of each lane count is not
+       derived in the plan. The workload run now fails above 400 cycles, or
+       460 at three lanes, so any change that costs the margin fails the
+       bench. Nine lanes would leave 30 cycles for 1,834 more cells.
+     - Bench run workload at eight lanes (398), and at five lanes, where it
+       fails with 436.
+   * - W2
+     - If skipped MBs count in the rule that stage 2 runs at most one MB ahead
+       of stage 3, a skipped MB after a coded MB whose levels are all nonzero
+       waits about 260 cycles for stage 3. If they do not, a row of skipped
+       MBs lets stage 2 run far ahead, and the row QP of a narrow frame waits
+       far longer than the 4 cycles stated.
+     - medium
+     - Not resolved. The bench measures skipped MBs only in runs of ten, and
+       no run measures a skipped MB that follows such a coded MB or the row
+       QP wait of a frame with a skipped row.
+     - Open. Bench runs rowqp and stalls compare the stream with the model
+       under stalls, so a wrong QP would fail there, but the cycle figures
+       are not measured.
+   * - W3
+     - At a width of one or two MBs, the next MB's neighbours are the current
+       MB or its right neighbour, and the read-ahead during the current MB
+       could return stale pixels.
+     - medium
+     - None. The plan does not state the order, but the intra unit bench at
+       widths of one and two MBs matches the model bit for bit, so no stale
+       pixel reaches the stream there.
+     - Intra unit bench cases narrow1 and narrow2 (widths of one and two MBs)
+       against the model, passed at eight lanes on commit 85815d9.
+   * - W4
+     - The plan gives stage 3 no read port for the I_PCM samples in the
+       writeback SRAM and does not say when an I_PCM MB's coefficient regions
+       are released, so nothing in the plan stops MB n+1 from overwriting a
+       bank whose samples stage 3 has not yet sent.
+     - medium
+     - Not resolved in the plan. The interface specifies the I_PCM stream.
+     - Bench run pcm, bit-exact against the model. The case with bs_ready low
+       for 500 cycles and wb_ready high is not run.
+   * - W5
+     - The plan does not state the outcome of a neighbour SRAM read and write
+       of one word in one cycle, or the arbiter's priority.
+     - medium
+     - As S4: the arbiter holds the port 0 write back one cycle.
+     - The wrapper assertions in every bench run, and the arbiter's unit test.
+   * - W6
+     - Events that cross between the clocks as toggles would make a phantom
+       event when one domain alone is reset with a toggle at 1.
+     - medium
+     - The interface, section Resets, gives the outcome of a reset of either
+       domain alone (events raised during ``hresetn`` are lost, the counters
+       show the next copy) and a length that clears both ends of each
+       crossing. Whether a toggle standing at 1 makes an event at the release
+       was not checked separately.
+     - Bench runs reset_core, reset_host and reset_both.
+   * - W7
+     - The plan gave 1,792 bits for an MB with every level at plus or minus 1,
+       which counts the chroma blocks as blocks of sixteen levels.
+     - low
+     - The plan gives 1,696 bits as Intra 4x4 and 1,712 as Intra 16x16.
+     - None beyond the text. The conclusion, no I_PCM for such an MB, stands.
+   * - W8
+     - The floorplan section sized the core on 1.2 mm2 of cells, the figure of
+       the planned 85,000 cells.
+     - low
+     - The section gives the eight-lane figures: 1.29 mm2 of cells, a core of
+       8.01 mm2 and a die of 8.26 mm2.
+     - The floorplan check script, which measures utilization on the placed
+       design.
+   * - W9
+     - The plan gave about 3,000 cells a lane, where u_intra's figures give
+       2,672.
+     - low
+     - The plan gives about 2,700.
+     - ``make unit-cells``.

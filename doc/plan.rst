@@ -122,7 +122,7 @@ than three times: at eight lanes its quantizer (u_quant) takes 18,126 cells,
 the inverse transform 7,878, the coefficient writer 5,115 and the
 dequantizer 4,910. u_host and u_rate come out below plan.
 
-One SATD lane is about 3,000 cells (u_intra at 9 lanes against 3), so the
+One SATD lane is about 2,700 cells (u_intra at 9 lanes against 3), so the
 parameter ``LANES`` (legal 3 to 9, planned 9) moves the block between 106,435
 and 122,123 cells. Even three lanes leave the block 25% over the planned
 85,000, and three lanes miss their 460 cycles per coded MB (see MB schedule),
@@ -471,7 +471,7 @@ blocks of maxC 16 for Intra 4x4, the DC block of maxC 16 and 16 AC blocks of
 maxC 15 for Intra 16x16) and its chroma blocks (two DC blocks of maxC 4 and
 eight AC blocks of maxC 15). Above 3,200 bits the MB is sent as I_PCM with its
 source as reconstruction. An MB with every level at plus or minus 1 stays at
-1,792 bits and is coded normally. The limit applies to macroblock_layer(), so
+1,696 bits as Intra 4x4 and 1,712 as Intra 16x16, and is coded normally. The limit applies to macroblock_layer(), so
 the mb_skip_run in front of an MB is not counted.
 
 Rate control
@@ -615,10 +615,12 @@ Floorplan
 The outline is a rectangle of 1.3:1, wider east-west, sized so that standard
 cells, taps and macros fill 55% of the core (R11 of :doc:`design_review`).
 Ten 512 x 32 macros of 683.1 x 416.5 um and one 256 x 32 macro of 479.8 x
-397.5 um give 3.04 mm2. With 1.2 mm2 of cells and 0.07 mm2 of taps the core is
-(1.20 + 0.07 + 3.04) / 0.55 = 7.84 mm2, about 3,200 x 2,450 um, and the die
-about 3,240 x 2,490 um with the core 20 um inside it. The outline is fixed from
-the measured area of the scanned netlist at RTL freeze.
+397.5 um give 3.04 mm2. The 120,289 cells of eight lanes take 1.29 mm2 at
+the size of their scan twins, and with about 0.08 mm2 of taps the core is
+(1.29 + 0.08 + 3.04) / 0.55 = 8.01 mm2, 3,227 x 2,483 um, and the die
+3,268 x 2,527 um (8.26 mm2) with the core about 20 um inside it. The floorplan
+stage takes these sizes from the netlist it reads, so the outline follows the
+scanned netlist at RTL freeze.
 
 ::
 
