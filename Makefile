@@ -198,7 +198,7 @@ pictures: $(FLOW_DIR)/9_final.odb flow/scripts/layout_picture.py flow/scripts/co
 	  -rd mode=units -rd out=runs/venc_units.png
 	klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(FLOW_DIR)/9_final.def -rd lefs="$(LAYOUT_LEFS)" \
 	  -rd mode=trunk -rd trunk=$(FLOW_DIR)/clock_trunk.tcl -rd out=runs/venc_trunk.png
-	klayout -zz -r flow/scripts/congestion_map.py -rd guides=$(FLOW_DIR)/reports/global_route.guide \
+	klayout -zz -r flow/scripts/congestion_map.py -rd report=$(FLOW_DIR)/reports/congestion.rpt \
 	  -rd def_file=$(FLOW_DIR)/6_cts.def -rd lefs="$(LAYOUT_LEFS)" -rd out=runs/venc_congestion.png
 
 # Cells of each unit at three, eight and nine lanes, from the synthesized netlist

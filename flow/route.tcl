@@ -25,7 +25,7 @@ set_global_routing_layer_adjustment met5 0.10
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # Route globally and repair on the routes' parasitics
-global_route -congestion_report_file $flow_dir/reports/congestion.rpt -guide_file $flow_dir/reports/global_route.guide
+global_route -congestion_report_file $flow_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -case_ports

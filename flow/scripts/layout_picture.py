@@ -88,7 +88,7 @@ def main():
     if mode == "trunk":
         listing = re.search(r"set trunk_nets \{([^}]*)\}", open(trunk).read())
         if not listing:
-            raise SystemExit(f"layout_picture: no trunk_nets list in {trunk}")
+            raise RuntimeError(f"layout_picture: no trunk_nets list in {trunk}")
         trunk_names = set(listing.group(1).split())
     placed = 0
     for name, master, x, y, orient in components:
@@ -121,7 +121,7 @@ def main():
             pieces += 1
         print(f"layout_picture: {pieces} trunk pieces")
         if pieces == 0:
-            raise SystemExit("layout_picture: no trunk wire found")
+            raise RuntimeError("layout_picture: no trunk wire found")
 
     # Add the legend below the die
     if mode == "units":

@@ -24,8 +24,9 @@ for path in gds.split():
     layout.read(path)
     print("merge_gds: read %s" % path)
 missing = sorted(name for name in empty if layout.cell(name) is None or layout.cell(name).is_empty())
+# Raise rather than exit with a message, which KLayout turns into exit status 0
 if missing:
-    sys.exit("merge_gds: no layout for %d cells, such as %s" % (len(missing), ", ".join(missing[:5])))
+    raise RuntimeError("merge_gds: no layout for %d cells, such as %s" % (len(missing), ", ".join(missing[:5])))
 
 # Draw each top-level pin shape as metal too (datatype 16 to 20), so that a
 # parent's wires that end on the pin also meet drawn metal
