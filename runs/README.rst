@@ -22,6 +22,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 10  ``10_inverter_clock_tree.rst``      signoff       +0.05     0         +0.13     0           0          4,709,436
 11  ``11_handoff_views.rst``            views         as run 10 as run 10 as run 10 as run 10   as run 10  as run 10
 12  ``12_equivalence.rst``              equivalence   as run 10 as run 10 as run 10 as run 10   as run 10  as run 10
+13  ``13_eight_lanes.rst``              final         +0.08     0         +0.14     0           0          4,685,718
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records

@@ -2,7 +2,6 @@
 # Run as: klayout -zz -r flow/scripts/merge_gds.py -rd def_file=.. -rd out=.. -rd lefs=".." -rd gds=".." -rd lyt=..
 
 import os
-import sys
 import pya
 
 # Read the DEF with the technology's layer map, macros as empty cells
