@@ -48,8 +48,10 @@ capacity left after the flow's adjustment (worst 153%), and its map
 (``runs/venc_congestion_before.png``) shows them in a band that ends at the
 mouth of the channel between the two macros, beside the dense u_recon cluster::
 
-    [INFO GRT-9010] 1889 gcell edges exceed the adjusted capacity by 2161 tracks; all have free tracks. The same channel had given detours of up to 1.9 mm at nine lanes
-(run 10, trials r3, r5 and r7).
+    [INFO GRT-9010] 1889 gcell edges exceed the adjusted capacity by 2161 tracks; all have free tracks.
+
+The same channel had given detours of up to 1.9 mm at nine lanes (run 10,
+trials r3, r5 and r7).
 
 Fix
 ---
@@ -61,14 +63,14 @@ line-above SRAMs are turned so that their read ports face u_intra (above_y
 MX, above_c R0). Each trial below is the whole flow at eight lanes with the
 line-above SRAMs turned, 4 threads, read in the final stage's summary:
 
-======= ======= ===== ========= ========= ==================
-Density Lane    Setup Hold      Detours   clk insertion (ns)
-======= ======= ===== ========= ========= ==================
-0.55    none    -0.175 +0.031   42        not read
-0.50    none    -0.080 +0.139   26        not read
-0.55    40 um   -0.425 +0.138   10        not read
-0.50    40 um   +0.079 +0.141   7         2.961 to 4.360
-======= ======= ===== ========= ========= ==================
+======= ======= ====== ====== ======= ==================
+Density Lane    Setup  Hold   Detours clk insertion (ns)
+======= ======= ====== ====== ======= ==================
+0.55    none    -0.175 +0.031 42      not read
+0.50    none    -0.080 +0.139 26      not read
+0.55    40 um   -0.425 +0.138 10      not read
+0.50    40 um   +0.079 +0.141 7       2.961 to 4.360
+======= ======= ====== ====== ======= ==================
 
 Detours count nets of up to four pins routed longer than twice their span plus
 100 um, read from the route stage's database. In the kept trial the router
