@@ -170,13 +170,15 @@ check-floorplan-fault:
 # own checks on the same layout, each run even when one before it fails
 early:
 	signoff run signoff/venc.toml --early $(FLOW_DIR)/5_scan_stitch.def
+# SIGNOFF_ARGS passes options such as --record or -j to the sign-off run
 signoff: final gds views
 	status=0; \
-	signoff run signoff/venc.toml || status=1; \
+	signoff run signoff/venc.toml $(SIGNOFF_ARGS) || status=1; \
 	tb/scan/run.sh $(FLOW_DIR)/9_final.v || status=1; \
 	tools/xcheck.sh || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) trunk-report || status=1; \
+	$(MAKE) views-check || status=1; \
 	$(MAKE) equiv || status=1; \
 	exit $$status
 
