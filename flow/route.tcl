@@ -6,10 +6,13 @@ source flow/open.tcl
 set_routing_layers -signal met1-met5 -clock met4-met5
 
 # Hold the trunk nets to met4 and met5 through the tools' own hook, where the
-# router takes a layer range for each net
+# router takes a layer range for each net, and take the detailed route's
+# options from its hook
 source $flow_dir/clock_trunk.tcl
+set route_options {}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)/trunk_layers.tcl
+    source $::env(FLOW_HOOKS)/route_options.tcl
 }
 
 # Derate the lower layers' capacity
@@ -39,8 +42,9 @@ global_route -end_incremental
 # Protect the long wires into gates, SRAM pins included, with diodes
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 
-# Route in detail
-detailed_route -output_drc $flow_dir/reports/route_drc.rpt -verbose 1
+# Route in detail, with the hook's options that keep the trunk's rule
+# The routed repairs time the extracted wires afterwards.
+detailed_route -output_drc $flow_dir/reports/route_drc.rpt -verbose 1 {*}$route_options
 report_worst_slack -max
 report_worst_slack -min
 
