@@ -387,6 +387,22 @@ placed by script and routed on met4 and met5 only, at twice the minimum width
 and spacing. Every unit has its own clock gates (venc_clock_gate around
 sky130_fd_sc_hd__sdlclkp, test enable on scan_en).
 
+A trunk net leaves its rule only on the way into a pin. A cell's pin is drawn
+on li1 and is reached by a stack of single-cut vias with landings at the
+minimum width, and the pins of the neighbouring cells in the same row and in
+the next row are reached the same way, at the minimum spacing. A wire of
+twice the width and spacing therefore starts only where it has left those two
+rows. The trunk report (``make trunk-report``) allows a piece of a trunk net
+at the minimum width on met4 or met5, or any piece below met4, when it is at
+most two cell rows long (5.44 um with the kit's 2.72 um rows, which the
+report reads from the DEF). Every other piece must be on met4 or met5 at the
+rule's width, and each longer narrow piece is an exception. The report holds
+each piece to that length but does not check that it lies at a pin.
+
+The detailed route runs without timing, because the router narrows the
+trunk's rule in more places when it routes with timing. The routed repairs
+time the extracted wires and route again only the nets that they change.
+
 The clk trunk is a clkbuf_16 at the north pin, a clkinv_16 halfway to the
 centre of the registers, and six levels of clkinv_16 pairs. Each level cuts
 its registers in two at the middle of their spread, so the 64 groups at the

@@ -6,10 +6,10 @@ import re
 import sys
 
 TRUNK_LAYERS = ("met4", "met5")
-# Wire below the trunk layers or at their minimum width is allowed only as the
-# way into a pin, a piece of at most two cell rows; the taps' pins among their
-# clock gates needed up to 4.6 um
-PIN_REACH_UM = 5.44
+# Wire below the trunk layers, or on them at the minimum width, is allowed
+# only as a piece of at most two cell rows, the way from a via stack out of
+# the row of the pin it serves and the row beside it
+REACH_ROWS = 2
 
 
 def read_def(path):
@@ -22,7 +22,11 @@ def read_def(path):
             rules[rule.group(1)] = {layer: int(width) for layer, width in
                                     re.findall(r"LAYER (\S+) WIDTH (\d+)", rule.group(2))}
     nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S).group(1)
-    return units, rules, nets
+    rows = sorted({int(y) for y in re.findall(r"\nROW \S+ \S+ \S+ (\d+) ", text)})
+    if len(rows) < 2:
+        sys.exit("trunk_report: fewer than two rows in %s" % path)
+    row_pitch = min(b - a for a, b in zip(rows, rows[1:]))
+    return units, rules, nets, row_pitch
 
 
 def net_wires(nets, name):
@@ -37,7 +41,7 @@ def net_wires(nets, name):
         x1, y1 = int(seg.group(4)), int(seg.group(5))
         x2 = x1 if seg.group(6) == "*" else int(seg.group(6))
         y2 = y1 if seg.group(7) == "*" else int(seg.group(7))
-        wires.append((layer, taper, int(width) if width else None, abs(x2 - x1) + abs(y2 - y1)))
+        wires.append((layer, taper, int(width) if width else None, abs(x2 - x1) + abs(y2 - y1), min(x1, x2), min(y1, y2)))
     return (rule.group(1) if rule else None), wires
 
 
@@ -52,8 +56,10 @@ def main():
     trunk_text = open(args.trunk).read()
     trunk_nets = re.search(r"set trunk_nets \{(.*?)\}", trunk_text, re.S).group(1).split()
     minimum = {pair.split(":")[0]: int(pair.split(":")[1]) for pair in args.tech_widths.split(",")}
-    units, rules, nets = read_def(args.def_file)
-    print("trunk_report: %d trunk nets in %s" % (len(trunk_nets), args.def_file))
+    units, rules, nets, row_pitch = read_def(args.def_file)
+    reach = REACH_ROWS * row_pitch
+    print("trunk_report: %d trunk nets in %s, pieces of up to %.2f um allowed (%d rows of %.2f um)" %
+          (len(trunk_nets), args.def_file, reach / units, REACH_ROWS, row_pitch / units))
 
     exceptions = []
     print("%-24s %-12s %-6s %10s %8s %8s" % ("net", "rule", "layer", "length_um", "width_um", "taper_um"))
@@ -71,16 +77,15 @@ def main():
             taper = sum(w[3] for w in wires if w[0] == layer and w[1]) / units
             width = widths.get(layer, minimum.get(layer, 0)) / units
             print("%-24s %-12s %-6s %10.1f %8.2f %8.1f" % (name, rule or "-", layer, length, width, taper))
-            if layer in TRUNK_LAYERS:
-                if width < 2 * minimum[layer] / units - 1e-6:
-                    exceptions.append("%s: %s at %.2f um, under twice the minimum width" % (name, layer, width))
-                longest_taper = max([w[3] for w in wires if w[0] == layer and w[1]] or [0]) / units
-                if longest_taper > PIN_REACH_UM:
-                    exceptions.append("%s: a %.1f um piece of %s at minimum width" % (name, longest_taper, layer))
-            else:
-                longest = max(w[3] for w in wires if w[0] == layer) / units
-                if longest > PIN_REACH_UM:
-                    exceptions.append("%s: a %.1f um piece on %s, below the trunk layers" % (name, longest, layer))
+            if layer in TRUNK_LAYERS and width < 2 * minimum[layer] / units - 1e-6:
+                exceptions.append("%s: %s at %.2f um, under twice the minimum width" % (name, layer, width))
+
+        # Hold every narrow piece to two rows
+        for layer, taper, width, length, x, y in wires:
+            if length <= reach or (layer in TRUNK_LAYERS and not taper):
+                continue
+            kind = "of %s at minimum width" % layer if layer in TRUNK_LAYERS else "on %s, below the trunk layers" % layer
+            exceptions.append("%s: a %.1f um piece %s at (%.1f, %.1f)" % (name, length / units, kind, x / units, y / units))
         if rule is None:
             exceptions.append("%s: no non-default rule" % name)
 
