@@ -20,6 +20,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 08  ``08_moved_pin_buffer.rst``         signoff       +0.05     0         +0.16     0           0          not kept
 09  ``09_whole_signoff_pass.rst``       signoff       +0.05     0         +0.16     0           0          4,722,706
 10  ``10_inverter_clock_tree.rst``      signoff       +0.05     0         +0.13     0           0          4,709,436
+11  ``11_trunk_rule.rst``               final         +0.06     0         +0.13     0           0          4,710,205
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -33,7 +34,9 @@ on it (run b25). Run 09 is the whole sign-off of that layout (run full5),
 which passed every check. Run 10 replaces the core clock's trunk and leaf
 trees with an inverter tree; its first whole sign-off (run full6) failed
 clocks and electrical, and the second (run full7) passed every check with
-clk insertion within 4.5 ns. Area is the design area
+clk insertion within 4.5 ns. Run 11 routes the layout of run 10 again
+without timing in the detailed route, which keeps the trunk's rule on all
+but four pieces of two nets. Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
 8,072,000 um2 (3,239.78 x 2,491.52 um) in runs 06 and 07. ``venc_floorplan.png``
