@@ -168,3 +168,16 @@ runs are named by their ``+test`` argument.
        the same address. Every SRAM wrapper asserts in simulation that the two
        never meet.
      - The wrapper assertion in every bench run, and the arbiter's unit test.
+   * - V2
+     - On the layout of run full7 the router draws the 293 trunk nets at the
+       minimum width near their pins: the trunk report lists 20
+       exceptions, 17 of them pieces of 5.5 to 10 um against the two cell
+       rows (5.44 um) allowed for the way into a pin, the longest 16.1 um of
+       met5 on clk_tree_1_0_0_0_1_net.
+     - medium
+     - The detailed route runs without timing, under which the router keeps
+       the rule away from pins. The plan states which narrow pieces the
+       report allows and why, and the report takes its allowance from the
+       row height. Four pieces on two nets, beside abutting trunk inverters
+       of one tree node, remain open in ``signoff/pending``.
+     - ``make trunk-report`` on the layout of run 11.
