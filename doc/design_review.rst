@@ -184,6 +184,19 @@ runs are named by their ``+test`` argument.
      - FIGURE coded_mb_cycles in bench run workload at LANES 3 (512) and
        LANES 9 (370). ``tb/schedule/run.sh``. All twelve bench runs at both
        lane counts.
+   * - V2
+     - On the layout of run full7 the router draws the 293 trunk nets at the
+       minimum width near their pins: the trunk report lists 20
+       exceptions, 17 of them pieces of 5.5 to 10 um against the two cell
+       rows (5.44 um) allowed for the way into a pin, the longest 16.1 um of
+       met5 on clk_tree_1_0_0_0_1_net.
+     - medium
+     - The detailed route runs without timing, under which the router keeps
+       the rule away from pins. The plan states which narrow pieces the
+       report allows and why, and the report takes its allowance from the
+       row height. Four pieces on two nets, beside abutting trunk inverters
+       of one tree node, remain open in ``signoff/pending``.
+     - ``make trunk-report`` on the layout of run 14.
    * - V3
      - The routed netlist was proved against the RTL directly. With scan
        flops, 486 clock gate copies and the RTL's x values, the proof ended

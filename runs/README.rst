@@ -23,6 +23,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 11  ``11_handoff_views.rst``            views         as run 10 as run 10 as run 10 as run 10   as run 10  as run 10
 12  ``12_equivalence.rst``              equivalence   as run 10 as run 10 as run 10 as run 10   as run 10  as run 10
 13  ``13_eight_lanes.rst``              final         +0.08     0         +0.14     0           0          4,685,718
+14  ``14_trunk_rule.rst``               final         +0.06     0         +0.13     0           0          4,710,205
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -36,8 +37,12 @@ on it (run b25). Run 09 is the whole sign-off of that layout (run full5),
 which passed every check. Run 10 replaces the core clock's trunk and leaf
 trees with an inverter tree; its first whole sign-off (run full6) failed
 clocks and electrical, and the second (run full7) passed every check with
-clk insertion within 4.5 ns. Run 11 proves run 10's routed netlist
-equal to the RTL through the synthesized netlist. Area is the design area
+clk insertion within 4.5 ns. Run 11 writes the hand-off views of run 10's
+layout, and run 12 proves its routed netlist equal to the RTL through the
+synthesized netlist. Run 13 moves to eight lanes with a routing lane along
+the east column. Run 14 routes the layout of run 10 again without timing in
+the detailed route, which keeps the trunk's rule on all but four pieces of
+two nets. Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
 8,072,000 um2 (3,239.78 x 2,491.52 um) in runs 06 and 07. ``venc_floorplan.png``
