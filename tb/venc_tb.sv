@@ -94,10 +94,14 @@ module venc_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  // Define LANES to build the block at another lane count than its default
+  // Build the block at its default of eight lanes, or at LANES where defined
+  // BENCH_LANES must follow the block's default, because the throughput check
+  // takes its limit from it without reaching into the block.
 `ifdef LANES
+  localparam int BENCH_LANES = `LANES;
   venc #(.LANES(`LANES)) dut (
 `else
+  localparam int BENCH_LANES = 8;
   venc dut (
 `endif
     .clk(clk),
@@ -916,9 +920,9 @@ module venc_tb;
 
     // Hold the figures to the throughput of the lane count built
     // Three lanes are allowed 460 cycles for a coded MB, every other count 400.
-    coded_limit = (dut.LANES == 3) ? 460 : 400;
+    coded_limit = (BENCH_LANES == 3) ? 460 : 400;
     if (coded_worst > coded_limit)
-      fail($sformatf("a coded MB takes %0d cycles at %0d lanes, over %0d", coded_worst, dut.LANES, coded_limit));
+      fail($sformatf("a coded MB takes %0d cycles at %0d lanes, over %0d", coded_worst, BENCH_LANES, coded_limit));
     if (skipped_worst > 64)
       fail($sformatf("a skipped MB takes %0d cycles, over 64", skipped_worst));
   endtask
