@@ -1,5 +1,7 @@
 # Layout pictures by unit and of the clock trunk
 #
+# Cells that the flow adds (the clock tree, repair and port buffers) are grey.
+#
 # Run as klayout -zz -r flow/scripts/layout_picture.py with -rd def_file=DEF,
 # -rd lefs="LEF ...", -rd out=PNG, -rd mode=units or trunk, and for the trunk
 # -rd trunk=TCL, the list of trunk nets that the clock tree stage writes.
@@ -125,10 +127,11 @@ def main():
 
     # Add the legend below the die
     if mode == "units":
-        step = (die[2] - die[0]) // len(UNITS)
-        for index, unit in enumerate(UNITS):
+        step = (die[2] - die[0]) // (len(UNITS) + 1)
+        for index, unit in enumerate(UNITS + ["other"]):
             x = die[0] + index * step
-            top.shapes(unit_layers[index]).insert(pya.Box(x, die[1] - 120 * units, x + 60 * units, die[1] - 60 * units))
+            layer = unit_layers[index] if index < len(UNITS) else other_layer
+            top.shapes(layer).insert(pya.Box(x, die[1] - 120 * units, x + 60 * units, die[1] - 60 * units))
             top.shapes(text_layer).insert(pya.Text(unit, pya.Trans(pya.Point(x + 80 * units, die[1] - 90 * units))))
     if mode == "trunk":
         for index, name in enumerate(WIRE_COLOURS):
