@@ -190,6 +190,16 @@ set lane_x2 [tcl::mathfunc::min {*}[lmap box $column { $box xMin }]]
 set lane_x1 [expr {$lane_x2 - round(($lane + $keepout) * $dbu)}]
 set lane_y1 [tcl::mathfunc::min {*}[lmap box $column { $box yMin }]]
 set lane_y2 [tcl::mathfunc::max {*}[lmap box $column { $box yMax }]]
+
+# End the lane on whole rows beyond the column's keep-outs
+# The rows beside the column are cut at its keep-out, and the lane takes their
+# taps, so a row cut there must lie in the lane: with the lane ending inside
+# the column's span, cells of the next row stood up to 19.8 um from a tap.
+set row_dbu [expr {round($row_height * $dbu)}]
+set row_y0 [expr {round($core_y0 * $dbu)}]
+set halo_dbu [expr {round($keepout * $dbu)}]
+set lane_y1 [expr {$row_y0 + int(floor(($lane_y1 - $halo_dbu - $row_y0) / double($row_dbu))) * $row_dbu}]
+set lane_y2 [expr {$row_y0 + int(ceil(($lane_y2 + $halo_dbu - $row_y0) / double($row_dbu))) * $row_dbu}]
 set lane_blockage [odb::dbBlockage_create $block $lane_x1 $lane_y1 $lane_x2 $lane_y2]
 puts [format "floorplan: routing lane %.0f um wide west of the east column, y %.1f to %.1f" \
     $lane [expr {$lane_y1 / double($dbu)}] [expr {$lane_y2 / double($dbu)}]]
