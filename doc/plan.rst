@@ -657,7 +657,9 @@ so orientations follow the data. The source pair is flipped so that its write
 port faces the north stream registers and its read port the core. The
 writeback macro is upright, written from the core and read toward the north
 pins. The bitstream row is flipped so that its write port faces u_rate and its
-read port the south pins. The control pins on the west and east macro edges,
+read port the south pins. The line-above macros turn their read port to
+u_intra, which lies between them: u_above_y_ram is flipped and u_above_c_ram
+upright, so that both write ports face the channels. The control pins on the west and east macro edges,
 and the two read-address bits on the port 0 edge, need their own escape, so
 every macro stands at least 44 um from the west and east core edges (R13).
 Bands of 110 um along the north and south edges hold the port registers. The
@@ -667,6 +669,17 @@ stage registers at the die's centre. Pins on the west and east edges are on
 met3 in the corridor, bit i at the same height on both edges. Macros keep 60 um
 channels between them and stand flush with the north or south core edge or at
 least 14 um from it, because shorter rows get no taps.
+
+u_wb_ram stands over u_coef_ram against the east core edge, a wall of 900 um
+that every net between the north band's east half and the core must pass on
+its west side, where both macros' port 0 control and address pins also need
+the vertical tracks. A routing lane of 40 um along that side holds no cells
+(a placement blockage over whole rows, from the row below u_coef_ram's
+keep-out to the row above u_wb_ram's), and the cells are placed at a target
+density of 0.50 (V5 of :doc:`design_review`). The synchronizer that takes
+hresetn into the core clock's crossings stands in a fence of 80 um above the
+hresetn pin, because its 9.6 ns bound leaves about 1.6 ns inside the block
+after the 5.0 ns input delay and hclk's insertion.
 
 The power grid has met1 rails, met4 vertical straps and met5 horizontal
 straps, and a macro grid joins each macro's met4 ring to the met5 straps.
