@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``venc`` is a hard block of 3,280.26 x 2,535.04 um on sky130hd with two
+``venc`` is a hard block of 3,267.84 x 2,526.88 um on sky130hd with two
 clocks (``clk``, ``hclk``), one supply pair (``VDD``, ``VSS``), 703 signal
 pins on met2 and met3 at the die edges and a power grid whose met4 and met5
 straps end on the die edges. It uses every routing layer from li1 to met5.
@@ -10,10 +10,10 @@ rely on. The ports, registers and operation are specified in
 :doc:`interface`, and the budgets are derived in :doc:`plan`, section Sizes
 and margins.
 
-Unless a row says otherwise, the figures on this page come from the present
-LANES 9 layout, the final layout of run 10 (commit b9c2482, whole sign-off
-run full7), through the make targets named with them. They will be refreshed
-when the final layout is rebuilt at LANES 3.
+Unless a row says otherwise, the figures on this page come from the final
+layout, built with eight SATD lanes from an empty build folder at commit
+bc87b7f for the whole sign-off run full10, through the make targets named
+with them.
 
 Views
 -----
@@ -73,8 +73,8 @@ The abstract
 The obstructions follow the block's own shapes on each layer, grown until
 neighbours merge, so a parent can route over the block only where the block
 leaves room. In practice there is little: the share of the die left open is
-41.4% on li1, 4.0% on met1, 22.3% on met2, 18.6% on met3, 21.2% on met4 and
-6.4% on met5 (``make views-check`` on the layout of run 10), and that share is
+42.1% on li1, 4.0% on met1, 19.4% on met2, 17.2% on met3, 20.7% on met4 and
+6.1% on met5 (``make views-check``), and that share is
 scattered. Route around the block. Each pin shape is cut out of the
 obstructions of its layer, because the grown shapes of the neighbouring pin
 wires covered the outer end of 187 edge pins, every ``cap_wr_in`` pin among
@@ -102,12 +102,11 @@ itself. The clock insertion is inside the arcs. Read them as follows:
 * ``hresetn`` also reaches the core clock's reset synchronizer, a crossing
   that the block bounds to 9.6 ns with ``set_max_delay`` and that no view
   carries. Time ``hresetn`` against ``hclk`` only, and meet its 5.0 ns budget.
-* The views state a minimum period for ``clk`` of 9.663 ns at the aged slow
-  corner, above the 9.615 ns period, where the block's own timing gives
-  9.56 ns (``report_clock_min_period`` on the final layout). A
-  minimum-period check of the parent fails on it (-0.05 ns at ``u_venc/clk``
-  in OpenSTA's ``report_check_types -min_period``). Take the block's setup
-  slack instead (see What is open).
+* The slow view states a minimum period for ``clk`` of 9.616 ns, 1 ps above
+  the 9.615 ns period, while the block's own setup slack is positive. On the
+  nine-lane layout of run 10 it stated 9.663 ns where the block's own timing
+  gave 9.56 ns. A minimum-period check of the parent fails on it. Take the
+  block's setup slack instead (see What is open).
 
 ``constraints/venc_parent.sdc`` is a parent set up in this way, with the
 budgets of the specification. ``make views-check`` times it in OpenSTA from
@@ -123,11 +122,11 @@ own timing of the final DEF and SPEF with ``constraints/venc_func.sdc``:
      - Tolerance
    * - setup, aged slow corner
      - 673
-     - +0.018 ns (``cap_wr_in[12]``)
+     - +0.018 ns (``cap_wr_in[44]``)
      - 25 ps
    * - hold, fast corner
      - 673
-     - +0.008 ns (``cap_wr_in[112]``)
+     - -0.021 ns (``ahb_hready``)
      - 25 ps
 
 The tolerance covers the interpolation of the views' tables over input slew
@@ -143,9 +142,10 @@ one nearest the mean clock arrival. Which register that is
 depends on the wires that the timer has read when the SDC is sourced. The
 views' SDCs and the view check read the extracted wires first. Read before
 them, as the flow's own stages do, the ``clk`` budgets counted from a
-register clocked 0.10 ns earlier at the slow corner (3.72 ns late, against
-3.825 ns), which made the block's own slack at the ``clk`` ports 0.10 ns
-better (``wb_ready`` +0.647 ns, against +0.546 ns).
+register clocked 0.10 ns earlier at the slow corner on the layout of run 10
+(3.72 ns late, against 3.825 ns), which made the block's own slack at the
+``clk`` ports 0.10 ns better there. This was not measured again on the final
+layout.
 
 Clocks
 ------
@@ -163,7 +163,7 @@ that drive and capture the block's ports must therefore be clocked at that
 time. Balance your tree so that those flops see the reference register's
 arrival below (the middle of its early-to-late range), on top of whatever
 your tree takes to the block's pin. For ``hclk`` that register is clocked
-0.13 ns after the mean at the aged slow corner and 0.04 ns after it at the
+0.04 ns after the mean at the aged slow corner and 0.01 ns after it at the
 fast corner.
 
 .. list-table::
@@ -175,30 +175,30 @@ fast corner.
      - Reference register, early to late (ns)
    * - clk
      - aged slow
-     - 3.643
-     - 3.461 to 3.825
+     - 3.622
+     - 3.441 to 3.803
    * - clk
      - typical
-     - 1.848
-     - 1.755 to 1.940
+     - 1.840
+     - 1.748 to 1.932
    * - clk
      - fast
-     - 1.259
-     - 1.196 to 1.321
+     - 1.257
+     - 1.194 to 1.320
    * - hclk
      - aged slow
-     - 2.505
-     - 2.500 to 2.763
+     - 2.520
+     - 2.431 to 2.687
    * - hclk
      - typical
-     - 1.280
-     - 1.278 to 1.413
+     - 1.287
+     - 1.239 to 1.370
    * - hclk
      - fast
-     - 0.862
-     - 0.860 to 0.951
+     - 0.868
+     - 0.834 to 0.922
 
-These figures are from ``make views-check`` on the layout of run 10, timed
+These figures are from ``make views-check`` on the final layout, timed
 with the port drivers of ``constraints/venc_environment.sdc`` and the
 extracted wires of each corner. They count from the input of the buf_4 that
 drives the clock pin, which adds 0.11 ns at the aged slow corner. The early
@@ -207,9 +207,9 @@ take the late arrival for setup and the early one for hold, so a parent that
 times its paths to the block must do the same, as
 ``constraints/venc_parent.sdc`` does.
 
-At the aged slow corner every ``clk`` register is clocked 2.895 to 4.342 ns
-after the pin and every ``hclk`` register 2.311 to 2.796 ns after it
-(``make clock-report`` on the layout of run 10), against the specification's
+At the aged slow corner every ``clk`` register is clocked 2.888 to 4.263 ns
+after the pin and every ``hclk`` register 2.309 to 2.882 ns after it
+(``make clock-report``), against the specification's
 4.5 ns.
 
 In scan shift both clocks run at 25 MHz with one waveform (period 40 ns,
@@ -331,13 +331,13 @@ order of every chain.
      - Length
      - Clocks
    * - 0
-     - 2,838 flops and a lockup latch
-     - 461 ``hclk`` flops, then a dlxtn lockup latch, then 2,377 ``clk`` flops
-   * - 1
-     - 2,838 flops
+     - 2,798 flops and a lockup latch
+     - 461 ``hclk`` flops, then a dlxtn lockup latch, then 2,337 ``clk`` flops
+   * - 1 to 5
+     - 2,798 flops each
      - clk
-   * - 2 to 7
-     - 2,837 flops each
+   * - 6 and 7
+     - 2,797 flops each
      - clk
 
 To shift, hold ``scan_en`` and ``scan_mode`` at 1, hold ``rst_n`` and
