@@ -24,6 +24,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 12  ``12_equivalence.rst``              equivalence   as run 10 as run 10 as run 10 as run 10   as run 10  as run 10
 13  ``13_eight_lanes.rst``              final         +0.08     0         +0.14     0           0          4,685,718
 14  ``14_trunk_rule.rst``               final         +0.06     0         +0.13     0           0          4,710,205
+15  ``15_signoff_eight_lanes.rst``      signoff       +0.19     0         +0.13     0           0          4,694,577
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
