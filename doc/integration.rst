@@ -102,11 +102,11 @@ itself. The clock insertion is inside the arcs. Read them as follows:
 * ``hresetn`` also reaches the core clock's reset synchronizer, a crossing
   that the block bounds to 9.6 ns with ``set_max_delay`` and that no view
   carries. Time ``hresetn`` against ``hclk`` only, and meet its 5.0 ns budget.
-* The slow view states a minimum period for ``clk`` of 9.616 ns, 1 ps above
-  the 9.615 ns period, while the block's own setup slack is positive. On the
-  nine-lane layout of run 10 it stated 9.663 ns where the block's own timing
-  gave 9.56 ns. A minimum-period check of the parent fails on it. Take the
-  block's setup slack instead (see What is open).
+* Each view states a minimum period for each clock, which a parent's
+  minimum-period check reads. It is the block's own worst internal setup in
+  the functional mode with scan enable held low, the setting of sign-off.
+  ``make views-check`` requires it to stay at least 25 ps under the clock's
+  period (9.562 ns for ``clk`` at the aged slow corner in run 17).
 
 ``constraints/venc_parent.sdc`` is a parent set up in this way, with the
 budgets of the specification. ``make views-check`` times it in OpenSTA from
@@ -130,8 +130,8 @@ own timing of the final DEF and SPEF with ``constraints/venc_func.sdc``:
      - 25 ps
 
 The tolerance covers the interpolation of the views' tables over input slew
-and load. The check also compares each view's minimum period with the clock
-period, and fails on the slow view's ``clk`` (see What is open). The clocks, ``rst_n``, the scan pins and the nine AHB inputs that
+and load. The check also holds each view's minimum period 25 ps under the clock
+period. The clocks, ``rst_n``, the scan pins and the nine AHB inputs that
 no cell reads are not compared.
 
 The SDCs
@@ -366,11 +366,6 @@ The block is not signed off. These items stand open on the layout of run 10:
    * - Equivalence of the routed netlist to the RTL
      - undecided within its budget (14,999 points undecided)
      - ``make equiv``, run 10
-   * - Minimum period in the timing views
-     - the slow view states 9.663 ns for ``clk`` against a 9.615 ns period,
-       so ``make views-check`` fails (listed as ``views_check``); the
-       block's own timing gives 9.56 ns
-     - ``make views-check``, run 10
    * - Timing views of the scan shift mode
      - not written; shift is timed in the block only, where setup has
        +16.8 ns and hold +0.125 ns
@@ -387,7 +382,8 @@ you, as the block's owner, make timing changes after routing. It runs three
 rounds, each in a session of its own: ``func`` (port register balancing,
 slew and load repair, setup and hold repair, and a buffer back at every port
 whose buffer the repairs took out), ``shift`` (hold repair in the scan shift
-mode) and ``size`` (slew repair and setup sizing on the extracted wires). It
+mode) and ``size`` (slew repair and setup sizing on the extracted wires, with scan
+enable held low as sign-off holds it). It
 takes these changes:
 
 * buffers and delay cells inserted on existing nets, and cells resized,

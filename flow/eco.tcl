@@ -11,6 +11,16 @@ set mode $::env(ECO_MODE)
 set stage_input [dict get {func 7_route shift 8_eco_func size 8_eco_shift} $mode]
 set stage_sdc constraints/venc_[expr {$mode eq "shift" ? "shift" : "func"}].sdc
 set clock_tree_built 1
+
+# Hold scan enable low in the size round, as sign-off and the timing views
+# time the functional mode
+# With scan enable free the timer read a full adder of a SATD lane 0.126 ns
+# faster than with it held, so the flow closed a path that the slow view then
+# gave a minimum period 0.5 ps over the clock period (runs/17_view_period.rst).
+# The scan paths' hold was repaired in the two rounds before.
+if {$mode eq "size"} {
+    set ::env(TEST_PINS) held
+}
 source flow/open.tcl
 set_routing_layers -signal met1-met5 -clock met4-met5
 

@@ -153,13 +153,17 @@ def check_structure(args):
             if kinds != {"min_clock_tree_path", "max_clock_tree_path"}:
                 fail("%s has no clock tree arcs on %s (found %s)" % (path, clock, sorted(kinds) or "none"))
 
-        # A parent's minimum-period check reads the view's own figure
+        # A parent's minimum-period check reads the view's own figure, which
+        # must leave the margin of the port comparison below the period
         for clock, period in periods.items():
             if minimum_periods.get(clock) is None:
                 fail("%s states no minimum period for %s" % (path, clock))
-            elif minimum_periods[clock] > period:
-                fail("%s states a minimum period of %.3f ns for %s, above its %.3f ns period"
-                     % (path, minimum_periods[clock], clock, period))
+            elif minimum_periods[clock] > period - args.period_margin:
+                fail("%s states a minimum period of %.3f ns for %s, above its %.3f ns period less %.3f ns"
+                     % (path, minimum_periods[clock], clock, period, args.period_margin))
+            else:
+                print("views_check: %s minimum period %.3f ns for %s, period %.3f ns"
+                      % (path, minimum_periods[clock], clock, period))
 
     # Read the GDS top cell and its pin, drawing and label layers
     layout = db.Layout()
@@ -366,6 +370,7 @@ def main():
     structure.add_argument("--netlist", required=True)
     structure.add_argument("--physical-netlist", required=True)
     structure.add_argument("--sdc", required=True, help="functional constraints, for the clock periods")
+    structure.add_argument("--period-margin", type=float, default=0.025)
     slack = commands.add_parser("slack")
     slack.add_argument("--label", required=True)
     slack.add_argument("--block", required=True)
