@@ -148,6 +148,64 @@ def _crop():
     return config, frames
 
 
+# Directed cases at the longest MB intervals of stage 2 and 3, at qp_min with the QP pinned
+
+def _nonzero():
+    width, height = 8, 2
+    config = Config(width=width, height=height, qp_init=WORKLOAD_QP, qp_min=WORKLOAD_QP, qp_max=WORKLOAD_QP,
+                    skip_threshold=2000, slice_rows=1, frame_count=3)
+    frames = [content.blank(width, height), content.blank(width, height)]
+
+    # Fill the IDR frame with MBs whose levels are all nonzero, each row a slice of its own
+    places = [(0, mb_x, mb_y) for mb_y in range(height) for mb_x in range(width)]
+    content.fill_all_nonzero(config, frames, places, WORKLOAD_QP)
+
+    # Keep row 0 of the P frame where it skips, after and between all-nonzero MBs
+    # Column 1 is the refresh column of frame 1, which is coded whatever it holds.
+    frames[1] = frames[0].copy()
+    changed = [(1, mb_x, 0) for mb_x in (0, 1, 3, 6)]
+
+    # Put noise MBs, which go I_PCM, between all-nonzero MBs in row 1
+    # Their right four columns stay flat, which keeps the next MB's prediction that of its design.
+    for mb_x in (1, 3, 4, 6):
+        content.fill(frames[1], 16 * mb_x, 16, 16, 16, content.DESKTOP)
+        content.noise(frames[1], 16 * mb_x, 16, 12, 16, seed=60 + mb_x, amplitude=120)
+    changed += [(1, mb_x, 1) for mb_x in (0, 2, 5, 7)]
+    content.fill_all_nonzero(config, frames, changed, WORKLOAD_QP, mirror=True)
+    return config, frames + [frames[1].copy()]
+
+
+def _skiprow():
+    width, height = 2, 8
+    config = Config(width=width, height=height, qp_init=WORKLOAD_QP, qp_min=WORKLOAD_QP, qp_max=WORKLOAD_QP,
+                    skip_threshold=1000, slice_rows=8, slice_budget=3000, frame_count=3)
+    frames = [content.blank(width, height)]
+    content.text(frames[0], 0, 16, 32, 112, seed=31, ink=90, paper=170)
+    content.fill_all_nonzero(config, frames, [(0, 0, 0), (0, 1, 0)], WORKLOAD_QP)
+
+    # Change column 0 in every other row of the P frame, so that each coded row
+    # follows a row whose only coded MB is the refresh MB in column 1
+    frames.append(frames[0].copy())
+    for mb_y in range(0, height, 2):
+        content.text(frames[1], 0, 16 * mb_y, 16, 16, seed=70 + mb_y, ink=110, paper=170)
+    return config, frames + [frames[1].copy()]
+
+
+def _narrow():
+    width, height = 1, 16
+    config = Config(width=width, height=height, qp_init=WORKLOAD_QP, qp_min=WORKLOAD_QP, qp_max=WORKLOAD_QP,
+                    slice_rows=16, slice_budget=3000, frame_count=2)
+    picture = content.blank(width, height)
+    content.text(picture, 0, 0, 16, 256, seed=33, ink=90, paper=170)
+
+    # Make rows 5, 9 and 10 noise, which goes I_PCM
+    for mb_y in (5, 9, 10):
+        content.noise(picture, 0, 16 * mb_y, 16, 16, seed=80 + mb_y, amplitude=120)
+    frames = [picture]
+    content.fill_all_nonzero(config, frames, [(0, 0, 0)], WORKLOAD_QP)
+    return config, frames + [picture.copy()]
+
+
 CASES = {
     "workload": _workload,
     "small": _small,
@@ -157,6 +215,9 @@ CASES = {
     "minframe": _minframe,
     "rowqp": _rowqp,
     "crop": _crop,
+    "nonzero": _nonzero,
+    "skiprow": _skiprow,
+    "narrow": _narrow,
 }
 
 

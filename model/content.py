@@ -164,3 +164,29 @@ def place_mb(picture, mb_x, mb_y, planes):
     picture.y[16 * mb_y:16 * mb_y + 16, 16 * mb_x:16 * mb_x + 16] = planes[0]
     picture.cb[8 * mb_y:8 * mb_y + 8, 8 * mb_x:8 * mb_x + 8] = planes[1]
     picture.cr[8 * mb_y:8 * mb_y + 8, 8 * mb_x:8 * mb_x + 8] = planes[2]
+
+
+def fill_all_nonzero(config, frames, places, qp, mirror=False, tries=40):
+    """Put a designed MB at each (frame, mb_x, mb_y) of places, in coding order, taking for each the
+    first seed with which the model codes it with all 384 levels nonzero and without I_PCM in its
+    real context; returns the seeds. A mirrored MB (256 minus the design) has the same level
+    magnitudes and lies far from the design, so that it is not skipped over it."""
+    from .decide import PCM
+    from .encoder import encode
+
+    seeds = []
+    for frame, mb_x, mb_y in places:
+        index = mb_y * config.width + mb_x
+        for seed in range(tries):
+            planes = design_all_nonzero_mb(qp, seed)
+            if mirror:
+                planes = [np.clip(256 - plane.astype(np.int64), 0, 255).astype(np.uint8) for plane in planes]
+            place_mb(frames[frame], mb_x, mb_y, planes)
+            run = encode(config, frames[:frame + 1])
+            record = run.frames[frame].mbs[index]
+            if record.kind != PCM and record.decision is not None and all_levels_nonzero(record.decision):
+                seeds.append(seed)
+                break
+        else:
+            raise RuntimeError(f"no all-nonzero MB at ({mb_x}, {mb_y}) of frame {frame}")
+    return seeds

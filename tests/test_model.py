@@ -363,6 +363,25 @@ def test_all_nonzero_mb_is_cavlc_coded():
     assert_decodes_equal(run)
 
 
+def test_directed_cases_hold_their_mbs():
+    run = case_run("nonzero")
+    idr, p_frame = run.frames[0].mbs, run.frames[1].mbs
+    assert all(content.all_levels_nonzero(r.decision) for r in idr)
+    assert [r.kind for r in p_frame[:8]] == [I16, I16, SKIP, I16, SKIP, SKIP, I16, SKIP]
+    assert [r.kind for r in p_frame[8:]] == [I16, PCM, I16, PCM, PCM, I16, PCM, I16]
+    coded = [r for r in p_frame if r.kind == I16]
+    assert all(content.all_levels_nonzero(r.decision) for r in coded)
+    assert all(r.row_qp == run.config.qp_min for r in run.records())
+
+    run = case_run("skiprow")
+    kinds = [r.kind for r in run.frames[1].mbs]
+    assert kinds[2::4] == [SKIP] * 4 and SKIP not in kinds[0::4]
+
+    run = case_run("narrow")
+    assert [r.tag["mb_y"] for r in run.frames[0].mbs if r.kind == PCM] == [5, 9, 10]
+    print(f"  nonzero: {len(idr) + len(coded)} MBs with all 384 levels nonzero")
+
+
 def test_row_qp_moves_inside_slice():
     run = case_run("rowqp")
     rows = run.config.height
