@@ -160,10 +160,10 @@ def _nonzero():
     places = [(0, mb_x, mb_y) for mb_y in range(height) for mb_x in range(width)]
     content.fill_all_nonzero(config, frames, places, WORKLOAD_QP)
 
-    # Keep row 0 of the P frame where it skips, after and between all-nonzero MBs
+    # Keep row 0 of the P frame where it skips, in a run of six after two all-nonzero MBs
     # Column 1 is the refresh column of frame 1, which is coded whatever it holds.
     frames[1] = frames[0].copy()
-    changed = [(1, mb_x, 0) for mb_x in (0, 1, 3, 6)]
+    changed = [(1, mb_x, 0) for mb_x in (0, 1)]
 
     # Put noise MBs, which go I_PCM, between all-nonzero MBs in row 1
     # Their right four columns stay flat, which keeps the next MB's prediction that of its design.

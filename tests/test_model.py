@@ -367,7 +367,7 @@ def test_directed_cases_hold_their_mbs():
     run = case_run("nonzero")
     idr, p_frame = run.frames[0].mbs, run.frames[1].mbs
     assert all(content.all_levels_nonzero(r.decision) for r in idr)
-    assert [r.kind for r in p_frame[:8]] == [I16, I16, SKIP, I16, SKIP, SKIP, I16, SKIP]
+    assert [r.kind for r in p_frame[:8]] == [I16, I16] + [SKIP] * 6
     assert [r.kind for r in p_frame[8:]] == [I16, PCM, I16, PCM, PCM, I16, PCM, I16]
     coded = [r for r in p_frame if r.kind == I16]
     assert all(content.all_levels_nonzero(r.decision) for r in coded)
