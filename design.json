@@ -105,7 +105,7 @@
       "+test=qp0",
       "+test=refresh",
       "+test=minframe",
-      "+test=rowqp"
+      "+test=worstmb"
     ]
   },
   "spec": "doc/plan.rst",

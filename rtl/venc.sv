@@ -1,7 +1,7 @@
 // VENC encoder block
 
 module venc #(
-  parameter int LANES = 8
+  parameter int LANES = 9
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -3,7 +3,7 @@
 module venc_intra
   import venc_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 9
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -94,14 +94,14 @@ module venc_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  // Build the block at its default of eight lanes, or at LANES where defined
+  // Build the block at its default of nine lanes, or at LANES where defined
   // BENCH_LANES must follow the block's default, because the throughput check
   // takes its limit from it without reaching into the block.
 `ifdef LANES
   localparam int BENCH_LANES = `LANES;
   venc #(.LANES(`LANES)) dut (
 `else
-  localparam int BENCH_LANES = 8;
+  localparam int BENCH_LANES = 9;
   venc dut (
 `endif
     .clk(clk),
@@ -881,23 +881,36 @@ module venc_tb;
       fail("irq set after reset");
   endtask
 
-  // Runs
-  task automatic run_workload();
-    int coded_worst;
-    int skipped_worst;
-    int gap;
+  // Cycles per MB at the source port
+  // The coded limit follows the lane count built: three lanes are allowed 460
+  // cycles, every other count 400.
+  int coded_worst;
+  int skipped_worst;
+  int coded_worst_mb;
+  int skipped_worst_mb;
+  int coded_limit;
+  int skipped_limit = 64;
+
+  task automatic note_mb_cycles(input int mb, input int gap);
+    if (mb_kind[mb] == 8'd0) begin
+      if (gap > skipped_worst) begin
+        skipped_worst = gap;
+        skipped_worst_mb = mb;
+      end
+    end else if (gap > coded_worst) begin
+      coded_worst = gap;
+      coded_worst_mb = mb;
+    end
+  endtask
+
+  // Time the first source beats of MBs k and k+1 where MBs k-8 .. k+1 are alike
+  task automatic measure_alike_runs();
     bit all_coded;
     bit all_skipped;
-    int coded_limit;
-
-    // The capture front end writes through the block while it encodes, so the through-bus carries traffic
-    thru_random = 1;
-    power_on();
-    encode_case("workload");
-
-    // Time the first source beats of MBs k and k+1 where MBs k-8 .. k+1 are alike
     coded_worst = -1;
     skipped_worst = -1;
+    coded_worst_mb = -1;
+    skipped_worst_mb = -1;
     for (int k = 8; k + 1 < mb_total; k++) begin
       all_coded = 1;
       all_skipped = 1;
@@ -907,24 +920,65 @@ module venc_tb;
         else
           all_skipped = 0;
       end
-      gap = mb_first_cycle[k + 1] - mb_first_cycle[k];
-      if (all_coded && gap > coded_worst)
-        coded_worst = gap;
-      if (all_skipped && gap > skipped_worst)
-        skipped_worst = gap;
+      if (all_coded || all_skipped)
+        note_mb_cycles(k, mb_first_cycle[k + 1] - mb_first_cycle[k]);
     end
+  endtask
+
+  // Time every MB from the slot release that lets the source in
+  // With every ready high and all eight source slots full, the first beat of
+  // MB k+1 is taken a fixed delay after MB k-7 releases its slot. The gap from
+  // MB k to MB k+1 is then MB k-7's time from the release of MB k-8 to its own,
+  // whatever kind either MB is. The last eight MBs release no slot for a later
+  // source beat, so each case ends with a frame that only fills the slots.
+  task automatic measure_every_mb();
+    coded_worst = -1;
+    skipped_worst = -1;
+    coded_worst_mb = -1;
+    skipped_worst_mb = -1;
+    for (int k = 8; k + 1 < mb_total; k++)
+      note_mb_cycles(k - 7, mb_first_cycle[k + 1] - mb_first_cycle[k]);
+  endtask
+
+  task automatic check_mb_cycles(input string label);
+    coded_limit = (BENCH_LANES == 3) ? 460 : 400;
+    if (coded_worst > coded_limit)
+      fail($sformatf("%s: a coded MB takes %0d cycles at %0d lanes, over %0d (MB %0d)", label, coded_worst,
+                     BENCH_LANES, coded_limit, coded_worst_mb));
+    if (skipped_worst > skipped_limit)
+      fail($sformatf("%s: a skipped MB takes %0d cycles, over %0d (MB %0d)", label, skipped_worst, skipped_limit,
+                     skipped_worst_mb));
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    // The capture front end writes through the block while it encodes, so the through-bus carries traffic
+    thru_random = 1;
+    power_on();
+    encode_case("workload");
+
+    measure_alike_runs();
     if (coded_worst < 0 || skipped_worst < 0)
       fail("the workload has no run of ten coded or of ten skipped MBs");
     $display("FIGURE coded_mb_cycles %0d", coded_worst);
     $display("FIGURE skipped_mb_cycles %0d", skipped_worst);
+    check_mb_cycles("workload");
+  endtask
 
-    // Hold the figures to the throughput of the lane count built
-    // Three lanes are allowed 460 cycles for a coded MB, every other count 400.
-    coded_limit = (BENCH_LANES == 3) ? 460 : 400;
-    if (coded_worst > coded_limit)
-      fail($sformatf("a coded MB takes %0d cycles at %0d lanes, over %0d", coded_worst, BENCH_LANES, coded_limit));
-    if (skipped_worst > 64)
-      fail($sformatf("a skipped MB takes %0d cycles, over 64", skipped_worst));
+  // Encode the directed cases of the longest MB intervals and time every MB but the last eight
+  task automatic run_worstmb();
+    string names [4] = '{"nonzero", "skiprow", "narrow", "rowqp"};
+    power_on();
+    foreach (names[i]) begin
+      encode_case(names[i]);
+      measure_every_mb();
+      $display("FIGURE worstmb_%s_coded_cycles %0d", names[i], coded_worst);
+      if (skipped_worst >= 0)
+        $display("FIGURE worstmb_%s_skipped_cycles %0d", names[i], skipped_worst);
+      note($sformatf("case %s: longest coded MB %0d (%0d cycles), longest skipped MB %0d (%0d cycles)", names[i],
+                     coded_worst_mb, coded_worst, skipped_worst_mb, skipped_worst));
+      check_mb_cycles(names[i]);
+    end
   endtask
 
   task automatic run_stalls();
@@ -1056,7 +1110,7 @@ module venc_tb;
         run_stop_edges();
       end
       "minframe": run_minframe();
-      "rowqp": run_case("rowqp");
+      "worstmb": run_worstmb();
       default: fail({"unknown run '", test_name, "'"});
     endcase
     wait_clk(20);

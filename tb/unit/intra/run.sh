@@ -9,7 +9,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tb/unit/intra
-lanes=8
+lanes=9
 ready=80
 seed=1
 names=()
