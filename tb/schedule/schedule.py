@@ -22,12 +22,15 @@ def coded_steps(mb, next_accept, slot_len):
     t0 = mb["accept"]
     t1 = mb["init"] + 1
     t2 = mb["slots_end"]
+
+    # With eight or nine lanes the side work ends inside the sixteenth slot, so rm_done comes first
+    t3 = max(mb["rm_done"], t2)
     steps = collections.OrderedDict()
     steps["start handshake and row QP, accept to first slot"] = t1 - t0
     steps["sixteen slots"] = 16 * slot_len
     steps["slots held for the source copy"] = t2 - t1 + 1 - 16 * slot_len
-    steps["side jobs and copies after the sixteenth slot, to rm_done"] = mb["rm_done"] - t2
-    steps["reconstruction unit drain, rm_done to its summary"] = mb["summary"] - mb["rm_done"]
+    steps["side jobs and copies after the sixteenth slot, to rm_done"] = t3 - t2
+    steps["reconstruction unit drain, to its summary"] = mb["summary"] - t3
     steps["MB decision, summary to exit"] = mb["exit"] - mb["summary"]
     steps["line and mode writes, descriptor"] = mb["idle"] - mb["exit"] - 1
     steps["wait for the next slot"] = next_accept - mb["idle"]
@@ -48,6 +51,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log")
     parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--every", action="store_true",
+                        help="time every MB, whatever its neighbours, as run worstmb does")
     args = parser.parse_args()
     passes = 1 if args.lanes >= 9 else (2 if args.lanes >= 5 else 3)
     slot_len = 16 + 4 * passes
@@ -63,7 +68,11 @@ def main():
         mb = mbs[k]
         after = mbs[k + 1]
         around = mbs[k - 8:k + 2]
-        if len({(m["frame"], m["skip"]) for m in around}) != 1:
+        if args.every:
+            # Skip the gap to the first MB of the next encode
+            if (after["frame"], after["x"], after["y"]) == (0, 0, 0):
+                continue
+        elif len({(m["frame"], m["skip"]) for m in around}) != 1:
             continue
         gap = after["accept"] - mb["accept"]
         for kind, want in (("coded", 0), ("skipped", 1)):
