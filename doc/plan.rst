@@ -126,9 +126,10 @@ One SATD lane is about 2,700 cells (u_intra at 9 lanes against 3), so the
 parameter ``LANES`` (legal 3 to 9, planned 9) moves the block between 106,435
 and 122,123 cells. Even three lanes leave the block 25% over the planned
 85,000, and three lanes miss their 460 cycles per coded MB (see MB schedule),
-so ``LANES`` is 8 by default: the count nearest the planned size that meets
-its own limit of 400 cycles (398 in bench run workload), as review finding V1
-of :doc:`design_review` states. With fewer than nine lanes the nine 4x4 modes
+so ``LANES`` is 9 by default, the planned count. Eight lanes meet 400 cycles
+in the workload run (398) but not in every place of a frame: the first MB of a
+row below the second row of its slice takes 418 cycles in a frame two MBs wide
+and 421 after an I_PCM MB in a frame one MB wide (see Longest coded MB). With fewer than nine lanes the nine 4x4 modes
 are scored in ceil(9/LANES) passes. The lane count changes no bit of the
 bitstream or the writeback stream, only the schedule.
 
@@ -144,8 +145,8 @@ the slot's spare words in the cycles after the 48 beats, so a skipped MB costs
 
 Stage 2 (u_intra and u_recon) codes one MB in sixteen slots of the 4x4 loop
 and a short tail. It was planned at 460 cycles with three lanes and 332 with
-nine. As built it takes at most 398 cycles with eight lanes, 512 with three,
-which misses the 460 of the specification, and 370 with nine (see MB
+nine. As built it takes at most 393 cycles with nine lanes, 421 with eight
+and 512 with three, which miss the 400 and 460 of the specification (see MB
 schedule). Stage 3
 (u_cavlc and u_rate) codes the MB's headers and coefficients while stage 2
 works on the next MB. Stage 4 drains the writeback SRAM on the
@@ -343,15 +344,16 @@ figures, and it fails when a figure is over the limit of its lane count:
    * - 5 to 7
      - 436
      - 400
-   * - 8 (default)
+   * - 8
      - 398
      - 400
-   * - 9
+   * - 9 (default)
      - 370
      - 400
 
-Eight lanes leave 2 cycles of the limit in the workload run, whose MBs have
-every level nonzero at qp_min.
+The workload run times only MBs inside runs of ten alike, in a frame 120 MBs
+wide whose slices are two rows high, so it never meets the longest coded MB
+below.
 
 Stage 3 reads one coefficient word, two levels, a cycle and codes both, with
 each block's coeff_token and the header elements packed beside the levels. An
@@ -361,6 +363,119 @@ cycle it would take 384 + 26 + 21 = 431 and hold stage 2 back.
 Stage 2 starts MB n+1 only after stage 3 has released MB n-1's coefficient
 regions and writeback has released MB n-1's bank. Stage 2 is therefore at most
 one MB ahead of stage 3, which makes the row QP rule below deterministic.
+Skipped MBs hold no region and do not count in this rule. Their descriptors
+queue for stage 3 instead, one in the descriptor register and four in the
+skip queue, so stage 2 runs at most five skipped MBs ahead of stage 3.
+
+Longest coded MB
+~~~~~~~~~~~~~~~~
+
+An MB's interval is taken from the cycle in which the intra unit takes it to
+the cycle in which it takes the next MB, with every ready high. Every coded
+MB runs the same sixteen slots, so the interval varies only in the steps
+around them. The table gives each step at eight and nine lanes, as the
+schedule monitor measures it in bench run worstmb (``tb/schedule/run.sh 8
+worstmb`` with the cycle check removed, and ``tb/schedule/run.sh 9 worstmb``),
+and what it varies with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 10 36
+
+   * - Step
+     - 8 lanes
+     - 9 lanes
+     - Varies with
+   * - take to first slot, inside a row
+     - 1
+     - 1
+     - fixed (``start_fast``)
+   * - take to first slot, first MB of rows 0 and 1 of a slice
+     - 5
+     - 5
+     - row QP request and acknowledge, then ``ST_INIT``
+   * - take to first slot, first MB of row 2 or later of a slice
+     - 16
+     - 16
+     - row QP from the bits through row j-2: 8 multiply steps, scale and
+       compare in u_rate
+   * - sixteen slots
+     - 384
+     - 320
+     - fixed, 24 or 20 cycles a slot
+   * - side work after the sixteenth slot
+     - 0
+     - 26
+     - fixed per lane count
+   * - reconstruction drain to the MB summary
+     - 6
+     - 16
+     - fixed per lane count
+   * - MB decision
+     - 1
+     - 1
+     - fixed
+   * - line and mode writes, descriptor
+     - 2
+     - 2
+     - Intra 4x4 or 16x16: both line writes start during the MB
+   * - line and mode writes, descriptor, I_PCM
+     - 5
+     - 5
+     - I_PCM is known only at the decision, so both line writes start then
+   * - next MB's neighbour prefetch
+     - 0
+     - 0
+     - frame wider than two MBs: read during the MB
+   * - next MB's neighbour prefetch, frame one or two MBs wide
+     - 9
+     - 9
+     - the next MB's neighbours are this MB's own writes, so the read waits
+       for them
+   * - longest interval
+     - 421
+     - 393
+     - I_PCM, first MB of row 2 or later, frame one MB wide
+
+The levels change no step of stage 2, because the slots and the coefficient
+writes are the same for any value, and an MB with all 384 levels nonzero
+takes about 260 cycles in stage 3, less than in stage 2. Stage 3 is therefore
+never still coding MB n-1 when stage 2 could start MB n+1, and no coded MB
+in bench run worstmb waited for ``resources_ok``. Intra 4x4 and Intra 16x16
+take the same time. The row QP waits for row j-2 to be complete in u_rate,
+but stage 2 starts the first coded MB of row j-1 only after stage 3 has
+released the MB two coded MBs before it, and a row always holds a coded MB
+(the refresh MB in a P frame), so row j-2 is complete when row j asks, even
+after a row of skipped MBs. Only the 16 cycles of the arithmetic remain.
+
+A skipped MB takes 18 cycles in the intra unit when its descriptor finds room
+and its source is waiting. The sixth skipped MB after a coded MB waits in its
+write state until stage 3 has finished that MB, up to 148 cycles at either
+lane count (MB 23 of case nonzero, after an MB with all levels nonzero). The
+source port does not see this wait. The five skipped MBs before it freed
+their slots about 18 cycles apart, and stage 1 needs 58 cycles for each MB
+that it takes, 348 cycles to refill six slots, longer than stage 3 takes
+for any MB. At the port a skipped MB therefore takes 58 cycles, the intake's
+own time.
+
+The window rule of the MB schedule section above counts 36 scoring windows,
+four a slot after the last pass. That holds for three lanes only. A scoring
+window scores every Intra 16x16 or chroma mode of its pair with as many lanes
+as the 4x4 passes leave idle (``TASKS``): three lanes need three windows per
+pair (36 in all), four to seven lanes two (24), and eight or nine lanes one
+(12). At eight lanes the twelve windows, the first and second passes and the
+I_PCM copies all end inside the sixteen slots, so the MB ends 6 cycles after
+its last slot, which gives 394 cycles inside a row. Five to seven lanes have
+the same slot of 24 cycles but twice the scoring windows, which pushes side
+work past the sixteenth slot (436). The measured 398 of the workload run is
+its longest case, the first MB of row 1 of a slice, 394 plus the four cycles
+of the row QP handshake.
+
+The worst coded MB at eight lanes combines the row QP arithmetic (15 cycles
+over an MB inside a row), the prefetch of a narrow frame (9) and the I_PCM
+writes (3): 394 + 15 + 9 + 3 = 421 cycles, over the limit of 400. At nine
+lanes the same MB takes 366 + 15 + 9 + 3 = 393. Nine lanes are therefore the
+default, for 1,834 cells more than eight (:doc:`design_review`, finding W1).
 
 Encoder decisions
 -----------------
