@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work, and again later from the plan and
-the requirements alone, by reviewers who had no part in it. Each finding below
-was worked through the plan with a concrete case, and the plan was changed as
-the table states. The last column names the test or run that covers it. Bench
-runs are named by their ``+test`` argument.
+The plan was checked against the requirements before design work, and again
+later from the plan and the requirements alone, by working concrete cases
+through it step by step. Each finding below is such a case, and the plan was
+changed as the table states. The last column names the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +158,8 @@ runs are named by their ``+test`` argument.
      - high
      - The QP of row j is set from the bits through the end of row j-2, and
        stage 2 never runs more than one MB ahead of stage 3.
-     - Bench runs rowqp and stalls, which compare the stream under random
-       stalls with the model's.
+     - Bench runs worstmb (case rowqp) and stalls, which compare the stream
+       under random stalls with the model's.
    * - S4
      - The neighbour SRAM's port 0 can write the word that port 1 reads in the
        same cycle. The macro does not guarantee such a read, and its
@@ -258,12 +258,16 @@ runs are named by their ``+test`` argument.
        lanes take 436 and eight 398 with the same slot. The default rests on
        one measurement, 2 cycles under the limit.
      - high
-     - None in the schedule. The window count of each lane count is not
-       derived in the plan. The workload run now fails above 400 cycles, or
-       460 at three lanes, so any change that costs the margin fails the
-       bench. Nine lanes would leave 30 cycles for 1,834 more cells.
-     - Bench run workload at eight lanes (398), and at five lanes, where it
-       fails with 436.
+     - The plan derives the longest coded MB step by step (Plan, section
+       Longest coded MB). The 36 windows hold for three lanes only. Eight or
+       nine lanes score each pair in one window, 12 in all, so the side work
+       ends inside the sixteen slots. The measurement missed the row QP
+       arithmetic of row 2 or later of a slice (15 cycles), the prefetch of a
+       frame one or two MBs wide (9) and the I_PCM writes (3): 421 cycles at
+       eight lanes. The schedule is unchanged, and LANES is 9 by default,
+       where the same MB takes 393.
+     - Bench run worstmb, cases skiprow (418 at eight lanes, 390 at nine) and
+       narrow (421 and 393), which fails at eight lanes and passes at nine.
    * - W2
      - If skipped MBs count in the rule that stage 2 runs at most one MB ahead
        of stage 3, a skipped MB after a coded MB whose levels are all nonzero
@@ -271,12 +275,17 @@ runs are named by their ``+test`` argument.
        MBs lets stage 2 run far ahead, and the row QP of a narrow frame waits
        far longer than the 4 cycles stated.
      - medium
-     - Not resolved. The bench measures skipped MBs only in runs of ten, and
-       no run measures a skipped MB that follows such a coded MB or the row
-       QP wait of a frame with a skipped row.
-     - Open. Bench runs rowqp and stalls compare the stream with the model
-       under stalls, so a wrong QP would fail there, but the cycle figures
-       are not measured.
+     - Skipped MBs hold no region and do not count, but at most five of
+       their descriptors wait for stage 3, so the sixth skipped MB after a
+       coded MB waits in the intra unit until stage 3 has finished that MB
+       (148 cycles measured). The source port still takes a skipped MB every
+       58 cycles, because refilling the six freed slots takes longer. The row
+       QP waits 4 cycles in rows 0 and 1 of a slice and 15 in later rows,
+       since every row holds a coded MB and row j-2 is then complete (Plan,
+       section Longest coded MB).
+     - Bench run worstmb: case nonzero (six skipped MBs after MBs with all
+       levels nonzero, skipped MBs 58 at the port), skiprow (coded rows after
+       a row of one skipped and one refresh MB) and rowqp.
    * - W3
      - At a width of one or two MBs, the next MB's neighbours are the current
        MB or its right neighbour, and the read-ahead during the current MB
