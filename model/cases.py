@@ -74,6 +74,23 @@ def _pcm():
     return config, frames
 
 
+def _pcmrun():
+    width, height = 8, 4
+    config = Config(width=width, height=height, qp_init=10, qp_min=10, qp_max=51, skip_threshold=0,
+                    slice_rows=4, frame_count=2)
+    frames = []
+    for f in range(2):
+        picture = content.blank(width, height)
+        content.text(picture, 0, 0, 128, 64, seed=60 + f)
+        content.gradient(picture, 80, 0, 48, 48)
+
+        # Give rows 0 to 2 a run of five I_PCM MBs ahead of three coded ones
+        for mb_y in range(3):
+            content.noise(picture, 0, 16 * mb_y, 80, 16, seed=70 + mb_y + 10 * f, amplitude=120)
+        frames.append(picture)
+    return config, frames
+
+
 def _qp0():
     width, height = 4, 4
     config = Config(width=width, height=height, qp_init=0, qp_min=0, qp_max=0, skip_threshold=0,
@@ -153,6 +170,7 @@ CASES = {
     "small": _small,
     "refresh": _refresh,
     "pcm": _pcm,
+    "pcmrun": _pcmrun,
     "qp0": _qp0,
     "minframe": _minframe,
     "rowqp": _rowqp,
