@@ -950,8 +950,8 @@ module venc_tb;
     encode_case(name);
   endtask
 
-  // Hold bs_ready low until the full bitstream buffer has stopped the source, then drain
-  task automatic encode_backpressure(input string name, input bit bursts);
+  // Start an encode with bs_ready low and wait until the full bitstream buffer has stopped the source
+  task automatic begin_full_buffer(input string name);
     int held;
     load_case(name);
     u_bs_sink.stall_percent = 100;
@@ -971,6 +971,11 @@ module venc_tb;
       fail($sformatf("source stalled with src_ready %b, bs_valid %b and %0d words taken", src_ready, bs_valid,
                      u_bs_sink.received));
     note($sformatf("bitstream held: the source stopped at beat %0d of %0d", src_sent, src_total));
+  endtask
+
+  // Hold bs_ready low until the full bitstream buffer has stopped the source, then drain
+  task automatic encode_backpressure(input string name, input bit bursts);
+    begin_full_buffer(name);
 
     // Drain in short bursts while the rest of the source comes, so that entropy coding stops in many MBs
     waiting_for = "stream progress";
@@ -984,6 +989,38 @@ module venc_tb;
     u_bs_sink.stall_percent = 0;
     wait_frames(0, case_frames);
     finish_encode();
+  endtask
+
+  // Hold bs_ready low for 500 cycles at a time with wb_ready high
+  //
+  // A hold stalls entropy coding only while the bitstream buffer is full, so the holds start once the
+  // source has stopped behind it. The open spells between them step through 8 to 120 cycles, so that
+  // the holds fall at many points of the I_PCM reads. Each frame_done interrupt is taken in the open
+  // spell after it, before the next frame's can join it.
+  task automatic encode_bitstream_holds(input string name);
+    int holds;
+    int frames_taken;
+    u_wb_sink.stall_percent = 0;
+    begin_full_buffer(name);
+    waiting_for = "stream progress";
+    holds = 0;
+    frames_taken = 0;
+    while (src_sent < src_total || u_bs_sink.received < bs_total - 64) begin
+      u_bs_sink.stall_percent = 0;
+      if (irq === 1'b1 && frames_taken < case_frames) begin
+        wait_frames(frames_taken, frames_taken + 1);
+        frames_taken++;
+      end
+      wait_clk(8 + (holds * 13) % 113);
+      u_bs_sink.stall_percent = 100;
+      wait_clk(500);
+      holds++;
+      check_progress();
+    end
+    u_bs_sink.stall_percent = 0;
+    wait_frames(frames_taken, case_frames);
+    finish_encode();
+    note($sformatf("case %s: %0d holds of 500 cycles on bs_ready", name, holds));
   endtask
 
   // Stop in a later frame of an encode started with FRAME_COUNT 0
@@ -1048,6 +1085,10 @@ module venc_tb;
       "pcm": begin
         run_case("pcm");
         encode_backpressure("crop", 0);
+      end
+      "pcm_hold": begin
+        power_on();
+        encode_bitstream_holds("pcmrun");
       end
       "qp0": run_case("qp0");
       "refresh": begin
