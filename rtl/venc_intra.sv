@@ -1485,6 +1485,14 @@ module venc_intra
     end
   end
 
+  // A coded MB must find its writeback bank free of writeback and of unread I_PCM samples
+  always_ff @(posedge clk) begin
+    if (rst_n && start_mb) begin
+      assert (!(bank_busy[0] || bank_pcm[0]) || !(bank_busy[1] || bank_pcm[1]))
+        else $error("venc_intra: MB started with both writeback banks held (busy %b, I_PCM %b)", bank_busy, bank_pcm);
+    end
+  end
+
   // A window must find its pair buffer empty, whichever pass lent it
   always_ff @(posedge clk) begin
     if (rst_n && fwd_load) begin
