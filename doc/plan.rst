@@ -516,7 +516,7 @@ it and a read issued in cycle t is used in cycle t + 2.
        column, Cb and Cr right columns, luma bottom row, Cb and Cr bottom rows)
    * - u_wb_ram
      - 512 x 32
-     - u_recon, u_wb
+     - u_recon, u_wb and u_cavlc through u_wb
      - two banks of 256 words. Each holds the Intra 4x4 luma (words 0 to 63),
        Intra 16x16 luma (64 to 127) and source luma (128 to 191), the chroma
        reconstruction (192 to 223) and the source chroma (224 to 255). The
@@ -551,6 +551,43 @@ one owner, which reads and writes it in its own MB order through the byte write
 mask. Otherwise stage 2 would overwrite the counts of the MB above before stage
 3 has coded the MB below it. The macros' Liberty is typical only, so every
 SRAM timing figure is an estimate.
+
+Regions and banks
+~~~~~~~~~~~~~~~~~
+
+A coded MB starts in stage 2 only when at most one coded MB waits for stage 3
+and at most one for writeback. It then takes two free luma regions (one for
+each luma candidate), a free chroma region and a free writeback bank. A bank
+is free when writeback has sent it and no unread I_PCM samples are left in
+it. Bank 0 is taken when it is free, and bank 1 otherwise. Skipped MBs take
+neither regions nor a bank.
+
+The regions and banks are released as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Released
+   * - End of the MB in stage 2, once the reconstruction unit reports every
+       coefficient and writeback SRAM write done
+     - the losing luma region. An I_PCM MB releases both luma regions and its
+       chroma region, because stage 3 reads no levels for it
+   * - Stage 3 has received the last read of the MB
+     - the winning luma region and the chroma region of a coded MB. For an
+       I_PCM MB, its hold on the bank, after the 96th sample word has returned
+   * - Writeback has received the last word of the MB
+     - the writeback hold on the bank
+
+Stage 3 reads the 96 I_PCM sample words (source luma, then source chroma) on
+port 1 of u_wb_ram through u_wb, which grants them ahead of its own reads, so
+writeback waits in those cycles. With bs_ready low and wb_ready high,
+writeback sends an I_PCM MB while stage 3 is still stalled in it. The bank
+then stays held for the samples, and the next MB starts in the other bank.
+Bench run ``pcm_hold`` covers this case. Its bank monitor counted 3 MB starts
+turned away from a bank held only for I_PCM samples, and the run fails on a
+copy of the RTL that allocates by the writeback hold alone (commit 149f1a3).
 
 Clocks and resets
 -----------------
