@@ -45,4 +45,4 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --t
 echo "run.sh: running"
 cd "$root"
 "$build/obj/venc_recon_tb" +vectors="$build/vec" +seed="$seed" | tee "$build/run.log"
-tail -1 "$build/run.log" | grep -q "^BENCH PASS$"
+grep -v '^- ' "$build/run.log" | tail -1 | grep -q "^BENCH PASS$"

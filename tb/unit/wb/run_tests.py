@@ -38,6 +38,7 @@ def main():
     p.add_argument("--seed", type=int, default=1)
     args = p.parse_args()
     obj = os.path.join(args.build, "obj")
+    os.makedirs(obj, exist_ok=True)
     print("building the bench", flush=True)
     build = subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                             "--timescale", "1ns/1ps", "--top-module", "venc_writeback_tb", "-Mdir", obj,
