@@ -126,10 +126,14 @@ module venc_intra
                     7'd8, 7'd9, 7'd10, 7'd11, 7'd13, 7'd14, 7'd16, 7'd18, 7'd20, 7'd23,
                     7'd25, 7'd29, 7'd32, 7'd36, 7'd40, 7'd45, 7'd51, 7'd57, 7'd64, 7'd72,
                     7'd81, 7'd91};
-    if (qp > 6'd51) begin
-      return 7'd91;
-    end
-    return table_value[qp];
+    return table_value[(qp > 6'd51) ? 6'd51 : qp];
+  endfunction
+
+  // Above-left corner sample of block (bx, by) for bx and by of 1 to 3
+  function automatic logic [3:0] corner_of(input logic [1:0] bx, input logic [1:0] by);
+    logic [3:0] index;
+    index = 4'd3 * {2'd0, by - 2'd1} + {2'd0, bx - 2'd1};
+    return (index > 4'd8) ? 4'd8 : index;
   endfunction
 
   // Scoring window group; a single group needs no register bits
@@ -320,7 +324,7 @@ module venc_intra
     end else if (bx == 2'd0) begin
       edge_now[4] = mb_left_y[{by, 2'd0} - 4'd1];
     end else begin
-      edge_now[4] = block_corner[3 * (by - 2'd1) + 4'(bx - 2'd1)];
+      edge_now[4] = block_corner[corner_of(bx, by)];
     end
 
     // Above row, then above-right with substitution
@@ -766,7 +770,7 @@ module venc_intra
       if (score_feed && task_ok) begin
         i4_row <= task_half ? side_pred[task_mode][7:4] : side_pred[task_mode][3:0];
       end else begin
-        i4_row <= pred_all[i4_mode_load][4 * ((int'(sc) - 1) % 4) +: 4];
+        i4_row <= pred_all[i4_mode_load][4 * int'(2'(sc - 5'd1)) +: 4];
       end
     end
 
@@ -805,6 +809,14 @@ module venc_intra
       if (rst_n && score_feed && task_ok) begin
         assert (!i4_load)
           else $error("venc_intra: scoring window and 4x4 pass meet in lane %0d", i);
+      end
+    end
+
+    // A 4x4 pass feeds rows 0 to 3 of modes 0 to 8
+    always_ff @(posedge clk) begin
+      if (rst_n && i4_load) begin
+        assert (sc != 5'd0 && i4_mode_load <= 4'd8)
+          else $error("venc_intra: lane %0d fed row of slot cycle %0d, mode %0d", i, sc, i4_mode_load);
       end
     end
 
@@ -1482,6 +1494,22 @@ module venc_intra
     if (rst_n && skip_push) begin
       assert (cv_trailing != 4'd15)
         else $error("venc_intra: too many skipped MBs awaiting release");
+    end
+  end
+
+  // The above-left sample of an inner block lies in the 3 x 3 corner store
+  always_ff @(posedge clk) begin
+    if (rst_n && i4_active && sc == 5'd0 && bx != 2'd0 && by != 2'd0) begin
+      assert (3 * (int'(by) - 1) + int'(bx) - 1 <= 8)
+        else $error("venc_intra: corner sample %0d of block (%0d, %0d)", 3 * (int'(by) - 1) + int'(bx) - 1, bx, by);
+    end
+  end
+
+  // The lambda table covers QP 0 to 51
+  always_ff @(posedge clk) begin
+    if (rst_n && qp_pending && qp_ack) begin
+      assert (qp_value <= 6'd51)
+        else $error("venc_intra: row QP %0d beyond the lambda table", qp_value);
     end
   end
 

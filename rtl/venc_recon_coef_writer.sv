@@ -49,6 +49,7 @@ module venc_recon_coef_writer #(
   logic [PW:0]           allocated;
   logic [PW-1:0]         load_slot;
   logic [PW-1:0]         head;
+  logic [2:0]            head_word;
   logic [15:0][12:0]     luma_first;
   logic [7:0][12:0]      chroma_first;
   logic [15:0][12:0]     luma_dc;
@@ -81,6 +82,9 @@ module venc_recon_coef_writer #(
     end
   end
 
+  // Queue entries hold words 1 to 7 only
+  assign head_word = (queue_word[head] == 3'd0) ? 3'd1 : queue_word[head];
+
   // Pick the word to write: Intra 4x4 first, then the queue, then the words 0
   always_comb begin
     take_i4 = i4_pending;
@@ -93,7 +97,7 @@ module venc_recon_coef_writer #(
       pair = {i4_level[2 * i4_word + 1], i4_level[2 * i4_word]};
       address = i4_base + 9'(i4_word);
     end else if (take_queue) begin
-      pair = {queue_level[head][2 * queue_word[head] + 1], queue_level[head][2 * queue_word[head]]};
+      pair = {queue_level[head][2 * head_word + 1], queue_level[head][2 * head_word]};
       address = queue_base[head] + 9'(queue_word[head]);
     end else if (take_luma) begin
       pair = {luma_first[luma_blk], luma_dc[position(luma_blk)]};
@@ -283,6 +287,14 @@ module venc_recon_coef_writer #(
     if (load && load_i4) begin
       assert (!i4_pending)
         else $error("venc_recon_coef_writer: Intra 4x4 entry loaded before it was written");
+    end
+  end
+
+  // A queued block writes words 1 to 7, since word 0 waits for the DC level
+  always_ff @(posedge clk) begin
+    if (rst_n && take_queue) begin
+      assert (queue_word[head] != 3'd0)
+        else $error("venc_recon_coef_writer: entry %0d written at word 0", head);
     end
   end
 

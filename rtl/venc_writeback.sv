@@ -79,6 +79,7 @@ module venc_writeback
   logic [1:0]  write_entry;
   logic        write_half;
   logic [1:0]  read_entry;
+  logic [1:0]  out_entry;
   logic [2:0]  slot_count;
   logic        out_load;
   logic        out_clk;
@@ -262,6 +263,9 @@ module venc_writeback
 
   // Output registers
   // wb_ready enters only the load enable, so each beat is held until taken.
+  // read_entry counts 0 to 2, and out_entry keeps its unused value 3 inside the three beats.
+  assign out_entry = (read_entry == 2'd3) ? 2'd2 : read_entry;
+
   venc_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (out_load),
@@ -270,7 +274,7 @@ module venc_writeback
   );
 
   always_ff @(posedge out_clk) begin
-    wb_data <= {slot_data[{read_entry, 1'b1}], slot_data[{read_entry, 1'b0}]};
+    wb_data <= {slot_data[{out_entry, 1'b1}], slot_data[{out_entry, 1'b0}]};
   end
 
   always_ff @(posedge out_clk or negedge rst_n) begin
@@ -278,8 +282,8 @@ module venc_writeback
       wb_last <= 1'b0;
       out_frame_last <= 1'b0;
     end else begin
-      wb_last <= entry_last[read_entry];
-      out_frame_last <= entry_frame_last[read_entry];
+      wb_last <= entry_last[out_entry];
+      out_frame_last <= entry_frame_last[out_entry];
     end
   end
 
@@ -288,6 +292,14 @@ module venc_writeback
       wb_valid <= 1'b0;
     end else if (~wb_valid | wb_ready) begin
       wb_valid <= (slot_count >= 3'd2);
+    end
+  end
+
+  // A beat is loaded from one of the three entries
+  always_ff @(posedge clk) begin
+    if (rst_n && out_load) begin
+      assert (read_entry <= 2'd2)
+        else $error("venc_writeback: beat loaded from entry %0d of three", read_entry);
     end
   end
 
