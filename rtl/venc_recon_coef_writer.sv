@@ -49,7 +49,7 @@ module venc_recon_coef_writer #(
   logic [PW:0]           allocated;
   logic [PW-1:0]         load_slot;
   logic [PW-1:0]         head;
-  logic [2:0]            head_word;
+  logic [15:0][12:0]     head_level;
   logic [15:0][12:0]     luma_first;
   logic [7:0][12:0]      chroma_first;
   logic [15:0][12:0]     luma_dc;
@@ -82,8 +82,8 @@ module venc_recon_coef_writer #(
     end
   end
 
-  // Queue entries hold words 1 to 7 only
-  assign head_word = (queue_word[head] == 3'd0) ? 3'd1 : queue_word[head];
+  // Levels of the head entry, with zeros below level 2 so that word 0 reads inside the array
+  assign head_level = {queue_level[head], 26'd0};
 
   // Pick the word to write: Intra 4x4 first, then the queue, then the words 0
   always_comb begin
@@ -97,7 +97,7 @@ module venc_recon_coef_writer #(
       pair = {i4_level[2 * i4_word + 1], i4_level[2 * i4_word]};
       address = i4_base + 9'(i4_word);
     end else if (take_queue) begin
-      pair = {queue_level[head][2 * head_word + 1], queue_level[head][2 * head_word]};
+      pair = {head_level[2 * queue_word[head] + 1], head_level[2 * queue_word[head]]};
       address = queue_base[head] + 9'(queue_word[head]);
     end else if (take_luma) begin
       pair = {luma_first[luma_blk], luma_dc[position(luma_blk)]};

@@ -79,7 +79,9 @@ module venc_writeback
   logic [1:0]  write_entry;
   logic        write_half;
   logic [1:0]  read_entry;
-  logic [1:0]  out_entry;
+  logic [7:0][31:0] out_words;
+  logic [3:0]  out_last;
+  logic [3:0]  out_frame_ends;
   logic [2:0]  slot_count;
   logic        out_load;
   logic        out_clk;
@@ -263,8 +265,11 @@ module venc_writeback
 
   // Output registers
   // wb_ready enters only the load enable, so each beat is held until taken.
-  // read_entry counts 0 to 2, and out_entry keeps its unused value 3 inside the three beats.
-  assign out_entry = (read_entry == 2'd3) ? 2'd2 : read_entry;
+  // read_entry counts 0 to 2. The views below give its unused value 3 a beat of zeros, so
+  // that no read passes the end of the three entries.
+  assign out_words = {64'd0, slot_data[5], slot_data[4], slot_data[3], slot_data[2], slot_data[1], slot_data[0]};
+  assign out_last = {1'b0, entry_last};
+  assign out_frame_ends = {1'b0, entry_frame_last};
 
   venc_clock_gate u_out_gate (
     .clk         (clk),
@@ -274,7 +279,7 @@ module venc_writeback
   );
 
   always_ff @(posedge out_clk) begin
-    wb_data <= {slot_data[{out_entry, 1'b1}], slot_data[{out_entry, 1'b0}]};
+    wb_data <= {out_words[{read_entry, 1'b1}], out_words[{read_entry, 1'b0}]};
   end
 
   always_ff @(posedge out_clk or negedge rst_n) begin
@@ -282,8 +287,8 @@ module venc_writeback
       wb_last <= 1'b0;
       out_frame_last <= 1'b0;
     end else begin
-      wb_last <= entry_last[out_entry];
-      out_frame_last <= entry_frame_last[out_entry];
+      wb_last <= out_last[read_entry];
+      out_frame_last <= out_frame_ends[read_entry];
     end
   end
 
