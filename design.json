@@ -102,7 +102,6 @@
       "+test=reset_host",
       "+test=reset_both",
       "+test=pcm",
-      "+test=pcm_hold",
       "+test=qp0",
       "+test=refresh",
       "+test=minframe",

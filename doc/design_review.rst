@@ -296,10 +296,10 @@ runs are named by their ``+test`` argument.
      - The plan's Regions and banks section states when each region and bank
        is released. An I_PCM MB holds its bank until stage 3 has read its
        samples, and the next MB then starts in the other bank.
-     - Bench run pcm_hold (case pcmrun, bs_ready low for 500 cycles at a time
+     - Bench run pcm, case pcmrun (bs_ready low for 500 cycles at a time
        behind the full bitstream buffer, wb_ready high), bit-exact against the
-       model at LANES 8 on commit 149f1a3. It fails on a copy of the RTL
-       without the bank hold, which run pcm passes.
+       model at LANES 8. It fails on a copy of the RTL without the bank hold,
+       which cases pcm and crop pass.
    * - W5
      - The plan does not state the outcome of a neighbour SRAM read and write
        of one word in one cycle, or the arbiter's priority.

@@ -585,9 +585,10 @@ port 1 of u_wb_ram through u_wb, which grants them ahead of its own reads, so
 writeback waits in those cycles. With bs_ready low and wb_ready high,
 writeback sends an I_PCM MB while stage 3 is still stalled in it. The bank
 then stays held for the samples, and the next MB starts in the other bank.
-Bench run ``pcm_hold`` covers this case. Its bank monitor counted 3 MB starts
-turned away from a bank held only for I_PCM samples, and the run fails on a
-copy of the RTL that allocates by the writeback hold alone (commit 149f1a3).
+Case pcmrun of bench run ``pcm`` covers this case. There the bank monitor
+counted 3 MB starts turned away from a bank held only for I_PCM samples, and
+the case fails on a copy of the RTL that allocates by the writeback hold
+alone.
 
 Clocks and resets
 -----------------

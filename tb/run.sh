@@ -13,7 +13,7 @@ cd "$root"
 period_ns=9.615
 jobs=2
 runs_default=("test=workload" "test=stalls seed=1" "test=ahb" "test=thru" "test=reset_core"
-              "test=reset_host" "test=reset_both" "test=pcm" "test=pcm_hold" "test=qp0" "test=refresh"
+              "test=reset_host" "test=reset_both" "test=pcm" "test=qp0" "test=refresh"
               "test=minframe" "test=rowqp")
 
 # Collect the RTL and bench files

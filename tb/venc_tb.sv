@@ -1085,9 +1085,6 @@ module venc_tb;
       "pcm": begin
         run_case("pcm");
         encode_backpressure("crop", 0);
-      end
-      "pcm_hold": begin
-        power_on();
         encode_bitstream_holds("pcmrun");
       end
       "qp0": run_case("qp0");
