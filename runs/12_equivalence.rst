@@ -216,3 +216,118 @@ What the chain leaves out
   in ``build/synth``. A newer synthesis makes the second link fail.
 * These runs are on the LANES 9 netlists. The LANES 3 netlists have not been
   checked.
+
+Bounded reads
+-------------
+
+The seven reads that could pass the end of their array are now bounded in
+the RTL (commits bead1ff and ffa749c), and each has an assertion at the point
+where its result is used, written like the RTL's other assertions, so that a
+simulation fails when an out-of-range index is used. Line numbers are those
+of the list above. At commit c7a4c6d the reference writer reported the same
+seven reads, the one of ``pred_all`` at line 769.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 27 25
+
+   * - Read
+     - Index and array
+     - Assertion, where the result is used
+     - Bound
+   * - ``venc_intra.sv`` 132
+     - row QP (6 bits) into the 52-entry lambda table
+     - QP at most 51 when the row QP is taken
+     - index clamped to 51, whose entry (91) the function returned before
+       for any larger QP
+   * - ``venc_intra.sv`` 323
+     - 3 (by - 1) + bx - 1 into the 9 corner samples
+     - index at most 8 when the edge registers load for a block with bx and
+       by above 0
+     - computed in 4 bits by ``corner_of`` and clamped to 8
+   * - ``venc_intra.sv`` 760
+     - part-select 4 ((sc - 1) mod 4), at -4 when sc is 0, and the mode into
+       the 9 predictions
+     - sc not 0 and mode at most 8 when a 4x4 pass feeds the lane
+     - row taken as the low two bits of sc - 1, so sc 0 reads row 3
+   * - ``venc_recon_coef_writer.sv`` 96
+     - 2w and 2w + 1 into levels 2 to 15 of the head entry, below the array
+       when w is 0
+     - w not 0 when a queued word is written
+     - head entry read through a view of 16 levels with zeros at 0 and 1
+   * - ``venc_writeback.sv`` 273, 281, 282
+     - read_entry (2 bits) into 6 words and 3 last and frame-end flags
+     - read_entry at most 2 when a beat is loaded
+     - views of 8 words and 4 flags with zeros for read_entry 3
+
+None of the assertions fired in any bench run (``tb/run.sh`` on commit
+ffa749c, 13 passed, with case pcmrun then in a run of its own, and again 12
+of 12 once pcmrun was folded into run pcm). The
+writeback assertion was seen to fail on a copy of the RTL under ``build/``
+whose read_entry counts 0 to 3, in run pcm::
+
+    [5044000] %Error: venc_writeback.sv:307: Assertion failed in venc_tb.dut.u_wb: venc_writeback: beat loaded from entry 3 of three
+
+By the RTL, the read at line 760 did go out of range. ``i4_row`` loads on
+every edge of the run clock, and sc is 0 at the start of each slot. The row
+loaded then is never fed to the lane, because ``feed_valid`` follows only a
+scoring window or a 4x4 pass, so its value reached no output. The other six
+indices are held in range by the logic that drives them (the branch, the
+counter's wrap or the entry load), so no out-of-range read reached an output
+in use, and none of the seven is a bug. The bench compared every stream
+word bit-exact both before and after the change. The intra index bounds
+lowered the synthesized cell count, and the writeback and coefficient writer
+views add only constants.
+
+The first bound of the writeback and coefficient writer reads was a clamp in
+a multiplexer (commit bead1ff). The reference writer still reported those
+four reads, because a clamp does not narrow an index for its range check, so
+they were changed to views sized to a power of two (commit ffa749c).
+
+=========================================== ============================= =============================
+Check                                       Commit bead1ff (clamps)       Commit ffa749c (views)
+=========================================== ============================= =============================
+Reference writer, reads past an array end   4 (coefficient writer 100,    none (7 at commit c7a4c6d)
+                                            writeback 277, 285, 286)
+Synthesized cells (LANES 8)                 121,246                       120,207
+``make equiv THREADS=4``                    equivalent, 95.5 s, 1.0 GB    equivalent, 107.6 s, 1.1 GB
+Bench (``tb/run.sh``)                       13 of 13 passed               13 of 13 passed
+=========================================== ============================= =============================
+
+``make equiv THREADS=4`` on commit ffa749c synthesized the RTL into
+``build/synth`` and proved it::
+
+    Note: [FLOW-040] 120207 cells, 22382 of them registers, area 4190409.3; the clock of 9.61 ns is met with 0.10 ns to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+    equiv: 107.62 s wall, 1098704 KiB peak memory
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
+    equiv: PASS
+
+It compared 1,296 points (319 outputs, 647 SRAM input pins and 330
+sequential inputs), with 22,887 stores in the reference and 22,492 in the
+netlist. The reference writer still lists five x findings (``x Const in
+venc``, ``x Index in venc`` and three nets of ``u_cavlc.u_block``), the same
+five as at commit c7a4c6d. They are not among the seven reads, and they were
+not classified.
+
+``tools/xcheck.sh`` (four states, RTL only) passed on the same commit::
+
+    xcheck: 20218 clk and 19442 hclk edges checked, 0 with an unknown control output
+    XCHECK PASS
+
+The unit benches of the changed files were run as well. The writeback bench
+passed its 8 cases (three of them must fail and did), and the
+reconstruction bench passed with its own and with the model's vectors, and
+failed with ``--corrupt 5`` as it must (commit ffa749c). The intra unit bench
+(commit bead1ff, with its stand-in and with the reconstruction unit) passed
+cases small, pcm, qp0, narrow1 and narrow2, and failed refresh, minframe,
+rowqp and workload on the tags of writeback descriptors::
+
+    ERROR 85235000: writeback descriptor for MB 34: tag differs
+
+Cases refresh and minframe fail the same way on commit c7a4c6d, before any
+change of this step, so that failure is older and remains open.
+
+Not run in this step: the second link (``make signoff-equiv``), because no
+layout has been made from the new synthesized netlist, so the chain does not
+hold for a layout until the flow is rerun from it. ``make equiv-fault`` was
+not rerun. The LANES 3 and LANES 9 netlists were not synthesized.
