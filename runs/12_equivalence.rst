@@ -318,14 +318,27 @@ The unit benches of the changed files were run as well. The writeback bench
 passed its 8 cases (three of them must fail and did), and the
 reconstruction bench passed with its own and with the model's vectors, and
 failed with ``--corrupt 5`` as it must (commit ffa749c). The intra unit bench
-(commit bead1ff, with its stand-in and with the reconstruction unit) passed
+(with its stand-in on commit bead1ff, and with the reconstruction unit on
+commits bead1ff and 35e50a1) passed
 cases small, pcm, qp0, narrow1 and narrow2, and failed refresh, minframe,
 rowqp and workload on the tags of writeback descriptors::
 
     ERROR 85235000: writeback descriptor for MB 34: tag differs
 
-Cases refresh and minframe fail the same way on commit c7a4c6d, before any
-change of this step, so that failure is older and remains open.
+No assertion fired in any unit bench. Cases refresh and minframe fail the
+same way on commit c7a4c6d, before any change of this step, so that failure
+is older and remains open.
+
+Sign-off's subset of CI, ``signoff run signoff/venc.toml --only
+lock,design,bench -j 4``, passed on commit 33df447::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        16 of 16 items passed, 24 s
+
+An earlier try with case pcmrun in a thirteenth run failed the design check
+(``fail bench/runs: 13 runs (at most 12)``), which is why it is part of run
+pcm.
 
 Not run in this step: the second link (``make signoff-equiv``), because no
 layout has been made from the new synthesized netlist, so the chain does not
