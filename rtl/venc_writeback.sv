@@ -79,6 +79,9 @@ module venc_writeback
   logic [1:0]  write_entry;
   logic        write_half;
   logic [1:0]  read_entry;
+  logic [7:0][31:0] out_words;
+  logic [3:0]  out_last;
+  logic [3:0]  out_frame_ends;
   logic [2:0]  slot_count;
   logic        out_load;
   logic        out_clk;
@@ -262,6 +265,12 @@ module venc_writeback
 
   // Output registers
   // wb_ready enters only the load enable, so each beat is held until taken.
+  // read_entry counts 0 to 2. The views below give its unused value 3 a beat of zeros, so
+  // that no read passes the end of the three entries.
+  assign out_words = {64'd0, slot_data[5], slot_data[4], slot_data[3], slot_data[2], slot_data[1], slot_data[0]};
+  assign out_last = {1'b0, entry_last};
+  assign out_frame_ends = {1'b0, entry_frame_last};
+
   venc_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (out_load),
@@ -270,7 +279,7 @@ module venc_writeback
   );
 
   always_ff @(posedge out_clk) begin
-    wb_data <= {slot_data[{read_entry, 1'b1}], slot_data[{read_entry, 1'b0}]};
+    wb_data <= {out_words[{read_entry, 1'b1}], out_words[{read_entry, 1'b0}]};
   end
 
   always_ff @(posedge out_clk or negedge rst_n) begin
@@ -278,8 +287,8 @@ module venc_writeback
       wb_last <= 1'b0;
       out_frame_last <= 1'b0;
     end else begin
-      wb_last <= entry_last[read_entry];
-      out_frame_last <= entry_frame_last[read_entry];
+      wb_last <= out_last[read_entry];
+      out_frame_last <= out_frame_ends[read_entry];
     end
   end
 
@@ -288,6 +297,14 @@ module venc_writeback
       wb_valid <= 1'b0;
     end else if (~wb_valid | wb_ready) begin
       wb_valid <= (slot_count >= 3'd2);
+    end
+  end
+
+  // A beat is loaded from one of the three entries
+  always_ff @(posedge clk) begin
+    if (rst_n && out_load) begin
+      assert (read_entry <= 2'd2)
+        else $error("venc_writeback: beat loaded from entry %0d of three", read_entry);
     end
   end
 
