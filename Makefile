@@ -5,7 +5,7 @@ include flow/config.mk
 include tools/equiv.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
-.PHONY: all libs synth floorplan place cts route final gds views signoff early \
+.PHONY: all libs synth floorplan place cts trunk route final gds views signoff early \
 	check-floorplan check-floorplan-fault signoff-equiv clock-report area-report trunk-report picture pictures unit-cells pin-order power-sources tool-versions clean-flow \
 	views-check views-check-fault handoff-reports
 
@@ -48,13 +48,15 @@ $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl $(ST
 	$(call pnr_stage,scan_stitch)
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/cts.tcl flow/scripts/port_balance.tcl tools/hooks/tree_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,cts)
-$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb flow/route.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/6_trunk.odb: $(FLOW_DIR)/6_cts.odb flow/trunk.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
+	$(call pnr_stage,trunk)
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_trunk.odb flow/route.tcl flow/trunk_hold.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,route)
-$(FLOW_DIR)/8_eco_func.odb: $(FLOW_DIR)/7_route.odb flow/eco.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/8_eco_func.odb: $(FLOW_DIR)/7_route.odb flow/eco.tcl flow/trunk_hold.tcl $(STAGE_COMMON)
 	ECO_MODE=func $(call pnr_stage,eco,eco_func)
-$(FLOW_DIR)/8_eco_shift.odb: $(FLOW_DIR)/8_eco_func.odb flow/eco.tcl constraints/venc_shift.sdc
+$(FLOW_DIR)/8_eco_shift.odb: $(FLOW_DIR)/8_eco_func.odb flow/eco.tcl flow/trunk_hold.tcl constraints/venc_shift.sdc
 	ECO_MODE=shift $(call pnr_stage,eco,eco_shift)
-$(FLOW_DIR)/8_eco_size.odb: $(FLOW_DIR)/8_eco_shift.odb flow/eco.tcl
+$(FLOW_DIR)/8_eco_size.odb: $(FLOW_DIR)/8_eco_shift.odb flow/eco.tcl flow/trunk_hold.tcl
 	ECO_MODE=size $(call pnr_stage,eco,eco_size)
 $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco_size.odb flow/final.tcl $(STAGE_COMMON)
 	$(call pnr_stage,final)
@@ -62,6 +64,7 @@ $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco_size.odb flow/final.tcl $(STAGE_COMMO
 floorplan: $(FLOW_DIR)/3_scan_swap.odb
 place: $(FLOW_DIR)/5_scan_stitch.odb
 cts: $(FLOW_DIR)/6_cts.odb
+trunk: $(FLOW_DIR)/6_trunk.odb
 route: $(FLOW_DIR)/8_eco_size.odb
 final: $(FLOW_DIR)/9_final.odb
 
@@ -158,8 +161,13 @@ area-report:
 	  AREA_DB=$(FLOW_DIR)/$$stage.odb $(call pnr_script,flow/scripts/area_report.tcl) | grep '^area_report' || exit 1; \
 	done
 trunk-report:
-	python3 flow/scripts/trunk_report.py --def $(FLOW_DIR)/9_final.def --trunk $(FLOW_DIR)/clock_trunk.tcl \
-	  > $(FLOW_DIR)/reports/trunk_report.txt; status=$$?; cat $(FLOW_DIR)/reports/trunk_report.txt; exit $$status
+	status=0; \
+	for stage in 6_trunk 9_final; do \
+	  python3 flow/scripts/trunk_report.py --def $(FLOW_DIR)/$$stage.def --trunk $(FLOW_DIR)/clock_trunk.tcl \
+	    > $(FLOW_DIR)/reports/trunk_report_$$stage.txt || status=1; \
+	  cat $(FLOW_DIR)/reports/trunk_report_$$stage.txt; \
+	done; \
+	exit $$status
 
 # The floorplan check on a damaged copy of the placed design, which must fail
 check-floorplan-fault:

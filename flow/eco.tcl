@@ -17,6 +17,7 @@ set_routing_layers -signal met1-met5 -clock met4-met5
 # Hold the trunk nets to met4 and met5 through the tools' own hook, where the
 # router takes a layer range for each net
 source $flow_dir/clock_trunk.tcl
+source flow/trunk_hold.tcl
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)/trunk_layers.tcl
 }
@@ -85,7 +86,9 @@ proc size_round {name {port_delays 0}} {
     repair_timing -setup -setup_margin 0.05 -sequence size
     detailed_placement
     global_route -end_incremental
+    hold_trunk
     detailed_route -output_drc $flow_dir/reports/${name}_drc.rpt -verbose 1
+    release_trunk
 }
 if {$mode eq "size"} {
     size_round eco_size 1
@@ -133,8 +136,10 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 
-# Route the changed nets and time the result again
+# Route the changed nets around the held trunk and time the result again
+hold_trunk
 detailed_route -output_drc $flow_dir/reports/eco_${mode}_drc.rpt -verbose 1
+release_trunk
 extract_for_timing 8_eco_${mode}_first
 
 if {$mode eq "func"} {

@@ -1,6 +1,6 @@
 # Routing of venc
 
-set stage_input 6_cts
+set stage_input 6_trunk
 set clock_tree_built 1
 source flow/open.tcl
 set_routing_layers -signal met1-met5 -clock met4-met5
@@ -9,6 +9,7 @@ set_routing_layers -signal met1-met5 -clock met4-met5
 # router takes a layer range for each net, and take the detailed route's
 # options from its hook
 source $flow_dir/clock_trunk.tcl
+source flow/trunk_hold.tcl
 set route_options {}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)/trunk_layers.tcl
@@ -42,9 +43,11 @@ global_route -end_incremental
 # Protect the long wires into gates, SRAM pins included, with diodes
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 
-# Route in detail, with the hook's options that keep the trunk's rule
+# Route in detail around the held trunk, with the hook's options
 # The routed repairs time the extracted wires afterwards.
+hold_trunk
 detailed_route -output_drc $flow_dir/reports/route_drc.rpt -verbose 1 {*}$route_options
+release_trunk
 report_worst_slack -max
 report_worst_slack -min
 

@@ -1,0 +1,40 @@
+# Clock trunk routing of venc
+
+set stage_input 6_cts
+set clock_tree_built 1
+source flow/open.tcl
+set_routing_layers -signal met1-met5 -clock met4-met5
+
+# Hold the trunk nets to met4 and met5 through the tools' own hook, and take
+# the detailed route's options from its hook, which routes without timing
+source $flow_dir/clock_trunk.tcl
+set route_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)/trunk_layers.tcl
+    source $::env(FLOW_HOOKS)/route_options.tcl
+}
+
+# Mark every other signal net special for this route
+# The router passes over special nets, so the trunk is routed alone on the
+# placed design, at its rule, before any signal wire takes a track.
+set block [ord::get_db_block]
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getName] in $trunk_nets} continue
+    $net setSpecial
+    lappend held $net
+}
+puts "trunk: [llength $trunk_nets] trunk nets routed alone, [llength $held] signal nets held back"
+
+# Route the trunk
+global_route -critical_nets_percentage 0
+detailed_route -output_drc $flow_dir/reports/trunk_drc.rpt -verbose 1 {*}$route_options
+
+# Give the other nets back to the router
+foreach net $held {
+    $net clearSpecial
+}
+
+# Save the stage
+write_db $flow_dir/6_trunk.odb
+write_def $flow_dir/6_trunk.def
