@@ -593,9 +593,13 @@ report reads from the DEF). Every other piece must be on met4 or met5 at the
 rule's width, and each longer narrow piece is an exception. The report holds
 each piece to that length but does not check that it lies at a pin.
 
-The detailed route runs without timing, because the router narrows the
-trunk's rule in more places when it routes with timing. The routed repairs
-time the extracted wires and route again only the nets that they change.
+The trunk is routed in a stage of its own after the tree, alone on the
+placed design and without timing, before any signal net. The signal route
+and the routed repairs then route around its wires and leave them as they
+are, so the trunk at the final stage is the one of the trunk stage. Other
+nets keep only the minimum spacing from it where they pass close by. The
+signal route also runs without timing, and the routed repairs time the
+extracted wires and route again only the nets that they change.
 
 The clk trunk is a clkbuf_16 at the north pin, a clkinv_16 halfway to the
 centre of the registers, and six levels of clkinv_16 pairs. Each level cuts
