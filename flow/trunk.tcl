@@ -6,9 +6,9 @@ source flow/open.tcl
 set_routing_layers -signal met1-met5 -clock met4-met5
 
 # Hold the trunk nets to met4 and met5 through the tools' own hook, and take
-# the detailed route's options from its hook, which routes without timing
+# the trunk route's options from its hook, which routes without timing
 source $flow_dir/clock_trunk.tcl
-set route_options {}
+set trunk_route_options {}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)/trunk_layers.tcl
     source $::env(FLOW_HOOKS)/route_options.tcl
@@ -28,7 +28,7 @@ puts "trunk: [llength $trunk_nets] trunk nets routed alone, [llength $held] sign
 
 # Route the trunk
 global_route -critical_nets_percentage 0
-detailed_route -output_drc $flow_dir/reports/trunk_drc.rpt -verbose 1 {*}$route_options
+detailed_route -output_drc $flow_dir/reports/trunk_drc.rpt -verbose 1 {*}$trunk_route_options
 
 # Give the other nets back to the router
 foreach net $held {
