@@ -11,6 +11,7 @@ set mode $::env(ECO_MODE)
 set stage_input [dict get {func 7_route shift 8_eco_func size 8_eco_shift} $mode]
 set stage_sdc constraints/venc_[expr {$mode eq "shift" ? "shift" : "func"}].sdc
 set clock_tree_built 1
+set stage_routed 1
 
 # Hold scan enable low in the size round, as sign-off and the timing views
 # time the functional mode
@@ -124,7 +125,7 @@ if {$mode eq "func"} {
     set bare 0
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$bterm getName] in {clk hclk} || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {$net eq "NULL" || [$bterm getName] in {clk hclk} || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
         set cells {}
         foreach iterm [$net getITerms] {
             set name [[[$iterm getInst] getMaster] getName]
