@@ -2,6 +2,7 @@
 
 set stage_input 8_eco_size
 set clock_tree_built 1
+set stage_routed 1
 source flow/open.tcl
 
 # Fill the rows and join the fillers' supplies

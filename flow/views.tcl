@@ -32,19 +32,20 @@ if {[string match sdc_* $step]} {
     exit 0
 }
 
+# Extract the corner's parasitics before the constraints, whose port
+# budgets count from the routed clock arrival
+set_cut_resistances
+extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+write_spef $view_dir/venc_$corner_name.spef
+read_spef $view_dir/venc_$corner_name.spef
+puts "views: wrote $view_dir/venc_$corner_name.spef"
+
 # Read the functional constraints as sign-off does, without the port drivers,
 # which a parent counts into its own paths
 set ::env(TEST_PINS) held
 set ::env(VIEW_WITHOUT_DRIVERS) 1
 read_sdc constraints/venc_func.sdc
 set_propagated_clock [all_clocks]
-
-# Extract the corner's parasitics
-set_cut_resistances
-extract_parasitics -ext_model_file [dict get $rc_rules $corner]
-write_spef $view_dir/venc_$corner_name.spef
-read_spef $view_dir/venc_$corner_name.spef
-puts "views: wrote $view_dir/venc_$corner_name.spef"
 
 # Write the timing view with the clock tree in its arcs
 write_timing_model -library_name venc_$corner_name $view_dir/venc_$corner_name.lib
