@@ -86,6 +86,12 @@ proc move_up {pin mean} {
     if {$best eq ""} {
         return 0
     }
+
+    # Keep a net that takes moved pins at 16 loads, or its slew passes the
+    # clock limit (101 pins on one hclk leaf net read 0.91 ns at nine lanes)
+    if {[llength [$best getITerms]] > 16} {
+        return 0
+    }
     set name [get_full_name $pin]
     $iterm disconnect
     $iterm connect $best
