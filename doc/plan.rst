@@ -598,8 +598,8 @@ placed design and without timing, before any signal net. The signal route
 and the routed repairs then route around its wires and leave them as they
 are, so the trunk at the final stage is the one of the trunk stage. Other
 nets keep only the minimum spacing from it where they pass close by. The
-signal route also runs without timing, and the routed repairs time the
-extracted wires and route again only the nets that they change.
+signal route runs with timing, and the routed repairs time the extracted
+wires and route again only the nets that they change.
 
 The clk trunk is a clkbuf_16 at the north pin, a clkinv_16 halfway to the
 centre of the registers, and six levels of clkinv_16 pairs. Each level cuts

@@ -25,7 +25,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 13  ``13_eight_lanes.rst``              final         +0.08     0         +0.14     0           0          4,685,718
 14  ``14_trunk_rule.rst``               final         +0.06     0         +0.13     0           0          4,710,205
 15  ``15_signoff_eight_lanes.rst``      signoff       +0.19     0         +0.13     0           0          4,694,577
-16  ``16_trunk_kept.rst``               final         +0.08     0         +0.14     0           0          4,687,646
+16  ``16_trunk_kept.rst``               final         +0.05     0         +0.14     0           0          4,693,700
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -45,7 +45,8 @@ synthesized netlist. Run 13 moves to eight lanes with a routing lane along
 the east column. Run 14 routes the layout of run 10 again without timing in
 the detailed route, which keeps the trunk's rule on all but four pieces of
 two nets. Run 16 routes the trunk alone in a stage of its own after the tree
-and holds its wires through the signal route and the routed repairs. Area is the design area
+and holds its wires through the signal route, which times again, and the
+routed repairs. Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
 8,072,000 um2 (3,239.78 x 2,491.52 um) in runs 06 and 07. ``venc_floorplan.png``
