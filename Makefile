@@ -238,4 +238,5 @@ clean-flow:
 # Routed slack and router violations against signoff/pending
 check-routed: $(FLOW_DIR)/9_final.odb
 	python3 flow/scripts/check_routed.py --summary $(FLOW_DIR)/reports/final_summary.txt \
-	  --drc $(FLOW_DIR)/reports/route_drc.rpt $(FLOW_DIR)/reports/eco_shift_drc.rpt $(FLOW_DIR)/reports/eco_size_drc.rpt
+	  --drc $(FLOW_DIR)/reports/trunk_drc.rpt $(FLOW_DIR)/reports/route_drc.rpt $(FLOW_DIR)/reports/eco_shift_drc.rpt \
+	  $(FLOW_DIR)/reports/eco_size_drc.rpt

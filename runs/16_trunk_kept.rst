@@ -136,12 +136,16 @@ Design area (um2)               4,694,577          4,687,646          4,693,700
 Of the 33 pieces on 14 nets, 12 run on met3 and 5 on met2 (355 um), and 16
 are at the minimum width on met4 or met5 (133 um). The longest is 99.6 um of
 met3 on clk_tap_37_1_net, which the router leaves met4 and met5 for over
-232 um of its 431 um (``report_net_routing -violators``), and 5 other nets
+232 um of its 431 um by the router's own net report, and 5 other nets
 leave them for 3 to 26 um. The final DEF has the trunk stage's 33 pieces
 exactly, so the route and the ECO stages added none. All 300 trunk nets have
 parasitics in ``build/flow/9_final_slow.spef`` (0.0008 to 0.261 pF), and the
 clock report's clk insertion rose by 0.043 ns at its earliest pin and
 0.038 ns at its latest against run full10.
+
+Each detailed route counts no fault within the held trunk's own wires, so
+the final database was also checked whole, with the trunk nets ordinary
+again, by the router's check alone, and gave 0 violations.
 
 The rule's spacing is not kept everywhere. Around the held trunk the router
 keeps only the spacing of fixed wires, and the last ECO route logged::
