@@ -160,7 +160,9 @@ What was not checked
 --------------------
 
 Sign-off was not run on this layout, and neither were the scan shift
-simulation, the equivalence checks, the hand-off views and the GDS. The
+simulation, the equivalence checks and the hand-off views. The GDS was
+merged (``make gds``) but not checked. The README's results table and the
+hand-off trunk report still give the figures of run full10. The
 trials ran at 3 to 6 threads, and the clock report and the flow's slack were
 compared with run full10's published figures, not with a new run of the
 old flow. The cause of the trunk's met3 run on clk_tap_37_1_net was not
