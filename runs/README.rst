@@ -25,7 +25,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 13  ``13_eight_lanes.rst``              final         +0.08     0         +0.14     0           0          4,685,718
 14  ``14_trunk_rule.rst``               final         +0.06     0         +0.13     0           0          4,710,205
 15  ``15_signoff_eight_lanes.rst``      signoff       +0.19     0         +0.13     0           0          4,694,577
-16  ``16_trunk_kept.rst``               final         +0.08     0         +0.14     0           0          4,687,646
+16  ``16_trunk_kept.rst``               final         +0.05     0         +0.14     0           0          4,693,700
 17  ``17_view_period.rst``             views         +0.07     0         +0.13     0           0          4,694,608
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
@@ -46,7 +46,8 @@ synthesized netlist. Run 13 moves to eight lanes with a routing lane along
 the east column. Run 14 routes the layout of run 10 again without timing in
 the detailed route, which keeps the trunk's rule on all but four pieces of
 two nets. Run 16 routes the trunk alone in a stage of its own after the tree
-and holds its wires through the signal route and the routed repairs. Run 17
+and holds its wires through the signal route, which times again, and the
+routed repairs. Run 17
 rebuilds the layout of commit c7a4c6d with the last repair round timing as
 sign-off does, which brings the slow view's minimum period under the clock
 period. Area is the design area
