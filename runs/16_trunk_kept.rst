@@ -78,12 +78,11 @@ In s5 the router did not keep the rule's spacing between trunk nets::
 
     [WARNING DRT-9920] The spacing of a non-default rule is not kept at 59 places; wire there that is no wider than the default is written as TAPER.
 
-so the flow does not take it. In s6 the trunk left met4 and met5 on 6 nets
+so the flow does not take it. In s6 the trunk left met4 and met5 on 6 nets (first clk_tree_0_0_0_net)
 where s1 left them on 23, and no spacing was lost, though more wire near
 pins was written at the minimum width::
 
     [WARNING DRT-9919] 153.3 um of wire of 11 nets could not keep their non-default rule away from pins and are written as taper.
-    [WARNING DRT-9860] 6 net(s) miss the layers or lengths of set_net_routing (first: clk_tree_0_0_0_net); report_net_routing lists them.
     [INFO DRT-9922] 655 um of the wire of nets with a non-default rule are written as TAPER.
 
 Kept inside the pins on li1 to met3 or on met1 to met2, the vias gave the
