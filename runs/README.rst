@@ -27,6 +27,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 15  ``15_signoff_eight_lanes.rst``      signoff       +0.19     0         +0.13     0           0          4,694,577
 16  ``16_trunk_kept.rst``               final         +0.05     0         +0.14     0           0          4,693,700
 17  ``17_view_period.rst``             views         +0.07     0         +0.13     0           0          4,694,608
+18  ``18_nine_lanes.rst``              views         +0.09     0         +0.15     0           0          4,739,809
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -50,7 +51,8 @@ and holds its wires through the signal route, which times again, and the
 routed repairs. Run 17
 rebuilds the layout of commit c7a4c6d with the last repair round timing as
 sign-off does, which brings the slow view's minimum period under the clock
-period. Area is the design area
+period. Run 18 lays the block out at nine lanes, after a coded MB of 421
+cycles at eight. Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
 8,072,000 um2 (3,239.78 x 2,491.52 um) in runs 06 and 07. ``venc_floorplan.png``
