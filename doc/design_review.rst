@@ -175,7 +175,7 @@ covers it. Bench runs are named by their ``+test`` argument.
        and the as-built schedule then spends 109 cycles outside the sixteen
        28-cycle slots, 557 cycles per coded MB against 460.
      - high
-     - LANES is 3 by default. Windows in the source port's idle slot cycles
+     - LANES was 3 by default, then 8, and is 9 since W1. Windows in the source port's idle slot cycles
        carry the side jobs, the pair buffers lend to each other, and source
        words go ahead of queued reconstructions. A coded MB takes 512 cycles,
        which still misses 460, because the lanes leave four scoring windows a
@@ -191,12 +191,15 @@ covers it. Bench runs are named by their ``+test`` argument.
        rows (5.44 um) allowed for the way into a pin, the longest 16.1 um of
        met5 on clk_tree_1_0_0_0_1_net.
      - medium
-     - The detailed route runs without timing, under which the router keeps
-       the rule away from pins. The plan states which narrow pieces the
-       report allows and why, and the report takes its allowance from the
-       row height. Four pieces on two nets, beside abutting trunk inverters
-       of one tree node, remain open in ``signoff/pending``.
-     - ``make trunk-report`` on the layout of run 14.
+     - The trunk is routed alone in a stage of its own after the tree,
+       without timing, and held as special nets through every later route,
+       so the later routes keep it as drawn. The plan states which narrow
+       pieces the report allows and why, and the report takes its allowance
+       from the row height. The router still narrows wire near pins in the
+       trunk stage, and 171 pieces remain open in ``signoff/pending`` as an
+       item of the router.
+     - ``make trunk-report`` on the trunk stage's DEF and the final DEF:
+       run 16 (33 pieces at eight lanes) and run full11 (171 at nine).
    * - V3
      - The routed netlist was proved against the RTL directly. With scan
        flops, 486 clock gate copies and the RTL's x values, the proof ended
@@ -335,8 +338,8 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The floorplan section sized the core on 1.2 mm2 of cells, the figure of
        the planned 85,000 cells.
      - low
-     - The section gives the eight-lane figures: 1.29 mm2 of cells, a core of
-       8.01 mm2 and a die of 8.26 mm2.
+     - The section gives the figures of the built lane count: at nine lanes
+       1.32 mm2 of cells, a core of 8.07 mm2 and a die of 8.31 mm2.
      - The floorplan check script, which measures utilization on the placed
        design.
    * - W9

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``venc`` is a hard block of 3,267.84 x 2,526.88 um on sky130hd with two
+``venc`` is a hard block of 3,279.34 x 2,535.04 um on sky130hd with two
 clocks (``clk``, ``hclk``), one supply pair (``VDD``, ``VSS``), 703 signal
 pins on met2 and met3 at the die edges and a power grid whose met4 and met5
 straps end on the die edges. It uses every routing layer from li1 to met5.
@@ -11,8 +11,8 @@ rely on. The ports, registers and operation are specified in
 and margins.
 
 Unless a row says otherwise, the figures on this page come from the final
-layout, built with eight SATD lanes from an empty build folder at commit
-bc87b7f for the whole sign-off run full10, through the make targets named
+layout, built with nine SATD lanes from an empty build folder at commit
+0b88471 for the whole sign-off run full11, through the make targets named
 with them.
 
 Views
@@ -106,7 +106,7 @@ itself. The clock insertion is inside the arcs. Read them as follows:
   minimum-period check reads. It is the block's own worst internal setup in
   the functional mode with scan enable held low, the setting of sign-off.
   ``make views-check`` requires it to stay at least 25 ps under the clock's
-  period (9.562 ns for ``clk`` at the aged slow corner in run 17).
+  period (9.551 ns for ``clk`` at the aged slow corner).
 
 ``constraints/venc_parent.sdc`` is a parent set up in this way, with the
 budgets of the specification. ``make views-check`` times it in OpenSTA from
@@ -140,12 +140,11 @@ The SDCs
 The SDCs of the views count every port budget from a reference register, the
 one nearest the mean clock arrival. Which register that is
 depends on the wires that the timer has read when the SDC is sourced. The
-views' SDCs and the view check read the extracted wires first. Read before
-them, as the flow's own stages do, the ``clk`` budgets counted from a
-register clocked 0.10 ns earlier at the slow corner on the layout of run 10
-(3.72 ns late, against 3.825 ns), which made the block's own slack at the
-``clk`` ports 0.10 ns better there. This was not measured again on the final
-layout.
+views, the view check and every routed stage of the flow read the extracted
+wires first. Read before them, the ``hclk`` budgets of the nine-lane layout
+counted from a register clocked 0.09 ns later than the capture register of
+``ahb_hrdata[11]``, and the flow's final report gave -0.60 ns where the
+extraction read first gave -0.20 ns (``runs/18_nine_lanes.rst``).
 
 Clocks
 ------
@@ -163,8 +162,8 @@ that drive and capture the block's ports must therefore be clocked at that
 time. Balance your tree so that those flops see the reference register's
 arrival below (the middle of its early-to-late range), on top of whatever
 your tree takes to the block's pin. For ``hclk`` that register is clocked
-0.04 ns after the mean at the aged slow corner and 0.01 ns after it at the
-fast corner.
+0.03 ns after the mean at the aged slow corner and less than 0.01 ns after
+it at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -175,28 +174,28 @@ fast corner.
      - Reference register, early to late (ns)
    * - clk
      - aged slow
-     - 3.622
-     - 3.441 to 3.803
+     - 3.658
+     - 3.475 to 3.841
    * - clk
      - typical
-     - 1.840
-     - 1.748 to 1.932
+     - 1.856
+     - 1.763 to 1.949
    * - clk
      - fast
-     - 1.257
-     - 1.194 to 1.320
+     - 1.265
+     - 1.202 to 1.328
    * - hclk
      - aged slow
-     - 2.520
-     - 2.431 to 2.687
+     - 2.690
+     - 2.584 to 2.856
    * - hclk
      - typical
-     - 1.287
-     - 1.239 to 1.370
+     - 1.373
+     - 1.316 to 1.454
    * - hclk
      - fast
-     - 0.868
-     - 0.834 to 0.922
+     - 0.921
+     - 0.879 to 0.971
 
 These figures are from ``make views-check`` on the final layout, timed
 with the port drivers of ``constraints/venc_environment.sdc`` and the
@@ -207,8 +206,8 @@ take the late arrival for setup and the early one for hold, so a parent that
 times its paths to the block must do the same, as
 ``constraints/venc_parent.sdc`` does.
 
-At the aged slow corner every ``clk`` register is clocked 2.888 to 4.263 ns
-after the pin and every ``hclk`` register 2.309 to 2.882 ns after it
+At the aged slow corner every ``clk`` register is clocked 3.054 to 4.358 ns
+after the pin and every ``hclk`` register 2.305 to 3.475 ns after it
 (``make clock-report``), against the specification's
 4.5 ns.
 
@@ -313,8 +312,8 @@ drop was analysed with all of them fed.
 
 The specification allows a static drop of 3% of the supply on each rail, and
 the drops of the levels add. The block's own drop, with 5 mW drawn by each
-SRAM, is 0.59% on ``VDD`` and 0.58% on ``VSS`` (sign-off run full7, ir).
-That leaves 2.41% on ``VDD`` and 2.42% on ``VSS`` (43 mV at 1.8 V) to the
+SRAM, is 0.58% on both ``VDD`` and ``VSS`` (sign-off run full11, ir).
+That leaves 2.42% on each rail (43 mV at 1.8 V) to the
 chip's grid from its supply to the block's strap ends.
 
 Test
@@ -331,26 +330,27 @@ order of every chain.
      - Length
      - Clocks
    * - 0
-     - 2,798 flops and a lockup latch
-     - 461 ``hclk`` flops, then a dlxtn lockup latch, then 2,337 ``clk`` flops
-   * - 1 to 5
-     - 2,798 flops each
+     - 2,838 flops and a lockup latch
+     - 461 ``hclk`` flops, then a dlxtn lockup latch, then 2,377 ``clk`` flops
+   * - 1
+     - 2,838 flops
      - clk
-   * - 6 and 7
-     - 2,797 flops each
+   * - 2 to 7
+     - 2,837 flops each
      - clk
 
 To shift, hold ``scan_en`` and ``scan_mode`` at 1, hold ``rst_n`` and
 ``hresetn`` at 1, and run ``clk`` and ``hclk`` at 25 MHz with one waveform.
 ``scan_mode`` also bypasses the core reset synchronizer, so the tester drives
 ``rst_n`` directly. In functional operation both test pins are
-held at 0. The scan shift simulation of the final netlist of run 10 shifted
-through all 22,698 flops with no mismatch (``tb/scan/run.sh``).
+held at 0. The scan shift simulation of the final netlist of run full11
+shifted through all 22,698 flops with no mismatch (``tb/scan/run.sh``).
 
 What is open
 ------------
 
-The block is not signed off. These items stand open on the layout of run 10:
+The block is not signed off. These items stand open on the layout of run
+full11:
 
 .. list-table::
    :header-rows: 1
@@ -360,16 +360,13 @@ The block is not signed off. These items stand open on the layout of run 10:
      - Figure
      - Run
    * - Trunk report
-     - 20 exceptions, pieces of 5.5 to 16.1 um of trunk at minimum width where
-       the router narrows the trunk near its pins
-     - ``make trunk-report``, run 10
-   * - Equivalence of the routed netlist to the RTL
-     - undecided within its budget (14,999 points undecided)
-     - ``make equiv``, run 10
+     - 171 pieces on 57 of 301 trunk nets at the minimum width or below met4,
+       where the router narrows the trunk near its pins
+     - ``make trunk-report``, full11
    * - Timing views of the scan shift mode
      - not written; shift is timed in the block only, where setup has
-       +16.8 ns and hold +0.125 ns
-     - sign-off run full7 (slack)
+       +16.77 ns and hold +0.139 ns
+     - full11 (slack)
 
 SRAM timing rests on the macros' typical-only Liberty, so every figure with
 an SRAM on its path is an estimate.

@@ -788,10 +788,10 @@ Floorplan
 The outline is a rectangle of 1.3:1, wider east-west, sized so that standard
 cells, taps and macros fill 55% of the core (R11 of :doc:`design_review`).
 Ten 512 x 32 macros of 683.1 x 416.5 um and one 256 x 32 macro of 479.8 x
-397.5 um give 3.04 mm2. The 120,289 cells of eight lanes take 1.29 mm2 at
+397.5 um give 3.04 mm2. The 124,092 cells of nine lanes take 1.32 mm2 at
 the size of their scan twins, and with about 0.08 mm2 of taps the core is
-(1.29 + 0.08 + 3.04) / 0.55 = 8.01 mm2, 3,227 x 2,483 um, and the die
-3,268 x 2,527 um (8.26 mm2) with the core about 20 um inside it. The floorplan
+(1.32 + 0.08 + 3.04) / 0.55 = 8.07 mm2, 3,239 x 2,492 um, and the die
+3,279 x 2,535 um (8.31 mm2) with the core about 20 um inside it (run 18). The floorplan
 stage takes these sizes from the netlist it reads, so the outline follows the
 scanned netlist at RTL freeze.
 

@@ -28,6 +28,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 16  ``16_trunk_kept.rst``               final         +0.05     0         +0.14     0           0          4,693,700
 17  ``17_view_period.rst``             views         +0.07     0         +0.13     0           0          4,694,608
 18  ``18_nine_lanes.rst``              views         +0.09     0         +0.15     0           0          4,739,809
+19  ``19_signoff_nine_lanes.rst``      signoff       +0.19     0         +0.14     0           0          4,740,158
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -52,13 +53,14 @@ routed repairs. Run 17
 rebuilds the layout of commit c7a4c6d with the last repair round timing as
 sign-off does, which brings the slow view's minimum period under the clock
 period. Run 18 lays the block out at nine lanes, after a coded MB of 421
-cycles at eight. Area is the design area
+cycles at eight, and run 19 is its whole sign-off (run full11). Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
 8,072,000 um2 (3,239.78 x 2,491.52 um) in runs 06 and 07. ``venc_floorplan.png``
 shows the floorplan with its
 power grid (met4 vertical, met5 horizontal straps) from the power grid stage
-of run 02, and ``venc_layout.png`` the routed layout of run 10.
-``signoff.csv`` holds the figures of run full7 (run 10), written by
-sign-off's ``--record``. Run 11 writes the hand-off views of run 10's layout
+of run 02, and ``venc_layout.png``, ``venc_units.png``, ``venc_trunk.png`` and
+``venc_congestion.png`` the routed layout of run full11 (run 19, ``make
+pictures`` and ``make picture``). ``signoff.csv`` holds the figures of run
+full11, written by sign-off's ``--record``. Run 11 writes the hand-off views of run 10's layout
 and checks them.

@@ -1,16 +1,23 @@
 name,figure,value
-venc,bench_coded_mb_cycles,398
+venc,bench_coded_mb_cycles,370
 venc,bench_skipped_mb_cycles,58
-venc,cell_area_um2,1.5781e+06
-venc,core_area_um2,8.0147e+06
-venc,die_area_um2,8.25744e+06
-venc,excepted_endpoints,734
+venc,bench_worstmb_narrow_coded_cycles,393
+venc,bench_worstmb_nonzero_coded_cycles,370
+venc,bench_worstmb_nonzero_skipped_cycles,58
+venc,bench_worstmb_rowqp_coded_cycles,384
+venc,bench_worstmb_rowqp_skipped_cycles,58
+venc,bench_worstmb_skiprow_coded_cycles,390
+venc,bench_worstmb_skiprow_skipped_cycles,58
+venc,cell_area_um2,1.62257e+06
+venc,core_area_um2,8.06968e+06
+venc,die_area_um2,8.31326e+06
+venc,excepted_endpoints,736
 venc,exceptions,14
-venc,hold_slack_ns,0.12915
+venc,hold_slack_ns,0.139034
 venc,max_delays_ns,9.6
 venc,period_ns,9.615
-venc,power_mw,219.249
-venc,setup_slack_ns,0.188543
-venc,synth_cells,120289
-venc,timed_endpoints,94786
-venc,wire_length_um,8.62081e+06
+venc,power_mw,220.326
+venc,setup_slack_ns,0.186859
+venc,synth_cells,124081
+venc,timed_endpoints,96026
+venc,wire_length_um,8.86407e+06
