@@ -310,7 +310,8 @@ covers it. Bench runs are named by their ``+test`` argument.
        samples, and the next MB then starts in the other bank.
      - Bench run pcm, case pcmrun (bs_ready low for 500 cycles at a time
        behind the full bitstream buffer, wb_ready high), bit-exact against the
-       model at LANES 8 in ``tb/run.sh`` on commit 35e50a1. It fails on a copy of
+       model at LANES 8 in ``tb/run.sh`` on commit 35e50a1 and at LANES 9 in
+       sign-off run full11 (bench). It fails on a copy of
        the RTL without the bank hold, which cases pcm and crop pass.
    * - W5
      - The plan does not state the outcome of a neighbour SRAM read and write
