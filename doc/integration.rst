@@ -13,7 +13,8 @@ and margins.
 Unless a row says otherwise, the figures on this page come from the final
 layout, built with nine SATD lanes from an empty build folder at commit
 0b88471 for the whole sign-off run full11, through the make targets named
-with them.
+with them. The release run of release 1.0 (run rel1, commit 6fbfbd6)
+rebuilt the same layout and repeated every one of these figures.
 
 Views
 -----

@@ -29,6 +29,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 17  ``17_view_period.rst``             views         +0.07     0         +0.13     0           0          4,694,608
 18  ``18_nine_lanes.rst``              views         +0.09     0         +0.15     0           0          4,739,809
 19  ``19_signoff_nine_lanes.rst``      signoff       +0.19     0         +0.14     0           0          4,740,158
+20  ``20_release_1_0.rst``            release       +0.19     0         +0.14     0           0          4,740,158
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -53,7 +54,8 @@ routed repairs. Run 17
 rebuilds the layout of commit c7a4c6d with the last repair round timing as
 sign-off does, which brings the slow view's minimum period under the clock
 period. Run 18 lays the block out at nine lanes, after a coded MB of 421
-cycles at eight, and run 19 is its whole sign-off (run full11). Area is the design area
+cycles at eight, and run 19 is its whole sign-off (run full11). Run 20 is the release run
+of release 1.0 (run rel1), which repeated run 19's figures. Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
 8,072,000 um2 (3,239.78 x 2,491.52 um) in runs 06 and 07. ``venc_floorplan.png``
