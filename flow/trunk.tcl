@@ -30,6 +30,10 @@ puts "trunk: [llength $trunk_nets] trunk nets routed alone, [llength $held] sign
 global_route -critical_nets_percentage 0
 detailed_route -output_drc $flow_dir/reports/trunk_drc.rpt -verbose 1 {*}$trunk_route_options
 
+# Redraw at the rule the long trunk pieces that the router left off it
+source flow/trunk_rule.tcl
+trunk_rule::run
+
 # Give the other nets back to the router
 foreach net $held {
     $net clearSpecial
