@@ -6,7 +6,7 @@ include tools/equiv.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts trunk route final gds views signoff early \
-	check-floorplan check-floorplan-fault signoff-equiv clock-report area-report trunk-report picture pictures unit-cells pin-order power-sources tool-versions clean-flow \
+	check-floorplan check-floorplan-fault trunk-rule-fault signoff-equiv clock-report area-report trunk-report picture pictures unit-cells pin-order power-sources tool-versions clean-flow \
 	views-check views-check-fault handoff-reports
 
 all: final gds views
@@ -168,6 +168,10 @@ trunk-report:
 	  cat $(FLOW_DIR)/reports/trunk_report_$$stage.txt; \
 	done; \
 	exit $$status
+
+# The trunk redraw's fault count on damaged trunk wires, which must rise
+trunk-rule-fault: $(FLOW_DIR)/6_trunk.odb flow/trunk_rule.tcl flow/scripts/trunk_rule_fault.tcl
+	$(call pnr_script,flow/scripts/trunk_rule_fault.tcl)
 
 # The floorplan check on a damaged copy of the placed design, which must fail
 check-floorplan-fault:
