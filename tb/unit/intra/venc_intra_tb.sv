@@ -663,19 +663,29 @@ module venc_intra_tb
       end
       desc_count <= desc_count + 1;
     end
+    // Hold and release a bank for coded MBs only, since writeback reads nothing
+    // for a skipped last MB and releases no bank after it
     if (rst_n && wbd_valid && wbd_ready) begin
       check_wb(wb_count);
-      wb_release_at.push_back(cycle + longint'(release_wait) + longint'($urandom % 100));
-      wb_release_mb.push_back(wb_count);
-      bank_held[mb_bank[wb_count]]++;
-      wb_count <= next_coded(wb_count + 1);
+      if (info(wb_count, 0) != 0) begin
+        wb_release_at.push_back(cycle + longint'(release_wait) + longint'($urandom % 100));
+        wb_release_mb.push_back(wb_count);
+        bank_held[mb_bank[wb_count]]++;
+      end
+      wb_count <= next_written(wb_count + 1);
     end
   end
 
-  function automatic int next_coded(int mb);
+  // Find the next MB with a writeback descriptor, a coded MB or a skipped last MB
+  function automatic int next_written(int mb);
     int n;
+    mb_tag_t mb_tag;
     n = mb;
-    while (n < mb_count && info(n, 0) == 0) begin
+    while (n < mb_count) begin
+      mb_tag = mb_tag_t'(tag_mem[n]);
+      if (info(n, 0) != 0 || mb_tag.last_mb) begin
+        break;
+      end
       n++;
     end
     return n;
@@ -748,8 +758,15 @@ module venc_intra_tb
   task automatic check_wb(int mb);
     int kind;
     kind = info(mb, 0);
+    if (mb >= mb_count) begin
+      fail($sformatf("writeback descriptor after the last MB %0d", mb_count - 1));
+      return;
+    end
     if (wbd.tag != mb_tag_t'(tag_mem[mb])) begin
       fail($sformatf("writeback descriptor for MB %0d: tag differs", mb));
+    end
+    if (kind == 0) begin
+      return;
     end
     if (wbd.bank != mb_bank[mb]) begin
       fail($sformatf("writeback descriptor for MB %0d: bank", mb));
@@ -883,12 +900,12 @@ module venc_intra_tb
     rst_n = 1'b1;
     fork
       begin
-        wait (desc_count == mb_count);
+        wait (desc_count == mb_count && wb_count == mb_count);
         repeat (20) @(posedge clk);
       end
       begin
         repeat (mb_count * 1200 + 2000) @(posedge clk);
-        fail($sformatf("watchdog: %0d of %0d descriptors", desc_count, mb_count));
+        fail($sformatf("watchdog: %0d of %0d descriptors, writeback at MB %0d", desc_count, mb_count, wb_count));
       end
     join_any
     $display("venc_intra_tb: %0d descriptors, %0d I4 mode costs checked", desc_count, cost_checks);
