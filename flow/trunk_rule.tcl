@@ -6,7 +6,11 @@
 # than two rows is redrawn here where the trunk's rule fits:
 # - a met4 or met5 piece at minimum width is written at the rule's width;
 # - a met2 or met3 piece is replaced by a met4 wire at the rule's width on
-#   the same line, with a via stack up to met4 at each end.
+#   the same line, with a via stack up to met4 at each end;
+# - a horizontal met3 or met5 piece that fits neither way is drawn on met5 at
+#   the rule's width, on a line up to 9 um away, with met4 risers at its ends,
+#   in the second pass also after moving another trunk net's met5 piece that
+#   stands in the way.
 # A piece is redrawn only where the new metal keeps the rule's spacing on
 # met4 and met5, and the minimum spacing on the layers below, from every
 # shape of another net: the grid, the other trunk nets as already redrawn,
@@ -22,6 +26,7 @@ namespace eval trunk_rule {
     variable reach
     variable via_up
     variable blocker ""
+    variable blocker_shape {}
 }
 
 # Shapes of the index: per layer name and bin, a list of {x1 y1 x2 y2 net}
@@ -56,6 +61,7 @@ proc trunk_rule::clear {layer x1 y1 x2 y2 space own_space net is_cut} {
     variable bin
     variable index
     variable blocker
+    variable blocker_shape
     set reach_space [expr {max($space, $own_space)}]
     set qx1 [expr {$x1 - $reach_space}]
     set qy1 [expr {$y1 - $reach_space}]
@@ -75,6 +81,7 @@ proc trunk_rule::clear {layer x1 y1 x2 y2 space own_space net is_cut} {
                     set need $space
                 }
                 if {$ox1 < $x2 + $need && $ox2 > $x1 - $need && $oy1 < $y2 + $need && $oy2 > $y1 - $need} {
+                    set blocker_shape [list $layer $ox1 $oy1 $ox2 $oy2 $onet]
                     set blocker "$layer of $onet at ([expr {$ox1 / 1000.0}] [expr {$oy1 / 1000.0}] [expr {$ox2 / 1000.0}] [expr {$oy2 / 1000.0}])"
                     return 0
                 }
@@ -305,9 +312,18 @@ proc trunk_rule::has_via {pieces x y via} {
 }
 
 # Whether every new piece keeps its spacing
-proc trunk_rule::all_fit {net new} {
-    # The new pieces are indexed one by one while they are checked, so that
-    # they are also checked against each other, and taken out again after
+proc trunk_rule::all_fit {net new pieces drop} {
+    # The pieces that the change takes out leave the index for the check, and
+    # the new pieces are indexed one by one while they are checked, so that
+    # they are also checked against each other
+    set name [$net getName]
+    set taken {}
+    foreach index $drop {
+        foreach shape [shapes $net [lindex $pieces $index]] {
+            remove_shape {*}$shape $name
+            lappend taken $shape
+        }
+    }
     set added {}
     set result 1
     foreach piece $new {
@@ -316,12 +332,15 @@ proc trunk_rule::all_fit {net new} {
             break
         }
         foreach shape [shapes $net $piece] {
-            add_shape {*}$shape [$net getName]
+            add_shape {*}$shape $name
             lappend added $shape
         }
     }
     foreach shape $added {
-        remove_shape {*}$shape [$net getName]
+        remove_shape {*}$shape $name
+    }
+    foreach shape $taken {
+        add_shape {*}$shape $name
     }
     return $result
 }
@@ -617,6 +636,76 @@ proc trunk_rule::faults {net pieces} {
     return $faults
 }
 
+# Move another trunk net's rule piece on met5 that blocks a move of a piece
+# of net to a new line, far enough for both to keep the rule's spacing, and
+# keep it only if the piece of net then fits there too. The blocker is the
+# last one that the check of the piece's move found.
+proc trunk_rule::make_room {net pieces i offset all_var} {
+    upvar $all_var all_pieces
+    set y1 [lindex $pieces $i 3]
+    variable blocker_shape
+    global trunk_nets
+    lassign $blocker_shape layer bx1 by1 bx2 by2 other
+    if {$layer ne "met5" || $other eq [$net getName] || $other ni $trunk_nets} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set other_net [$block findNet $other]
+    set other_pieces [dict get $all_pieces $other]
+
+    # The other net's rule segment whose metal is the blocker
+    set j -1
+    set found -1
+    foreach piece $other_pieces {
+        incr j
+        if {[lindex $piece 0] ne "seg" || [lindex $piece 1] ne "met5" || ![lindex $piece end]} continue
+        if {[lindex [shapes $other_net $piece] 0] eq [list met5 $bx1 $by1 $bx2 $by2]} {
+            set found $j
+            break
+        }
+    }
+    if {$found < 0} {
+        return 0
+    }
+    lassign [lindex $other_pieces $found] - - ox1 oy1 ox2 oy2
+    if {$oy1 != $oy2 || [joined_inside $other_pieces $found met5 $ox1 $oy1 $ox2 $oy2]} {
+        return 0
+    }
+
+    # The least move that clears the new line
+    set y [expr {$y1 + $offset}]
+    set gap [expr {[width $other_net met5 1] + [spacing $other_net met5]}]
+    set target [expr {$oy1 >= $y ? $y + $gap : $y - $gap}]
+    set other_offset [expr {$target - $oy1}]
+    if {abs($other_offset) > 9000 || $other_offset * ($oy1 - $y) < 0} {
+        return 0
+    }
+    lassign [shifted $other_net $other_pieces $found $other_offset] drop new
+    set base [faults $other_net $other_pieces]
+    if {![all_fit $other_net $new $other_pieces $drop] || ![sound $other_net $other_pieces $drop $new $base]} {
+        return 0
+    }
+    set saved $other_pieces
+    apply_change $other_net other_pieces $drop $new
+
+    # Check the piece of net on its new line, and take the other move back if it fails
+    lassign [shifted $net $pieces $i $offset] drop_here new_here
+    set ok [expr {[all_fit $net $new_here $pieces $drop_here] && [sound $net $pieces $drop_here $new_here [faults $net $pieces]]}]
+    if {!$ok} {
+        foreach piece $new {
+            foreach shape [shapes $other_net $piece] {
+                remove_shape {*}$shape $other
+            }
+        }
+        foreach index $drop {
+            index_piece $other_net [lindex $saved $index]
+        }
+        return 0
+    }
+    dict set all_pieces $other $other_pieces
+    return 1
+}
+
 proc trunk_rule::shifted {net pieces i offset} {
     variable via_up
     lassign [lindex $pieces $i] - layer x1 y1 x2 y2
@@ -871,12 +960,14 @@ proc trunk_rule::run {} {
     set widened 0
     set lifted 0
     set moved 0
+    set pairs 0
     set changed_nets {}
     # A second pass takes up what the first left, now that moved pieces have
     # made room
     foreach pass {1 2} {
     set left {}
-    dict for {name pieces} $all_pieces {
+    foreach name [dict keys $all_pieces] {
+        set pieces [dict get $all_pieces $name]
         set net [$block findNet $name]
         set changed 0
         set base [faults $net $pieces]
@@ -913,7 +1004,7 @@ proc trunk_rule::run {} {
                 set new {}
             }
             set blocked ""
-            if {$new ne "" && [all_fit $net $new] && [sound $net $pieces $drop $new $base]} {
+            if {$new ne "" && [all_fit $net $new $pieces $drop] && [sound $net $pieces $drop $new $base]} {
                 apply_change $net pieces $drop $new
                 set base [faults $net $pieces]
                 if {$layer in {met4 met5}} { incr widened } else { incr lifted }
@@ -932,10 +1023,23 @@ proc trunk_rule::run {} {
                 foreach offset [offsets] {
                     if {$offset == 0 && $layer eq "met5"} continue
                     lassign [shifted $net $pieces $i $offset] drop new
-                    if {[all_fit $net $new] && [sound $net $pieces $drop $new $base]} {
+                    if {[all_fit $net $new $pieces $drop] && [sound $net $pieces $drop $new $base]} {
                         apply_change $net pieces $drop $new
                         set base [faults $net $pieces]
                         incr moved
+                        set changed 1
+                        set done 1
+                        break
+                    }
+                    # Make room by moving the other trunk net's met5 piece in
+                    # the way, in the last pass only
+                    if {$pass == 2 && [make_room $net $pieces $i $offset all_pieces]} {
+                        lassign [shifted $net $pieces $i $offset] drop new
+                        apply_change $net pieces $drop $new
+                        set base [faults $net $pieces]
+                        lappend changed_nets [lindex $trunk_rule::blocker_shape 5]
+                        incr moved
+                        incr pairs
                         set changed 1
                         set done 1
                         break
@@ -969,5 +1073,5 @@ proc trunk_rule::run {} {
         puts $file $line
     }
     close $file
-    puts "trunk_rule: $widened pieces widened to the rule on met4 and met5, $lifted lifted from met2 and met3 to met4, $moved moved onto met5 at the rule, [llength $left] left (reports/trunk_rule_left.txt)"
+    puts "trunk_rule: $widened pieces widened to the rule on met4 and met5, $lifted lifted from met2 and met3 to met4, $moved moved onto met5 at the rule ($pairs of them beside a piece of another net moved to make room), [llength $left] left (reports/trunk_rule_left.txt)"
 }
