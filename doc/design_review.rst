@@ -196,10 +196,13 @@ covers it. Bench runs are named by their ``+test`` argument.
        so the later routes keep it as drawn. The plan states which narrow
        pieces the report allows and why, and the report takes its allowance
        from the row height. The router still narrows wire near pins in the
-       trunk stage, and 171 pieces remain open in ``signoff/pending`` as an
-       item of the router.
+       trunk stage, so the trunk stage then redraws each long piece off the
+       rule by script where the rule's metal fits. 78 pieces remain open in
+       ``signoff/pending`` as an item of the router.
      - ``make trunk-report`` on the trunk stage's DEF and the final DEF:
-       run 16 (33 pieces at eight lanes) and run full11 (171 at nine).
+       run 16 (33 pieces at eight lanes), run full11 (171 at nine) and run
+       full13 (78 with the redraw); ``make trunk-rule-fault`` for the
+       redraw's own guard.
    * - V3
      - The routed netlist was proved against the RTL directly. With scan
        flops, 486 clock gate copies and the RTL's x values, the proof ended

@@ -51,6 +51,9 @@ step "signoff early" - make early
 # Floorplan and scan targets on the placed design
 step "floorplan check" - make check-floorplan
 
+# Trunk redraw's guard on damaged trunk wires
+step "trunk redraw guard" - make trunk-rule-fault
+
 # Router violations and slack of the routed design against signoff/pending
 step "routed results" - make check-routed
 
