@@ -747,7 +747,11 @@ rule's width, and each longer narrow piece is an exception. The report holds
 each piece to that length but does not check that it lies at a pin.
 
 The trunk is routed in a stage of its own after the tree, alone on the
-placed design and without timing, before any signal net. The signal route
+placed design and without timing, before any signal net. The router still
+narrows some pieces near pins and beside the grid, so the same stage then
+redraws each narrow or low piece longer than two rows at the rule's width,
+widened in place, lifted to met4 or moved onto a free met5 line between the
+straps, wherever the rule's spacing fits. The signal route
 and the routed repairs then route around its wires and leave them as they
 are, so the trunk at the final stage is the one of the trunk stage. Other
 nets keep only the minimum spacing from it where they pass close by. The
