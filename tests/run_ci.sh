@@ -31,6 +31,9 @@ step() {
 # Reference model against an independent decoder, and the committed cases
 step "model" - python3 -m pytest -q tests/test_model.py
 
+# Trunk report's spacing check on a small hand-written layout
+step "trunk report check" - python3 -m pytest -q tests/test_trunk_report.py
+
 # Aged slow-corner Liberty, which the sign-off set-up names as the corner's
 # library, and the flow's run-time SRAM views
 step "libraries" - make libs
@@ -51,7 +54,7 @@ step "signoff early" - make early
 # Floorplan and scan targets on the placed design
 step "floorplan check" - make check-floorplan
 
-# Trunk redraw's guard on damaged trunk wires
+# Trunk redraw's and reroute's guards on damaged trunk wires
 step "trunk redraw guard" - make trunk-rule-fault
 
 # Router violations and slack of the routed design against signoff/pending
