@@ -50,9 +50,9 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/cts.tcl flow/scripts/p
 	$(call pnr_stage,cts)
 $(FLOW_DIR)/6_trunk.odb: $(FLOW_DIR)/6_cts.odb flow/trunk.tcl flow/trunk_rule.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,trunk)
-$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_trunk.odb flow/route.tcl flow/trunk_hold.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_trunk.odb flow/route.tcl flow/trunk_hold.tcl flow/trunk_rule.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,route)
-$(FLOW_DIR)/8_eco_func.odb: $(FLOW_DIR)/7_route.odb flow/eco.tcl flow/trunk_hold.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/8_eco_func.odb: $(FLOW_DIR)/7_route.odb flow/eco.tcl flow/trunk_hold.tcl flow/trunk_rule.tcl $(STAGE_COMMON)
 	ECO_MODE=func $(call pnr_stage,eco,eco_func)
 $(FLOW_DIR)/8_eco_shift.odb: $(FLOW_DIR)/8_eco_func.odb flow/eco.tcl flow/trunk_hold.tcl constraints/venc_shift.sdc
 	ECO_MODE=shift $(call pnr_stage,eco,eco_shift)
