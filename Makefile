@@ -48,7 +48,7 @@ $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl $(ST
 	$(call pnr_stage,scan_stitch)
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/cts.tcl flow/scripts/port_balance.tcl tools/hooks/tree_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,cts)
-$(FLOW_DIR)/6_trunk.odb: $(FLOW_DIR)/6_cts.odb flow/trunk.tcl flow/trunk_rule.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/6_trunk.odb: $(FLOW_DIR)/6_cts.odb flow/trunk.tcl flow/trunk_rule.tcl flow/trunk_reroute.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,trunk)
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_trunk.odb flow/route.tcl flow/trunk_hold.tcl flow/trunk_rule.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,route)
@@ -173,7 +173,7 @@ trunk-report:
 	exit $$status
 
 # The trunk redraw's fault count on damaged trunk wires, which must rise
-trunk-rule-fault: $(FLOW_DIR)/6_trunk.odb flow/trunk_rule.tcl flow/scripts/trunk_rule_fault.tcl
+trunk-rule-fault: $(FLOW_DIR)/6_trunk.odb flow/trunk_rule.tcl flow/trunk_reroute.tcl flow/scripts/trunk_rule_fault.tcl
 	$(call pnr_script,flow/scripts/trunk_rule_fault.tcl)
 
 # The floorplan check on a damaged copy of the placed design, which must fail

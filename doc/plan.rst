@@ -744,19 +744,34 @@ at the minimum width on met4 or met5, or any piece below met4, when it is at
 most two cell rows long (5.44 um with the kit's 2.72 um rows, which the
 report reads from the DEF). Every other piece must be on met4 or met5 at the
 rule's width, and each longer narrow piece is an exception. The report holds
-each piece to that length but does not check that it lies at a pin.
+each piece to that length but does not check that it lies at a pin. It also
+lists, as an exception, each place where metal of another net, the grid's
+straps included, comes closer to a trunk wire at the rule's width on met4 or
+met5 than twice the minimum spacing.
 
 The trunk is routed in a stage of its own after the tree, alone on the
 placed design and without timing, before any signal net. The router still
 narrows some pieces near pins and beside the grid, so the same stage then
 redraws each narrow or low piece longer than two rows at the rule's width,
 widened in place, lifted to met4 or moved onto a free met5 line between the
-straps, wherever the rule's spacing fits. The signal route
-and the routed repairs then route around its wires and leave them as they
-are, so the trunk at the final stage is the one of the trunk stage. Other
-nets keep only the minimum spacing from it where they pass close by. The
-signal route runs with timing, and the routed repairs time the extracted
-wires and route again only the nets that they change.
+straps, wherever the rule's spacing fits. Met5 holds only two wires at the
+rule between two of the grid's straps, 20.4 um apart, so where many trunk
+nets meet some pieces find no room. Each trunk net that still has such a
+piece is then routed again by the router, with the other trunk nets held as
+they stand, on a map of temporary obstructions: a thin ring at the minimum
+spacing around the other trunk nets and the straps on met4 and met5, which
+keeps the new wire more than twice the minimum spacing from them, and met2
+and met3 closed except within two rows of the net's cells. The new route is
+kept only where it is whole, keeps the rule's spacing and leaves less wire off
+the rule; the redraw then runs again (``flow/trunk_reroute.tcl``).
+
+The signal route and the routed repairs route around the trunk's wires and
+leave them as they are, so the trunk at the final stage is the one of the
+trunk stage. Around each of those routes the same thin ring of obstruction is
+laid on met4 and met5 around every trunk wire and taken out afterwards
+(``flow/trunk_hold.tcl``), so that other nets keep twice the minimum spacing
+from the trunk. The signal route runs with timing, and the routed repairs
+time the extracted wires and route again only the nets that they change.
 
 The clk trunk is a clkbuf_16 at the north pin, a clkinv_16 halfway to the
 centre of the registers, and six levels of clkinv_16 pairs. Each level cuts

@@ -30,9 +30,16 @@ puts "trunk: [llength $trunk_nets] trunk nets routed alone, [llength $held] sign
 global_route -critical_nets_percentage 0
 detailed_route -output_drc $flow_dir/reports/trunk_drc.rpt -verbose 1 {*}$trunk_route_options
 
-# Redraw at the rule the long trunk pieces that the router left off it
+# Redraw at the rule the long trunk pieces that the router left off it, then
+# route again, on a map of where the rule fits, each net that still has such
+# pieces, and redraw again what the new routes left off the rule
 source flow/trunk_rule.tcl
+source flow/trunk_reroute.tcl
 trunk_rule::run
+foreach pass {1 2 3} {
+    trunk_reroute::run $pass
+    trunk_rule::run
+}
 
 # Give the other nets back to the router
 foreach net $held {

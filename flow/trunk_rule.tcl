@@ -795,7 +795,10 @@ proc trunk_rule::run {} {
     variable tech
     variable reach
     variable via_up
+    variable index
     global trunk_nets flow_dir
+    # The index is built anew on each call
+    array unset index
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
 

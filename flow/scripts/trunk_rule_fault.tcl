@@ -2,7 +2,7 @@
 
 # The redraw keeps a change only where the net's wire has no more faults than
 # before, so the fault count must rise on each damage below, or the script
-# fails.
+# fails. The same holds for the reroute's spacing check further down.
 source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/6_trunk.odb
@@ -59,6 +59,53 @@ foreach name $trunk_nets {
 }
 if {$tried < 3} {
     puts "trunk_rule_fault: only $tried trunk nets with a via and a met5 segment"
+    set failed 1
+}
+
+# The reroute keeps a new route only where it keeps the rule's spacing, so
+# its spacing check must refuse a met5 wire at the rule laid 2 um from a
+# strap of the grid, next to the first trunk nets' drivers
+source flow/trunk_reroute.tcl
+set trunk_rule::reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set straps [trunk_reroute::grid_metal met5]
+set tried 0
+foreach name $trunk_nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    foreach obstruction [trunk_reroute::lay_map $net] {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set box [[$driver getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set best ""
+    foreach strap $straps {
+        lassign $strap sx1 sy1 sx2 sy2
+        if {$sx1 > $x || $sx2 < $x + 10000} continue
+        if {$best eq "" || abs($sy2 - $y) < abs([lindex $best 3] - $y)} {
+            set best $strap
+        }
+    }
+    if {$best eq ""} continue
+    set half [expr {[trunk_rule::width $net met5 1] / 2}]
+    set wire_y [expr {[lindex $best 3] + 2000 + $half}]
+    set pieces [trunk_rule::decode [$net getWire]]
+    set damaged [concat $pieces [list [list seg met5 $x $wire_y [expr {$x + 10000}] $wire_y 1]]]
+    if {![trunk_reroute::spaced $net $pieces]} {
+        puts "trunk_rule_fault: $name, the wire as it stands: refused by the reroute's spacing check, so the check proves nothing here"
+        set failed 1
+    }
+    if {[trunk_reroute::spaced $net $damaged]} {
+        puts "trunk_rule_fault: $name, met5 at the rule 2 um from a strap: passed the reroute's spacing check, NOT caught"
+        set failed 1
+    } else {
+        puts "trunk_rule_fault: $name, met5 at the rule 2 um from a strap: refused by the reroute's spacing check, caught"
+    }
+    if {[incr tried] == 3} break
+}
+if {$tried < 3} {
+    puts "trunk_rule_fault: only $tried trunk nets beside a met5 strap"
     set failed 1
 }
 if {$failed} {
