@@ -197,12 +197,18 @@ covers it. Bench runs are named by their ``+test`` argument.
        pieces the report allows and why, and the report takes its allowance
        from the row height. The router still narrows wire near pins in the
        trunk stage, so the trunk stage then redraws each long piece off the
-       rule by script where the rule's metal fits. 78 pieces remain open in
-       ``signoff/pending`` as an item of the router.
+       rule by script where the rule's metal fits, and routes again, on a
+       map of obstructions that leaves only the rule's room, each net that
+       the redraw leaves off the rule. Around every later route a thin ring
+       of obstruction keeps other nets at twice the minimum spacing from the
+       trunk, and the report lists any place closer than that. 9 pieces on
+       5 nets remain open in ``signoff/pending`` as an item of the router.
      - ``make trunk-report`` on the trunk stage's DEF and the final DEF:
-       run 16 (33 pieces at eight lanes), run full11 (171 at nine) and run
-       full13 (78 with the redraw); ``make trunk-rule-fault`` for the
-       redraw's own guard.
+       run 16 (33 pieces at eight lanes), run full11 (171 at nine), run
+       full13 (78 with the redraw, 699 places within the rule's spacing) and
+       run rel3 (9 with the reroute, no place); ``make trunk-rule-fault``
+       for the redraw's and the reroute's guards, and
+       ``tests/test_trunk_report.py`` for the report's spacing check.
    * - V3
      - The routed netlist was proved against the RTL directly. With scan
        flops, 486 clock gate copies and the RTL's x values, the proof ended
