@@ -11,11 +11,12 @@ rely on. The ports, registers and operation are specified in
 and margins.
 
 Unless a row says otherwise, the figures on this page come from the final
-layout, built with nine SATD lanes and the redrawn trunk from an empty
-build folder at commit 5e6f9a6 for the whole sign-off run full13, through
-the make targets named with them. Release 1.0 (run rel1, commit 6fbfbd6) is
-the layout before the trunk was redrawn, and the figures of its run are in
-``runs/20_release_1_0.rst``.
+layout, built with nine SATD lanes and the rerouted trunk from an empty
+build folder at commit 1580f9a for run rel3 (``make signoff`` with the
+release bars), through the make targets named with them
+(``runs/22_trunk_rerouted.rst``, ``runs/23_release_1_1.rst``). Release 1.0
+(run rel1, commit 6fbfbd6) is the layout before the trunk was redrawn and
+rerouted, and the figures of its run are in ``runs/20_release_1_0.rst``.
 
 Views
 -----
@@ -66,7 +67,7 @@ against each other and against the block's own timing.
      - edge pin table: pin, direction, edge, layer, position and width
      - ``make handoff-reports``, ``flow/scripts/pin_table.py``
    * - ``doc/handoff/trunk_report.txt``
-     - each clock trunk net with its layers, widths and exceptions
+     - each clock trunk net with its layers, widths and exceptions, spacing included
      - ``make handoff-reports``, ``flow/scripts/trunk_report.py``
 
 The abstract
@@ -108,7 +109,7 @@ itself. The clock insertion is inside the arcs. Read them as follows:
   minimum-period check reads. It is the block's own worst internal setup in
   the functional mode with scan enable held low, the setting of sign-off.
   ``make views-check`` requires it to stay at least 25 ps under the clock's
-  period (9.549 ns for ``clk`` at the aged slow corner).
+  period (9.557 ns for ``clk`` at the aged slow corner).
 
 ``constraints/venc_parent.sdc`` is a parent set up in this way, with the
 budgets of the specification. ``make views-check`` times it in OpenSTA from
@@ -124,11 +125,11 @@ own timing of the final DEF and SPEF with ``constraints/venc_func.sdc``:
      - Tolerance
    * - setup, aged slow corner
      - 673
-     - +0.020 ns (``cap_wr_in[56]``)
+     - +0.020 ns (``cap_wr_in[46]``)
      - 25 ps
    * - hold, fast corner
      - 673
-     - +0.015 ns (``cap_wr_in[29]``)
+     - +0.016 ns (``cap_wr_in[56]``)
      - 25 ps
 
 The tolerance covers the interpolation of the views' tables over input slew
@@ -164,7 +165,7 @@ that drive and capture the block's ports must therefore be clocked at that
 time. Balance your tree so that those flops see the reference register's
 arrival below (the middle of its early-to-late range), on top of whatever
 your tree takes to the block's pin. For ``hclk`` that register is clocked
-0.02 ns after the mean at the aged slow corner and less than 0.01 ns after
+0.01 ns after the mean at the aged slow corner and less than 0.01 ns before
 it at the fast corner.
 
 .. list-table::
@@ -176,30 +177,30 @@ it at the fast corner.
      - Reference register, early to late (ns)
    * - clk
      - aged slow
-     - 3.664
-     - 3.480 to 3.847
+     - 3.638
+     - 3.456 to 3.820
    * - clk
      - typical
-     - 1.860
-     - 1.767 to 1.953
+     - 1.844
+     - 1.752 to 1.936
    * - clk
      - fast
-     - 1.268
-     - 1.204 to 1.331
+     - 1.258
+     - 1.195 to 1.321
    * - hclk
      - aged slow
-     - 2.690
-     - 2.572 to 2.843
+     - 2.688
+     - 2.563 to 2.833
    * - hclk
      - typical
-     - 1.373
-     - 1.310 to 1.448
+     - 1.370
+     - 1.304 to 1.441
    * - hclk
      - fast
-     - 0.922
-     - 0.876 to 0.969
+     - 0.921
+     - 0.873 to 0.965
 
-These figures are from the final layout of run full13, the aged slow and
+These figures are from the final layout of run rel3, the aged slow and
 fast rows from ``make views-check`` and the typical rows from
 ``flow/scripts/block_port_slack.tcl`` run alone at the typical corner, timed
 with the port drivers of ``constraints/venc_environment.sdc`` and the
@@ -210,8 +211,8 @@ take the late arrival for setup and the early one for hold, so a parent that
 times its paths to the block must do the same, as
 ``constraints/venc_parent.sdc`` does.
 
-At the aged slow corner every ``clk`` register is clocked 3.062 to 4.332 ns
-after the pin and every ``hclk`` register 2.305 to 3.463 ns after it
+At the aged slow corner every ``clk`` register is clocked 3.043 to 4.328 ns
+after the pin and every ``hclk`` register 2.307 to 3.470 ns after it
 (``make clock-report``), against the specification's
 4.5 ns.
 
@@ -316,7 +317,7 @@ drop was analysed with all of them fed.
 
 The specification allows a static drop of 3% of the supply on each rail, and
 the drops of the levels add. The block's own drop, with 5 mW drawn by each
-SRAM, is 0.58% on both ``VDD`` and ``VSS`` (sign-off run full13, ir).
+SRAM, is 0.58% on both ``VDD`` and ``VSS`` (run rel3, sign-off's ir check).
 That leaves 2.42% on each rail (43 mV at 1.8 V) to the
 chip's grid from its supply to the block's strap ends.
 
@@ -347,14 +348,14 @@ To shift, hold ``scan_en`` and ``scan_mode`` at 1, hold ``rst_n`` and
 ``hresetn`` at 1, and run ``clk`` and ``hclk`` at 25 MHz with one waveform.
 ``scan_mode`` also bypasses the core reset synchronizer, so the tester drives
 ``rst_n`` directly. In functional operation both test pins are
-held at 0. The scan shift simulation of the final netlist of run full13
+held at 0. The scan shift simulation of the final netlist of run rel3
 shifted through all 22,698 flops with no mismatch (``tb/scan/run.sh``).
 
 What is open
 ------------
 
 The block is not signed off. These items stand open on the layout of run
-full13:
+rel3:
 
 .. list-table::
    :header-rows: 1
@@ -364,14 +365,15 @@ full13:
      - Figure
      - Run
    * - Trunk report
-     - 78 pieces on 40 of 301 trunk nets at the minimum width or below met4,
-       where the router narrows the trunk near its pins and the redraw finds
-       no room for the rule
-     - ``make trunk-report``, full13
+     - 9 pieces on 5 of 301 trunk nets at the minimum width or below met4,
+       99.3 um in all, where neither the redraw nor a new route on a map of
+       the rule's room kept the rule; no other net within the rule's spacing
+       of the trunk
+     - ``make trunk-report``, rel3
    * - Timing views of the scan shift mode
      - not written; shift is timed in the block only, where setup has
-       +16.64 ns and hold +0.139 ns
-     - full13 (slack)
+       +16.76 ns and hold +0.135 ns
+     - rel3 (slack)
 
 SRAM timing rests on the macros' typical-only Liberty, so every figure with
 an SRAM on its path is an estimate.
