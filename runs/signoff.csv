@@ -8,16 +8,16 @@ venc,bench_worstmb_rowqp_coded_cycles,384
 venc,bench_worstmb_rowqp_skipped_cycles,58
 venc,bench_worstmb_skiprow_coded_cycles,390
 venc,bench_worstmb_skiprow_skipped_cycles,58
-venc,cell_area_um2,1.62105e+06
+venc,cell_area_um2,1.61968e+06
 venc,core_area_um2,8.06968e+06
 venc,die_area_um2,8.31326e+06
-venc,excepted_endpoints,732
+venc,excepted_endpoints,734
 venc,exceptions,14
-venc,hold_slack_ns,0.139475
+venc,hold_slack_ns,0.134629
 venc,max_delays_ns,9.6
 venc,period_ns,9.615
-venc,power_mw,220.333
-venc,setup_slack_ns,0.248871
+venc,power_mw,220.387
+venc,setup_slack_ns,0.230629
 venc,synth_cells,124081
-venc,timed_endpoints,96024
-venc,wire_length_um,8.87489e+06
+venc,timed_endpoints,96025
+venc,wire_length_um,8.87242e+06
