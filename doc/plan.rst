@@ -525,7 +525,7 @@ Quantization
 ~~~~~~~~~~~~
 
 The forward core transform is W = Cf X Cf^T. A level is
-sign(W) ((|W| MF + f) >> qbits), with qbits = 15 + QP/6 and f = floor(2^qbits / 3).
+sign(W) ((abs(W) MF + f) >> qbits), with qbits = 15 + QP/6 and f = floor(2^qbits / 3).
 
 .. list-table:: MF by QP mod 6 and position class
    :header-rows: 1
@@ -562,7 +562,7 @@ sign(W) ((|W| MF + f) >> qbits), with qbits = 15 + QP/6 and f = floor(2^qbits / 
 The Intra 16x16 DC coefficients form a 4x4 matrix by block position, the
 element at block row i and column j coming from the block at that place. Its
 Hadamard transform is shifted right by one (arithmetic), and the levels are
-sign (|Y| MF0 + 2f) >> (qbits + 1). The chroma DC coefficients take a 2x2
+sign (abs(Y) MF0 + 2f) >> (qbits + 1). The chroma DC coefficients take a 2x2
 Hadamard with no shift and the same rounding, using the chroma QP from Table
 8-15 with chroma_qp_index_offset 0. Every level saturates at plus or minus
 2,063, the largest that Baseline CAVLC codes, before inverse quantization. The
@@ -577,7 +577,7 @@ For a block with N nonzero levels out of maxC, largest level M and
 kmax = 1 + [M > 3] + [M > 6] + [M > 12] + [M > 24] + [M > 48], the bound is
 
   16 + (17 + 3 min(N, maxC - N) when N < maxC) + the sum over its nonzero
-  levels l of min(28, 2|l| + kmax + 3 [|l| >= 8]).
+  levels l of min(28, 2 abs(l) + kmax + 3 [abs(l) >= 8]).
 
 The terms cover coeff_token, total_zeros with the run_before codes, and each
 level's prefix and suffix at the largest suffix length the block can reach.
