@@ -26,11 +26,13 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 14  ``14_trunk_rule.rst``               final         +0.06     0         +0.13     0           0          4,710,205
 15  ``15_signoff_eight_lanes.rst``      signoff       +0.19     0         +0.13     0           0          4,694,577
 16  ``16_trunk_kept.rst``               final         +0.05     0         +0.14     0           0          4,693,700
-17  ``17_view_period.rst``             views         +0.07     0         +0.13     0           0          4,694,608
-18  ``18_nine_lanes.rst``              views         +0.09     0         +0.15     0           0          4,739,809
-19  ``19_signoff_nine_lanes.rst``      signoff       +0.19     0         +0.14     0           0          4,740,158
-20  ``20_release_1_0.rst``            release       +0.19     0         +0.14     0           0          4,740,158
-21  ``21_trunk_redrawn.rst``          signoff       +0.25     0         +0.14     0           0          4,738,639
+17  ``17_view_period.rst``              views         +0.07     0         +0.13     0           0          4,694,608
+18  ``18_nine_lanes.rst``               views         +0.09     0         +0.15     0           0          4,739,809
+19  ``19_signoff_nine_lanes.rst``       signoff       +0.19     0         +0.14     0           0          4,740,158
+20  ``20_release_1_0.rst``              release       +0.19     0         +0.14     0           0          4,740,158
+21  ``21_trunk_redrawn.rst``            signoff       +0.25     0         +0.14     0           0          4,738,639
+22  ``22_trunk_rerouted.rst``           final         +0.06     0         +0.14     0           0          4,737,268
+23  ``23_release_1_1.rst``              release       +0.23     0         +0.13     0           0          4,737,268
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -58,14 +60,19 @@ period. Run 18 lays the block out at nine lanes, after a coded MB of 421
 cycles at eight, and run 19 is its whole sign-off (run full11). Run 20 is the release run
 of release 1.0 (run rel1), which repeated run 19's figures. Run 21 redraws the
 trunk stage's long narrow pieces at the rule by script, and its whole
-sign-off runs full12 and full13 give the sign-off figures of its row. Area is the design area
+sign-off runs full12 and full13 give the sign-off figures of its row. Run 22
+holds other nets at twice the minimum spacing from the trunk and routes again,
+on a map of the rule's room, each trunk net that the redraw leaves off the
+rule (runs ring1 to ring3); run 23 is its sign-off and the release run of
+release 1.1 (runs rel3, rec3 and rel4), whose sign-off figures its row gives.
+Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
 8,072,000 um2 (3,239.78 x 2,491.52 um) in runs 06 and 07. ``venc_floorplan.png``
 shows the floorplan with its
 power grid (met4 vertical, met5 horizontal straps) from the power grid stage
 of run 02, and ``venc_layout.png``, ``venc_units.png``, ``venc_trunk.png`` and
-``venc_congestion.png`` the routed layout of run full13 (run 21, ``make
+``venc_congestion.png`` the routed layout of run rel3 (run 23, ``make
 pictures`` and ``make picture``). ``signoff.csv`` holds the figures of run
-full13, written by sign-off's ``--record``. Run 11 writes the hand-off views of run 10's layout
+rec3, written by sign-off's ``--record``. Run 11 writes the hand-off views of run 10's layout
 and checks them.
