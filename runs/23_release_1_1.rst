@@ -14,7 +14,7 @@ rel2      4f935c0   ``make signoff THREADS=8 SIGNOFF_ARGS="--release  SIGNOFF PA
 rel3      1580f9a   the same                                         SIGNOFF FAIL on record alone; 87 minutes
 rec3      1580f9a   ``signoff run signoff/venc.toml --record -j 8     SIGNOFF PASS, 29 checks; 55 minutes
                     --out build/signoff/rec`` on run rel3's build
-rel4      35d82e0   the same as rel2                                 started at 04:21; not ended here
+rel4      35d82e0   the same as rel2                                 SIGNOFF PASS, 30 checks; 94 minutes
 ========= ========= ================================================ ==========================================
 
 Run rel2
@@ -104,14 +104,39 @@ Run rel4
 --------
 
 Run rel4 is the release run of commit 35d82e0, which holds run rec3's
-``runs/signoff.csv``. It started at 04:21 and had not ended when this record
-was written.
+``runs/signoff.csv``. It started at 04:21, rebuilt every level, applied the
+release bars and the lock, and compared every recorded figure with run
+rec3's. The sign-off command ended at 05:36, 75 minutes in::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS venc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The report marks the run as a release with no check left out, and every
+figure of it equals run rel3's and rec3's but the RTL simulation time. Its
+flow repeated run rel3 (setup +0.06 ns in the flow's final report). The
+project's checks that ``make signoff`` runs after the sign-off command
+gave run rel3's results again, and the whole target ended at 05:55, 94
+minutes, with exit status 2 because of the trunk report alone::
+
+    scan: 22698 flops in 8 chains, 0 mismatches over 8256 shifts
+    XCHECK PASS
+    clock_report: hclk: 462 pins, latency 2.307 to 3.470 ns, mean 2.822, skew 1.164
+    clock_report: clk: 22281 pins, latency 3.043 to 4.328 ns, mean 3.819, skew 1.285
+    trunk_report: 0 places where another net's metal comes within the rule's spacing of a trunk wire
+    trunk_report: 9 exceptions
+    views_check: build/views/venc_ss_100C_1v60.lib minimum period 9.557 ns for clk, period 9.615 ns
+    views_check: setup, aged slow corner: 673 ports compared, largest difference +0.020 ns at cap_wr_in[46], tolerance 0.025 ns
+    views_check: hold, fast corner: 673 ports compared, largest difference +0.016 ns at cap_wr_in[56], tolerance 0.025 ns
+    views_check: PASS
+    equiv: PASS
+
+Commit 35d82e0 is tagged ``v1.1``.
 
 Comparison with the README
 --------------------------
 
-Every figure of the README's targets table was compared with runs rel3 and
-rec3. These changed from run full13: setup +0.249 to +0.231 ns, hold
+Every figure of the README's targets table was compared with runs rel3,
+rec3 and rel4, which agree. These changed from run full13: setup +0.249 to +0.231 ns, hold
 +0.139 to +0.135 ns, shift setup +16.64 to +16.76 ns, port skew 0.351 to
 0.358 ns (hclk), 0.198 to 0.195 ns (clk) and 0.467 to 0.462 ns (shift),
 clock pin slew 97.2 to 98.5 ps, clk insertion 3.062-4.332 to 3.043-4.328 ns,
