@@ -46,7 +46,7 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan_swap.odb flow/place.tcl $(STAGE_COMM
 	$(call pnr_stage,place)
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl $(STAGE_COMMON)
 	$(call pnr_stage,scan_stitch)
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/cts.tcl flow/scripts/port_balance.tcl tools/hooks/tree_options.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/cts.tcl flow/trunk_sites.tcl flow/scripts/port_balance.tcl tools/hooks/tree_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,cts)
 $(FLOW_DIR)/6_trunk.odb: $(FLOW_DIR)/6_cts.odb flow/trunk.tcl flow/trunk_rule.tcl flow/trunk_reroute.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,trunk)

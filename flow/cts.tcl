@@ -16,12 +16,14 @@ create_ndr -name clock_trunk -width {met4 *2 met5 *2} -spacing {met4 *2 met5 *2}
 # takes its buffer's name with _net added, since sign-off reads parasitics by
 # name and a net named like a cell lost its parasitics there. The
 # buffer's middle goes halfway between two met4 straps (one every 27.14 um,
-# from 13.57 um into the core), so that its pins reach met4 straight up.
+# from 13.57 um into the core), so that its pins reach met4 straight up, and
+# 50 um clear of the SRAMs, whose edges leave the trunk no room on met4.
 proc trunk_buffer {name x y input {output_kind trunk} {master ""}} {
     global block buffer dbu trunk_insts trunk_nets
     if {$master eq ""} {
         set master $buffer
     }
+    lassign [clear_of_macros $x $y] x y
     set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
     set half_width [expr {[$master getWidth] / 2.0 / $dbu}]
     set x [expr {$core_x0 + 27.14 * (round(($x - $core_x0) / 27.14)) - $half_width}]
@@ -674,10 +676,17 @@ foreach index {0 1} name {hclk_centre hclk_host} {
     region_tap hclk $index $sinks $place [trunk_edge $name $root $root_at $place 2]
 }
 
-# Legalize the trunk buffers and the moved gates, keep the trunk as built, and
-# give its nets their rule
+# Give every cell of the trunk a site where its trunk pins reach met4 at the
+# rule, then legalize the other cells around them, keep the trunk as built,
+# and give its nets their rule
+source flow/trunk_sites.tcl
+set unplaced [trunk_sites::run $trunk_nets]
 detailed_placement
-foreach name $trunk_insts {
+if {[llength $unplaced]} {
+    trunk_sites::run $trunk_nets $unplaced
+    detailed_placement
+}
+foreach name [lsort -unique [concat $trunk_insts [dict keys [trunk_sites::trunk_pins $block $trunk_nets]]]] {
     set_dont_touch [get_cells $name]
 }
 foreach name $trunk_nets {
