@@ -76,11 +76,12 @@ $(FLOW_DIR)/venc.gds: $(FLOW_DIR)/9_final.odb flow/scripts/merge_gds.py
 	  -rd gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach s,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(s).gds)" \
 	  -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlists, SPEF and SDC
-# One session a corner for the timing views and one a mode for the SDCs. The
-# SDCs are written after the slow corner, whose wires they are resolved on,
-# and name the SRAMs' libraries by pattern, since that corner reads aged copies.
-VIEW_STEPS := slow typical fast sdc_func sdc_shift
+# Hand-off views: GDS, LEF, Liberty per corner and mode, netlists, SPEF and SDC
+# One session a corner and mode for the timing views and one a mode for the
+# SDCs. The shift views and the SDCs are written after the corners whose wires
+# they read, and the SDCs name the SRAMs' libraries by pattern, since the slow
+# corner reads aged copies.
+VIEW_STEPS := slow typical fast shift_slow shift_fast sdc_func sdc_shift
 views: $(VIEW_DIR)/.done
 $(VIEW_DIR)/.done: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/venc.gds $(FLOW_DIR)/scan_chains.tsv flow/views.tcl flow/scripts/lef_obstructions.py \
 		constraints/venc_func.sdc constraints/venc_shift.sdc constraints/venc_environment.sdc

@@ -8,9 +8,15 @@ set view_dir $::env(VIEW_DIR)
 set step $::env(VIEW_STEP)
 set corner_names {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 
-# Read one corner's Liberty and the final design
-set corner [expr {[string match sdc_* $step] ? "slow" : $step}]
+# Name the step's corner: the SDCs take the slow one, a shift view its own
+switch -glob $step {
+    sdc_* { set corner slow }
+    shift_* { set corner [string range $step 6 end] }
+    default { set corner $step }
+}
 set corner_name [dict get $corner_names $corner]
+
+# Read the corner's Liberty and the final design
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
@@ -29,6 +35,18 @@ if {[string match sdc_* $step]} {
     set_propagated_clock [all_clocks]
     write_sdc -digits 4 $view_dir/venc_$mode.sdc
     puts "views: wrote $view_dir/venc_$mode.sdc"
+    exit 0
+}
+
+# Write a timing view of the scan shift mode on the wires that the corner's
+# own step extracted, without the port drivers as in the functional views
+if {[string match shift_* $step]} {
+    read_spef $view_dir/venc_$corner_name.spef
+    set ::env(VIEW_WITHOUT_DRIVERS) 1
+    read_sdc constraints/venc_shift.sdc
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name venc_shift_$corner_name $view_dir/venc_shift_$corner_name.lib
+    puts "views: wrote $view_dir/venc_shift_$corner_name.lib"
     exit 0
 }
 
