@@ -106,17 +106,25 @@ CORNER_NAME_typical := tt_025C_1v80
 CORNER_NAME_fast := ff_n40C_1v95
 $(VIEW_CHECK_DIR)/block_%.tsv: $(VIEW_DIR)/.done flow/scripts/block_port_slack.tcl $(STAGE_COMMON)
 	mkdir -p $(VIEW_CHECK_DIR)
-	SLACK_CORNER=$* SLACK_DEF=$(FLOW_DIR)/9_final.def SLACK_SPEF=$(VIEW_DIR)/venc_$(CORNER_NAME_$*).spef SLACK_OUT=$@.part \
+	SLACK_MODE=func SLACK_CORNER=$* SLACK_DEF=$(FLOW_DIR)/9_final.def SLACK_SPEF=$(VIEW_DIR)/venc_$(CORNER_NAME_$*).spef SLACK_OUT=$@.part \
 	  openroad -no_init -exit -threads $(THREADS) flow/scripts/block_port_slack.tcl > $(VIEW_CHECK_DIR)/block_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_CHECK_DIR)/block_$*.log; exit 1; }
 	grep '^block_port_slack' $(VIEW_CHECK_DIR)/block_$*.log
 	mv $@.part $@
+$(VIEW_CHECK_DIR)/block_shift_%.tsv: $(VIEW_DIR)/.done flow/scripts/block_port_slack.tcl constraints/venc_shift.sdc $(STAGE_COMMON)
+	mkdir -p $(VIEW_CHECK_DIR)
+	SLACK_MODE=shift SLACK_CORNER=$* SLACK_DEF=$(FLOW_DIR)/9_final.def SLACK_SPEF=$(VIEW_DIR)/venc_$(CORNER_NAME_$*).spef SLACK_OUT=$@.part \
+	  openroad -no_init -exit -threads $(THREADS) flow/scripts/block_port_slack.tcl > $(VIEW_CHECK_DIR)/block_shift_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_CHECK_DIR)/block_shift_$*.log; exit 1; }
+	grep '^block_port_slack' $(VIEW_CHECK_DIR)/block_shift_$*.log
+	mv $@.part $@
 
 # Check the views against each other and a parent's timing against the block's
-VIEW_CHECK_INPUTS := $(VIEW_DIR)/.done $(foreach corner,slow typical fast,$(VIEW_CHECK_DIR)/block_$(corner).tsv) \
-	flow/scripts/views_check.sh flow/scripts/views_check.py flow/scripts/parent_port_slack.tcl constraints/venc_parent.sdc
+VIEW_CHECK_BLOCKS := $(foreach corner,slow typical fast shift_slow shift_fast,$(VIEW_CHECK_DIR)/block_$(corner).tsv)
+VIEW_CHECK_INPUTS := $(VIEW_DIR)/.done $(VIEW_CHECK_BLOCKS) flow/scripts/views_check.sh flow/scripts/views_check.py \
+	flow/scripts/parent_port_slack.tcl constraints/venc_parent.sdc constraints/venc_parent_shift.sdc
 views-check: $(VIEW_CHECK_INPUTS)
-	grep -H '^insertion' $(VIEW_CHECK_DIR)/block_slow.tsv $(VIEW_CHECK_DIR)/block_typical.tsv $(VIEW_CHECK_DIR)/block_fast.tsv
+	grep -H '^insertion' $(VIEW_CHECK_BLOCKS)
 	flow/scripts/views_check.sh $(VIEW_DIR) $(VIEW_CHECK_DIR) $(VIEW_CHECK_DIR)
 
 # The same check on a damaged copy of the views, which must fail on each
@@ -126,7 +134,7 @@ VIEW_FAULT_DIR := build/views_fault
 views-check-fault: $(VIEW_CHECK_INPUTS) flow/scripts/views_fault.py
 	rm -rf $(VIEW_FAULT_DIR)
 	mkdir -p $(VIEW_FAULT_DIR)/views
-	for file in venc.gds venc.v venc_physical.v venc_ff_n40C_1v95.lib; do \
+	for file in venc.gds venc.v venc_physical.v venc_ff_n40C_1v95.lib venc_shift_ss_100C_1v60.lib venc_shift_ff_n40C_1v95.lib; do \
 	  ln -s $(abspath $(VIEW_DIR))/$$file $(VIEW_FAULT_DIR)/views/$$file; \
 	done
 	python3 flow/scripts/views_fault.py $(VIEW_DIR) $(VIEW_FAULT_DIR)/views

@@ -1,9 +1,10 @@
 # Port slack of a parent around one venc instance
 
-# Time the parent from the block's timing view at one corner, with the
-# specification's budgets counted from the block's insertion delay, and write
+# Time the parent from the block's timing view of one mode at one corner,
+# with the mode's budgets counted from the block's insertion delay, and write
 # each port's worst slack in the form of block_port_slack.tcl.
 set corner $::env(SLACK_CORNER)
+set mode $::env(SLACK_MODE)
 set check [dict get {slow max fast min} $corner]
 set cell_lib [dict get {
     slow build/lib/aged/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -16,12 +17,12 @@ read_liberty $cell_lib
 read_liberty $::env(SLACK_VIEW)
 read_verilog $::env(SLACK_PARENT)
 link_design venc_parent
-read_sdc constraints/venc_parent.sdc
-puts "parent_port_slack: $corner corner, view $::env(SLACK_VIEW)"
+read_sdc [dict get {func constraints/venc_parent.sdc shift constraints/venc_parent_shift.sdc} $mode]
+puts "parent_port_slack: $mode mode, $corner corner, view $::env(SLACK_VIEW)"
 
 # Write the insertion delays given and the slack of each port
 set out [open $::env(SLACK_OUT) w]
-puts $out "# parent $corner [file tail $::env(SLACK_VIEW)]"
+puts $out "# parent $mode $corner [file tail $::env(SLACK_VIEW)]"
 puts $out [format "insertion\tclk\t%.4f\t%.4f" $::env(PARENT_CLK_EARLY) $::env(PARENT_CLK_LATE)]
 puts $out [format "insertion\thclk\t%.4f\t%.4f" $::env(PARENT_HCLK_EARLY) $::env(PARENT_HCLK_LATE)]
 foreach port [get_ports *] {

@@ -6,6 +6,7 @@ import re
 import sys
 
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
+SHIFT_CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 GDS_LAYERS = {"li1": 67, "met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
 PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20
@@ -132,9 +133,10 @@ def check_structure(args):
     for name in sorted(set(ports) - set(physical_ports)):
         fail("port %s is missing from the netlist with physical cells" % name)
 
-    periods = read_periods(args.sdc)
-    for corner in CORNERS:
-        path = "%s/venc_%s.lib" % (args.view_dir, corner)
+    # Each mode's views, with the clock periods of the mode's constraints
+    views = [("%s/venc_%s.lib" % (args.view_dir, corner), read_periods(args.sdc)) for corner in CORNERS]
+    views += [("%s/venc_shift_%s.lib" % (args.view_dir, corner), read_periods(args.shift_sdc)) for corner in SHIFT_CORNERS]
+    for path, periods in views:
         cell, lib_pins, lib_supplies, insertion, minimum_periods = read_liberty(path)
         print("views_check: Liberty %s, cell %s, %d pins" % (path, cell, len(lib_pins)))
         if cell != "venc":
@@ -312,6 +314,7 @@ def check_slack(args):
     block_insertion, block = read_slack(args.block)
     parent_insertion, parent = read_slack(args.parent)
     exempt = set(args.exempt.split(","))
+    print("views_check: %s: not compared: %s" % (args.label, ", ".join(sorted(exempt))))
     compared = 0
     worst = (0.0, None)
     for name, value in sorted(block.items()):
@@ -370,6 +373,7 @@ def main():
     structure.add_argument("--netlist", required=True)
     structure.add_argument("--physical-netlist", required=True)
     structure.add_argument("--sdc", required=True, help="functional constraints, for the clock periods")
+    structure.add_argument("--shift-sdc", required=True, help="scan shift constraints, for the clock periods")
     structure.add_argument("--period-margin", type=float, default=0.025)
     slack = commands.add_parser("slack")
     slack.add_argument("--label", required=True)
