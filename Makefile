@@ -129,12 +129,13 @@ views-check: $(VIEW_CHECK_INPUTS)
 
 # The same check on a damaged copy of the views, which must fail on each
 # damage: one LEF pin moved by 1 um, one port dropped from the typical
-# Liberty and the setup arcs of one input made 0.2 ns longer in the slow one
+# Liberty, the setup arcs of one input made 0.2 ns longer in the slow one and
+# the hold arcs of one scan input 0.2 ns longer in the fast shift view
 VIEW_FAULT_DIR := build/views_fault
 views-check-fault: $(VIEW_CHECK_INPUTS) flow/scripts/views_fault.py
 	rm -rf $(VIEW_FAULT_DIR)
 	mkdir -p $(VIEW_FAULT_DIR)/views
-	for file in venc.gds venc.v venc_physical.v venc_ff_n40C_1v95.lib venc_shift_ss_100C_1v60.lib venc_shift_ff_n40C_1v95.lib; do \
+	for file in venc.gds venc.v venc_physical.v venc_ff_n40C_1v95.lib venc_shift_ss_100C_1v60.lib; do \
 	  ln -s $(abspath $(VIEW_DIR))/$$file $(VIEW_FAULT_DIR)/views/$$file; \
 	done
 	python3 flow/scripts/views_fault.py $(VIEW_DIR) $(VIEW_FAULT_DIR)/views
@@ -143,6 +144,7 @@ views-check-fault: $(VIEW_CHECK_INPUTS) flow/scripts/views_fault.py
 	grep -q 'LEF pin src_data\[7\] on met2 .* has no GDS pin there' $(VIEW_FAULT_DIR)/check.log
 	grep -q 'port bs_ready of the netlist is not a pin of .*venc_tt_025C_1v80.lib' $(VIEW_FAULT_DIR)/check.log
 	grep -q 'setup, aged slow corner: port wb_ready slack' $(VIEW_FAULT_DIR)/check.log
+	grep -q 'hold in scan shift, fast corner: port scan_in\[3\] slack' $(VIEW_FAULT_DIR)/check.log
 	@echo "views-check-fault: the check failed on each damage, as it must"
 
 # Technology LEF, whose vias the trunk report reads for its spacing check

@@ -25,6 +25,29 @@ def lengthen(values):
     return re.sub(r"-?\d+\.\d+", lambda number: "%.5f" % (float(number.group(0)) + 0.2), values.group(0))
 
 
+def lengthen_arcs(source, target, view, port, kind, label):
+    text = open("%s/%s" % (source, view)).read()
+    start, end = group_span(text, 'pin("%s")' % port)
+    pin = text[start:end]
+    pieces = []
+    position = 0
+    arcs = 0
+    for timing in re.finditer(r"timing\(\) \{", pin):
+        arc_end = group_end(pin, timing.end() - 1)
+        arc = pin[timing.start():arc_end]
+        if "timing_type : %s_rising" % kind in arc:
+            arc = re.sub(r"values\(.*?\);", lengthen, arc, flags=re.S)
+            arcs += 1
+        pieces.append(pin[position:timing.start()])
+        pieces.append(arc)
+        position = arc_end
+    pieces.append(pin[position:])
+    if not arcs:
+        sys.exit("views_fault: %s has no %s arc in the %s" % (port, kind, label))
+    open("%s/%s" % (target, view), "w").write(text[:start] + "".join(pieces) + text[end:])
+    print("views_fault: lengthened %d %s arcs of %s in the %s by 0.2 ns" % (arcs, kind, port, label))
+
+
 def main():
     source, target = sys.argv[1], sys.argv[2]
 
@@ -42,26 +65,10 @@ def main():
     print("views_fault: dropped bs_ready from the typical Liberty")
 
     # Lengthen the setup arcs of one input in the slow Liberty by 0.2 ns
-    slow = open("%s/venc_ss_100C_1v60.lib" % source).read()
-    start, end = group_span(slow, 'pin("wb_ready")')
-    pin = slow[start:end]
-    pieces = []
-    position = 0
-    arcs = 0
-    for timing in re.finditer(r"timing\(\) \{", pin):
-        arc_end = group_end(pin, timing.end() - 1)
-        arc = pin[timing.start():arc_end]
-        if "setup_rising" in arc:
-            arc = re.sub(r"values\(.*?\);", lengthen, arc, flags=re.S)
-            arcs += 1
-        pieces.append(pin[position:timing.start()])
-        pieces.append(arc)
-        position = arc_end
-    pieces.append(pin[position:])
-    if not arcs:
-        sys.exit("views_fault: wb_ready has no setup arc in the slow Liberty")
-    open("%s/venc_ss_100C_1v60.lib" % target, "w").write(slow[:start] + "".join(pieces) + slow[end:])
-    print("views_fault: lengthened %d setup arcs of wb_ready in the slow Liberty by 0.2 ns" % arcs)
+    lengthen_arcs(source, target, "venc_ss_100C_1v60.lib", "wb_ready", "setup", "slow Liberty")
+
+    # Lengthen the hold arcs of one scan input in the fast shift Liberty by 0.2 ns
+    lengthen_arcs(source, target, "venc_shift_ff_n40C_1v95.lib", "scan_in[3]", "hold", "fast shift Liberty")
 
 
 if __name__ == "__main__":
