@@ -48,6 +48,11 @@ against each other and against the block's own timing.
      - timing views of the functional mode at the aged slow, typical and fast
        corners, each written in a session of its own
      - ``make views``
+   * - ``venc_shift_ss_100C_1v60.lib``, ``venc_shift_ff_n40C_1v95.lib``
+     - timing views of the scan shift mode at the aged slow and fast corners,
+       each written in a session of its own from the same layout and wires.
+       Time the chip's scan shift paths through the block with them
+     - ``make views``
    * - ``venc.v``, ``venc_physical.v``
      - routed netlist without fill and tap cells, and with them and the
        supply connections (for LVS at the chip)
@@ -136,6 +141,50 @@ The tolerance covers the interpolation of the views' tables over input slew
 and load. The check also holds each view's minimum period 25 ps under the clock
 period. The clocks, ``rst_n``, the scan pins and the nine AHB inputs that
 no cell reads are not compared.
+
+The shift views
+~~~~~~~~~~~~~~~
+
+The shift views describe the same cell in scan shift. They were written from
+``constraints/venc_shift.sdc``, which holds ``scan_en``, ``scan_mode``,
+``rst_n`` and ``hresetn`` at 1 and runs both clocks at 40 ns with one
+waveform, again without the port drivers. Those four pins have no arcs in
+these views, so hold them at 1 in your own shift mode. Every other port has a
+budget of 10.0 ns for input and output delay in that mode, counted from the
+reference register of its clock as in the functional mode. ``scan_in[0]``,
+the AHB ports, ``irq`` and the through-bus are on ``hclk``, and the streams,
+the bitstream, the other scan inputs and every scan output on ``clk``. Read
+the shift views as you read the functional ones, with propagated clocks and
+the same derate on the instance.
+``constraints/venc_parent_shift.sdc`` is a parent of the shift mode set up in
+this way, and ``make views-check`` compares its port slack from each shift view
+with the block's own shift timing of the final DEF and SPEF. The scan pins are
+compared with the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Ports compared
+     - Largest difference (parent minus block)
+     - Tolerance
+   * - setup in scan shift, aged slow corner
+     - 688
+     - +0.020 ns (``cap_wr_in[46]``)
+     - 25 ps
+   * - hold in scan shift, fast corner
+     - 688
+     - +0.016 ns (``cap_wr_in[56]``)
+     - 25 ps
+
+These figures are from run hv1, ``make views views-check
+views-check-fault`` on the final layout of release 1.1
+(``runs/24_shift_views.rst``). In the block's own shift timing the worst port
+setup slack is +25.19 ns (``ahb_haddr[9]``) and the worst port hold slack
++0.154 ns (``bs_ready``). The scan pins lie between +25.46 and +27.64 ns for
+setup and between +0.290 and +1.035 ns for hold. The shift views state the
+same minimum periods as the functional views of their corners (9.557 ns for
+``clk`` at the aged slow corner), far under the 40 ns period.
 
 The SDCs
 ~~~~~~~~
@@ -348,7 +397,8 @@ To shift, hold ``scan_en`` and ``scan_mode`` at 1, hold ``rst_n`` and
 ``hresetn`` at 1, and run ``clk`` and ``hclk`` at 25 MHz with one waveform.
 ``scan_mode`` also bypasses the core reset synchronizer, so the tester drives
 ``rst_n`` directly. In functional operation both test pins are
-held at 0. The scan shift simulation of the final netlist of run rel3
+held at 0. Time the chip's shift paths into and out of the block from the
+shift views (section The shift views). The scan shift simulation of the final netlist of run rel3
 shifted through all 22,698 flops with no mismatch (``tb/scan/run.sh``).
 
 What is open
@@ -370,10 +420,6 @@ rel3:
        the rule's room kept the rule; no other net within the rule's spacing
        of the trunk
      - ``make trunk-report``, rel3
-   * - Timing views of the scan shift mode
-     - not written; shift is timed in the block only, where setup has
-       +16.76 ns and hold +0.135 ns
-     - rel3 (slack)
 
 SRAM timing rests on the macros' typical-only Liberty, so every figure with
 an SRAM on its path is an estimate.
