@@ -6,7 +6,7 @@ include tools/equiv.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts trunk route final gds views signoff early \
-	check-floorplan check-floorplan-fault trunk-rule-fault signoff-equiv clock-report area-report trunk-report picture pictures unit-cells pin-order power-sources tool-versions clean-flow \
+	check-floorplan check-floorplan-fault trunk-rule-fault signoff-equiv clock-report area-report trunk-report picture pictures trunk-places unit-cells pin-order power-sources tool-versions clean-flow \
 	views-check views-check-fault handoff-reports
 
 all: final gds views
@@ -217,6 +217,31 @@ pictures: $(FLOW_DIR)/9_final.odb flow/scripts/layout_picture.py flow/scripts/co
 	  -rd mode=trunk -rd trunk=$(FLOW_DIR)/clock_trunk.tcl -rd out=runs/venc_trunk.png
 	klayout -zz -r flow/scripts/congestion_map.py -rd report=$(FLOW_DIR)/reports/congestion.rpt \
 	  -rd def_file=$(FLOW_DIR)/6_cts.def -rd lefs="$(LAYOUT_LEFS)" -rd out=runs/venc_congestion.png
+
+# Close-up pictures of trunk places, runs/trunk_place_NAME.png each. DEF names
+# the layout, whose trunk list lies beside it and SRAM LEFs in ../lib/runtime.
+# PLACES gives the places as "NAME X0 Y0 X1 Y1 [NET ...], ..." in microns, and
+# a place fails where a net that it names has no wire in its window. Without
+# PLACES the places are the trunk report's exceptions on DEF, PLACE_MARGIN
+# microns round each. RUN, if given, names the layout's run in the captions.
+DEF ?= $(FLOW_DIR)/6_trunk.def
+PLACE_MARGIN ?= 40
+PLACE_OUT ?= runs
+PLACE_FLOW_DIR = $(patsubst %/,%,$(dir $(DEF)))
+PLACE_ARGS = -rd def_file=$(DEF) -rd trunk=$(PLACE_FLOW_DIR)/clock_trunk.tcl -rd out_dir=$(PLACE_OUT) -rd run="$(RUN)" \
+  -rd lefs="$(TECH_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach s,$(SRAMS),$(PLACE_FLOW_DIR)/../lib/runtime/$(s).lef)"
+trunk-places: flow/scripts/trunk_place_picture.py flow/scripts/trunk_report.py
+ifeq ($(strip $(PLACES)),)
+	mkdir -p build/trunk_places
+# The report exits 1 when it lists exceptions, and its last line, which the
+# picture script requires, shows that it ran through
+	python3 flow/scripts/trunk_report.py --def $(DEF) --trunk $(PLACE_FLOW_DIR)/clock_trunk.tcl --lef $(TECH_LEF) \
+	  > build/trunk_places/trunk_report.txt || true
+	klayout -zz -r flow/scripts/trunk_place_picture.py $(PLACE_ARGS) -rd report=build/trunk_places/trunk_report.txt \
+	  -rd margin=$(PLACE_MARGIN)
+else
+	klayout -zz -r flow/scripts/trunk_place_picture.py $(PLACE_ARGS) -rd places="$(PLACES)"
+endif
 
 # Cells of each unit at three, eight and nine lanes, from the synthesized netlist
 unit-cells: $(RTL) tools/unit_cells.tcl flow/scripts/unit_cells.py $(LIB_DIR)/.done
