@@ -73,6 +73,11 @@ shows the floorplan with its
 power grid (met4 vertical, met5 horizontal straps) from the power grid stage
 of run 02, and ``venc_layout.png``, ``venc_units.png``, ``venc_trunk.png`` and
 ``venc_congestion.png`` the routed layout of run rel3 (run 23, ``make
-pictures`` and ``make picture``). ``signoff.csv`` holds the figures of run
+pictures`` and ``make picture``). ``trunk_place_tap13_15.png``,
+``trunk_place_tap14_3.png`` and ``trunk_place_east555.png`` show the three
+places of the trunk report's nine pieces on the trunk stage's DEF of run rel4,
+each with the trunk nets' cells, wires and pins over the cells and straps
+(``make trunk-places`` with that DEF and the windows that their captions
+give). ``signoff.csv`` holds the figures of run
 rec3, written by sign-off's ``--record``. Run 11 writes the hand-off views of run 10's layout
 and checks them.
