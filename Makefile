@@ -6,7 +6,7 @@ include tools/equiv.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts trunk route final gds views signoff early \
-	check-floorplan check-floorplan-fault trunk-rule-fault signoff-equiv clock-report area-report trunk-report picture pictures unit-cells pin-order power-sources tool-versions clean-flow \
+	check-floorplan check-floorplan-fault trunk-rule-fault signoff-equiv clock-report area-report trunk-report picture pictures trunk-places unit-cells pin-order power-sources tool-versions clean-flow \
 	views-check views-check-fault handoff-reports
 
 all: final gds views
@@ -76,11 +76,12 @@ $(FLOW_DIR)/venc.gds: $(FLOW_DIR)/9_final.odb flow/scripts/merge_gds.py
 	  -rd gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach s,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(s).gds)" \
 	  -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlists, SPEF and SDC
-# One session a corner for the timing views and one a mode for the SDCs. The
-# SDCs are written after the slow corner, whose wires they are resolved on,
-# and name the SRAMs' libraries by pattern, since that corner reads aged copies.
-VIEW_STEPS := slow typical fast sdc_func sdc_shift
+# Hand-off views: GDS, LEF, Liberty per corner and mode, netlists, SPEF and SDC
+# One session a corner and mode for the timing views and one a mode for the
+# SDCs. The shift views and the SDCs are written after the corners whose wires
+# they read, and the SDCs name the SRAMs' libraries by pattern, since the slow
+# corner reads aged copies.
+VIEW_STEPS := slow typical fast shift_slow shift_fast sdc_func sdc_shift
 views: $(VIEW_DIR)/.done
 $(VIEW_DIR)/.done: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/venc.gds $(FLOW_DIR)/scan_chains.tsv flow/views.tcl flow/scripts/lef_obstructions.py \
 		constraints/venc_func.sdc constraints/venc_shift.sdc constraints/venc_environment.sdc
@@ -105,27 +106,36 @@ CORNER_NAME_typical := tt_025C_1v80
 CORNER_NAME_fast := ff_n40C_1v95
 $(VIEW_CHECK_DIR)/block_%.tsv: $(VIEW_DIR)/.done flow/scripts/block_port_slack.tcl $(STAGE_COMMON)
 	mkdir -p $(VIEW_CHECK_DIR)
-	SLACK_CORNER=$* SLACK_DEF=$(FLOW_DIR)/9_final.def SLACK_SPEF=$(VIEW_DIR)/venc_$(CORNER_NAME_$*).spef SLACK_OUT=$@.part \
+	SLACK_MODE=func SLACK_CORNER=$* SLACK_DEF=$(FLOW_DIR)/9_final.def SLACK_SPEF=$(VIEW_DIR)/venc_$(CORNER_NAME_$*).spef SLACK_OUT=$@.part \
 	  openroad -no_init -exit -threads $(THREADS) flow/scripts/block_port_slack.tcl > $(VIEW_CHECK_DIR)/block_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_CHECK_DIR)/block_$*.log; exit 1; }
 	grep '^block_port_slack' $(VIEW_CHECK_DIR)/block_$*.log
 	mv $@.part $@
+$(VIEW_CHECK_DIR)/block_shift_%.tsv: $(VIEW_DIR)/.done flow/scripts/block_port_slack.tcl constraints/venc_shift.sdc $(STAGE_COMMON)
+	mkdir -p $(VIEW_CHECK_DIR)
+	SLACK_MODE=shift SLACK_CORNER=$* SLACK_DEF=$(FLOW_DIR)/9_final.def SLACK_SPEF=$(VIEW_DIR)/venc_$(CORNER_NAME_$*).spef SLACK_OUT=$@.part \
+	  openroad -no_init -exit -threads $(THREADS) flow/scripts/block_port_slack.tcl > $(VIEW_CHECK_DIR)/block_shift_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_CHECK_DIR)/block_shift_$*.log; exit 1; }
+	grep '^block_port_slack' $(VIEW_CHECK_DIR)/block_shift_$*.log
+	mv $@.part $@
 
 # Check the views against each other and a parent's timing against the block's
-VIEW_CHECK_INPUTS := $(VIEW_DIR)/.done $(foreach corner,slow typical fast,$(VIEW_CHECK_DIR)/block_$(corner).tsv) \
-	flow/scripts/views_check.sh flow/scripts/views_check.py flow/scripts/parent_port_slack.tcl constraints/venc_parent.sdc
+VIEW_CHECK_BLOCKS := $(foreach corner,slow typical fast shift_slow shift_fast,$(VIEW_CHECK_DIR)/block_$(corner).tsv)
+VIEW_CHECK_INPUTS := $(VIEW_DIR)/.done $(VIEW_CHECK_BLOCKS) flow/scripts/views_check.sh flow/scripts/views_check.py \
+	flow/scripts/parent_port_slack.tcl constraints/venc_parent.sdc constraints/venc_parent_shift.sdc
 views-check: $(VIEW_CHECK_INPUTS)
-	grep -H '^insertion' $(VIEW_CHECK_DIR)/block_slow.tsv $(VIEW_CHECK_DIR)/block_typical.tsv $(VIEW_CHECK_DIR)/block_fast.tsv
+	grep -H '^insertion' $(VIEW_CHECK_BLOCKS)
 	flow/scripts/views_check.sh $(VIEW_DIR) $(VIEW_CHECK_DIR) $(VIEW_CHECK_DIR)
 
 # The same check on a damaged copy of the views, which must fail on each
 # damage: one LEF pin moved by 1 um, one port dropped from the typical
-# Liberty and the setup arcs of one input made 0.2 ns longer in the slow one
+# Liberty, the setup arcs of one input made 0.2 ns longer in the slow one and
+# the hold arcs of one scan input 0.2 ns longer in the fast shift view
 VIEW_FAULT_DIR := build/views_fault
 views-check-fault: $(VIEW_CHECK_INPUTS) flow/scripts/views_fault.py
 	rm -rf $(VIEW_FAULT_DIR)
 	mkdir -p $(VIEW_FAULT_DIR)/views
-	for file in venc.gds venc.v venc_physical.v venc_ff_n40C_1v95.lib; do \
+	for file in venc.gds venc.v venc_physical.v venc_ff_n40C_1v95.lib venc_shift_ss_100C_1v60.lib; do \
 	  ln -s $(abspath $(VIEW_DIR))/$$file $(VIEW_FAULT_DIR)/views/$$file; \
 	done
 	python3 flow/scripts/views_fault.py $(VIEW_DIR) $(VIEW_FAULT_DIR)/views
@@ -134,6 +144,7 @@ views-check-fault: $(VIEW_CHECK_INPUTS) flow/scripts/views_fault.py
 	grep -q 'LEF pin src_data\[7\] on met2 .* has no GDS pin there' $(VIEW_FAULT_DIR)/check.log
 	grep -q 'port bs_ready of the netlist is not a pin of .*venc_tt_025C_1v80.lib' $(VIEW_FAULT_DIR)/check.log
 	grep -q 'setup, aged slow corner: port wb_ready slack' $(VIEW_FAULT_DIR)/check.log
+	grep -q 'hold in scan shift, fast corner: port scan_in\[3\] slack' $(VIEW_FAULT_DIR)/check.log
 	@echo "views-check-fault: the check failed on each damage, as it must"
 
 # Technology LEF, whose vias the trunk report reads for its spacing check
@@ -217,6 +228,31 @@ pictures: $(FLOW_DIR)/9_final.odb flow/scripts/layout_picture.py flow/scripts/co
 	  -rd mode=trunk -rd trunk=$(FLOW_DIR)/clock_trunk.tcl -rd out=runs/venc_trunk.png
 	klayout -zz -r flow/scripts/congestion_map.py -rd report=$(FLOW_DIR)/reports/congestion.rpt \
 	  -rd def_file=$(FLOW_DIR)/6_cts.def -rd lefs="$(LAYOUT_LEFS)" -rd out=runs/venc_congestion.png
+
+# Close-up pictures of trunk places, runs/trunk_place_NAME.png each. DEF names
+# the layout, whose trunk list lies beside it and SRAM LEFs in ../lib/runtime.
+# PLACES gives the places as "NAME X0 Y0 X1 Y1 [NET ...], ..." in microns, and
+# a place fails where a net that it names has no wire in its window. Without
+# PLACES the places are the trunk report's exceptions on DEF, PLACE_MARGIN
+# microns round each. RUN, if given, names the layout's run in the captions.
+DEF ?= $(FLOW_DIR)/6_trunk.def
+PLACE_MARGIN ?= 40
+PLACE_OUT ?= runs
+PLACE_FLOW_DIR = $(patsubst %/,%,$(dir $(DEF)))
+PLACE_ARGS = -rd def_file=$(DEF) -rd trunk=$(PLACE_FLOW_DIR)/clock_trunk.tcl -rd out_dir=$(PLACE_OUT) -rd run="$(RUN)" \
+  -rd lefs="$(TECH_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach s,$(SRAMS),$(PLACE_FLOW_DIR)/../lib/runtime/$(s).lef)"
+trunk-places: flow/scripts/trunk_place_picture.py flow/scripts/trunk_report.py
+ifeq ($(strip $(PLACES)),)
+	mkdir -p build/trunk_places
+# The report exits 1 when it lists exceptions, and its last line, which the
+# picture script requires, shows that it ran through
+	python3 flow/scripts/trunk_report.py --def $(DEF) --trunk $(PLACE_FLOW_DIR)/clock_trunk.tcl --lef $(TECH_LEF) \
+	  > build/trunk_places/trunk_report.txt || true
+	klayout -zz -r flow/scripts/trunk_place_picture.py $(PLACE_ARGS) -rd report=build/trunk_places/trunk_report.txt \
+	  -rd margin=$(PLACE_MARGIN)
+else
+	klayout -zz -r flow/scripts/trunk_place_picture.py $(PLACE_ARGS) -rd places="$(PLACES)"
+endif
 
 # Cells of each unit at three, eight and nine lanes, from the synthesized netlist
 unit-cells: $(RTL) tools/unit_cells.tcl flow/scripts/unit_cells.py $(LIB_DIR)/.done
