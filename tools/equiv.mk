@@ -19,7 +19,7 @@ EQUIV_BUDGET_S ?= 900
 equiv_run = env EQUIV_THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) SYNTH_TOOL=$(SYNTH) EQUIV_TOOL=$(EQUIV) $(3) \
 	tools/equiv/run.sh $(1) $(2) $(EQUIV_STAGES) $(EQUIV_LIBS) -- $(RTL)
 
-.PHONY: equiv equiv-fault equiv-routed equiv-paired
+.PHONY: equiv equiv-fault equiv-routed equiv-paired equiv-reference
 
 # RTL against the synthesized netlist, with scan held off and the scan ports
 # off both sides. Sign-off's equiv check proves the routed netlist against
@@ -48,3 +48,14 @@ equiv-routed: $(FLOW_DIR)/9_final.v $(EQUIV_INPUTS)
 # The same with registers paired by name, which needs the RTL's x values free
 equiv-paired: $(FLOW_DIR)/9_final.v $(EQUIV_INPUTS)
 	$(call equiv_run,build/equiv/paired,$(FLOW_DIR)/9_final.v,EQUIV_BUDGET_S=1800 EQUIV_REGISTERS=paired EQUIV_GOLDEN_X=free)
+
+# The reference alone, written from REFERENCE_SOURCES, with its libraries
+# listed beside it for the x reach check in tb/formal
+REFERENCE ?= build/equiv/reference/venc.v
+REFERENCE_SOURCES ?= $(RTL)
+equiv-reference: $(REFERENCE_SOURCES)
+	mkdir -p $(dir $(REFERENCE))
+	$(SYNTH) ref --top venc $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(REFERENCE).findings \
+	  -o $(REFERENCE) $(REFERENCE_SOURCES) > $(REFERENCE).log 2>&1 || { tail -20 $(REFERENCE).log; exit 1; }
+	printf '%s\n' $(EQUIV_LIBS) > $(REFERENCE).libs
+	grep -E '^(x|z|undriven) ' $(REFERENCE).findings | sed 's/^/equiv-reference: finding /' || true
