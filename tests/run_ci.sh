@@ -42,7 +42,8 @@ step "libraries" - make libs
 step "signoff function" - signoff run signoff/venc.toml --only lock,design,bench,mutants \
   -j "$threads" --out build/signoff/ci_function
 
-# Proof of the line-above write order, which shows a surviving mutant equivalent
+# Proofs of the line-above write order, which shows a surviving mutant
+# equivalent, and that no x of the equivalence reference reaches a register
 step "formal" - tb/formal/run.sh
 
 # Flow at full size through detailed routing, the routed repair and fill

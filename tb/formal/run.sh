@@ -19,4 +19,38 @@ for task in prove bad; do
   fi
   echo "intra_writes $task: $verdict ($(grep -o 'DONE (.*)' "$log" | tail -1))"
 done
+
+# Write the equivalence reference of the RTL, and of a copy whose CAVLC
+# level pick can reach 3, past the end of the three level codes
+sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+fault=$out/x_reach_fault
+rm -rf "$fault"
+mkdir -p "$fault/rtl"
+cp $sources "$fault/rtl/"
+sed -i "s/(suffix_after_a == suffix_least) ? 2'd1 : 2'd2;/(suffix_after_a == suffix_least) ? 2'd1 : 2'd3;/" "$fault/rtl/venc_cavlc_block.sv"
+fault_sources=$(for source in $sources; do printf '%s ' "$fault/rtl/$(basename "$source")"; done)
+if ! grep -q "2'd1 : 2'd3;" "$fault/rtl/venc_cavlc_block.sv"; then
+  echo "x_reach: the fault was not put into the copy"
+  failed=1
+elif ! make -s equiv-reference > "$out/x_reach_reference.log" 2>&1 \
+  || ! make -s equiv-reference REFERENCE="$fault/venc.v" REFERENCE_SOURCES="$fault_sources" > "$fault/reference.log" 2>&1; then
+  echo "x_reach: a reference was not written, see $out/x_reach_reference.log and $fault/reference.log"
+  failed=1
+else
+  # Check both; the copy must fail
+  if tb/formal/x_reach.sh build/equiv/reference/venc.v "$out/x_reach"; then
+    echo "x_reach prove: proved"
+  else
+    echo "x_reach prove: NOT PASSED"
+    failed=1
+  fi
+  status=0
+  tb/formal/x_reach.sh "$fault/venc.v" "$fault/check" || status=$?
+  if [[ $status -eq 1 ]]; then
+    echo "x_reach bad: fails on the faulted copy, as it must"
+  else
+    echo "x_reach bad: NOT FAILED as it must (exit $status)"
+    failed=1
+  fi
+fi
 [[ $failed -eq 0 ]]
