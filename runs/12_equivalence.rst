@@ -344,3 +344,141 @@ Not run in this step: the second link (``make signoff-equiv``), because no
 layout has been made from the new synthesized netlist, so the chain does not
 hold for a layout until the flow is rerun from it. ``make equiv-fault`` was
 not rerun. The LANES 3 and LANES 9 netlists were not synthesized.
+
+X findings of the reference writer
+----------------------------------
+
+The reference writer still lists five x findings after the bounded reads.
+Unless named otherwise, every run of this section is of the RTL of commit
+036ed38. ``make equiv THREADS=4``, from an empty build folder, prints them
+and then proves the synthesized netlist (124,092 cells) equal to the RTL in
+82 s with 1.0 GB::
+
+    equiv: finding x Const in venc
+    equiv: finding x Index in venc
+    equiv: finding x u_cavlc.u_block.level_b_len
+    equiv: finding x u_cavlc.u_block.suffix_after_b
+    equiv: finding x u_cavlc.u_block.level_b_bits
+    Verdict: EQUIVALENT (exit 0): ... golden_x: dont_care (an x in the golden may be any value); ...
+
+A named finding is a wire of the RTL that an x can drive. ``Const`` and
+``Index`` gather, for the whole design, the constant x values and the array
+reads whose index is wider than the array. The sources were found by
+writing the reference of each module alone, by reading the x constants and
+array reads in the reference itself, and by taking out one source at a
+time in a copy of the RTL under ``build/``. With the six reads of the table
+below made constant, ``x Index`` disappears and the x constants fall from
+39 to 37.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 22 20
+
+   * - Finding
+     - Source
+     - Reaches an output in use?
+     - Evidence
+   * - ``x Const in venc``
+     - 37 defaults of load chains whose branch conditions exclude each
+       other, in the 36 registers listed below, taken only when no branch
+       holds. Also the out-of-range arm of the reads at
+       ``venc_intra.sv`` lines 129 and 327.
+     - No. When no branch holds the register keeps its value, and the two
+       reads are clamped to entries 51 and 8 (lines 129 and 136).
+     - x reach check, proved; ``make equiv`` with x free, equivalent
+   * - ``x Index in venc``
+     - Six reads. ``venc_intra.sv`` 129 (lambda table of 52 entries,
+       6-bit QP), 327 (9 corner samples, 4-bit index) and 773 (``pred_all``
+       of 9 modes in lane 5, whose mode index is 0 or 5),
+       ``venc_cavlc_context.sv`` 181 and 187 (``count`` of 24 entries, 5-bit
+       index with constant bits) and ``venc_cavlc_block.sv`` 177
+       (``suffix_option`` of 3 entries, 2-bit ``pick``).
+     - No. The indexes stay at or below 51, 8, 5, 22, 21 and 2 by the logic
+       that forms them.
+     - as above
+   * - ``x u_cavlc.u_block.level_b_len``, ``level_b_bits``,
+       ``suffix_after_b``
+     - ``venc_cavlc_block.sv`` lines 174, 175 and 176, which read
+       ``option_len``, ``option_bits`` and ``option_next`` (3 entries each)
+       with the 2-bit ``pick``.
+     - No. Line 160 sets ``pick`` to 0, 1 or 2 only.
+     - as above; with ``pick`` able to reach 3 the x reach check fails
+
+The 37 load chains are these. The line numbers are those of the branches
+that load the register, and qp_value has two chains.
+
+========================== ===========================================================================
+File                       Registers (lines)
+========================== ===========================================================================
+``venc_ctrl.sv``           config_error (162, 164), stop_req (172, 174)
+``venc_input.sv``          state (138 to 171), beat_in (149, 154)
+``venc_intra.sv``          state, kind, left_from_edge, early_started (1756 to 1806), blk, sc, hold
+                           (1554 to 1567), score_item, fwd_item, rec_item, copy_item (1289 to 1301),
+                           cost_i4 (989, 991), edge_busy (1825 to 1832), desc_loaded (2379, 2381),
+                           pf_step (2060, 2066)
+``venc_cavlc.sv``          read_state (455 to 520), read_block (447 to 509), pcm_count (617, 619)
+``venc_writeback.sv``      next_valid (99, 101)
+``venc_rate_qp.sv``        qp_value (182 to 221), row_in_slice (185 to 223), qp_last (183 to 219), step
+                           (199, 204), product_bits, product_budget, factor_rows, factor_budget (247 to 255)
+``venc_rate_header.sv``    slice_frame_end (311, 313), row_factor and first_mb (320 to 324)
+``venc_rate_bitpack.sv``   end_pending (130, 133)
+``venc_rate_wordpack.sv``  nal_start (112 to 126)
+========================== ===========================================================================
+
+None of the five is a bug, so the RTL is unchanged.
+
+The x reach check (``tb/formal/x_reach.sh``, run by ``tb/formal/run.sh``)
+reads the reference with Yosys, turns every register into a free input,
+takes the outputs of the macros and clock gates as free inputs and their
+inputs as outputs, and asks the SAT solver for any register state and
+inputs, all defined, that make an x reach a register's data, clock or reset
+pin, an output or a macro or clock gate pin. The solver models the
+reference's x values, an array read past its end and a multiplexer with
+two selects at once as x. On the RTL it finds none, in 19 s, so none of
+the five findings reaches a register, an output or a pin, in any state,
+reachable or not, and with scan_en free::
+
+    x_reach: 23093 register bits cut, 20435 bits probed
+    x_reach: PASS (no x of the reference reaches a register, an output or a macro or clock gate pin, in any state)
+
+The same script fails on a copy of the RTL whose line 160 sets ``pick`` to
+3 where it set 2, and names the register that the x reaches::
+
+    x_reach: 3 probed bits are x in the model, first D of u_cavlc.u_block.suffix_a[0], D of u_cavlc.u_block.suffix_a[1], D of u_cavlc.u_block.suffix_a[2]
+    x_reach bad: fails on the faulted copy, as it must
+
+It also fails on the RTL of commit c7a4c6d, before the bounded reads, at
+the data register ``coef_p0_wdata``, which the coefficient writer's read
+below its array fed. Section Bounded reads found that read held in range by
+the logic that drives it, so the check asks more than reachability. A
+future failure can lie in a state that reset never leads to, and it then
+needs a proof from reset before it is called a bug.
+
+As a second proof, from reset and by the equivalence checker's own rules,
+``make equiv THREADS=4 EQUIV_GOLDEN_X=free`` makes the netlist agree with
+every value that each x of the RTL can take. It ended equivalent on the
+same 1,299 points in 99 s with 1.36 GB::
+
+    equiv: checking with 4 threads, wall budget 900 s, registers free, golden x free
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), ...
+
+================================ =============================== =====================================
+Check                            Before                          After
+================================ =============================== =====================================
+Five x findings                  listed, not classified          each traced to its RTL lines, none
+                                                                 reaches a register or output
+Proof that no x is used          none                            x reach check, 19 s, in the test
+                                                                 command's formal step
+``make equiv`` with the x free   not run                         equivalent, 99 s, 1.36 GB (82 s and
+                                                                 1.0 GB with x as don't-care)
+================================ =============================== =====================================
+
+The test command's formal step now takes 51 s instead of 5 s, for the two
+references and the two checks. ``make equiv`` keeps the x as don't-care,
+which the x reach check shows to hide nothing.
+
+Not checked: the x reach check and both proofs are of the default nine
+lanes. At other lane counts the lanes read other modes of ``pred_all``,
+and those references were not written. The macros' read data are taken as
+defined, so an x from an SRAM that was never written is outside the check.
+The bench was not rerun, because no RTL changed.
