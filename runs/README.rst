@@ -34,6 +34,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 22  ``22_trunk_rerouted.rst``           final         +0.06     0         +0.14     0           0          4,737,268
 23  ``23_release_1_1.rst``              release       +0.23     0         +0.13     0           0          4,737,268
 24  ``24_shift_views.rst``              views         as run 23 as run 23 as run 23 as run 23   as run 23  as run 23
+25  ``25_trunk_sites.rst``              final         +0.05     0         +0.14     0           0          4,715,947
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -67,7 +68,9 @@ on a map of the rule's room, each trunk net that the redraw leaves off the
 rule (runs ring1 to ring3); run 23 is its sign-off and the release run of
 release 1.1 (runs rel3, rec3 and rel4), whose sign-off figures its row gives.
 Run 24 (run hv1) writes and checks the timing views of the scan shift mode on
-the layout of release 1.1.
+the layout of release 1.1. Run 25 (run s2) places every cell of the trunk on
+a site whose trunk pins have free met4 columns, which leaves 6 trunk pieces
+against 9; its trials s1 to t4 are in its record.
 Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
@@ -81,6 +84,10 @@ pictures`` and ``make picture``). ``trunk_place_tap13_15.png``,
 places of the trunk report's nine pieces on the trunk stage's DEF of run rel4,
 each with the trunk nets' cells, wires and pins over the cells and straps
 (``make trunk-places`` with that DEF and the windows that their captions
-give). ``signoff.csv`` holds the figures of run
+give), and ``trunk_place_clk_tap_11_1_1474_574.png``,
+``trunk_place_clk_tap_15_1_1287_1028.png`` and
+``trunk_place_clk_tree_1_1_1_0_0_2596_1405.png`` the three places of the six
+pieces of run s2 (``make trunk-places`` on its trunk stage's DEF, windows
+from its trunk report). ``signoff.csv`` holds the figures of run
 rec3, written by sign-off's ``--record``. Run 11 writes the hand-off views of run 10's layout
 and checks them.
