@@ -29,7 +29,7 @@ gave run full13's figures: scan 22,698 flops in 8 chains with 0
 mismatches, the four-state check passed, clk insertion 3.062 to 4.332 ns,
 the view check passed (slow view's minimum period 9.549 ns for clk), the
 equivalence of the synthesized netlist to the RTL passed, and the trunk
-report listed its 78 exceptions and failed. It is not tagged: the layout
+report listed its 78 exceptions and failed. It is not a release: the layout
 changed after it.
 
 Run rel3
@@ -130,7 +130,7 @@ minutes, with exit status 2 because of the trunk report alone::
     views_check: PASS
     equiv: PASS
 
-Commit 35d82e0 is tagged ``v1.1``.
+Release 1.1 is commit 35d82e0. The repository holds no release tag.
 
 Comparison with the README
 --------------------------
