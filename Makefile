@@ -157,8 +157,12 @@ handoff-reports: $(FLOW_DIR)/9_final.odb flow/scripts/pin_table.py flow/scripts/
 # in openroad on the final DEF, whose timer is the one that sign-off uses.
 check-floorplan:
 	FLOOR_DB=$(FLOW_DIR)/5_scan_stitch.odb $(call pnr_script,flow/check_floorplan.tcl)
+# The clock report reads the flow's final layout, or the one in the layout
+# folder that CLOCK_LAYOUT names, and writes into the flow's reports.
+CLOCK_LAYOUT ?= $(FLOW_DIR)
 clock-report:
-	CLOCK_DB=$(FLOW_DIR)/9_final.def CLOCK_SPEF=$(FLOW_DIR)/9_final_slow.spef openroad -no_init -exit flow/scripts/clock_report.tcl
+	CLOCK_DB=$(CLOCK_LAYOUT)/9_final.def CLOCK_SPEF=$(CLOCK_LAYOUT)/9_final_slow.spef CLOCK_TRUNK=$(CLOCK_LAYOUT)/clock_trunk.tcl \
+	  CLOCK_REPORTS=$(FLOW_DIR)/reports openroad -no_init -exit flow/scripts/clock_report.tcl
 area-report:
 	for stage in 3_scan_swap 9_final; do \
 	  AREA_DB=$(FLOW_DIR)/$$stage.odb $(call pnr_script,flow/scripts/area_report.tcl) | grep '^area_report' || exit 1; \
