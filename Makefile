@@ -6,7 +6,7 @@ include tools/equiv.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts trunk route final gds views signoff early \
-	check-floorplan check-floorplan-fault trunk-rule-fault signoff-equiv clock-report area-report trunk-report picture pictures unit-cells pin-order power-sources tool-versions clean-flow \
+	check-floorplan check-floorplan-fault trunk-rule-fault signoff-equiv clock-report endpoint-list area-report trunk-report picture pictures unit-cells pin-order power-sources tool-versions clean-flow \
 	views-check views-check-fault handoff-reports
 
 all: final gds views
@@ -163,6 +163,18 @@ CLOCK_LAYOUT ?= $(FLOW_DIR)
 clock-report:
 	CLOCK_DB=$(CLOCK_LAYOUT)/9_final.def CLOCK_SPEF=$(CLOCK_LAYOUT)/9_final_slow.spef CLOCK_TRUNK=$(CLOCK_LAYOUT)/clock_trunk.tcl \
 	  CLOCK_REPORTS=$(FLOW_DIR)/reports openroad -no_init -exit flow/scripts/clock_report.tcl
+# Timed endpoints of each sign-off mode and the exceptions that reach them,
+# from the final layout of a build folder, this one unless ENDPOINT_BUILD
+# names another
+ENDPOINT_BUILD ?= build
+endpoint-list:
+	mkdir -p $(FLOW_DIR)/reports
+	for mode in func shift; do \
+	  ENDPOINT_BUILD=$(ENDPOINT_BUILD) ENDPOINT_MODE=$$mode ENDPOINT_OUT=$(FLOW_DIR)/reports/endpoints_$$mode.tsv \
+	    openroad -no_init -exit -threads $(THREADS) flow/scripts/endpoint_list.tcl > $(FLOW_DIR)/reports/endpoints_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/reports/endpoints_$$mode.log; exit 1; }; \
+	  grep '^endpoint_list' $(FLOW_DIR)/reports/endpoints_$$mode.log; \
+	done
 area-report:
 	for stage in 3_scan_swap 9_final; do \
 	  AREA_DB=$(FLOW_DIR)/$$stage.odb $(call pnr_script,flow/scripts/area_report.tcl) | grep '^area_report' || exit 1; \

@@ -33,6 +33,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 21  ``21_trunk_redrawn.rst``            signoff       +0.25     0         +0.14     0           0          4,738,639
 22  ``22_trunk_rerouted.rst``           final         +0.06     0         +0.14     0           0          4,737,268
 23  ``23_release_1_1.rst``              release       +0.23     0         +0.13     0           0          4,737,268
+24  ``24_endpoint_trace.rst``           final         +0.07     0         +0.15     as run 21   0          4,738,639
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -65,6 +66,9 @@ holds other nets at twice the minimum spacing from the trunk and routes again,
 on a map of the rule's room, each trunk net that the redraw leaves off the
 rule (runs ring1 to ring3); run 23 is its sign-off and the release run of
 release 1.1 (runs rel3, rec3 and rel4), whose sign-off figures its row gives.
+Run 24 rebuilds run full13's layout from commit 4f935c0 (run trace1, whose
+flow figures its row gives) and traces run rel3's one more timed endpoint
+to an antenna load gate on a scan input's net.
 Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
