@@ -35,6 +35,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 23  ``23_release_1_1.rst``              release       +0.23     0         +0.13     0           0          4,737,268
 24  ``24_shift_views.rst``              views         as run 23 as run 23 as run 23 as run 23   as run 23  as run 23
 25  ``25_trunk_sites.rst``              final         +0.05     0         +0.14     0           0          4,715,947
+26  ``26_endpoint_trace.rst``           final         +0.07     0         +0.15     as run 21   0          4,738,639
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -71,6 +72,9 @@ Run 24 (run hv1) writes and checks the timing views of the scan shift mode on
 the layout of release 1.1. Run 25 (run s2) places every cell of the trunk on
 a site whose trunk pins have free met4 columns, which leaves 6 trunk pieces
 against 9; its trials s1 to t4 are in its record.
+Run 26 rebuilds run full13's layout from commit 4f935c0 (run trace1, whose
+flow figures its row gives) and traces run rel3's one more timed endpoint
+to an antenna load gate on a scan input's net.
 Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
