@@ -73,8 +73,10 @@ set_output_delay {*}$fabric_edge -min 0.0 $through_outputs
 # so sign-off bounds scan_in like an asynchronous input, with no hold check.
 if {[info exists ::env(TEST_PINS)] && $::env(TEST_PINS) eq "held"} {
     # Bound scan_in, which no flop takes while scan enable is low
-    set_max_delay 9.6 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-    set_false_path -hold -from [get_ports {scan_in[*]}]
+    # The bound ends at register and SRAM inputs, so that it does not time
+    # the open outputs of the router's antenna load gates on these nets.
+    set_max_delay 9.6 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [all_registers -data_pins]
+    set_false_path -hold -from [get_ports {scan_in[*]}] -to [all_registers -data_pins]
 } else {
     set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
     set_input_delay {*}$core_edge -max 5.0 $core_scan_inputs
@@ -92,9 +94,11 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # rst_n is asynchronous and is released through the reset synchronizer in clk,
-# so it is bounded to one core period and has no hold requirement.
-set_max_delay 9.6 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# so it is bounded to one core period and has no hold requirement. The bound
+# ends at register and SRAM inputs, not at the bypass multiplexers' inputs
+# that scan mode cuts.
+set_max_delay 9.6 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -data_pins]
+set_false_path -hold -from [get_ports rst_n] -to [all_registers -data_pins]
 
 # Every path between clk and hclk ends in a synchronizer or in a held register
 # set behind one, so it is bounded to one core period and has no hold requirement.

@@ -124,9 +124,9 @@ Timed endpoints in all                     96,020          96,020
 Excepted endpoints in all                  724             724
 ========================================== =============== ==============
 
-The change is not committed. It changes the figures that sign-off's record
-holds (96,025 and 734 in ``runs/signoff.csv``), so it belongs with the next
-layout's recorded sign-off.
+These four lines are now in ``constraints/venc_func.sdc``. They change the
+figures that sign-off's record holds, so they came with the recorded
+sign-off of release 1.2 (``runs/28_release_1_2.rst``).
 
 What was not checked
 --------------------
