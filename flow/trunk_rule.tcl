@@ -16,6 +16,11 @@
 # shape of another net: the grid, the other trunk nets as already redrawn,
 # the ports and the SRAMs, which are kept out of met4 whole. Pieces that do not
 # fit are left as they are and listed; the trunk report counts them.
+# A move leaves the riser and the old met4 behind it, so each net that was
+# changed is then tidied: its own pieces that lie over each other on one line
+# are joined, and a met4 or met5 end that meets nothing is cut back to the
+# last via or joint on it. The router's check counts both as faults of the
+# net (Overlap, DeadEnd).
 #
 # trunk_rule::run takes trunk_nets, and flow_dir for the list of pieces left.
 
@@ -376,7 +381,8 @@ proc trunk_rule::sound {net pieces drop new base} {
 }
 
 # Take out the net's segments on met4 and met5 that a change left with an end
-# that meets no other metal, where that leaves the wire no worse
+# that meets no other metal, where that leaves the wire no worse. A via on
+# such a segment that nothing else meets on its layer goes with it.
 proc trunk_rule::prune {net pieces_var} {
     upvar $pieces_var pieces
     set removed 0
@@ -390,19 +396,18 @@ proc trunk_rule::prune {net pieces_var} {
             if {[lindex $piece 0] ne "seg" || [lindex $piece 1] ni {met4 met5}} continue
             lassign $piece - layer x1 y1 x2 y2
             if {[met_at $pieces $i $layer $x1 $y1] && [met_at $pieces $i $layer $x2 $y2]} continue
-            # With it go the vias at its ends that only it meets on its layer
+            # With it go the vias on it that only it meets on its layer
             set drop [list $i]
-            foreach {x y} [list $x1 $y1 $x2 $y2] {
-                set j -1
-                foreach other $pieces {
-                    incr j
-                    if {[lindex $other 0] ne "via" || [lindex $other 2] != $x || [lindex $other 3] != $y} continue
-                    if {$layer ni [via_layers [lindex $other 4]]} continue
-                    set rest $pieces
-                    lset rest $i {}
-                    if {![met_at $rest $j $layer $x $y]} {
-                        lappend drop $j
-                    }
+            set rest $pieces
+            lset rest $i {}
+            set j -1
+            foreach other $pieces {
+                incr j
+                if {[lindex $other 0] ne "via" || $layer ni [via_layers [lindex $other 4]]} continue
+                lassign $other - - x y
+                if {$x < min($x1, $x2) || $x > max($x1, $x2) || $y < min($y1, $y2) || $y > max($y1, $y2)} continue
+                if {![met_at $rest $j $layer $x $y]} {
+                    lappend drop $j
                 }
             }
             if {[sound $net $pieces $drop {} $base]} {
@@ -414,6 +419,191 @@ proc trunk_rule::prune {net pieces_var} {
         }
     }
     return $removed
+}
+
+# A segment's line: {v X LOW HIGH} or {h Y LOW HIGH}, or empty for a slant
+proc trunk_rule::line_of {piece} {
+    lassign $piece - - x1 y1 x2 y2
+    if {$x1 == $x2} {
+        return [list v $x1 [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]]
+    }
+    if {$y1 == $y2} {
+        return [list h $y1 [expr {min($x1, $x2)}] [expr {max($x1, $x2)}]]
+    }
+    return ""
+}
+
+# A point on a line, at a position along it
+proc trunk_rule::point_on {axis fixed position} {
+    if {$axis eq "v"} {
+        return [list $fixed $position]
+    }
+    return [list $position $fixed]
+}
+
+# A segment on a line from low to high
+proc trunk_rule::seg_on {layer axis fixed low high rule} {
+    if {$axis eq "v"} {
+        return [list seg $layer $fixed $low $fixed $high $rule]
+    }
+    return [list seg $layer $low $fixed $high $fixed $rule]
+}
+
+# Join the net's segments on met4 and met5 that lie over each other on one
+# line: two of one width become one, and a narrow one loses the part that a
+# wide one covers. No metal is added, so only the wire's faults are checked.
+proc trunk_rule::join_overlaps {net pieces_var} {
+    upvar $pieces_var pieces
+    set joined 0
+    set again 1
+    while {$again} {
+        set again 0
+        set base [faults $net $pieces]
+        set count [llength $pieces]
+        for {set i 0} {$i < $count && !$again} {incr i} {
+            set a [lindex $pieces $i]
+            if {[lindex $a 0] ne "seg" || [lindex $a 1] ni {met4 met5}} continue
+            set line_a [line_of $a]
+            if {$line_a eq ""} continue
+            lassign $line_a axis fixed a_low a_high
+            set layer [lindex $a 1]
+            set rule_a [lindex $a end]
+            for {set j 0} {$j < $count} {incr j} {
+                set b [lindex $pieces $j]
+                if {$j == $i || [lindex $b 0] ne "seg" || [lindex $b 1] ne $layer} continue
+                set line_b [line_of $b]
+                if {$line_b eq "" || [lindex $line_b 0] ne $axis || [lindex $line_b 1] != $fixed} continue
+                lassign $line_b - - b_low b_high
+                if {min($a_high, $b_high) <= max($a_low, $b_low)} continue
+                set rule_b [lindex $b end]
+                if {$rule_a == $rule_b} {
+                    set drop [list $i $j]
+                    set new [list [seg_on $layer $axis $fixed [expr {min($a_low, $b_low)}] [expr {max($a_high, $b_high)}] $rule_a]]
+                } elseif {$rule_a} {
+                    set drop [list $j]
+                    if {$b_low >= $a_low && $b_high <= $a_high} {
+                        set new {}
+                    } elseif {$b_high <= $a_high} {
+                        set new [list [seg_on $layer $axis $fixed $b_low $a_low 0]]
+                    } elseif {$b_low >= $a_low} {
+                        set new [list [seg_on $layer $axis $fixed $a_high $b_high 0]]
+                    } else {
+                        continue
+                    }
+                } else {
+                    # The pair comes again with the wide one first
+                    continue
+                }
+                if {[sound $net $pieces $drop $new $base]} {
+                    apply_change $net pieces $drop $new
+                    incr joined
+                    set again 1
+                    break
+                }
+            }
+        }
+    }
+    return $joined
+}
+
+# Points of a segment where other metal of the net on its layer meets it:
+# vias, ends of other segments and crossings
+proc trunk_rule::joints {pieces skip} {
+    lassign [lindex $pieces $skip] - layer
+    lassign [line_of [lindex $pieces $skip]] axis fixed low high
+    set points {}
+    set i -1
+    foreach piece $pieces {
+        incr i
+        if {$i == $skip || $piece eq ""} continue
+        switch [lindex $piece 0] {
+            via {
+                if {$layer in [via_layers [lindex $piece 4]]} {
+                    lappend points [lrange $piece 2 3]
+                }
+            }
+            rect {
+                if {[lindex $piece 1] eq $layer} {
+                    lappend points [lrange $piece 2 3]
+                }
+            }
+            seg {
+                if {[lindex $piece 1] ne $layer} continue
+                lappend points [lrange $piece 2 3] [lrange $piece 4 5]
+                set other [line_of $piece]
+                if {$other ne "" && [lindex $other 0] ne $axis} {
+                    lassign $other - other_fixed other_low other_high
+                    if {$fixed >= $other_low && $fixed <= $other_high && $other_fixed >= $low && $other_fixed <= $high} {
+                        lappend points [point_on $axis $fixed $other_fixed]
+                    }
+                }
+            }
+        }
+    }
+    # Keep those on the segment, as positions along its line
+    set result {}
+    foreach point $points {
+        lassign $point x y
+        if {$axis eq "v" && $x == $fixed && $y >= $low && $y <= $high} {
+            lappend result $y
+        } elseif {$axis eq "h" && $y == $fixed && $x >= $low && $x <= $high} {
+            lappend result $x
+        }
+    }
+    return [lsort -integer -unique $result]
+}
+
+# Cut back each met4 or met5 segment end of the net that meets no other metal
+# to the nearest joint on the segment. A segment that meets other metal only at
+# its far end, or only at one point, is left to prune, which takes it out whole.
+proc trunk_rule::trim_ends {net pieces_var} {
+    upvar $pieces_var pieces
+    set trimmed 0
+    set again 1
+    while {$again} {
+        set again 0
+        set base [faults $net $pieces]
+        set i -1
+        foreach piece $pieces {
+            incr i
+            if {[lindex $piece 0] ne "seg" || [lindex $piece 1] ni {met4 met5}} continue
+            set line [line_of $piece]
+            if {$line eq ""} continue
+            lassign $line axis fixed low high
+            set layer [lindex $piece 1]
+            set rule [lindex $piece end]
+            set joints [joints $pieces $i]
+            set open_low [expr {![met_at $pieces $i $layer {*}[point_on $axis $fixed $low]]}]
+            set open_high [expr {![met_at $pieces $i $layer {*}[point_on $axis $fixed $high]]}]
+            set new_low $low
+            set new_high $high
+            if {$open_low} {
+                foreach position $joints {
+                    if {$position > $low} {
+                        set new_low $position
+                        break
+                    }
+                }
+            }
+            if {$open_high} {
+                foreach position [lreverse $joints] {
+                    if {$position < $high} {
+                        set new_high $position
+                        break
+                    }
+                }
+            }
+            if {($new_low == $low && $new_high == $high) || $new_low >= $new_high} continue
+            set new [list [seg_on $layer $axis $fixed $new_low $new_high $rule]]
+            if {[sound $net $pieces [list $i] $new $base]} {
+                apply_change $net pieces [list $i] $new
+                incr trimmed
+                set again 1
+                break
+            }
+        }
+    }
+    return $trimmed
 }
 
 # Whether metal of the net on a layer, other than piece skip, meets a point
@@ -1062,14 +1252,19 @@ proc trunk_rule::run {} {
         }
     }
     }
+    # Tidy each changed net's own wire
+    set joined 0
+    set trimmed 0
     set pruned 0
     foreach name [lsort -unique $changed_nets] {
         set net [$block findNet $name]
         set pieces [dict get $all_pieces $name]
+        incr joined [join_overlaps $net pieces]
+        incr trimmed [trim_ends $net pieces]
         incr pruned [prune $net pieces]
         encode $net [lsearch -all -inline -not -exact $pieces {}]
     }
-    puts "trunk_rule: $pruned segments left open at one end taken out"
+    puts "trunk_rule: $joined pieces over another of the net joined, $trimmed open ends cut back to a joint, $pruned segments left open at one end taken out"
     set file [open $flow_dir/reports/trunk_rule_left.txt w]
     puts $file "# Trunk pieces longer than two rows left off the rule by flow/trunk_rule.tcl"
     foreach line $left {
