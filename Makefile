@@ -6,7 +6,7 @@ include tools/equiv.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts trunk route final gds views signoff early \
-	check-floorplan check-floorplan-fault trunk-rule-fault signoff-equiv clock-report area-report trunk-report picture pictures unit-cells pin-order power-sources tool-versions clean-flow \
+	check-floorplan check-floorplan-fault trunk-rule-fault trunk-check signoff-equiv clock-report area-report trunk-report picture pictures unit-cells pin-order power-sources tool-versions clean-flow \
 	views-check views-check-fault handoff-reports
 
 all: final gds views
@@ -175,6 +175,28 @@ trunk-report:
 # The trunk redraw's fault count on damaged trunk wires, which must rise
 trunk-rule-fault: $(FLOW_DIR)/6_trunk.odb flow/trunk_rule.tcl flow/trunk_reroute.tcl flow/scripts/trunk_rule_fault.tcl
 	$(call pnr_script,flow/scripts/trunk_rule_fault.tcl)
+
+# The router's check of the wiring on a database, which fails on a violation
+# on a trunk net, with a list of those places and a picture of each.
+# CHECK_DB names the database and CHECK_TRUNK its list of trunk nets;
+# CHECK_PLACES, an earlier list (trunk_check.tsv), has its places described
+# and drawn again.
+CHECK_DB ?= $(FLOW_DIR)/6_trunk.odb
+CHECK_TRUNK ?= $(FLOW_DIR)/clock_trunk.tcl
+CHECK_OUT ?= build/trunk_check/$(basename $(notdir $(CHECK_DB)))
+CHECK_PLACES ?=
+trunk-check: flow/scripts/trunk_check.tcl flow/scripts/trunk_check_picture.py flow/trunk_rule.tcl tools/hooks/wire_check.tcl
+	test -f $(CHECK_DB) && test -f $(CHECK_TRUNK)
+	rm -rf $(CHECK_OUT)
+	mkdir -p $(CHECK_OUT)
+	status=0; \
+	CHECK_DB=$(CHECK_DB) CHECK_TRUNK=$(CHECK_TRUNK) CHECK_OUT=$(CHECK_OUT) CHECK_PLACES=$(CHECK_PLACES) \
+	  $(call pnr_script,flow/scripts/trunk_check.tcl) > $(CHECK_OUT)/trunk_check.log 2>&1 || status=1; \
+	grep '^trunk_check' $(CHECK_OUT)/trunk_check.log || { tail -20 $(CHECK_OUT)/trunk_check.log; exit 1; }; \
+	test -f $(CHECK_OUT)/trunk_check_shapes.tsv || exit 1; \
+	klayout -zz -r flow/scripts/trunk_check_picture.py -rd shapes=$(CHECK_OUT)/trunk_check_shapes.tsv \
+	  -rd out=$(CHECK_OUT)/pictures || exit 1; \
+	exit $$status
 
 # The floorplan check on a damaged copy of the placed design, which must fail
 check-floorplan-fault:
