@@ -242,6 +242,7 @@ signoff: final gds views
 	tools/xcheck.sh || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) trunk-report || status=1; \
+	$(MAKE) trunk-check CHECK_DB=$(FLOW_DIR)/9_final.odb || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) equiv || status=1; \
 	exit $$status

@@ -61,6 +61,10 @@ step "trunk redraw guard" - make trunk-rule-fault
 # Router violations and slack of the routed design against signoff/pending
 step "routed results" - make check-routed
 
+# Router's own check of the trunk nets on the final database, which the
+# signal routes pass over
+step "trunk wiring check" - make trunk-check CHECK_DB=build/flow/9_final.odb
+
 # Equivalence chain: the synthesized netlist against the RTL, then sign-off's
 # equiv check of the routed netlist against the synthesized one, each within
 # its wall budget
