@@ -94,11 +94,9 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # rst_n is asynchronous and is released through the reset synchronizer in clk,
-# so it is bounded to one core period and has no hold requirement. The bound
-# ends at register and SRAM inputs, not at the bypass multiplexers' inputs
-# that scan mode cuts.
-set_max_delay 9.6 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -data_pins]
-set_false_path -hold -from [get_ports rst_n] -to [all_registers -data_pins]
+# so it is bounded to one core period and has no hold requirement.
+set_max_delay 9.6 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # Every path between clk and hclk ends in a synchronizer or in a held register
 # set behind one, so it is bounded to one core period and has no hold requirement.
