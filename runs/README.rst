@@ -36,6 +36,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 24  ``24_shift_views.rst``              views         as run 23 as run 23 as run 23 as run 23   as run 23  as run 23
 25  ``25_trunk_sites.rst``              final         +0.05     0         +0.14     0           0          4,715,947
 26  ``26_endpoint_trace.rst``           final         +0.07     0         +0.15     as run 21   0          4,738,639
+27  ``27_trunk_check.rst``              final         +0.05     0         +0.15     as run 23   0          as run 23
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -74,7 +75,9 @@ a site whose trunk pins have free met4 columns, which leaves 6 trunk pieces
 against 9; its trials s1 to t4 are in its record.
 Run 26 rebuilds run full13's layout from commit 4f935c0 (run trace1, whose
 flow figures its row gives) and traces run rel3's one more timed endpoint
-to an antenna load gate on a scan input's net.
+to an antenna load gate on a scan input's net. Run 27 (runs chk1 and chk2)
+finds where the router's check of the trunk stage sees dead ends and
+overlaps on the trunk and mends the redraw that leaves them.
 Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
