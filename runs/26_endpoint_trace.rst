@@ -124,9 +124,17 @@ Timed endpoints in all                     96,020          96,020
 Excepted endpoints in all                  724             724
 ========================================== =============== ==============
 
-These four lines are now in ``constraints/venc_func.sdc``. They change the
-figures that sign-off's record holds, so they came with the recorded
-sign-off of release 1.2 (``runs/28_release_1_2.rst``).
+The two lines of the scan_in bound are now in ``constraints/venc_func.sdc``.
+Only sign-off reads them, since the flow times scan_in as a chain input with
+the test pins free, so the layout does not change with them. The rst_n bound
+was narrowed too in run r12, a whole flow from synthesis, and there it moved
+the placement, because the flow does read that bound and times the reset
+bypass with scan mode free. That layout's trunk report listed 16 exceptions
+against 6. The rst_n bound was therefore kept as it was. Its three extra
+pins are the same on every layout traced, check nothing in sign-off and did
+not change the count. The new bound changes the figures that sign-off's
+record holds, so it came with the recorded sign-off of release 1.2
+(``runs/28_release_1_2.rst``).
 
 What was not checked
 --------------------
