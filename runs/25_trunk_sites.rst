@@ -4,9 +4,10 @@ Trunk cells on sites with room for the rule
 This is the seventh attempt at a trunk that keeps its rule, and the first
 that changes the placement. The six before it changed only the routing
 (runs 14, 16, 21 and 22). Trials s1 to t4 are ``make trunk THREADS=8`` from
-the placed design of release 1.1 (run rel4), which the tree stage builds on;
-run s2 is also ``make final THREADS=8`` and is the layout of release 1.2
-(``runs/28_release_1_2.rst``).
+the placed design of release 1.1 (run rel4), which the tree stage builds on,
+and run s2 is also ``make final THREADS=8``. Run r12b, the layout of release
+1.2 (``runs/28_release_1_2.rst``), has run s2's placement and the redraw's
+tidy of run 27, and its trunk report is the same as run s2's.
 
 What took the room in release 1.1
 ---------------------------------
@@ -96,7 +97,7 @@ What is left
 ------------
 
 The trunk report of run s2 lists 6 pieces on 3 of 301 nets, 100.6 um in all,
-the same on the trunk stage's DEF and the final DEF. The pictures
+the same on the trunk stage's DEF and the final DEF, and so does run r12b's. The pictures
 ``trunk_place_clk_tap_11_1_1474_574.png``,
 ``trunk_place_clk_tap_15_1_1287_1028.png`` and
 ``trunk_place_clk_tree_1_1_1_0_0_2596_1405.png`` show them.
