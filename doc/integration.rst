@@ -266,14 +266,14 @@ rising at 0).
 Earliest and latest sinks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the aged slow corner every ``clk`` sink is clocked 3.043 to 4.328 ns
-after the pin and every ``hclk`` sink 2.307 to 3.470 ns after it, against
+At the aged slow corner every ``clk`` sink is clocked 3.029 to 4.329 ns
+after the pin and every ``hclk`` sink 2.244 to 3.426 ns after it, against
 the specification's 4.5 ns. ``make clock-report`` writes
 ``build/flow/reports/clock_sinks.txt``, which sorts each clock's sinks by
 kind and gives the tree above the earliest and latest ones with the arrival
 at each cell. The trunk end is the tap, the last cell of the trunk above a
-sink. These figures are from the layout of run rel3, read from the build of
-run rel4, which repeats it.
+sink. These figures are from the layout of run r12b, the layout of release
+1.2.
 
 .. list-table::
    :header-rows: 1
@@ -286,85 +286,82 @@ run rel4, which repeats it.
    * - clk
      - registers behind a clock gate
      - 18,684
-     - 3.336 to 4.328
-     - 0.535 to 1.263
+     - 3.276 to 4.329
+     - 0.541 to 1.151
    * - clk
      - registers without a clock gate
      - 3,289
-     - 3.043 to 3.938
-     - 0.226 to 0.786
+     - 3.029 to 3.976
+     - 0.224 to 0.798
    * - clk
      - SRAM clock pins
      - 22
-     - 3.058 to 3.707
-     - 0.157 to 0.561
+     - 3.038 to 3.637
+     - 0.156 to 0.557
    * - clk
-     - port registers, 129 of them behind one or two delay buffers
+     - port registers, 121 of them behind one or two delay buffers
      - 264
-     - 3.534 to 3.904
-     - 0.538 to 0.987
+     - 3.541 to 3.898
+     - 0.533 to 0.930
    * - hclk
      - through-bus registers, each behind a delay buffer
      - 178
-     - 2.561 to 2.710
-     - 0.872 to 1.021
+     - 2.508 to 2.689
+     - 0.864 to 1.044
    * - hclk
-     - registers at the AHB ports, 13 of them moved up their tree
+     - registers at the AHB ports, 14 of them moved up their tree
      - 281
-     - 2.463 to 3.089
-     - 0.352 to 0.978
+     - 2.434 to 3.048
+     - 0.353 to 0.967
    * - hclk
      - core reset synchronizer
      - 2
-     - 2.865 to 3.470
-     - 0.754 to 1.359
+     - 2.854 to 3.426
+     - 0.773 to 1.344
    * - hclk
      - scan lockup latch
      - 1
-     - 2.307
-     - 0.619
+     - 2.244
+     - 0.599
 
 In ``clk`` nearly half of the spread lies in the trunk, whose taps are
-reached from 2.666 to 3.241 ns, since the inverter stages above them drive
+reached from 2.634 to 3.214 ns, since the inverter stages above them drive
 branches of different lengths. The rest lies below the taps. A register
 without a clock gate is clocked through two inverters, and one behind a
 gate through the gate and then two inverters, so the gate's own delay comes
-on top (0.34 and 0.59 ns on the two latest gated trees). Since 84% of the
-``clk`` sinks are behind a gate, the mean insertion (3.819 ns) lies near
-theirs (3.900 ns) rather than near the ungated registers' (3.374 ns).
+on top (up to 0.59 ns). Since 84% of the ``clk`` sinks are behind a gate,
+their mean insertion (3.892 ns) sets the clock's (3.812 ns), while the ungated
+registers' mean is 3.369 ns. Every cell of both trees was built by the tree
+stage; no later repair put a buffer on a clock net.
 
-* The earliest ``clk`` sinks are registers without a gate on early taps, such
-  as ``u_intra.g_lane[5].extra`` at 3.043 ns on ``clk_tap_5_0`` (reached at
-  2.818 ns), whose two inverters drive eight registers. The SRAM clock pins
-  have no gate either and come early, from 3.058 ns (``u_coef_ram``).
-* The latest ``clk`` sinks are registers of ``u_recon.u_dc.luma_acc``, up
-  to 4.328 ns. Their tap ``clk_tap_52_1`` is reached at 3.066 ns, the gate
-  ``u_gate_luma_acc`` takes 0.34 ns, and a buf_4 (``wire60490``) that the
-  ECO stage's slew and load repair put on the gate's output takes another
-  0.37 ns ahead of the two inverters. It is the only cell in either tree that
-  the tree stage did not build. Next come registers of
-  ``u_intra.i4_job_pred`` at 4.300 ns, behind a copy of ``u_gate_job`` on
-  ``clk_tap_26_0``, a late tap (3.152 ns).
+* The earliest ``clk`` sinks are registers without a gate on an early tap,
+  such as ``u_rate.u_fifo.mark_count`` at 3.029 ns on ``clk_tap_33_0``
+  (reached at 2.646 ns), whose two inverters drive eleven registers. The SRAM
+  clock pins have no gate either and come early, from 3.038 ns.
+* The latest ``clk`` sinks are registers of ``u_intra.i4_job_pred``, up to
+  4.329 ns, behind a copy of ``u_gate_job`` on ``clk_tap_26_0``, the latest
+  tap (3.178 ns). The gate takes 0.59 ns and the two inverters below it,
+  which drive 18 registers, another 0.56 ns.
 * The port registers set neither end. The port register balance of the tree
-  and ECO stages delays each one clocked more than 0.3 ns before the mean, so
-  they lie from 0.29 ns before the mean to 0.09 ns after it.
+  and ECO stages delays each one clocked more than 0.3 ns before the mean,
+  so they lie from 3.541 to 3.898 ns, around the mean of 3.812 ns.
 
 ``hclk`` has no clock gates and two taps, one at the through-bus in the
-centre (reached at 1.688 ns) and one for the host interface (2.111 ns).
+centre (reached at 1.644 ns) and one for the host interface (2.081 ns).
 
 * The earliest ``hclk`` sink is the scan lockup latch of chain 0
-  (``scan_lockup_0``, 2.307 ns), on the leaf tree of the through-bus tap.
+  (``scan_lockup_0``, 2.244 ns), on the leaf tree of the through-bus tap.
   It is no port register, so nothing delays it, while the 178 through-bus
-  registers on the same tap are each behind a clkbuf_4 and clocked 2.561 to
-  2.710 ns. The earliest AHB registers follow from 2.463 ns.
+  registers on the same tap are each behind a clkbuf_4 and clocked 2.508 to
+  2.689 ns. The earliest AHB registers follow from 2.434 ns.
 * The latest ``hclk`` sink is the first stage of the core reset's
   synchronizer into ``hclk`` (``u_host.u_core_reset_hclk.sync_stage1``,
-  3.470 ns). It is no port register, since the balance leaves ``rst_n``
-  out, and it is the only register left under the two levels of clkbuf_16 that the tree
-  builder put below the leaf root ``hclk_leaf_1_0`` (2.665, 3.182 and
-  3.470 ns), after the port register balance moved that leaf tree's 13 AHB
-  registers up to the leaf root behind a clkbuf_4 each. Those registers
-  come next, at 2.994 to 3.089 ns.
+  3.426 ns). It is no port register, since the balance leaves ``rst_n``
+  out, and it is the only register left under the two levels of clkbuf_16
+  that the tree builder put below the leaf root ``hclk_leaf_1_0`` (2.622,
+  3.135 and 3.426 ns), after the port register balance moved that leaf
+  tree's 14 AHB registers up to the leaf root behind a clkbuf_4 each. Those
+  registers come next, at 2.946 to 3.048 ns.
 
 Your port budgets count from the reference register named earlier in this
 section, not from either end, so the spread inside the block does not change
