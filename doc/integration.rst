@@ -339,7 +339,7 @@ stage; no later repair put a buffer on a clock net.
   (reached at 2.646 ns), whose two inverters drive eleven registers. The SRAM
   clock pins have no gate either and come early, from 3.038 ns.
 * The latest ``clk`` sinks are registers of ``u_intra.i4_job_pred``, up to
-  4.329 ns, behind a copy of ``u_gate_job`` on ``clk_tap_26_0``, the latest
+  4.329 ns, behind a copy of ``u_gate_job`` on ``clk_tap_26_0``, a late
   tap (3.178 ns). The gate takes 0.59 ns and the two inverters below it,
   which drive 18 registers, another 0.56 ns.
 * The port registers set neither end. The port register balance of the tree
