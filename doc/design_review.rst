@@ -201,13 +201,18 @@ covers it. Bench runs are named by their ``+test`` argument.
        map of obstructions that leaves only the rule's room, each net that
        the redraw leaves off the rule. Around every later route a thin ring
        of obstruction keeps other nets at twice the minimum spacing from the
-       trunk, and the report lists any place closer than that. 9 pieces on
-       5 nets remain open in ``signoff/pending`` as an item of the router.
+       trunk, and the report lists any place closer than that. The tree
+       stage gives every cell of the trunk a site whose trunk pins have free
+       met4 columns and keeps the trunk's buffers 50 um from the SRAMs, and
+       the redraw tidies the stubs and overlaps that its moves leave. 6
+       pieces on 3 nets remain open in ``signoff/pending``.
      - ``make trunk-report`` on the trunk stage's DEF and the final DEF:
        run 16 (33 pieces at eight lanes), run full11 (171 at nine), run
        full13 (78 with the redraw, 699 places within the rule's spacing) and
-       run rel3 (9 with the reroute, no place); ``make trunk-rule-fault``
-       for the redraw's and the reroute's guards, and
+       run rel3 (9 with the reroute, no place) and run r12b (6 with the
+       trunk cells' sites, no place); ``make trunk-rule-fault`` for the
+       redraw's and the reroute's guards, ``make trunk-check`` for the
+       router's check of the trunk wiring, and
        ``tests/test_trunk_report.py`` for the report's spacing check.
    * - V3
      - The routed netlist was proved against the RTL directly. With scan
