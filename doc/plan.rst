@@ -749,6 +749,14 @@ lists, as an exception, each place where metal of another net, the grid's
 straps included, comes closer to a trunk wire at the rule's width on met4 or
 met5 than twice the minimum spacing.
 
+Before the trunk is routed, the tree stage gives every cell that a trunk net
+reaches a site on which each of its trunk pins has a met4 track over it or
+within 1.4 um, at least 2.8 um from a strap's centre and 3.2 um from the
+column of any other trunk net within 12 um, and holds those cells in place
+while the other cells are legalized round them. The trunk's buffers keep
+50 um from the SRAMs, since an SRAM keeps met4 out and leaves a trunk along
+its edge no room (``flow/trunk_sites.tcl``).
+
 The trunk is routed in a stage of its own after the tree, alone on the
 placed design and without timing, before any signal net. The router still
 narrows some pieces near pins and beside the grid, so the same stage then
@@ -763,7 +771,10 @@ spacing around the other trunk nets and the straps on met4 and met5, which
 keeps the new wire more than twice the minimum spacing from them, and met2
 and met3 closed except within two rows of the net's cells. The new route is
 kept only where it is whole, keeps the rule's spacing and leaves less wire off
-the rule; the redraw then runs again (``flow/trunk_reroute.tcl``).
+the rule; the redraw then runs again (``flow/trunk_reroute.tcl``). After each
+redraw, the nets that it changed are tidied: pieces of one net that lie over
+each other are joined, and met4 or met5 that ends in nothing is cut back to
+the nearest via or joint.
 
 The signal route and the routed repairs route around the trunk's wires and
 leave them as they are, so the trunk at the final stage is the one of the
