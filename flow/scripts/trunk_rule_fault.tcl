@@ -27,12 +27,14 @@ proc expect_rise {name label pieces damaged} {
 }
 
 # Damage the first trunk nets at a via on met4 and their longest met5 segment
+# Only a segment of 10 um or more is cut, since the met5 pads of the vias at
+# the ends of a short one overlap and keep the net whole without it.
 set tried 0
 foreach name $trunk_nets {
     set pieces [trunk_rule::decode [[$block findNet $name] getWire]]
     set via [lsearch -regexp $pieces {^via met4 .* M4M5_PR}]
     set segment -1
-    set longest 0
+    set longest [expr {10 * [$block getDbUnitsPerMicron] - 1}]
     set i -1
     foreach piece $pieces {
         incr i
