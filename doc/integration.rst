@@ -10,13 +10,12 @@ rely on. The ports, registers and operation are specified in
 :doc:`interface`, and the budgets are derived in :doc:`plan`, section Sizes
 and margins.
 
-Unless a row says otherwise, the figures on this page come from the final
-layout, built with nine SATD lanes and the rerouted trunk from an empty
-build folder at commit 1580f9a for run rel3 (``make signoff`` with the
-release bars), through the make targets named with them
-(``runs/22_trunk_rerouted.rst``, ``runs/23_release_1_1.rst``). Release 1.0
-(run rel1, commit 6fbfbd6) is the layout before the trunk was redrawn and
-rerouted, and the figures of its run are in ``runs/20_release_1_0.rst``.
+Unless a row says otherwise, the figures on this page come from the layout
+of release 1.2, built with nine SATD lanes from an empty build folder at
+commit c220525 for run rel12 (``make signoff`` with the release bars),
+through the make targets named with them (``runs/28_release_1_2.rst``).
+The layouts of releases 1.0 and 1.1 and the figures of their runs are in
+``runs/20_release_1_0.rst`` and ``runs/23_release_1_1.rst``.
 
 Views
 -----
@@ -114,7 +113,7 @@ itself. The clock insertion is inside the arcs. Read them as follows:
   minimum-period check reads. It is the block's own worst internal setup in
   the functional mode with scan enable held low, the setting of sign-off.
   ``make views-check`` requires it to stay at least 25 ps under the clock's
-  period (9.557 ns for ``clk`` at the aged slow corner).
+  period (9.566 ns for ``clk`` at the aged slow corner).
 
 ``constraints/venc_parent.sdc`` is a parent set up in this way, with the
 budgets of the specification. ``make views-check`` times it in OpenSTA from
@@ -130,11 +129,11 @@ own timing of the final DEF and SPEF with ``constraints/venc_func.sdc``:
      - Tolerance
    * - setup, aged slow corner
      - 673
-     - +0.020 ns (``cap_wr_in[46]``)
+     - +0.016 ns (``cap_wr_in[78]``)
      - 25 ps
    * - hold, fast corner
      - 673
-     - +0.016 ns (``cap_wr_in[56]``)
+     - +0.013 ns (``cap_wr_in[15]``)
      - 25 ps
 
 The tolerance covers the interpolation of the views' tables over input slew
@@ -170,21 +169,21 @@ compared with the rest:
      - Tolerance
    * - setup in scan shift, aged slow corner
      - 688
-     - +0.020 ns (``cap_wr_in[46]``)
+     - +0.016 ns (``cap_wr_in[78]``)
      - 25 ps
    * - hold in scan shift, fast corner
      - 688
-     - +0.016 ns (``cap_wr_in[56]``)
+     - +0.013 ns (``cap_wr_in[15]``)
      - 25 ps
 
-These figures are from run hv1, ``make views views-check
-views-check-fault`` on the final layout of release 1.1
-(``runs/24_shift_views.rst``). In the block's own shift timing the worst port
-setup slack is +25.19 ns (``ahb_haddr[9]``) and the worst port hold slack
-+0.154 ns (``bs_ready``). The scan pins lie between +25.46 and +27.64 ns for
-setup and between +0.290 and +1.035 ns for hold. The shift views state the
-same minimum periods as the functional views of their corners (9.557 ns for
-``clk`` at the aged slow corner), far under the 40 ns period.
+These figures are from ``make views-check`` in run rel12. The shift views
+were first written and checked on the layout of release 1.1 (run hv1,
+``runs/24_shift_views.rst``). In the block's own shift timing the worst port
+setup slack is +24.49 ns (``scan_out[7]``) and the worst port hold slack
++0.197 ns (``ref_data[22]``). The scan pins lie between +24.49 and +27.63 ns
+for setup and between +0.297 and +1.369 ns for hold. The shift views state
+minimum periods of 9.557 ns for ``clk`` and 9.778 ns for ``hclk`` at the aged
+slow corner, far under the 40 ns period.
 
 The SDCs
 ~~~~~~~~
@@ -226,30 +225,30 @@ it at the fast corner.
      - Reference register, early to late (ns)
    * - clk
      - aged slow
-     - 3.638
-     - 3.456 to 3.820
+     - 3.631
+     - 3.449 to 3.812
    * - clk
      - typical
-     - 1.844
-     - 1.752 to 1.936
+     - 1.842
+     - 1.750 to 1.934
    * - clk
      - fast
-     - 1.258
-     - 1.195 to 1.321
+     - 1.256
+     - 1.193 to 1.319
    * - hclk
      - aged slow
-     - 2.688
-     - 2.563 to 2.833
+     - 2.652
+     - 2.527 to 2.793
    * - hclk
      - typical
-     - 1.370
-     - 1.304 to 1.441
+     - 1.353
+     - 1.286 to 1.421
    * - hclk
      - fast
-     - 0.921
-     - 0.873 to 0.965
+     - 0.911
+     - 0.862 to 0.953
 
-These figures are from the final layout of run rel3, the aged slow and
+These figures are from the final layout of run rel12, the aged slow and
 fast rows from ``make views-check`` and the typical rows from
 ``flow/scripts/block_port_slack.tcl`` run alone at the typical corner, timed
 with the port drivers of ``constraints/venc_environment.sdc`` and the
@@ -272,8 +271,8 @@ the specification's 4.5 ns. ``make clock-report`` writes
 ``build/flow/reports/clock_sinks.txt``, which sorts each clock's sinks by
 kind and gives the tree above the earliest and latest ones with the arrival
 at each cell. The trunk end is the tap, the last cell of the trunk above a
-sink. These figures are from the layout of run r12b, the layout of release
-1.2.
+sink. These figures are from the layout of release 1.2, run r12b, which
+run rel12 repeated.
 
 .. list-table::
    :header-rows: 1
@@ -465,8 +464,8 @@ drop was analysed with all of them fed.
 
 The specification allows a static drop of 3% of the supply on each rail, and
 the drops of the levels add. The block's own drop, with 5 mW drawn by each
-SRAM, is 0.58% on both ``VDD`` and ``VSS`` (run rel3, sign-off's ir check).
-That leaves 2.42% on each rail (43 mV at 1.8 V) to the
+SRAM, is 0.58% on ``VDD`` and 0.59% on ``VSS`` (run rel12, sign-off's ir
+check). That leaves 2.41% on each rail (43 mV at 1.8 V) to the
 chip's grid from its supply to the block's strap ends.
 
 Test
@@ -497,14 +496,14 @@ To shift, hold ``scan_en`` and ``scan_mode`` at 1, hold ``rst_n`` and
 ``scan_mode`` also bypasses the core reset synchronizer, so the tester drives
 ``rst_n`` directly. In functional operation both test pins are
 held at 0. Time the chip's shift paths into and out of the block from the
-shift views (section The shift views). The scan shift simulation of the final netlist of run rel3
+shift views (section The shift views). The scan shift simulation of the final netlist of run rel12
 shifted through all 22,698 flops with no mismatch (``tb/scan/run.sh``).
 
 What is open
 ------------
 
-The block is not signed off. These items stand open on the layout of run
-rel3:
+The block is not signed off. This item stands open on the layout of run
+rel12:
 
 .. list-table::
    :header-rows: 1
@@ -514,11 +513,12 @@ rel3:
      - Figure
      - Run
    * - Trunk report
-     - 9 pieces on 5 of 301 trunk nets at the minimum width or below met4,
-       99.3 um in all, where neither the redraw nor a new route on a map of
-       the rule's room kept the rule; no other net within the rule's spacing
-       of the trunk
-     - ``make trunk-report``, rel3
+     - 6 pieces on 3 of 301 trunk nets at the minimum width or below met4,
+       100.6 um in all, with every trunk cell on a site with free met4
+       columns, where neither the redraw nor a new route on a map of the
+       rule's room kept the rule; no other net within the rule's spacing of
+       the trunk
+     - ``make trunk-report``, rel12
 
 SRAM timing rests on the macros' typical-only Liberty, so every figure with
 an SRAM on its path is an estimate.

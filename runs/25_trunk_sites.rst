@@ -71,7 +71,7 @@ Trial   Change                                                         Trunk sta
 ======= ============================================================== ============== ===================== ===============
 rel4    release 1.1                                                    9 pieces,      9 pieces              +0.06 / +0.14
                                                                        5 nets
-s1      sites, first pass only                                         stopped: 317 trunk cells on tap cells (placement check)
+s1      sites, first pass only                                         stopped        not routed            not routed
 s2      sites in two passes, trunk buffers 50 um from the SRAMs        6 pieces,      6 pieces              +0.053 / +0.144
                                                                        3 nets
 t3      s2 and 7.0 um between any two nets' columns within 3 um in y   14 pieces      not routed            not routed
@@ -80,6 +80,8 @@ t4      s2 and taps of loads within 120 um in place of 200 (264 taps)  8 pieces 
 ======= ============================================================== ============== ===================== ===============
 
 Setup and hold are the flow's own figures at the end of the final stage.
+Trial s1 stopped in the tree stage, whose placement check found 317 trunk
+cells placed over tap cells, since its sites did not yet avoid fixed cells.
 Run s2's tree stage logged::
 
     trunk_sites: 1003 of 1019 cells of the trunk placed, 1002 moved (mean 2.0 um, largest 20.1 um), 16 without a site

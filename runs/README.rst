@@ -37,6 +37,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 25  ``25_trunk_sites.rst``              final         +0.05     0         +0.14     0           0          4,715,947
 26  ``26_endpoint_trace.rst``           final         +0.07     0         +0.15     as run 21   0          4,738,639
 27  ``27_trunk_check.rst``              final         +0.05     0         +0.15     as run 23   0          as run 23
+28  ``28_release_1_2.rst``              release       +0.18     0         +0.14     0           0          4,704,985
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -78,6 +79,9 @@ flow figures its row gives) and traces run rel3's one more timed endpoint
 to an antenna load gate on a scan input's net. Run 27 (runs chk1 and chk2)
 finds where the router's check of the trunk stage sees dead ends and
 overlaps on the trunk and mends the redraw that leaves them.
+Run 28 is the sign-off of release 1.2 (runs r12b, rec12 and rel12), the
+layout of run 25 with the mended redraw, whose sign-off figures its row
+gives.
 Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
@@ -85,7 +89,7 @@ runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
 shows the floorplan with its
 power grid (met4 vertical, met5 horizontal straps) from the power grid stage
 of run 02, and ``venc_layout.png``, ``venc_units.png``, ``venc_trunk.png`` and
-``venc_congestion.png`` the routed layout of run rel3 (run 23, ``make
+``venc_congestion.png`` the routed layout of run rel12 (run 28, ``make
 pictures`` and ``make picture``). ``trunk_place_tap13_15.png``,
 ``trunk_place_tap14_3.png`` and ``trunk_place_east555.png`` show the three
 places of the trunk report's nine pieces on the trunk stage's DEF of run rel4,
@@ -96,5 +100,5 @@ give), and ``trunk_place_clk_tap_11_1_1474_574.png``,
 ``trunk_place_clk_tree_1_1_1_0_0_2596_1405.png`` the three places of the six
 pieces of run s2 (``make trunk-places`` on its trunk stage's DEF, windows
 from its trunk report). ``signoff.csv`` holds the figures of run
-rec3, written by sign-off's ``--record``. Run 11 writes the hand-off views of run 10's layout
+rec12, written by sign-off's ``--record``. Run 11 writes the hand-off views of run 10's layout
 and checks them.
