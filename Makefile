@@ -6,7 +6,7 @@ include tools/equiv.mk
 export FLOW_DIR NETLIST CORE_AREA_UM2
 
 .PHONY: all libs synth floorplan place cts trunk route final gds views signoff early \
-	check-floorplan check-floorplan-fault trunk-rule-fault trunk-check signoff-equiv clock-report endpoint-list area-report trunk-report picture pictures trunk-places unit-cells pin-order power-sources tool-versions clean-flow \
+	check-floorplan check-floorplan-fault trunk-rule-fault trunk-eco-fault trunk-check signoff-equiv clock-report endpoint-list area-report trunk-report picture pictures trunk-places unit-cells pin-order power-sources tool-versions clean-flow \
 	views-check views-check-fault handoff-reports
 
 all: final gds views
@@ -48,7 +48,7 @@ $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl $(ST
 	$(call pnr_stage,scan_stitch)
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/cts.tcl flow/trunk_sites.tcl flow/scripts/port_balance.tcl tools/hooks/tree_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,cts)
-$(FLOW_DIR)/6_trunk.odb: $(FLOW_DIR)/6_cts.odb flow/trunk.tcl flow/trunk_rule.tcl flow/trunk_reroute.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/6_trunk.odb: $(FLOW_DIR)/6_cts.odb flow/trunk.tcl flow/trunk_rule.tcl flow/trunk_reroute.tcl flow/trunk_eco.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,trunk)
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_trunk.odb flow/route.tcl flow/trunk_hold.tcl flow/trunk_rule.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,route)
@@ -198,6 +198,11 @@ trunk-report:
 	  cat $(FLOW_DIR)/reports/trunk_report_$$stage.txt; \
 	done; \
 	exit $$status
+
+# The trunk ECO's site test on bad sites: a gate of the trunk put under
+# another trunk net's met5 wire, which the test must fail
+trunk-eco-fault: $(FLOW_DIR)/6_trunk.odb flow/trunk_eco.tcl flow/scripts/trunk_eco_fault.tcl
+	$(call pnr_script,flow/scripts/trunk_eco_fault.tcl)
 
 # The trunk redraw's fault count on damaged trunk wires, which must rise
 trunk-rule-fault: $(FLOW_DIR)/6_trunk.odb flow/trunk_rule.tcl flow/trunk_reroute.tcl flow/scripts/trunk_rule_fault.tcl

@@ -41,6 +41,12 @@ foreach pass {1 2 3} {
     trunk_rule::run
 }
 
+# Mend the pieces still off the rule at their places alone: move the cell at
+# each piece's pin to a site that passes the site test, legalize round it,
+# and route only the trunk nets that reach a moved cell
+source flow/trunk_eco.tcl
+trunk_eco::run
+
 # Give the other nets back to the router
 foreach net $held {
     $net clearSpecial

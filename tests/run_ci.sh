@@ -58,6 +58,9 @@ step "floorplan check" - make check-floorplan
 # Trunk redraw's and reroute's guards on damaged trunk wires
 step "trunk redraw guard" - make trunk-rule-fault
 
+# Trunk ECO's site test on bad sites
+step "trunk ECO site test" - make trunk-eco-fault
+
 # Router violations and slack of the routed design against signoff/pending
 step "routed results" - make check-routed
 
