@@ -101,8 +101,51 @@ proc size_round {name {port_delays 0}} {
     detailed_route -output_drc $flow_dir/reports/${name}_drc.rpt -verbose 1
     release_trunk
 }
+# Route again the nets that the last detailed route left with violations
+# The router can end a round with a violation that its own iterations did not
+# clear, such as a spacing at an SRAM pin. The wires of the nets that the
+# round's report names are taken out, trunk nets aside, and the router routes
+# them again on the round's global routes; the first report is kept beside
+# the new one.
+proc mend_violations {name} {
+    global flow_dir trunk_nets
+    set report $flow_dir/reports/${name}_drc.rpt
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line - sources]} continue
+        foreach source [split [string trim $sources] " "] {
+            if {[string match net:* $source]} {
+                lappend nets [string range $source 4 end]
+            }
+        }
+    }
+    set block [ord::get_db_block]
+    set taken {}
+    foreach name_net [lsort -unique $nets] {
+        set net [$block findNet $name_net]
+        if {$net eq "NULL"} {
+            error "eco: net $name_net of $report not found"
+        }
+        if {$name_net in $trunk_nets || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        lappend taken $name_net
+    }
+    puts "eco: $name left [regexp -all {violation type} $text] router violations; [llength $taken] nets routed again: $taken"
+    if {![llength $taken]} {
+        return
+    }
+    file rename -force $report $flow_dir/reports/${name}_first_drc.rpt
+    hold_trunk
+    detailed_route -output_drc $report -verbose 1
+    release_trunk
+}
+
 if {$mode eq "size"} {
     size_round eco_size 1
+    mend_violations eco_size
     extract_for_timing 8_eco_size
     write_db $flow_dir/8_eco_size.odb
     write_def $flow_dir/8_eco_size.def

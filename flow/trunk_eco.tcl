@@ -736,6 +736,32 @@ proc trunk_eco::attempt {tag file_tag name entries with_columns with_band with_m
             # Alone, the piece's net is routed again by itself: no cell moves,
             # the cell's other trunk nets keep their wires and count against
             # the column that its pin on the piece's net is given
+            if {$alone == 2} {
+                # Beside another trunk net: that net's wire, which stands in
+                # the way of the pin's column where the cell stands, is routed
+                # again after the piece's net, and no cell moves
+                if {$kind ne "pin"} continue
+                set here [site_columns [$box xMin] [$box yMin] $tested $exclude]
+                set others {}
+                while {[lindex $here 0] eq "fail" && [regexp {met[45] of (\S+)$} [lindex $here 1] - other]
+                    && $other ni $exclude && [dict exists $::trunk_net_set $other] && [llength $others] < 3} {
+                    lappend others $other
+                    lappend exclude $other
+                    set here [site_columns [$box xMin] [$box yMin] $tested $exclude]
+                }
+                if {[lindex $here 0] eq "fail" || ![llength $others]} {
+                    say "$tag: $cell has no other trunk net in the way of its columns alone"
+                    continue
+                }
+                lappend acted $cell
+                lappend reroute {*}$exclude
+                foreach column $here {
+                    lassign $column net cx cy
+                    dict lappend columns $net [list $cx $cy]
+                }
+                say "$tag: $cell ($kind of [describe $name $piece]) passes the site test where it stands once $others is routed again after $name"
+                continue
+            }
             if {$alone} {
                 if {$kind ne "pin"} continue
                 set here [site_columns [$box xMin] [$box yMin] [lsearch -all -inline -index 0 -exact $tested $name] [list $name]]
@@ -786,6 +812,10 @@ proc trunk_eco::attempt {tag file_tag name entries with_columns with_band with_m
         }
     }
     set reroute [lsort -unique $reroute]
+    if {$alone == 2} {
+        # The piece's net is routed first, and the nets in its way after it
+        set reroute [concat [list $name] [lsearch -all -inline -not -exact $reroute $name]]
+    }
     if {[llength $moved]} {
         set_placement_padding -masters $::tie_master -left 1 -right 1
         detailed_placement
@@ -835,6 +865,10 @@ proc trunk_eco::init {} {
         error "trunk_eco: via M4M5_PR has no met5 pad"
     }
     dict set rule met5 pad $pad
+    set ::trunk_net_set [dict create]
+    foreach name $trunk_nets {
+        dict set ::trunk_net_set $name 1
+    }
     set trunk_cells_all [dict create]
     foreach name $trunk_nets {
         foreach iterm [[$block findNet $name] getITerms] {
@@ -856,7 +890,7 @@ proc trunk_eco::run {} {
     foreach entry $todo {
         say "  [describe {*}$entry]"
     }
-    # Each pass tries each net with pieces in turn, in up to seven variants,
+    # Each pass tries each net with pieces in turn, in up to eight variants,
     # and keeps the first try that lowers the count with no piece on a net
     # that had none. A variant gives the pitch of a cell's own columns,
     # whether the route holds the columns, the output's band and the route
@@ -872,7 +906,10 @@ proc trunk_eco::run {} {
     #    when the maps closed met2 and met3;
     # 6. as 4 without maps;
     # 7. the piece's net alone, with no cell moved and its pin's column held,
-    #    on maps.
+    #    on maps;
+    # 8. no cell moved, and the other trunk nets whose metal stands in the
+    #    way of the pin's column routed again after the piece's net, which
+    #    holds the column, on maps.
     # A try fails where a net routed again is not whole, or where its metal
     # on met4 and met5 and other metal come nearer than the rule's spacing,
     # either being a trunk wire at the rule, as the trunk report counts.
@@ -884,6 +921,7 @@ proc trunk_eco::run {} {
         6400 0 0 0 0 40000
         3200 0 1 0 0 40000
         6400 1 0 1 1 40000
+        6400 1 0 1 2 40000
     }
     set failed [dict create]
     set passes_run 0
