@@ -41,17 +41,12 @@ foreach pass {1 2 3} {
     trunk_rule::run
 }
 
-# Mend the pieces still off the rule at their places alone: move the cell at
-# each piece's pin to a site that passes the site test, legalize round it,
-# and route only the trunk nets that reach a moved cell
-source flow/trunk_eco.tcl
-trunk_eco::run
-
 # Give the other nets back to the router
 foreach net $held {
     $net clearSpecial
 }
 
-# Save the stage
-write_db $flow_dir/6_trunk.odb
-write_def $flow_dir/6_trunk.def
+# Save the routed trunk, which flow/trunk_mend.tcl reads in a session of its
+# own for the trunk's ECO
+write_db $flow_dir/6_trunk_routed.odb
+write_def $flow_dir/6_trunk_routed.def
