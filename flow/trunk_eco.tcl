@@ -59,6 +59,8 @@ namespace eval trunk_eco {
     # its spacing and the via's met5 pad
     variable band_y 5600
     variable band_x 8000
+    # Reach of the keep-out round each SRAM pin in a net's route map
+    variable macro_pin_reach 3000
     # Height of the column that the test holds clear, each way from the pin
     variable column_reach 2720
     # Half width of the window round a pin where the route's map closes
@@ -585,6 +587,42 @@ proc trunk_eco::band_map {name} {
     return $made
 }
 
+# Close met3 and met4 within macro_pin_reach of each SRAM pin in and near a
+# net's map, so that a trunk wire routed again leaves the SRAMs' pins their way in:
+# routed along an SRAM's pin edge on met4, a trunk net once left a data
+# output no way in but one that broke met3's spacing at the SRAM. Returns the
+# obstructions made.
+proc trunk_eco::macro_pin_map {name} {
+    variable macro_pin_reach
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    # The route may leave its map's area, so the keep-out reaches 100 um
+    # beyond it
+    lassign [dict get $trunk_reroute::areas $name] ax1 ay1 ax2 ay2
+    set ax1 [expr {$ax1 - 100000}]
+    set ay1 [expr {$ay1 - 100000}]
+    set ax2 [expr {$ax2 + 100000}]
+    set ay2 [expr {$ay2 + 100000}]
+    set made {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] < $ax1 || [$box xMin] > $ax2 || [$box yMax] < $ay1 || [$box yMin] > $ay2} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getName] eq $name} continue
+            set pin [$iterm getBBox]
+            if {[$pin xMax] < $ax1 || [$pin xMin] > $ax2 || [$pin yMax] < $ay1 || [$pin yMin] > $ay2} continue
+            foreach layer_name {met3 met4} {
+                lappend made [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+                    [expr {[$pin xMin] - $macro_pin_reach}] [expr {[$pin yMin] - $macro_pin_reach}] \
+                    [expr {[$pin xMax] + $macro_pin_reach}] [expr {[$pin yMax] + $macro_pin_reach}]]
+            }
+        }
+    }
+    return $made
+}
+
 # The band of a cell, if its input and output are both trunk nets: a list
 # {output_net {x1 y1 x2 y2}}, or empty
 proc trunk_eco::cell_band {inst} {
@@ -658,6 +696,7 @@ proc trunk_eco::route {names pass with_columns with_maps margin} {
                 lappend made {*}[column_map $name]
             }
             lappend made {*}[band_map $name]
+            lappend made {*}[macro_pin_map $name]
         }
         # met1 serves only the ways into the pins: routed from met1, the
         # trunk ran tens of microns of met1 along the rows of its cells
