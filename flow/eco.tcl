@@ -87,14 +87,97 @@ proc strong_port_delays {} {
     puts "eco: $count port delay buffers made clkbuf_8"
 }
 
-proc size_round {name {port_delays 0}} {
+# Resize, cell by cell, the data cells of the paths from the input ports to
+# register data pins that lie within limit of their required time, worst
+# first, keeping for each cell the size that gives the paths treated so far
+# the most slack at the least of them, without lowering the worst setup or
+# hold slack of the block, until the path has limit in hand. Scan inputs are left out: shift is timed in a mode
+# of its own.
+# The repairs size such a path for the flow's view of the whole block, in
+# which it is seldom the worst, though it is sign-off's: on the layout of run
+# f3 an upsized inverter pair on ahb_haddr[8]'s way to ahb_hresp loaded its
+# nand2 driver twice over and took 32 ps from that path's sign-off margin
+# against release 1.2, and sizing the pair back gave 14 ps in the flow's view.
+proc resize_input_paths {count limit} {
+    set dont_use [lmap lib_cell [get_lib_cells -quiet $::dont_use_cells] {get_property $lib_cell name}]
+    set ends [find_timing_paths -from [all_inputs] -to [all_registers -data_pins] -path_delay max \
+        -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    set changed 0
+    set paths 0
+    set treated {}
+    foreach end $ends {
+        set endpoint [get_property $end endpoint]
+        set endpoint_name [get_full_name $endpoint]
+        if {[regexp {/SC[DE]$} $endpoint_name] || [path_slack $endpoint] >= $limit} continue
+        incr paths
+        lappend treated $endpoint
+        set cells {}
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[get_full_name $pin] eq $endpoint_name || $name in $cells || [dont_touch_cell $name]} continue
+            lappend cells $name
+        }
+        foreach name $cells {
+            set master [get_property [get_cells $name] ref_name]
+            if {![regexp {^(.*_)[0-9]+$} $master - base]} continue
+            set before_setup [sta::worst_slack_cmd max]
+            set before_hold [sta::worst_slack_cmd min]
+            set best $master
+            set best_slack [least_slack $treated]
+            if {[path_slack $endpoint] >= $limit} break
+            foreach candidate [lsort -unique [lmap lib_cell [get_lib_cells */${base}*] {get_property $lib_cell name}]] {
+                if {$candidate eq $master || ![string is digit -strict [string range $candidate [string length $base] end]] || $candidate in $dont_use} continue
+                replace_cell [get_cells $name] $candidate
+                set slack [least_slack $treated]
+                if {$slack > $best_slack + 0.002 && [sta::worst_slack_cmd max] >= $before_setup - 1e-12
+                    && [sta::worst_slack_cmd min] >= $before_hold - 1e-12} {
+                    set best $candidate
+                    set best_slack $slack
+                }
+            }
+            replace_cell [get_cells $name] $best
+            if {$best ne $master} {
+                incr changed
+                puts "eco: $name from $master to $best, [format %.4f [path_slack $endpoint]] ns at $endpoint_name, [format %.4f $best_slack] ns the least of the paths so far"
+            }
+        }
+    }
+    puts "eco: $changed cells resized on $paths input paths within $limit ns of their required time"
+}
+
+# The least setup slack of a list of endpoints
+proc least_slack {pins} {
+    set least 1e9
+    foreach pin $pins {
+        set least [expr {min($least, [path_slack $pin])}]
+    }
+    return $least
+}
+
+proc path_slack {pin} {
+    set ends [find_timing_paths -to $pin -path_delay max]
+    return [get_property [lindex $ends 0] slack]
+}
+
+proc dont_touch_cell {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    return [expr {$inst ne "NULL" && [$inst isDoNotTouch]}]
+}
+
+proc size_round {name {port_delays 0} {margin 0.05}} {
     global flow_dir
     global_route -start_incremental
     if {$port_delays} {
         strong_port_delays
     }
     repair_electrical
-    repair_timing -setup -setup_margin 0.05 -sequence size
+    repair_timing -setup -setup_margin $margin -sequence size
+    if {$port_delays} {
+        resize_input_paths 10 0.2
+    }
     detailed_placement
     global_route -end_incremental
     hold_trunk
@@ -166,8 +249,13 @@ proc mend_violations {name} {
     release_trunk
 }
 
+# The last round sizes every path within 0.15 ns of its required time, and
+# resizes the input paths within 0.2 ns cell by cell (resize_input_paths).
+# At 0.05 ns the flow ended at +0.001 ns on the layout of run f3 and the
+# sign-off margin of the datapath lanes' worst path was 0.202 ns; at 0.15 ns
+# the flow ended at +0.078 ns and that margin was 0.288 ns (run f4).
 if {$mode eq "size"} {
-    size_round eco_size 1
+    size_round eco_size 1 0.15
     mend_violations eco_size
     extract_for_timing 8_eco_size
     write_db $flow_dir/8_eco_size.odb

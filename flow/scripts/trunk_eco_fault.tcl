@@ -3,8 +3,9 @@
 # On the trunk stage's database, the site test of flow/trunk_eco.tcl must
 # pass a clock gate of the trunk where it stands, and fail the same gate put
 # back under another trunk net's met5 wire at the rule, naming that net.
-# The script fails if no gate passes where it stands, or if the test passes
-# any of the bad sites tried.
+# The script fails if no gate passes where it stands, if the test passes any
+# of the bad sites tried, or if none of them fails on that met5 wire (a bad
+# site may fail first on a strap beside it).
 source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/6_trunk.odb
@@ -33,6 +34,7 @@ foreach name $trunk_nets {
 # Gates of the trunk with one trunk pin that pass where they stand
 set tried 0
 set caught 0
+set by_wire 0
 set failed 0
 foreach name $trunk_nets {
     if {$tried >= 5} break
@@ -69,6 +71,9 @@ foreach name $trunk_nets {
         incr tried
         if {[lindex $result 0] eq "fail"} {
             incr caught
+            if {[string match "*met5 of $other" [lindex $result 1]]} {
+                incr by_wire
+            }
             puts "trunk_eco_fault: [$inst getName] passes where it stands; put under the met5 of $other at ([trunk_eco::um $wire_x], [trunk_eco::um $wire_y]) it fails: [lindex $result 1]"
         } else {
             set failed 1
@@ -81,5 +86,9 @@ if {$tried == 0} {
     puts "trunk_eco_fault: no gate of the trunk passes the site test where it stands"
     exit 1
 }
-puts "trunk_eco_fault: $caught of $tried bad sites caught"
+puts "trunk_eco_fault: $caught of $tried bad sites caught, $by_wire of them by the other net's met5 wire"
+if {$by_wire == 0} {
+    puts "trunk_eco_fault: no bad site was caught by the met5 wire that it lies under"
+    set failed 1
+}
 exit $failed
