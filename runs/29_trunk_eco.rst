@@ -226,6 +226,15 @@ and the flow's view of that path rose from +0.122 to +0.144 ns. The same
 round now sizes at a 0.15 ns margin; at 0.05 ns the flow ended at +0.001 ns
 in run f3.
 
+At sign-off the path has +0.173 ns in run f4, 5 ps under release 1.2. Its
+data now arrives 2 ps earlier than in release 1.2 (10.946 against
+10.948 ns); the rest lies in hclk's clock paths, the input's reference
+register 3.3 ps earlier and the capturing register 6.9 ps earlier, through
+trunk nets that the ECO did not touch (``hclk_host_1_net`` loads its
+clkbuf_16 with 227.5 fF against 231.9 fF), whose neighbouring signal wires
+the new route laid differently. No move of the ECO lies on these paths, and
+that last 5 ps was not taken back.
+
 Not checked
 -----------
 
