@@ -204,13 +204,19 @@ covers it. Bench runs are named by their ``+test`` argument.
        trunk, and the report lists any place closer than that. The tree
        stage gives every cell of the trunk a site whose trunk pins have free
        met4 columns and keeps the trunk's buffers 50 um from the SRAMs, and
-       the redraw tidies the stubs and overlaps that its moves leave. 6
-       pieces on 3 nets remain open in ``signoff/pending``.
+       the redraw tidies the stubs and overlaps that its moves leave. The
+       last pieces are mended locally by an ECO in the trunk stage, which
+       moves the cell at each piece to a site whose via stack has a free
+       met4 column and routes only the trunk nets that reach it, with every
+       other trunk net held (``runs/29_trunk_eco.rst``); the trunk report
+       then shows no exception.
      - ``make trunk-report`` on the trunk stage's DEF and the final DEF:
        run 16 (33 pieces at eight lanes), run full11 (171 at nine), run
        full13 (78 with the redraw, 699 places within the rule's spacing) and
-       run rel3 (9 with the reroute, no place) and run r12b (6 with the
-       trunk cells' sites, no place); ``make trunk-rule-fault`` for the
+       run rel3 (9 with the reroute, no place), run r12b (6 with the
+       trunk cells' sites, no place) and run rec13 (none, with the ECO);
+       ``make trunk-eco-fault`` for the ECO's site test on bad sites,
+       ``make trunk-rule-fault`` for the
        redraw's and the reroute's guards, ``make trunk-check`` for the
        router's check of the trunk wiring, and
        ``tests/test_trunk_report.py`` for the report's spacing check.

@@ -776,6 +776,20 @@ redraw, the nets that it changed are tidied: pieces of one net that lie over
 each other are joined, and met4 or met5 that ends in nothing is cut back to
 the nearest via or joint.
 
+The last pieces that this leaves are mended at their places alone, by an
+ECO in a second session of the trunk stage (``flow/trunk_mend.tcl``,
+``flow/trunk_eco.tcl``). The cell at a piece's pin, or at a crowded tree node
+the inputs of the node's net, must pass a site test: each trunk pin has a
+met4 column clear of the straps and of the other trunk nets' met4 by the
+rule, with room for a met5 wire at the rule above it, and a cell's input and
+output columns stand 6.4 um apart. A cell that fails moves to the nearest
+site that passes and the cells round it are legalized; only the trunk nets
+that reach a moved cell are routed again, from met2 up, on the same maps,
+away from the SRAMs' pins, with every other trunk net held. A try is kept
+only where the nets are whole, keep the rule's spacing, and the count of
+pieces falls with no piece on a clean net; else the cells and wires go back
+and the next variant of the route is tried.
+
 The signal route and the routed repairs route around the trunk's wires and
 leave them as they are, so the trunk at the final stage is the one of the
 trunk stage. Around each of those routes the same thin ring of obstruction is
