@@ -287,6 +287,8 @@ check [expr {$shortest > 0 && ($longest - $shortest) <= 0.01 * $shortest}] "chai
 check [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
 
 # Flow settings: signals and clocks on met1 to met5, grid straps on met1, met4 and met5
+# The trunk ECO's own routes of a few trunk nets start at met2 and end at met5,
+# inside that range, and set met1 to met5 back after each route.
 set layer_lines {}
 foreach script [glob flow/*.tcl] {
     if {[file tail $script] eq "check_floorplan.tcl"} continue
@@ -296,7 +298,9 @@ foreach script [glob flow/*.tcl] {
         lappend layer_lines "$script $range"
     }
 }
-check [expr {[llength $layer_lines] > 0 && [llength [lsearch -all -not -glob $layer_lines {* met1-met5}]] == 0}] "signal layers in the flow: $layer_lines"
+set other_ranges [lsearch -all -inline -not -glob $layer_lines {* met1-met5}]
+check [expr {[llength $layer_lines] > 0 && [llength [lsearch -all -inline -not -exact $other_ranges {flow/trunk_eco.tcl met2-met5}]] == 0}] \
+    "signal layers in the flow: $layer_lines"
 set strap_layers {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
