@@ -502,23 +502,12 @@ shifted through all 22,698 flops with no mismatch (``tb/scan/run.sh``).
 What is open
 ------------
 
-The block is not signed off. This item stands open on the layout of run
-rel12:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 50 20
-
-   * - Item
-     - Figure
-     - Run
-   * - Trunk report
-     - 6 pieces on 3 of 301 trunk nets at the minimum width or below met4,
-       100.6 um in all, with every trunk cell on a site with free met4
-       columns, where neither the redraw nor a new route on a map of the
-       rule's room kept the rule; no other net within the rule's spacing of
-       the trunk
-     - ``make trunk-report``, rel12
+Nothing is listed in ``signoff/pending``. On the present layout (run rec13,
+``runs/30_record_1_3.rst``) the sign-off command passes and the trunk report
+shows no exception; the release run of this layout on a clean checkout has
+not been made yet, so the figures of this document, which name run rel12
+(release 1.2), were not refreshed from it. Release 1.2 left 6 trunk pieces on
+3 of 301 trunk nets, 100.6 um, which the trunk ECO of run 29 mended.
 
 SRAM timing rests on the macros' typical-only Liberty, so every figure with
 an SRAM on its path is an estimate.

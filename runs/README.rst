@@ -38,6 +38,8 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 26  ``26_endpoint_trace.rst``           final         +0.07     0         +0.15     as run 21   0          4,738,639
 27  ``27_trunk_check.rst``              final         +0.05     0         +0.15     as run 23   0          as run 23
 28  ``28_release_1_2.rst``              release       +0.18     0         +0.14     0           0          4,704,985
+29  ``29_trunk_eco.rst``                final         +0.08     0         +0.14     not read    0          4,705,586
+30  ``30_record_1_3.rst``                signoff       +0.17     0         +0.14     not read    0          4,705,586
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -82,6 +84,11 @@ overlaps on the trunk and mends the redraw that leaves them.
 Run 28 is the sign-off of release 1.2 (runs r12b, rec12 and rel12), the
 layout of run 25 with the mended redraw, whose sign-off figures its row
 gives.
+Run 29 is the trunk ECO (trials e1 to e12, flow runs f1 to f4), which
+leaves no trunk piece; its row gives run f4's flow figures. Run 30 is the
+whole sign-off of run f4's layout with ``--record`` (run rec13), whose
+sign-off figures its row gives. The GR overflow of runs 29 and 30 was not
+read from their logs.
 Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
@@ -89,7 +96,7 @@ runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
 shows the floorplan with its
 power grid (met4 vertical, met5 horizontal straps) from the power grid stage
 of run 02, and ``venc_layout.png``, ``venc_units.png``, ``venc_trunk.png`` and
-``venc_congestion.png`` the routed layout of run rel12 (run 28, ``make
+``venc_congestion.png`` the routed layout of run rec13 (run 30, ``make
 pictures`` and ``make picture``). ``trunk_place_tap13_15.png``,
 ``trunk_place_tap14_3.png`` and ``trunk_place_east555.png`` show the three
 places of the trunk report's nine pieces on the trunk stage's DEF of run rel4,
@@ -99,6 +106,10 @@ give), and ``trunk_place_clk_tap_11_1_1474_574.png``,
 ``trunk_place_clk_tap_15_1_1287_1028.png`` and
 ``trunk_place_clk_tree_1_1_1_0_0_2596_1405.png`` the three places of the six
 pieces of run s2 (``make trunk-places`` on its trunk stage's DEF, windows
-from its trunk report). ``signoff.csv`` holds the figures of run
-rec12, written by sign-off's ``--record``. Run 11 writes the hand-off views of run 10's layout
+from its trunk report). ``trunk_place_eco_*_before.png`` and
+``trunk_place_eco_*_after.png`` show the three places of run 29 on the trunk
+stage's DEF of run rel12 and of run f3, whose trunk stage run f4 repeats
+(``make trunk-places`` with the windows in their captions).
+``signoff.csv`` holds the figures of run rec13, written by sign-off's
+``--record``. Run 11 writes the hand-off views of run 10's layout
 and checks them.
