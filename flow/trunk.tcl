@@ -46,6 +46,7 @@ foreach net $held {
     $net clearSpecial
 }
 
-# Save the stage
-write_db $flow_dir/6_trunk.odb
-write_def $flow_dir/6_trunk.def
+# Save the routed trunk, which flow/trunk_mend.tcl reads in a session of its
+# own for the trunk's ECO
+write_db $flow_dir/6_trunk_routed.odb
+write_def $flow_dir/6_trunk_routed.def
