@@ -61,9 +61,9 @@ Its flow, from synthesis, gave the figures of run f4 (setup +0.078 ns, hold
 +0.142 ns, no router violation) and every step passed but the floorplan
 check, whose rule on the flow's signal layers took the trunk ECO's routes
 from met2 to met5 for a fault: 13 of 14 steps in 34 minutes. The rule now
-takes that range for the ECO alone, inside met1 to met5; run on the same
-build, the check then reported 0 failures. The test command was not run
-again on the later commits.
+takes that range for the ECO alone, inside met1 to met5. Run ci6, ``.ci/run``
+in a clean clone of commit 245973c with an empty HOME, passed 14 of 14 steps
+in 30 minutes.
 
 Comparison with release 1.2
 ---------------------------
