@@ -177,13 +177,15 @@ covers it. Bench runs are named by their ``+test`` argument.
      - high
      - LANES was 3 by default, then 8, and is 9 since W1. Windows in the source port's idle slot cycles
        carry the side jobs, the pair buffers lend to each other, and source
-       words go ahead of queued reconstructions. A coded MB takes 512 cycles,
-       which still misses 460, because the lanes leave four scoring windows a
+       words go ahead of queued reconstructions. A coded MB takes 512 cycles
+       in the workload and 535 at worst (run worstmb, case narrow), which
+       still misses 460, because the lanes leave four scoring windows a
        slot and the coefficient SRAM takes one word a cycle after the last
        mode decision (Plan, section MB schedule).
      - FIGURE coded_mb_cycles in bench run workload at LANES 3 (512) and
-       LANES 9 (370). ``tb/schedule/run.sh``. All twelve bench runs at both
-       lane counts.
+       LANES 9 (370). ``tb/schedule/run.sh``, and ``tb/schedule/run.sh 3
+       worstmb`` with the cycle check removed (535). All twelve bench runs at
+       both lane counts.
    * - V2
      - On the layout of run full7 the router draws the 293 trunk nets at the
        minimum width near their pins: the trunk report lists 20

@@ -146,7 +146,7 @@ the slot's spare words in the cycles after the 48 beats, so a skipped MB costs
 Stage 2 (u_intra and u_recon) codes one MB in sixteen slots of the 4x4 loop
 and a short tail. It was planned at 460 cycles with three lanes and 332 with
 nine. As built it takes at most 393 cycles with nine lanes, 421 with eight
-and 512 with three, which miss the 400 and 460 of the specification (see MB
+and 535 with three, which miss the 400 and 460 of the specification (see MB
 schedule). Stage 3
 (u_cavlc and u_rate) codes the MB's headers and coefficients while stage 2
 works on the next MB. Stage 4 drains the writeback SRAM on the
@@ -297,7 +297,11 @@ for its writes and descriptor, and then waits 40 cycles for stage 1, which
 takes the 48 beats of the next MB and writes its edge words. The wait for the
 next MB is 0 cycles in every coded interval above.
 
-Three lanes miss 460 by 52 cycles. Two limits meet at the tail of the MB.
+Three lanes miss 460 by 52 cycles in the workload run. The worst coded MB
+adds the same 15 + 9 + 3 cycles as at eight and nine lanes (see Longest coded
+MB) to the 508 of an MB inside a row and takes 535, 75 over, in case narrow of
+bench run worstmb (``tb/schedule/run.sh 3 worstmb`` on commit 392bdc6, in a
+copy with the cycle check removed). Two limits meet at the tail of the MB.
 The 4x4 passes hold the lanes for 12 of the 28 cycles of a slot, so the 36
 scoring windows of the Intra 16x16 and chroma modes take nine slots. Chroma is
 scored first, and the window trace of MB 100 in the workload run
@@ -326,29 +330,36 @@ takes 64 cycles.
 
 With three lanes out of reach, the block is built with the smallest lane
 count that meets 400 cycles. The workload run on the RTL of commits ee35db5
-and fad19fb, which differ only in the default lane count, gives these
-figures, and it fails when a figure is over the limit of its lane count:
+and fad19fb, which differ only in the default lane count, gives the coded
+MB figures, and case narrow of bench run worstmb the worst ones (see Longest
+coded MB). Either run fails when a figure is over the limit of its lane count:
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
      - Coded MB
+     - Worst coded MB
      - Limit
    * - 3
      - 512
+     - 535
      - 460
    * - 4
      - 462
+     - not measured
      - 400
    * - 5 to 7
      - 436
+     - not measured
      - 400
    * - 8
      - 398
+     - 421
      - 400
    * - 9 (default)
      - 370
+     - 393
      - 400
 
 The workload run times only MBs inside runs of ten alike, in a frame 120 MBs
