@@ -326,7 +326,11 @@ decision and reconstructed right column first.
 A coded MB may take at most 400 cycles, which gives 1080p30 with nothing
 skipped (8,160 MBs at 30 frames is 244,800 MBs a second, and 104 MHz allows
 424.8 cycles per MB). Three lanes are accepted at 460 cycles. A skipped MB
-takes 64 cycles.
+takes 64 cycles, counted at the source port (see Longest coded MB). One
+skipped MB can take longer there, but from the first source beat of an
+encode to the end of any frame the port takes at most 64 cycles for each
+skipped MB and the worst coded figure of the lane count (table below) for
+each coded MB.
 
 With three lanes out of reach, the block is built with the smallest lane
 count that meets 400 cycles. The workload run on the RTL of commits ee35db5
