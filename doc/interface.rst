@@ -402,7 +402,8 @@ recovery_frame_cnt equal to WIDTH minus 1. The last frame of each period, f mod
 WIDTH equal to WIDTH minus 1, carries memory_management_control_operation 5. The
 next frame therefore has frame_num 1, and the recovery point falls on
 frame_num WIDTH, the period's last frame, as the SEI states. A decoder that
-joins at a refresh-start frame shows a clean picture from that frame on.
+joins at a refresh-start frame shows a clean picture from the period's last
+frame on, the recovery point that the SEI states.
 
 .. list-table:: NAL units
    :header-rows: 1
