@@ -528,12 +528,19 @@ idle while either reset is asserted.
        ``ref_ready``, ``wb_valid`` and ``bs_valid`` are 0 while it is asserted.
        The registers keep their values, STATUS.busy reads 0 and
        STATUS.core_in_reset 1. No frame_done is raised for the lost frames. A
-       CTRL write is refused until the release has been seen in ``hclk``.
+       CTRL write is refused until the release has been seen in ``hclk``, and a
+       CTRL write that waits for its acknowledge when ``rst_n`` is asserted
+       ends with ERROR.
    * - ``hresetn`` alone
      - The registers, ``irq`` and the slave return to their reset values. The
        core keeps encoding the frames it was started for. Events raised while
-       ``hresetn`` is asserted are lost, and the counters show the next copy
-       taken after the release. The through-bus keeps running.
+       ``hresetn`` is asserted, or in the first three ``clk`` cycles after its
+       release, are lost, and the counters show the next copy taken after the
+       release. STATUS.busy and STATUS.config_error read 0 until that copy
+       arrives, which a read issued 8 or more ``hclk`` cycles after the
+       release shows. A CTRL command whose write is cut off by ``hresetn`` may
+       or may not have been taken by the core; STATUS shows which. The
+       through-bus keeps running.
    * - both
      - Everything but the through-bus stage returns to reset.
 
