@@ -280,6 +280,8 @@ data phases.
      - RO
      - byte-stream bytes sent since the last start
 
+Bits outside a register's fields read as 0, and writes to them are ignored.
+
 Registers marked idle can be written only while STATUS.busy is 0. Their reset
 values are WIDTH 0, HEIGHT 0, QP with qp_init 26, qp_min 10 and qp_max 51,
 SKIP_THRESHOLD 0, SLICE_ROWS 1, SLICE_BUDGET 0, FRAME_COUNT 0 and CROP_BOTTOM 0.
@@ -315,13 +317,15 @@ reconstructions as they are coded.
 A start is refused when WIDTH is 0 or above 120, HEIGHT is 0 or above 68,
 WIDTH times HEIGHT is below 16, qp_min is above qp_max, or qp_init lies outside
 qp_min to qp_max. A refused start encodes nothing, leaves busy at 0 and sets
-STATUS.config_error and IRQ_STATUS.config_error. STATUS.config_error stays set
-until the next start. A start while busy is 1 is ignored.
+STATUS.config_error and IRQ_STATUS.config_error, and leaves the counters as
+they were. STATUS.config_error stays set until the next start. A start while
+busy is 1 is ignored.
 
 IRQ_STATUS.frame_done is set once for each frame, when both the frame's last
 byte-stream word and its last writeback beat have been sent. After FRAME_COUNT
 frames, or after the last frame that started before the core took CTRL.stop,
-busy falls once that frame is complete.
+busy falls once that frame is complete. IRQ_STATUS.frame_done of that frame is
+set by the time STATUS.busy reads 0.
 
 Frame start and stop
 ~~~~~~~~~~~~~~~~~~~~
@@ -330,11 +334,12 @@ A frame is in progress from its start edge, a rising edge of ``clk``, until its
 frame_done. A frame that has started is always encoded in full. The source
 stream sets the start edge:
 
-* Frame 0 starts at the first edge at which ``src_valid`` is 1, counted from
-  the third edge after the one at which the core takes the start.
-* Frame n+1 starts at the first edge at which ``src_valid`` is 1, counted from
-  the edge that took the last source beat of frame n, plus one cycle when
-  frame n is the IDR frame and plus nine cycles when it is a P frame.
+* Frame 0 starts at the first edge at which ``src_valid`` is 1, from the
+  third edge after the one at which the core takes the start, that edge
+  included.
+* Frame n+1 starts at the first edge at which ``src_valid`` is 1, from edge
+  L + 1 on, or L + 9 when frame n is a P frame, where L is the edge that took
+  the last source beat of frame n.
 
 The block takes a frame's first source beat at the third edge after its start
 edge at the earliest. While every source slot is full it takes the beat only
@@ -357,9 +362,11 @@ cycles later, once the acknowledge has crossed back.
    * - while STATUS.busy is 0
      - None. The write completes with OKAY.
    * - in the same write as start (CTRL 0x3)
-     - The start is checked and the counters return to 0 as for any start,
-       but no frame starts. STATUS.busy reads 0 once the write has
+     - The start is checked and the counters return to 0 as for any accepted
+       start, but no frame starts. STATUS.busy reads 0 once the write has
        completed, and no source beat is taken.
+   * - while STATUS.busy is 1, in the same write as start (CTRL 0x3)
+     - The start is ignored and the stop acts as in the rows below.
    * - before the start edge of frame 0
      - The encode ends with no frame. Nothing is sent, frame_done is not set
        and FRAMES_DONE reads 0.
@@ -478,7 +485,9 @@ Ordering and shared resources
        takes effect at the next start. A write while busy is refused with ERROR.
    * - CTRL write against the crossing
      - The write completes only when the core side has taken the command. A
-       second CTRL write waits behind the first.
+       second CTRL write waits behind the first. A read after the write has
+       completed shows its outcome: STATUS.busy, or STATUS.config_error after
+       a refused start, and after a start the new encode's counters.
    * - CTRL.stop against the start of a frame
      - A stop taken at a frame's start edge or later lets that frame be
        encoded, and a stop taken before it does not (section Frame start and
