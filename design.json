@@ -105,7 +105,8 @@
       "+test=qp0",
       "+test=refresh",
       "+test=minframe",
-      "+test=worstmb"
+      "+test=worstmb",
+      "+test=wbstall"
     ]
   },
   "spec": "doc/plan.rst",

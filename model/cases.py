@@ -223,6 +223,25 @@ def _narrow():
     return config, frames + [picture.copy()]
 
 
+def _still(width, height):
+    config = Config(width=width, height=height, qp_init=26, qp_min=10, qp_max=40, skip_threshold=65535,
+                    slice_rows=2, frame_count=3)
+    picture = content.blank(width, height)
+    content.text(picture, 0, 0, 16 * width, 16 * height, seed=41)
+    content.gradient(picture, 0, 8 * height, 16 * width, 8 * height)
+
+    # Repeat the frame, so that the P frames code only their refresh column
+    return config, [picture, picture.copy(), picture.copy()]
+
+
+def _wbstall():
+    return _still(4, 4)
+
+
+def _wbstallrow():
+    return _still(16, 1)
+
+
 CASES = {
     "workload": _workload,
     "small": _small,
@@ -236,6 +255,8 @@ CASES = {
     "nonzero": _nonzero,
     "skiprow": _skiprow,
     "narrow": _narrow,
+    "wbstall": _wbstall,
+    "wbstallrow": _wbstallrow,
 }
 
 

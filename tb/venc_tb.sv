@@ -1122,6 +1122,7 @@ module venc_tb;
   `include "venc_tb_host_runs.svh"
   `include "venc_tb_reset_runs.svh"
   `include "venc_tb_stop_runs.svh"
+  `include "venc_tb_wbstall_runs.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1149,6 +1150,7 @@ module venc_tb;
       end
       "minframe": run_minframe();
       "worstmb": run_worstmb();
+      "wbstall": run_wbstall();
       default: fail({"unknown run '", test_name, "'"});
     endcase
     wait_clk(20);
