@@ -107,6 +107,7 @@ module venc #(
   logic        wbd_ready;
   wb_desc_t    wbd;
   logic        wb_bank_release;
+  logic        wb_mb_sent;
   logic        qp_req;
   mb_tag_t     qp_req_tag;
   logic        qp_ack;
@@ -402,7 +403,8 @@ module venc #(
     .slot_tag           (slot_tag),
     .slot_release       (slot_release),
     .count_coded        (count_coded),
-    .count_skipped      (count_skipped)
+    .count_skipped      (count_skipped),
+    .mb_sent            (wb_mb_sent)
   );
 
   // Stage 2 prediction and mode decision
@@ -655,6 +657,7 @@ module venc #(
     .wb_last         (wb_last),
     .wb_ready        (wb_ready),
     .wb_bank_release (wb_bank_release),
+    .wb_mb_sent      (wb_mb_sent),
     .wb_frame_done   (wb_frame_done),
     .wb_frame_index  (wb_frame_index)
   );

@@ -45,7 +45,10 @@ module venc_input
 
   // MB counts for the status registers
   output logic        count_coded,
-  output logic        count_skipped
+  output logic        count_skipped,
+
+  // End of a coded MB's writeback
+  input  logic        mb_sent
 );
 
   typedef enum logic [1:0] {
@@ -75,6 +78,7 @@ module venc_input
   logic [5:0]  beat_in;
   logic [2:0]  edge_cnt;
   logic [3:0]  used;
+  logic        room;
   logic        claim;
   logic        mb_done;
   logic        fill;
@@ -113,7 +117,7 @@ module venc_input
 
   // Frame and MB intake state
   assign fr_ready = (state == ST_IDLE) & src_valid_q;
-  assign claim = (state == ST_CLAIM) & ((used != 4'd8) | slot_release);
+  assign claim = (state == ST_CLAIM) & ((used != 4'd8) | slot_release) & room;
   assign mb_done = (state == ST_RECV) & take & (beat_in == 6'd47);
   assign fill = (mb_done & ~p_frame) | ((state == ST_EDGE) & (edge_cnt == 3'd7));
   assign row_end = (mb_x_in == cfg_width - 8'd1);
@@ -305,12 +309,14 @@ module venc_input
     .frame_odd     (frame_store[1]),
     .cfg_width     (cfg_width),
     .used          (used),
+    .room          (room),
     .slot_valid    (slot_valid),
     .slot_num      (slot_num),
     .slot_tag      (slot_tag),
     .slot_release  (slot_release),
     .count_coded   (count_coded),
-    .count_skipped (count_skipped)
+    .count_skipped (count_skipped),
+    .mb_sent       (mb_sent)
   );
 
   // Present ready on both streams

@@ -19,6 +19,7 @@ module venc_input_slots
   input  frame_info_t frame_odd,
   input  logic [7:0]  cfg_width,
   output logic [3:0]  used,
+  output logic        room,
 
   // Stage 2 side
   output logic        slot_valid,
@@ -26,8 +27,13 @@ module venc_input_slots
   output mb_tag_t     slot_tag,
   input  logic        slot_release,
   output logic        count_coded,
-  output logic        count_skipped
+  output logic        count_skipped,
+
+  // Writeback side
+  input  logic        mb_sent
 );
+
+  localparam int HELD_MAX = 11;
 
   logic [7:0]  skip_flag;
   logic [7:0]  parity_flag;
@@ -135,6 +141,67 @@ module venc_input_slots
       slot_tag <= tag_next;
       count_coded <= slot_release & ~slot_tag.skip;
       count_skipped <= slot_release & slot_tag.skip;
+    end
+  end
+
+  // Follow the MBs that stage 2 has released, oldest first
+  // A bit is 1 for a coded MB whose writeback has not ended and 0 for a skipped MB.
+  // A skipped MB sends nothing, so it leaves once every MB before it has left,
+  // which keeps a coded MB at the head whenever the list is not empty.
+  logic [HELD_MAX-1:0] unsent;
+  logic [3:0]          passed;
+  logic [HELD_MAX-1:0] unsent_next;
+  logic [3:0]          passed_next;
+
+  always_comb begin
+    logic [HELD_MAX-1:0] order;
+    logic [3:0]          count;
+    logic [3:0]          first;
+    order = unsent;
+    count = passed;
+
+    // Append the released MB
+    if (slot_release) begin
+      order[count] = ~slot_tag.skip;
+      count = count + 4'd1;
+    end
+
+    // Retire the head at the end of its writeback, then the skipped MBs up to the next coded one
+    if (mb_sent) begin
+      order[0] = 1'b0;
+    end
+    first = count;
+    for (int i = HELD_MAX - 1; i >= 0; i--) begin
+      if (order[i]) begin
+        first = 4'(i);
+      end
+    end
+    unsent_next = order >> first;
+    passed_next = count - first;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unsent <= '0;
+      passed <= 4'd0;
+    end else begin
+      unsent <= unsent_next;
+      passed <= passed_next;
+    end
+  end
+
+  // Take a new MB only while fewer than HELD_MAX are held from the oldest unsent one on
+  assign room = ({1'b0, used} + {1'b0, passed}) < 5'(HELD_MAX);
+
+  // Retire only a coded MB, and never hold more than HELD_MAX
+  always_ff @(posedge clk) begin
+    if (rst_n && mb_sent) begin
+      assert (passed != 4'd0 && unsent[0])
+        else $error("venc_input_slots: writeback ended with no coded MB past stage 2");
+    end
+    if (rst_n) begin
+      assert (({1'b0, used} + {1'b0, passed}) <= 5'(HELD_MAX))
+        else $error("venc_input_slots: %0d MBs held", used + passed);
     end
   end
 

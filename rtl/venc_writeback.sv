@@ -30,6 +30,7 @@ module venc_writeback
 
   // Progress
   output logic        wb_bank_release,
+  output logic        wb_mb_sent,
   output logic        wb_frame_done,
   output logic [15:0] wb_frame_index
 );
@@ -308,14 +309,16 @@ module venc_writeback
     end
   end
 
-  // Release the bank and report frame ends
+  // Release the bank and report MB and frame ends
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_bank_release <= 1'b0;
+      wb_mb_sent <= 1'b0;
       wb_frame_done <= 1'b0;
       wb_frame_index <= 16'd0;
     end else begin
       wb_bank_release <= rd2_end;
+      wb_mb_sent <= wb_valid & wb_ready & wb_last;
       wb_frame_done <= (wb_valid & wb_ready & wb_last & out_frame_last)
                      | ((state == WB_FLUSH) & ~wb_valid & (slot_count == 3'd0) & (inflight == 2'd0));
       if (start & next_desc.tag.last_mb) begin

@@ -36,6 +36,7 @@ module venc_input_tb;
   logic        slot_release = 1'b0;
   logic        count_coded;
   logic        count_skipped;
+  logic        mb_sent = 1'b0;
 
   venc_input dut (
     .clk                (clk),
@@ -68,7 +69,8 @@ module venc_input_tb;
     .slot_tag           (slot_tag),
     .slot_release       (slot_release),
     .count_coded        (count_coded),
-    .count_skipped      (count_skipped)
+    .count_skipped      (count_skipped),
+    .mb_sent            (mb_sent)
   );
 
   always #5 clk = ~clk;
@@ -255,6 +257,20 @@ module venc_input_tb;
     if (src_ram_p0_en != ref_ram_p0_en || src_ram_p0_addr != ref_ram_p0_addr || src_ram_p0_wmask != 4'hf || ref_ram_p0_wmask != 4'hf) begin
       $display("ERROR the two write ports differ");
       errors++;
+    end
+  end
+
+  // End each coded MB's writeback in order, some cycles after its release
+  int unsent = 0;
+
+  always @(posedge clk) begin
+    mb_sent <= 1'b0;
+    if (unsent > 0 && $urandom_range(0, 99) < 20) begin
+      mb_sent <= 1'b1;
+      unsent--;
+    end
+    if (slot_release && !slot_tag.skip) begin
+      unsent++;
     end
   end
 
