@@ -445,10 +445,11 @@ that serves both reads from one request queue keeps both full.
 The frame store is updated in place, so the DMA must read the reference of
 MB k before it writes the reconstruction of MB k. It must keep the order of
 its own requests on the reference read and the writeback write, and it may
-read ahead at most four MBs on each stream. The block holds at most 11 MBs
-between accepting a reference and sending its reconstruction, so with the
-read-ahead 15 MBs can be in flight. Under these rules any frame of 16 MBs or
-more is safe, and the block refuses a smaller frame at start.
+read ahead at most four MBs on each stream. The block holds at most 11 MBs,
+skipped MBs included, between accepting a reference and sending its
+reconstruction, so with the read-ahead 15 MBs can be in flight. Under these
+rules any frame of 16 MBs or more is safe, even with the writeback stream
+stalled, and the block refuses a smaller frame at start.
 
 Power
 -----

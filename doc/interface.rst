@@ -337,8 +337,9 @@ stream sets the start edge:
   frame n is the IDR frame and plus nine cycles when it is a P frame.
 
 The block takes a frame's first source beat at the third edge after its start
-edge at the earliest. While every source slot is full it takes the beat only
-when a slot frees, which can be several hundred cycles later.
+edge at the earliest. While every source slot is full, or 11 MBs are held (see
+Minimum frame), it takes the beat only when a slot frees or a writeback ends,
+which can be several hundred cycles later.
 
 The core takes a CTRL command at one rising edge of ``clk``, and the command
 acts in the cycle that this edge begins. It is the third edge after the end of
@@ -378,11 +379,15 @@ Minimum frame
 ~~~~~~~~~~~~~
 
 Between accepting an MB's reference and sending its reconstruction, the block
-holds at most 11 MBs: eight source slots, the MB in the coding stage, the MB in
-the entropy coding stage and the MB in writeback. The DMA may read ahead at most
-four MBs on each stream. Fifteen MBs can therefore be in flight, so a frame must
-have at least 16 MBs for the reference of frame n+1 to be read after the
-reconstruction of frame n has been written. A smaller frame is refused at start.
+holds at most 11 MBs, skipped MBs included. A skipped MB sends nothing, but it
+stays counted until every coded MB before it has sent its last writeback beat,
+so a stalled writeback stream holds back skipped MBs as well as coded ones. At
+the ports, with MBs numbered in stream order across frames, the first source
+beat of MB m is taken only after the last writeback beat of MB m-11 has been
+sent, where that MB is coded. The DMA may read ahead at most four MBs on each
+stream. Fifteen MBs can therefore be in flight, so a frame must have at least
+16 MBs for the reference of frame n+1 to be read after the reconstruction of
+frame n has been written. A smaller frame is refused at start.
 
 Byte stream content
 -------------------

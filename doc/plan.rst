@@ -705,6 +705,18 @@ counted 3 MB starts turned away from a bank held only for I_PCM samples, and
 the case fails on a copy of the RTL that allocates by the writeback hold
 alone.
 
+Stage 1 takes a new MB only while fewer than 11 MBs are held, which is the
+count of the interface's minimum frame (:doc:`interface`, section Minimum
+frame). The count is the MBs in the source slots plus those that stage 2 has
+released and that have not yet left. u_input keeps the released MBs in order,
+one bit each, set for a coded MB until writeback has sent its last beat. A
+skipped MB takes no bank and sends nothing, but it counts until every coded MB
+before it has left, and then leaves with the last of them. A stalled
+writeback stream therefore stops the intake of skipped MBs too, once 11 are
+held. With every ready high the limit costs no cycle in the bench. In runs
+workload and worstmb the held MB monitor (``tb/probe/venc_held_monitor.sv``)
+finds at most 10 MBs held and no cycle in which the limit kept a new MB out.
+
 Clocks and resets
 -----------------
 
