@@ -105,8 +105,7 @@
       "+test=qp0",
       "+test=refresh",
       "+test=minframe",
-      "+test=worstmb",
-      "+test=wbstall"
+      "+test=worstmb"
     ]
   },
   "spec": "doc/plan.rst",

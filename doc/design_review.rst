@@ -89,8 +89,8 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The minimum frame is 16 MBs, derived from the 11 MBs that the block
        holds, skipped MBs included, and the DMA read-ahead. A smaller frame is
        refused at start.
-     - Bench run minframe, at the minimum and below it, and run wbstall with
-       the writeback stalled.
+     - Bench run minframe, at the minimum and below it, and in cases wbstall
+       and wbstallrow with the writeback stalled.
    * - R9
      - At QP 0 a Cb step from 16 to 240 gives a chroma DC level of 2,867,
        beyond the 2,063 that Baseline CAVLC can code.

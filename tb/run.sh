@@ -14,7 +14,7 @@ period_ns=9.615
 jobs=2
 runs_default=("test=workload" "test=stalls seed=1" "test=ahb" "test=thru" "test=reset_core"
               "test=reset_host" "test=reset_both" "test=pcm" "test=qp0" "test=refresh"
-              "test=minframe" "test=worstmb" "test=wbstall")
+              "test=minframe" "test=worstmb")
 
 # Collect the RTL and bench files
 if [[ -n "${DESIGN_FILES:-}" ]]; then

@@ -1148,9 +1148,11 @@ module venc_tb;
         encode_stop_in_frame("refresh", 3);
         run_stop_edges();
       end
-      "minframe": run_minframe();
+      "minframe": begin
+        run_minframe();
+        encode_wb_stalls();
+      end
       "worstmb": run_worstmb();
-      "wbstall": run_wbstall();
       default: fail({"unknown run '", test_name, "'"});
     endcase
     wait_clk(20);

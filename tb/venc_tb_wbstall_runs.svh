@@ -128,7 +128,7 @@
   endtask
 
   // Stall 800 cycles and then shorter ones in both cases, or the plusargs' stall and case alone
-  task automatic run_wbstall();
+  task automatic encode_wb_stalls();
     int stalls [$] = '{800, 600, 400};
     string names [$] = '{"wbstall", "wbstallrow"};
     int cycles;
@@ -137,7 +137,6 @@
       stalls = '{cycles};
     if ($value$plusargs("case=%s", name))
       names = '{name};
-    power_on();
     foreach (names[i])
       foreach (stalls[s])
         encode_wb_stall(names[i], stalls[s]);
