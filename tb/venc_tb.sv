@@ -1122,6 +1122,7 @@ module venc_tb;
   `include "venc_tb_host_runs.svh"
   `include "venc_tb_reset_runs.svh"
   `include "venc_tb_stop_runs.svh"
+  `include "venc_tb_wbstall_runs.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1147,7 +1148,10 @@ module venc_tb;
         encode_stop_in_frame("refresh", 3);
         run_stop_edges();
       end
-      "minframe": run_minframe();
+      "minframe": begin
+        run_minframe();
+        encode_wb_stalls();
+      end
       "worstmb": run_worstmb();
       default: fail({"unknown run '", test_name, "'"});
     endcase
