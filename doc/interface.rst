@@ -313,10 +313,11 @@ frames from the reference stream too, and sends the stream and the
 reconstructions as they are coded.
 
 A start is refused when WIDTH is 0 or above 120, HEIGHT is 0 or above 68,
-WIDTH times HEIGHT is below 16, qp_min is above qp_max, or qp_init lies outside
-qp_min to qp_max. A refused start encodes nothing, leaves busy at 0 and sets
-STATUS.config_error and IRQ_STATUS.config_error. STATUS.config_error stays set
-until the next start. A start while busy is 1 is ignored.
+WIDTH times HEIGHT is below 16, qp_max is above 51, qp_min is above qp_max, or
+qp_init lies outside qp_min to qp_max. A refused start encodes nothing, leaves
+busy at 0 and sets STATUS.config_error and IRQ_STATUS.config_error.
+STATUS.config_error stays set until the next start. A start while busy is 1 is
+ignored.
 
 IRQ_STATUS.frame_done is set once for each frame, when both the frame's last
 byte-stream word and its last writeback beat have been sent. After FRAME_COUNT

@@ -45,6 +45,8 @@ class Config:
             return "HEIGHT outside 1..68"
         if self.width * self.height < 16:
             return "frame below 16 MBs"
+        if self.qp_max > 51:
+            return "qp_max above 51"
         if self.qp_min > self.qp_max:
             return "qp_min above qp_max"
         if not self.qp_min <= self.qp_init <= self.qp_max:

@@ -140,7 +140,8 @@ module venc_ctrl
   assign width_ok = (cfg_width != 8'd0) & (cfg_width <= 8'(MAX_WIDTH_MBS));
   assign height_ok = (cfg_height != 8'd0) & (cfg_height <= 8'(MAX_HEIGHT_MBS));
   assign area_ok = (cfg_width[7:4] != 4'd0) | (cfg_height[7:4] != 4'd0) | (product >= 8'(MIN_FRAME_MBS));
-  assign qp_ok = (cfg_qp_min <= cfg_qp_max) & (cfg_qp_init >= cfg_qp_min) & (cfg_qp_init <= cfg_qp_max);
+  assign qp_ok = (cfg_qp_max <= 6'd51) & (cfg_qp_min <= cfg_qp_max) & (cfg_qp_init >= cfg_qp_min)
+               & (cfg_qp_init <= cfg_qp_max);
   assign config_ok = width_ok & height_ok & area_ok & qp_ok;
   assign start_ok = checking & config_ok;
   assign start_bad = checking & ~config_ok;

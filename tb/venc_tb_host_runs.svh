@@ -230,6 +230,18 @@
     refuse_start(4, 4, 32'h00141E1A);
     refuse_start(4, 4, 32'h00330A05);
     refuse_start(4, 4, 32'h00280A2D);
+
+    // QP limits above 51, with every qp_init from 52 to 63
+    reg_write(REG_FRAME_COUNT, 32'd2);
+    for (int init = 52; init < 64; init++)
+      refuse_start(4, 4, {16'h003F, 8'd52, 8'(init)});
+    refuse_start(4, 4, 32'h00343434);
+
+    // Rate control would raise the row QP past 51 from row 2 of this frame
+    reg_write(REG_SLICE_ROWS, 32'd24);
+    reg_write(REG_SLICE_BUDGET, 32'd0);
+    reg_write(REG_FRAME_COUNT, 32'd1);
+    refuse_start(1, 24, 32'h003F0028);
     reg_write(REG_IRQ_ENABLE, 32'h0);
 
     // The minimum frame encodes, and the start clears config_error

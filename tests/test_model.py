@@ -446,3 +446,9 @@ def test_committed_cases_are_current():
             path = CASES_DIR / name / file_name
             assert path.exists(), f"{path} missing"
             assert path.read_text() == text, f"{path} differs from model/gen_cases.py output"
+
+
+def test_qp_above_51_refused():
+    assert Config(width=4, height=4, qp_init=52, qp_min=52, qp_max=63).refusal() is not None
+    assert Config(width=1, height=24, qp_init=40, qp_min=0, qp_max=63).refusal() is not None
+    assert Config(width=4, height=4, qp_init=51, qp_min=51, qp_max=51).refusal() is None
