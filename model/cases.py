@@ -133,6 +133,26 @@ def _rowqp():
     return config, [picture, picture.copy()]
 
 
+def _onerow():
+    width, height = 20, 1
+    config = Config(width=width, height=height, slice_rows=1, frame_count=1)
+    picture = content.blank(width, height)
+
+    # Fill the left half with noise that goes I_PCM and the right half with weaker noise
+    content.noise(picture, 0, 0, 160, 16, seed=90, amplitude=120)
+    content.noise(picture, 160, 0, 160, 16, seed=91, amplitude=20)
+    return config, [picture]
+
+
+def _ratestart():
+    width, height = 4, 12
+    config = Config(width=width, height=height, qp_init=30, qp_min=20, qp_max=40, slice_rows=12,
+                    slice_budget=4000, frame_count=1)
+    picture = content.blank(width, height)
+    content.noise(picture, 0, 0, 64, 192, seed=92, amplitude=8)
+    return config, [picture]
+
+
 # Residual whose coefficients (3, 1) and (1, 3) are both -1073, so that at QP 8 the quantizer's
 # numerator |W| * 4194 + 21845 lies 23 above a multiple of 2^16 and a product short by a few
 # units loses one level
@@ -231,6 +251,8 @@ CASES = {
     "pcmrun": _pcmrun,
     "qp0": _qp0,
     "minframe": _minframe,
+    "onerow": _onerow,
+    "ratestart": _ratestart,
     "rowqp": _rowqp,
     "crop": _crop,
     "nonzero": _nonzero,

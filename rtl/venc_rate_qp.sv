@@ -47,6 +47,7 @@ module venc_rate_qp
   logic [7:0]  done_y;
   logic [1:0]  done_frame;
   logic        done_valid;
+  logic        encode_start;
   logic        row_end;
   logic        taken;
   logic [5:0]  taken_len;
@@ -111,19 +112,28 @@ module venc_rate_qp
   assign row_end = taken & taken_mb_end & taken_row_last
                  & ~(done_valid & (done_y == taken_y) & (done_frame == taken_frame));
 
+  // Clear the last row end at the first QP request of an encode
+  // The previous encode can end on the row and frame index of row 0 of this one,
+  // which would then be taken for a repeated row end.
+  assign encode_start = (state == QP_IDLE) & qp_req & qp_req_tag.first_mb & qp_req_tag.idr;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_bits <= 25'd0;
       done_valid <= 1'b0;
       done_y <= 8'd0;
       done_frame <= 2'd0;
-    end else if (taken) begin
-      if (taken_slice_end) begin
-        slice_bits <= 25'd0;
-      end else begin
-        slice_bits <= slice_bits + {19'd0, taken_len};
+    end else begin
+      if (taken) begin
+        if (taken_slice_end) begin
+          slice_bits <= 25'd0;
+        end else begin
+          slice_bits <= slice_bits + {19'd0, taken_len};
+        end
       end
-      if (row_end) begin
+      if (encode_start) begin
+        done_valid <= 1'b0;
+      end else if (row_end) begin
         done_valid <= 1'b1;
         done_y <= taken_y;
         done_frame <= taken_frame;

@@ -251,6 +251,10 @@
       fail("config_error still set after an accepted start");
     wait_frames(0, case_frames);
     finish_encode();
+
+    // Rate control starts afresh: a one-row frame of many bits, then a frame whose row 2 lowers the QP
+    encode_case("onerow");
+    encode_case("ratestart");
   endtask
 
   task automatic run_thru();

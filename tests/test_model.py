@@ -452,3 +452,21 @@ def test_qp_above_51_refused():
     assert Config(width=4, height=4, qp_init=52, qp_min=52, qp_max=63).refusal() is not None
     assert Config(width=1, height=24, qp_init=40, qp_min=0, qp_max=63).refusal() is not None
     assert Config(width=4, height=4, qp_init=51, qp_min=51, qp_max=51).refusal() is None
+
+
+def test_rate_start_cases_hold_their_rows():
+    # Case onerow ends on a row whose bits would raise row 2 of case ratestart
+    onerow = case_run("onerow")
+    row_bits = onerow.frames[0].slice_bits[0]
+    assert row_bits >= 6400
+    assert any(record.kind == PCM for record in onerow.records())
+    run = case_run("ratestart")
+    config = run.config
+    frame = run.frames[0]
+    row0_bits = sum(record.emitted_bits for record in frame.mbs[:config.width])
+    target = 8 * config.slice_budget
+    assert 8 * row_bits * config.slice_rows > 9 * target
+    assert 8 * row0_bits * config.slice_rows < 7 * target
+    first = frame.mbs[2 * config.width]
+    assert first.row_qp == config.qp_init - 1 and first.qp_delta == -1
+    print(f"  onerow {row_bits} bits, ratestart row 0 {row0_bits} bits, row 2 at QP {first.row_qp}")
