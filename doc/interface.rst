@@ -452,6 +452,9 @@ joins at a refresh-start frame shows a clean picture from that frame on.
      - 0, 0
    * - slice_type
      - 7 in the IDR frame, 5 in P frames
+   * - idr_pic_id
+     - 1 in the first IDR frame after ``rst_n``, then 2 and 1 in turn, the
+       same in every slice of a frame. A start does not reset it.
    * - slice_qp_delta
      - QP of the slice's first row minus 26
 

@@ -266,6 +266,6 @@ def case(name):
     return CASES[name]()
 
 
-def run_case(name):
+def run_case(name, idr_pic_id=1):
     config, frames = case(name)
-    return encode(config, frames)
+    return encode(config, frames, idr_pic_id)

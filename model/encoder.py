@@ -146,10 +146,11 @@ def frame_infos(config, frame_total):
 
 
 class Encoder:
-    def __init__(self, config, frame_total):
+    def __init__(self, config, frame_total, idr_pic_id=1):
         if config.refusal():
             raise ValueError(f"configuration refused: {config.refusal()}")
         self.config = config
+        self.idr_pic_id = idr_pic_id
         self.infos = list(frame_infos(config, frame_total))
         self.qp_carry = config.qp_init
         self.reference = None
@@ -226,7 +227,7 @@ class Encoder:
         w.ue(0)
         w.put(info.frame_num, 8)
         if info.idr:
-            w.ue(0)
+            w.ue(self.idr_pic_id)
         else:
             w.flag(0)
             w.flag(0)
@@ -486,8 +487,12 @@ class Run:
         return [record for frame in self.frames for record in frame.mbs]
 
 
-def encode(config, sources):
-    """Encode a list of source Pictures after one start."""
-    encoder = Encoder(config, len(sources))
+def encode(config, sources, idr_pic_id=1):
+    """Encode a list of source Pictures after one start.
+
+    idr_pic_id is the value of the IDR frame: 1 for the first IDR picture after
+    rst_n and then alternately 2 and 1.
+    """
+    encoder = Encoder(config, len(sources), idr_pic_id)
     frames = [encoder.encode_frame(source) for source in sources]
     return Run(config=config, frames=frames, usage=encoder.usage)

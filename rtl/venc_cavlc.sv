@@ -197,7 +197,8 @@ module venc_cavlc
 
   // Slice header length modulo 8, for the I_PCM alignment
   // The slice header is written by the rate unit; its fields are fixed except
-  // first_mb_in_slice, slice_type, the MMCO 5 marking and slice_qp_delta.
+  // first_mb_in_slice and slice_qp_delta. The other fields and the NAL header
+  // take 32 bits in an IDR slice, 28 in a P slice and 34 with MMCO 5.
   logic [6:0] slice_qp_offset;
   logic [5:0] slice_qp_code;
 
@@ -207,9 +208,7 @@ module venc_cavlc
 
   always_comb begin
     header_position = 3'(golomb_width({1'b0, mb_address}) + golomb_width({8'd0, slice_qp_code}));
-    if (mbd.tag.idr) begin
-      header_position = header_position + 3'd6;
-    end else begin
+    if (!mbd.tag.idr) begin
       header_position = header_position + (mbd.tag.mmco5 ? 3'd2 : 3'd4);
     end
   end

@@ -69,6 +69,7 @@ module venc_rate_header
   logic        slice_mmco5;
   logic        slice_frame_end;
   logic [7:0]  slice_frame_num;
+  logic        idr_second;
   logic [7:0]  row_factor;
   logic [2:0]  step;
   logic [14:0] first_mb;
@@ -187,11 +188,11 @@ module venc_rate_header
         lit_bits = (slice_idr) ? 32'b0001000_1 : 32'b00110_1;
         lit_len = (slice_idr) ? 6'd8 : 6'd6;
       end
-      // frame_num, then idr_pic_id and the IDR marking, or the P flags and MMCO 5
+      // frame_num, then idr_pic_id 1 or 2 and the IDR marking, or the P flags and MMCO 5
       H_SLICE_FRAME_NUM: begin
         if (slice_idr) begin
-          lit_bits = {21'd0, slice_frame_num, 3'b1_00};
-          lit_len = 6'd11;
+          lit_bits = {19'd0, slice_frame_num, 2'b01, idr_second, 2'b00};
+          lit_len = 6'd13;
         end else if (slice_mmco5) begin
           lit_bits = {15'd0, slice_frame_num, 2'b00, 7'b1_00110_1};
           lit_len = 6'd17;
@@ -311,6 +312,17 @@ module venc_rate_header
       slice_frame_end <= 1'b0;
     end else if (chunk_taken & cv_tag.last_mb) begin
       slice_frame_end <= 1'b1;
+    end
+  end
+
+  // Alternate idr_pic_id between 1 and 2 after the last slice of each IDR picture
+  // Only rst_n clears the choice, so that the IDR pictures of consecutive encodes
+  // differ. Both codes are three bits long, which keeps the header length fixed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idr_second <= 1'b0;
+    end else if (advance & (state == H_TRAIL) & slice_idr & slice_frame_end) begin
+      idr_second <= ~idr_second;
     end
   end
 

@@ -207,6 +207,7 @@ module venc_tb;
   logic [63:0] ref_mem [BEATS];
   logic [7:0]  mb_kind [MBS];
   int          bs_frame_last [FRAMES];
+  logic [39:0] idr_words [2][ITEMS];
   int          wb_frame_last [FRAMES];
   int          case_width = 0;
   int          case_height = 0;
@@ -255,6 +256,7 @@ module venc_tb;
     $readmemh({folder, "wb.mem"}, u_wb_sink.expected);
     $readmemh({folder, "mbinfo.mem"}, mb_kind);
     do_find_frame_ends();
+    do_load_idr_words(folder);
     note($sformatf("case %s: %0dx%0d MBs, %0d frames, %0d coded and %0d skipped MBs, %0d bitstream words, %0d writeback beats",
                    name, case_width, case_height, case_frames, case_counts[6], case_counts[7], bs_total, wb_total));
   endtask
@@ -308,6 +310,40 @@ module venc_tb;
         fail($sformatf("wb.mem beat %0d: frame index %0d", i, frame));
       wb_frame_last[frame] = i + 48;
     end
+  endtask
+
+  // Keep frame 0's words for idr_pic_id 1, from bs.mem, and for idr_pic_id 2, from bs_idr2.mem
+  // Bit 39 is 0 in every word of the file, so a word that keeps it set was not in the file.
+  logic [39:0] idr_file [ITEMS];
+
+  task automatic do_load_idr_words(input string folder);
+    for (int i = 0; i <= bs_frame_last[0] + 1 && i < ITEMS; i++)
+      idr_file[i] = 40'h80_0000_0000;
+    $readmemh({folder, "bs_idr2.mem"}, idr_file);
+    for (int i = 0; i <= bs_frame_last[0]; i++) begin
+      if (idr_file[i][39])
+        fail($sformatf("bs_idr2.mem of case %s holds fewer words than frame 0", case_name));
+      idr_words[0][i] = u_bs_sink.expected[i];
+      idr_words[1][i] = idr_file[i];
+    end
+    if (bs_frame_last[0] + 1 < ITEMS && !idr_file[bs_frame_last[0] + 1][39])
+      fail($sformatf("bs_idr2.mem of case %s holds more words than frame 0", case_name));
+  endtask
+
+  // Expect the IDR picture of an encode to carry idr_pic_id 1 or 2 in turn
+  // The count starts at each assertion of rst_n. An encode's first source beat
+  // belongs to its IDR frame, which is then always encoded in full, and no
+  // bitstream word comes before it.
+  int idr_pictures = 0;
+
+  always @(negedge rst_n) idr_pictures = 0;
+
+  task automatic choose_idr_words();
+    if (u_bs_sink.received != 0)
+      fail($sformatf("%0d bitstream words taken before the first source beat", u_bs_sink.received));
+    for (int i = 0; i <= bs_frame_last[0]; i++)
+      u_bs_sink.expected[i] = idr_words[idr_pictures % 2][i];
+    idr_pictures++;
   endtask
 
   // Frames whose last word and last beat have both been taken
@@ -368,6 +404,7 @@ module venc_tb;
         if (!src_seen) begin
           src_seen = 1;
           first_src_time = $realtime;
+          choose_idr_words();
         end
         last_source_cycle = clk_cycle;
         src_sent++;

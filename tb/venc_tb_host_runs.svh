@@ -255,6 +255,9 @@
     // Rate control starts afresh: a one-row frame of many bits, then a frame whose row 2 lowers the QP
     encode_case("onerow");
     encode_case("ratestart");
+
+    // The fourth IDR picture since rst_n carries idr_pic_id 2, like the second
+    encode_case("minframe");
   endtask
 
   task automatic run_thru();

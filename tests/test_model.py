@@ -108,7 +108,7 @@ def slice_headers(frame):
         header = dict(nal_type=nal_type, first_mb=reader.ue(), slice_type=reader.ue(), pps=reader.ue(),
                       frame_num=reader.u(8), mmco=[])
         if nal_type == 5:
-            reader.ue()
+            header["idr_pic_id"] = reader.ue()
             reader.u(2)
         else:
             reader.u(2)
@@ -470,3 +470,12 @@ def test_rate_start_cases_hold_their_rows():
     first = frame.mbs[2 * config.width]
     assert first.row_qp == config.qp_init - 1 and first.qp_delta == -1
     print(f"  onerow {row_bits} bits, ratestart row 0 {row0_bits} bits, row 2 at QP {first.row_qp}")
+
+
+def test_idr_pic_id_of_each_encode():
+    first = case_run("small")
+    second = run_case("small", idr_pic_id=2)
+    assert [h["idr_pic_id"] for h in slice_headers(first.frames[0])] == [1, 1]
+    assert [h["idr_pic_id"] for h in slice_headers(second.frames[0])] == [2, 2]
+    assert all(a.nal_units == b.nal_units for a, b in zip(first.frames[1:], second.frames[1:]))
+    assert_decodes_equal(second)

@@ -84,7 +84,7 @@ def residual_block(levels, nc, max_coeff):
 def slice_header_bits(first_mb, idr, mmco5, slice_qp):
     """Bits of the NAL header byte and slice header ahead of the slice data."""
     n = 8 + len(ue(first_mb)) + len(ue(7 if idr else 5)) + 1 + 8
-    n += 1 + 2 if idr else 2 + 1 + (len(ue(5)) + len(ue(0)) if mmco5 else 0)
+    n += len(ue(1)) + 2 if idr else 2 + 1 + (len(ue(5)) + len(ue(0)) if mmco5 else 0)
     n += len(se(slice_qp - 26)) + len(ue(1))
     return n
 

@@ -115,7 +115,7 @@ def slice_nal(cfg, frame, mb_y, qp, data_bits):
     b.ue(0)
     b.u(frame["frame_num"], 8)
     if frame["idr"]:
-        b.ue(0)
+        b.ue(1)
         b.u(0, 1)
         b.u(0, 1)
     else:
