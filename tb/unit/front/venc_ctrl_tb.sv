@@ -532,6 +532,8 @@ module venc_ctrl_tb;
           refuse(16, 16, 26, 30, 20);
           refuse(16, 16, 9, 10, 51);
           refuse(16, 16, 52, 10, 51);
+          refuse(16, 16, 52, 52, 52);
+          refuse(16, 16, 40, 0, 63);
           run(16, 1, 3, 0);
           if (config_error) begin
             $display("ERROR config_error not cleared by a good start");
