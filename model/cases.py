@@ -150,6 +150,11 @@ def _ratestart():
                     slice_budget=4000, frame_count=1)
     picture = content.blank(width, height)
     content.noise(picture, 0, 0, 64, 192, seed=92, amplitude=8)
+
+    # Put strong noise in the right half of rows 3 to 11, which raises the QP again
+    # Leaving out a row's last two MBs from its count then changes the QP of later rows.
+    for mb_y in range(3, height):
+        content.noise(picture, 32, 16 * mb_y, 32, 16, seed=100 + mb_y, amplitude=60)
     return config, [picture]
 
 

@@ -16,7 +16,7 @@ CASES_DIR = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases"
 
 
 def second_idr_words(name, run, second):
-    """Words of frame 0 with idr_pic_id 2, which must differ from those with 1 in nothing but content."""
+    """Words of frame 0 with idr_pic_id 2, whose NAL unit ends and later words must match those with 1."""
     count = sum(len(nal_words(unit)) for unit in run.frames[0].nal_units)
     words = bitstream_words(run)
     second_words = bitstream_words(second)

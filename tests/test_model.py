@@ -469,7 +469,11 @@ def test_rate_start_cases_hold_their_rows():
     assert 8 * row0_bits * config.slice_rows < 7 * target
     first = frame.mbs[2 * config.width]
     assert first.row_qp == config.qp_init - 1 and first.qp_delta == -1
-    print(f"  onerow {row_bits} bits, ratestart row 0 {row0_bits} bits, row 2 at QP {first.row_qp}")
+
+    # The right half of the later rows raises the QP again
+    row_qps = [frame.mbs[row * config.width].row_qp for row in range(config.height)]
+    assert row_qps[-1] > min(row_qps)
+    print(f"  onerow {row_bits} bits, ratestart row 0 {row0_bits} bits, row QPs {row_qps}")
 
 
 def test_idr_pic_id_of_each_encode():
