@@ -108,7 +108,7 @@ def slice_headers(frame):
         header = dict(nal_type=nal_type, first_mb=reader.ue(), slice_type=reader.ue(), pps=reader.ue(),
                       frame_num=reader.u(8), mmco=[])
         if nal_type == 5:
-            reader.ue()
+            header["idr_pic_id"] = reader.ue()
             reader.u(2)
         else:
             reader.u(2)
@@ -446,3 +446,40 @@ def test_committed_cases_are_current():
             path = CASES_DIR / name / file_name
             assert path.exists(), f"{path} missing"
             assert path.read_text() == text, f"{path} differs from model/gen_cases.py output"
+
+
+def test_qp_above_51_refused():
+    assert Config(width=4, height=4, qp_init=52, qp_min=52, qp_max=63).refusal() is not None
+    assert Config(width=1, height=24, qp_init=40, qp_min=0, qp_max=63).refusal() is not None
+    assert Config(width=4, height=4, qp_init=51, qp_min=51, qp_max=51).refusal() is None
+
+
+def test_rate_start_cases_hold_their_rows():
+    # Case onerow ends on a row whose bits would raise row 2 of case ratestart
+    onerow = case_run("onerow")
+    row_bits = onerow.frames[0].slice_bits[0]
+    assert row_bits >= 6400
+    assert any(record.kind == PCM for record in onerow.records())
+    run = case_run("ratestart")
+    config = run.config
+    frame = run.frames[0]
+    row0_bits = sum(record.emitted_bits for record in frame.mbs[:config.width])
+    target = 8 * config.slice_budget
+    assert 8 * row_bits * config.slice_rows > 9 * target
+    assert 8 * row0_bits * config.slice_rows < 7 * target
+    first = frame.mbs[2 * config.width]
+    assert first.row_qp == config.qp_init - 1 and first.qp_delta == -1
+
+    # The right half of the later rows raises the QP again
+    row_qps = [frame.mbs[row * config.width].row_qp for row in range(config.height)]
+    assert row_qps[-1] > min(row_qps)
+    print(f"  onerow {row_bits} bits, ratestart row 0 {row0_bits} bits, row QPs {row_qps}")
+
+
+def test_idr_pic_id_of_each_encode():
+    first = case_run("small")
+    second = run_case("small", idr_pic_id=2)
+    assert [h["idr_pic_id"] for h in slice_headers(first.frames[0])] == [1, 1]
+    assert [h["idr_pic_id"] for h in slice_headers(second.frames[0])] == [2, 2]
+    assert all(a.nal_units == b.nal_units for a, b in zip(first.frames[1:], second.frames[1:]))
+    assert_decodes_equal(second)
