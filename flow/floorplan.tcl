@@ -245,38 +245,6 @@ foreach {pin tracks} $east_pins {
     place_pin -pin_name $pin -layer met3 -location [list $die_width [expr {$corridor_y + $tracks * 0.68}]] -pin_size {1.0 0.3} -force_to_die_boundary
 }
 
-# Fence the clk crossings' reset synchronizer at the hresetn pin
-# hresetn reaches u_host.u_clk_cross_reset through an AND with rst_n under a
-# bound of 9.6 ns, of which its 5.0 ns input delay and hclk's insertion leave
-# about 1.6 ns. Placed among u_host's registers, the synchronizer stood 1.4 mm
-# from the pin and missed the bound by 0.22 ns. rst_n has the whole 9.6 ns.
-set sync_insts [lmap name {sync_stage1 sync_stage2} {
-    lindex [lsearch -all -inline -glob [lmap i [$block getInsts] {$i getName}] "u_host.u_clk_cross_reset.${name}*"] 0
-}]
-set reset_net [[[$block findInst [lindex $sync_insts 0]] findITerm RESET_B] getNet]
-set reset_gate ""
-foreach iterm [$reset_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set reset_gate [[$iterm getInst] getName]
-    }
-}
-if {$reset_gate eq "" || [llength $sync_insts] != 2} {
-    error "floorplan: no synchronizer u_host.u_clk_cross_reset with its reset gate"
-}
-set pin_x [[[$block findBTerm hresetn] getBBox] xCenter]
-set box_half [expr {round(40 * $dbu)}]
-set box_y1 [expr {round(($core_y0 + 8) * $dbu)}]
-set box_y2 [expr {round(($core_y0 + 80) * $dbu)}]
-set box_x1 [expr {round(ceil(($pin_x - $box_half) / double($dbu) / $site_width) * $site_width * $dbu)}]
-set sync_region [odb::dbRegion_create $block hresetn_fence]
-$sync_region setRegionType EXCLUSIVE
-odb::dbBox_create $sync_region $box_x1 $box_y1 [expr {$box_x1 + 2 * $box_half}] $box_y2
-set sync_group [odb::dbGroup_create $sync_region hresetn_sync]
-foreach name [concat $sync_insts $reset_gate] {
-    $sync_group addInst [$block findInst $name]
-}
-puts [format "floorplan: %s fenced at the hresetn pin, x %.1f" [join [concat $sync_insts $reset_gate]] [expr {$pin_x / double($dbu)}]]
-
 # Cut the rows around the SRAMs and place the taps
 tapcell -distance 14 -tapcell_master $tap_master -halo_width_x $keepout -halo_width_y $keepout
 

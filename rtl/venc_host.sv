@@ -50,10 +50,7 @@ module venc_host (
   input  logic        ev_config_error
 );
 
-  logic        both_rst_n;
-  logic        clk_cross_rst_n;
   logic        core_rst_hclk_n;
-  logic        hclk_cross_rst_n;
   logic        cmd_toggle;
   logic        status_toggle;
   logic        status_ack_toggle;
@@ -75,33 +72,20 @@ module venc_host (
     .rst_n_out (core_rst_n)
   );
 
-  // Hold the clk ends of the crossings while either reset is asserted
-  assign both_rst_n = rst_n & hresetn;
-
-  venc_reset_sync u_clk_cross_reset (
-    .clk       (clk),
-    .rst_n_in  (both_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (clk_cross_rst_n)
+  // Take the core reset into hclk as data
+  // Every hclk register sees the core reset through this one synchronizer,
+  // on an hclk edge, and none is cleared by it asynchronously.
+  venc_sync u_core_reset_hclk (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_rst_hclk_n)
   );
-
-  // Hold the hclk ends of the crossings while either reset is asserted
-  // The hclk side takes hresetn as it is, so only the core reset is
-  // synchronized here; a transfer right after hresetn then still works.
-  venc_reset_sync u_core_reset_hclk (
-    .clk       (hclk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_hclk_n)
-  );
-
-  assign hclk_cross_rst_n = hresetn & core_rst_hclk_n;
 
   // AHB slave and registers
   venc_host_regs u_regs (
     .hclk                (hclk),
     .hresetn             (hresetn),
-    .cross_rst_n         (hclk_cross_rst_n),
     .core_in_reset       (~core_rst_hclk_n),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),
@@ -140,10 +124,10 @@ module venc_host (
     .config_error_toggle (config_error_toggle)
   );
 
-  // Crossing ends in clk
+  // Crossing ends in clk, which only the core reset clears
   venc_host_core u_core (
     .clk                 (clk),
-    .cross_rst_n         (clk_cross_rst_n),
+    .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .cmd_toggle          (cmd_toggle),
     .cmd_valid           (cmd_valid),

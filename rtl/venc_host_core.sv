@@ -2,7 +2,7 @@
 
 module venc_host_core (
   input  logic        clk,
-  input  logic        cross_rst_n,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   // Command from the hclk side
@@ -44,14 +44,14 @@ module venc_host_core (
   // Receive the command toggle
   venc_sync u_cmd_sync (
     .clk   (clk),
-    .rst_n (cross_rst_n),
+    .rst_n (rst_n),
     .d     (cmd_toggle),
     .q     (cmd_sync)
   );
 
   // Acknowledge once the command has taken effect
-  always_ff @(posedge clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       cmd_seen <= 1'b0;
       cmd_valid <= 1'b0;
       cmd_ack <= 1'b0;
@@ -67,15 +67,15 @@ module venc_host_core (
   // Send a new status set once the last one is acknowledged
   venc_sync u_status_ack_sync (
     .clk   (clk),
-    .rst_n (cross_rst_n),
+    .rst_n (rst_n),
     .d     (status_ack_toggle),
     .q     (status_ack_sync)
   );
 
   assign snap_take = (status_ack_sync == status_toggle);
 
-  always_ff @(posedge clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       status_toggle <= 1'b0;
     end else if (snap_take) begin
       status_toggle <= ~status_toggle;
@@ -100,8 +100,8 @@ module venc_host_core (
   end
 
   // Send each event as a toggle
-  always_ff @(posedge clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_done_toggle <= 1'b0;
       config_error_toggle <= 1'b0;
     end else begin

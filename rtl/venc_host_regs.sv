@@ -3,7 +3,6 @@
 module venc_host_regs (
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic        cross_rst_n,
   input  logic        core_in_reset,
 
   // AHB-Lite slave
@@ -19,7 +18,7 @@ module venc_host_regs (
   output logic        ahb_hresp,
   output logic        irq,
 
-  // Command and held configuration to the clk side
+  // Command and held copy of the configuration to the clk side
   output logic        cmd_toggle,
   output logic        cmd_start,
   output logic        cmd_stop,
@@ -92,6 +91,16 @@ module venc_host_regs (
   logic        dp_write;
   logic [9:0]  dp_index;
   logic [31:0] wdata;
+  logic [7:0]  width;
+  logic [7:0]  height;
+  logic [5:0]  qp_init;
+  logic [5:0]  qp_min;
+  logic [5:0]  qp_max;
+  logic [15:0] skip_threshold;
+  logic [7:0]  slice_rows;
+  logic [23:0] slice_budget;
+  logic [15:0] frame_count;
+  logic [2:0]  crop_bottom;
   logic [7:0]  width_next;
   logic [7:0]  height_next;
   logic [17:0] qp_next;
@@ -108,9 +117,12 @@ module venc_host_regs (
   logic [4:0]  read_index;
   logic        readyout_next;
   logic        resp_next;
+  logic        pending;
+  logic        send;
   logic        status_sync;
   logic        status_seen;
   logic        status_arrive;
+  logic        status_take;
   logic        shadow_busy;
   logic        shadow_error;
   logic        shadow_ack;
@@ -182,14 +194,14 @@ module venc_host_regs (
   // Compute register contents after this cycle's write
   // Reads take these values, so a read right behind a write sees its data.
   assign wdata = ahb_hwdata;
-  assign width_next = (dp_write & (dp_index == R_WIDTH)) ? wdata[7:0] : reg_width;
-  assign height_next = (dp_write & (dp_index == R_HEIGHT)) ? wdata[7:0] : reg_height;
-  assign qp_next = (dp_write & (dp_index == R_QP)) ? {wdata[21:16], wdata[13:8], wdata[5:0]} : {reg_qp_max, reg_qp_min, reg_qp_init};
-  assign skip_next = (dp_write & (dp_index == R_SKIP)) ? wdata[15:0] : reg_skip_threshold;
-  assign rows_next = (dp_write & (dp_index == R_SLICE_ROWS)) ? wdata[7:0] : reg_slice_rows;
-  assign budget_next = (dp_write & (dp_index == R_SLICE_BUDGET)) ? wdata[23:0] : reg_slice_budget;
-  assign count_next = (dp_write & (dp_index == R_FRAME_COUNT)) ? wdata[15:0] : reg_frame_count;
-  assign crop_next = (dp_write & (dp_index == R_CROP)) ? wdata[2:0] : reg_crop_bottom;
+  assign width_next = (dp_write & (dp_index == R_WIDTH)) ? wdata[7:0] : width;
+  assign height_next = (dp_write & (dp_index == R_HEIGHT)) ? wdata[7:0] : height;
+  assign qp_next = (dp_write & (dp_index == R_QP)) ? {wdata[21:16], wdata[13:8], wdata[5:0]} : {qp_max, qp_min, qp_init};
+  assign skip_next = (dp_write & (dp_index == R_SKIP)) ? wdata[15:0] : skip_threshold;
+  assign rows_next = (dp_write & (dp_index == R_SLICE_ROWS)) ? wdata[7:0] : slice_rows;
+  assign budget_next = (dp_write & (dp_index == R_SLICE_BUDGET)) ? wdata[23:0] : slice_budget;
+  assign count_next = (dp_write & (dp_index == R_FRAME_COUNT)) ? wdata[15:0] : frame_count;
+  assign crop_next = (dp_write & (dp_index == R_CROP)) ? wdata[2:0] : crop_bottom;
   assign irq_enable_next = (dp_write & (dp_index == R_IRQ_ENABLE)) ? wdata[1:0] : irq_enable;
 
   // Set interrupt status on events, clear by writing ones
@@ -204,28 +216,28 @@ module venc_host_regs (
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      reg_width <= 8'd0;
-      reg_height <= 8'd0;
-      reg_qp_init <= 6'd26;
-      reg_qp_min <= 6'd10;
-      reg_qp_max <= 6'd51;
-      reg_skip_threshold <= 16'd0;
-      reg_slice_rows <= 8'd1;
-      reg_slice_budget <= 24'd0;
-      reg_frame_count <= 16'd0;
-      reg_crop_bottom <= 3'd0;
+      width <= 8'd0;
+      height <= 8'd0;
+      qp_init <= 6'd26;
+      qp_min <= 6'd10;
+      qp_max <= 6'd51;
+      skip_threshold <= 16'd0;
+      slice_rows <= 8'd1;
+      slice_budget <= 24'd0;
+      frame_count <= 16'd0;
+      crop_bottom <= 3'd0;
       irq_enable <= 2'd0;
       irq_status <= 2'd0;
       irq <= 1'b0;
     end else begin
-      reg_width <= width_next;
-      reg_height <= height_next;
-      {reg_qp_max, reg_qp_min, reg_qp_init} <= qp_next;
-      reg_skip_threshold <= skip_next;
-      reg_slice_rows <= rows_next;
-      reg_slice_budget <= budget_next;
-      reg_frame_count <= count_next;
-      reg_crop_bottom <= crop_next;
+      width <= width_next;
+      height <= height_next;
+      {qp_max, qp_min, qp_init} <= qp_next;
+      skip_threshold <= skip_next;
+      slice_rows <= rows_next;
+      slice_budget <= budget_next;
+      frame_count <= count_next;
+      crop_bottom <= crop_next;
       irq_enable <= irq_enable_next;
       irq_status <= irq_status_next;
       irq <= |(irq_status & irq_enable);
@@ -260,16 +272,28 @@ module venc_host_regs (
   // Sequence the data phase
   // A CTRL write waits until a status set that carries its acknowledge has
   // arrived, so STATUS read after it already shows the start or its refusal.
+  // A command sent before a fabric reset may still be crossing, so a CTRL
+  // write first waits for its acknowledge, and the held copy is never
+  // changed while the core can still take it.
+  assign pending = (shadow_ack != cmd_toggle);
+  assign send = (phase == PH_SEND) & ~core_in_reset & ~pending;
+
   always_comb begin
     phase_next = PH_IDLE;
     case (phase)
       PH_SEND: begin
-        phase_next = core_in_reset ? PH_ERROR : PH_WAIT;
+        if (core_in_reset) begin
+          phase_next = PH_ERROR;
+        end else if (pending) begin
+          phase_next = PH_SEND;
+        end else begin
+          phase_next = PH_WAIT;
+        end
       end
       PH_WAIT: begin
         if (core_in_reset) begin
           phase_next = PH_ERROR;
-        end else if (shadow_ack != cmd_toggle) begin
+        end else if (pending) begin
           phase_next = PH_WAIT;
         end
       end
@@ -304,49 +328,72 @@ module venc_host_regs (
   end
 
   // Send the command with a toggle
-  // The toggle is cleared with either reset, like its receiver in clk.
-  always_ff @(posedge hclk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  // The toggle and its acknowledge are cleared only by the core reset, which
+  // holds the receiver in clk meanwhile. A fabric reset leaves both, so the
+  // core takes a command that is crossing with the configuration as written.
+  always_ff @(posedge hclk) begin
+    if (core_in_reset) begin
       cmd_toggle <= 1'b0;
-    end else if ((phase == PH_SEND) & ~core_in_reset) begin
+    end else if (send) begin
       cmd_toggle <= ~cmd_toggle;
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      cmd_start <= 1'b0;
-      cmd_stop <= 1'b0;
-    end else if (phase == PH_SEND) begin
+  // Hold the command and a copy of the configuration
+  always_ff @(posedge hclk) begin
+    if (send) begin
       cmd_start <= wdata[0];
       cmd_stop <= wdata[1];
+      reg_width <= width;
+      reg_height <= height;
+      reg_qp_init <= qp_init;
+      reg_qp_min <= qp_min;
+      reg_qp_max <= qp_max;
+      reg_skip_threshold <= skip_threshold;
+      reg_slice_rows <= slice_rows;
+      reg_slice_budget <= slice_budget;
+      reg_frame_count <= frame_count;
+      reg_crop_bottom <= crop_bottom;
     end
   end
 
   // Receive the status set
-  venc_sync u_status_sync (
+  // The status and event toggles take three stages to core_in_reset's two,
+  // so that a toggle cleared by the core reset arrives only once
+  // core_in_reset is 1 and is taken for no status set or event.
+  venc_sync #(.STAGES(3)) u_status_sync (
     .clk   (hclk),
-    .rst_n (cross_rst_n),
+    .rst_n (1'b1),
     .d     (status_toggle),
     .q     (status_sync)
   );
 
   assign status_arrive = status_sync ^ status_seen;
+  assign status_take = status_arrive & ~core_in_reset;
   assign status_ack_toggle = status_seen;
 
-  always_ff @(posedge hclk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
-      status_seen <= 1'b0;
+  always_ff @(posedge hclk) begin
+    status_seen <= status_sync;
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       shadow_busy <= 1'b0;
       shadow_error <= 1'b0;
+    end else if (core_in_reset) begin
+      shadow_busy <= 1'b0;
+      shadow_error <= 1'b0;
+    end else if (status_take) begin
+      shadow_busy <= snap_busy;
+      shadow_error <= snap_config_error;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (core_in_reset) begin
       shadow_ack <= 1'b0;
-    end else begin
-      status_seen <= status_sync;
-      if (status_arrive) begin
-        shadow_busy <= snap_busy;
-        shadow_error <= snap_config_error;
-        shadow_ack <= snap_cmd_ack;
-      end
+    end else if (status_take) begin
+      shadow_ack <= snap_cmd_ack;
     end
   end
 
@@ -357,7 +404,7 @@ module venc_host_regs (
       shadow_coded <= 32'd0;
       shadow_skipped <= 32'd0;
       shadow_bytes <= 32'd0;
-    end else if (status_arrive) begin
+    end else if (status_take) begin
       shadow_frames <= snap_frames_done;
       shadow_coded <= snap_coded_mbs;
       shadow_skipped <= snap_skipped_mbs;
@@ -366,30 +413,27 @@ module venc_host_regs (
   end
 
   // Receive the events
-  venc_sync u_frame_done_sync (
+  // The receivers follow their toggles through both resets, so neither
+  // reset leaves a difference that is taken for an event afterwards.
+  venc_sync #(.STAGES(3)) u_frame_done_sync (
     .clk   (hclk),
-    .rst_n (cross_rst_n),
+    .rst_n (1'b1),
     .d     (frame_done_toggle),
     .q     (frame_done_sync)
   );
 
-  venc_sync u_config_error_sync (
+  venc_sync #(.STAGES(3)) u_config_error_sync (
     .clk   (hclk),
-    .rst_n (cross_rst_n),
+    .rst_n (1'b1),
     .d     (config_error_toggle),
     .q     (config_error_sync)
   );
 
-  always_ff @(posedge hclk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
-      frame_done_seen <= 1'b0;
-      config_error_seen <= 1'b0;
-    end else begin
-      frame_done_seen <= frame_done_sync;
-      config_error_seen <= config_error_sync;
-    end
+  always_ff @(posedge hclk) begin
+    frame_done_seen <= frame_done_sync;
+    config_error_seen <= config_error_sync;
   end
 
-  assign events = {config_error_sync ^ config_error_seen, frame_done_sync ^ frame_done_seen};
+  assign events = {config_error_sync ^ config_error_seen, frame_done_sync ^ frame_done_seen} & {2{~core_in_reset}};
 
 endmodule
