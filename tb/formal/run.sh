@@ -53,4 +53,36 @@ else
     failed=1
   fi
 fi
+
+# Check where the resets reach, on the RTL and on a copy whose core_in_reset
+# comes from a reset synchronizer, which asserts it asynchronously
+reset_fault=$out/reset_reach_fault
+rm -rf "$reset_fault"
+mkdir -p "$reset_fault/rtl"
+cp $sources "$reset_fault/rtl/"
+sed -i -e "s/\.rst_n (1'b1),/.rst_n (rst_n),/" -e "s/\.d     (rst_n),/.d     (1'b1),/" "$reset_fault/rtl/venc_host.sv"
+reset_sources=$(for source in $sources; do printf '%s ' "$reset_fault/rtl/$(basename "$source")"; done)
+if ! grep -q "\.d     (1'b1)," "$reset_fault/rtl/venc_host.sv"; then
+  echo "reset_reach: the fault was not put into the copy"
+  failed=1
+elif [[ ! -s build/equiv/reference/venc.v ]] \
+  || ! make -s equiv-reference REFERENCE="$reset_fault/venc.v" REFERENCE_SOURCES="$reset_sources" > "$reset_fault/reference.log" 2>&1; then
+  echo "reset_reach: a reference was not written, see $out/x_reach_reference.log and $reset_fault/reference.log"
+  failed=1
+else
+  if tb/formal/reset_reach.sh build/equiv/reference/venc.v "$out/reset_reach"; then
+    echo "reset_reach prove: passed"
+  else
+    echo "reset_reach prove: NOT PASSED"
+    failed=1
+  fi
+  status=0
+  tb/formal/reset_reach.sh "$reset_fault/venc.v" "$reset_fault/check" || status=$?
+  if [[ $status -eq 1 ]]; then
+    echo "reset_reach bad: fails on the faulted copy, as it must"
+  else
+    echo "reset_reach bad: NOT FAILED as it must (exit $status)"
+    failed=1
+  fi
+fi
 [[ $failed -eq 0 ]]
