@@ -154,6 +154,7 @@
   task automatic run_reset_host();
     logic [31:0] value;
     int ticket [4];
+    int start_waits;
     power_on();
     load_case("small");
     begin_encode(case_config[6]);
@@ -200,6 +201,55 @@
     // Every frame still ends in one frame_done, and the streams still match
     wait_frames(0, case_frames);
     finish_encode();
+
+    // Minimum host reset in each hclk cycle of a CTRL start's crossing
+    start_waits = ctrl_waits;
+    for (int delay = 0; delay <= start_waits + 3; delay++)
+      host_reset_in_start(delay);
+    note($sformatf("host reset in each of %0d cycles of a CTRL start's crossing", start_waits + 4));
+  endtask
+
+  // Assert hresetn inside a CTRL start's crossing, then check that the core
+  // took the start with the configuration as written exactly when the slave
+  // had sent it, at the end of the write's first wait state, and that a CTRL
+  // write right after the reset waits behind it
+  task automatic host_reset_in_start(input int delay);
+    logic [31:0] value;
+    int ticket;
+    bit sent;
+    string sent_text;
+    restart_streams();
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    program_config(case_config[6]);
+    ctrl_arm();
+    u_ahb.push_word(1, REG_CTRL, 32'h1, ticket);
+    while (u_ahb.head <= ticket)
+      @(negedge hclk);
+    wait_hclk(delay);
+    #(0.5 + 0.9 * real'(delay % 10));
+    sent = ctrl_wait_seen;
+    sent_text = sent ? "sent" : "not sent";
+    ctrl_watch = 0;
+    host_reset_assert();
+    u_ahb.flush();
+    host_reset_release_minimum();
+    u_ahb.wait_ticket(ticket, 200);
+    write_ctrl(32'h0);
+    note($sformatf("host reset %0d cycles into a CTRL start, %s by the slave; the next CTRL write took %0d wait states",
+                   delay, sent_text, ctrl_waits));
+    reg_read(REG_STATUS, value);
+    if (value !== {31'h0, sent})
+      fail($sformatf("STATUS %h after a host reset %0d cycles into a CTRL start, which the slave had %s", value, delay,
+                     sent_text));
+    if (sent) begin
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      wait_frames(0, case_frames);
+      finish_encode();
+    end else begin
+      wait_clk(200);
+      if (src_sent != 0)
+        fail($sformatf("%0d source beats taken after a start cut short by the host reset", src_sent));
+    end
   endtask
 
   // Drive every input at random with both resets released
