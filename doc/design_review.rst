@@ -66,11 +66,17 @@ covers it. Bench runs are named by their ``+test`` argument.
        the receiver holds 1, so the receiver sees an event or a start that
        never happened.
      - high
-     - Each reset is synchronized into the other domain, and both ends of every
-       crossing are held idle while either reset is asserted. The minimum reset
-       length covers that path and a handshake round trip.
+     - The core reset reaches hclk only through a two-stage synchronizer
+       (core_in_reset), which clears the hclk end of the command crossing on
+       an hclk edge before the clk end is released. The hclk receivers of the
+       status and event toggles take three stages and follow their toggles
+       through both resets, and take nothing while core_in_reset is 1.
+       hresetn reaches no clk register and clears neither the command toggle
+       nor the held copy of the configuration.
      - Bench runs reset_core, reset_host and reset_both, which check that no
-       spurious start, event or interrupt appears.
+       spurious start, event or interrupt appears. ``tb/formal/reset_reach.sh``
+       and sign-off's crossings check hold the RTL and the netlist to those
+       paths.
    * - R7
      - hresetn is released in step with hclk and a master may start a transfer
        in the next cycle, but a synchronizer would hold the slave in reset two
@@ -345,10 +351,11 @@ covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - The interface, section Resets, gives the outcome of a reset of either
        domain alone (events raised during ``hresetn`` are lost, the counters
-       show the next copy) and a length that clears both ends of each
-       crossing. Whether a toggle standing at 1 makes an event at the release
-       was not checked separately.
-     - Bench runs reset_core, reset_host and reset_both.
+       show the next copy). The hclk receivers follow their toggles through
+       both resets, as in R6, so a toggle standing at 1 leaves no difference
+       to be taken for an event at the release.
+     - Bench runs reset_core, reset_host and reset_both, and the resets while
+       an event crosses in the host unit bench (``tb/unit/front``).
    * - W7
      - The plan gave 1,792 bits for an MB with every level at plus or minus 1,
        which counts the chroma blocks as blocks of sixteen levels.

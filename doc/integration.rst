@@ -370,15 +370,17 @@ Resets
 ------
 
 ``rst_n`` is asynchronous and may be asserted and released at any time. The
-block releases it through its own two-stage synchronizer in ``clk``.
+block releases it through its own two-stage synchronizer in ``clk``, and the
+fabric side takes it through a two-stage synchronizer in ``hclk``.
 ``hresetn`` must be released in step with ``hclk``, as AHB-Lite requires,
 because the fabric side takes it directly and a master may start a transfer
 in the next cycle. It is a timed input with the 5.0 ns budget of the AHB
-inputs.
+inputs and reaches only the fabric side.
 
 Hold each reset asserted for at least 8 cycles of ``clk`` and 8 cycles of
-``hclk``, whichever is longer. That covers the synchronizer into the other
-domain and the handshake toggles in flight. A reset of one domain alone is
+``hclk``, whichever is longer. That covers the synchronizer of ``rst_n`` into
+``hclk``, which must clear the fabric end of the command crossing before the
+core end is released. A reset of one domain alone is
 allowed while the other keeps running, with the effects listed in
 :doc:`interface`, section Resets. No port accepts a transfer while the logic
 behind it is in reset.

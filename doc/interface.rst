@@ -510,11 +510,12 @@ Resets
 ------
 
 ``rst_n`` resets the core clock domain. It is asserted asynchronously and
-released through a two-stage synchronizer in ``clk``. ``hresetn`` resets the
-fabric clock side directly, with no synchronizer, so a master can start a
-transfer in the first ``hclk`` cycle after its release. Each reset is also
-synchronized into the other domain, and both ends of every crossing are held
-idle while either reset is asserted.
+released through a two-stage synchronizer in ``clk``. The fabric clock side
+sees it only through a second two-stage synchronizer in ``hclk``, as
+STATUS.core_in_reset, which changes at the second or third rising edge of
+``hclk`` after ``rst_n`` does. ``hresetn`` resets the fabric clock side
+directly, with no synchronizer, so a master can start a transfer in the first
+``hclk`` cycle after its release. It does not reach the core clock side.
 
 .. list-table::
    :header-rows: 1
@@ -525,18 +526,25 @@ idle while either reset is asserted.
    * - ``rst_n`` alone
      - The core stops at once and loses the frames in progress. ``src_ready``,
        ``ref_ready``, ``wb_valid`` and ``bs_valid`` are 0 while it is asserted.
-       The registers keep their values, STATUS.busy reads 0 and
-       STATUS.core_in_reset 1. No frame_done is raised for the lost frames. A
-       CTRL write is refused until the release has been seen in ``hclk``.
+       The registers keep their values. While STATUS.core_in_reset is 1,
+       STATUS.busy reads 0, a CTRL write is refused, and a CTRL write that
+       waits for its acknowledge ends with an ERROR response. No frame_done is
+       raised for the lost frames.
    * - ``hresetn`` alone
      - The registers, ``irq`` and the slave return to their reset values. The
-       core keeps encoding the frames it was started for. Events raised while
-       ``hresetn`` is asserted are lost, and the counters show the next copy
-       taken after the release. The through-bus keeps running.
+       core keeps encoding the frames it was started for. The slave sends a
+       CTRL command at the end of the write's first wait state. A command
+       that it has sent is taken by the core with the configuration as
+       written, even when ``hresetn`` follows before the core has taken it,
+       and a CTRL write after the release waits until that command's
+       acknowledge has returned before it sends its own. A CTRL write cut
+       short before that edge sends nothing. Events raised while ``hresetn``
+       is asserted are lost, and the counters show the next copy taken after
+       the release. The through-bus keeps running.
    * - both
      - Everything but the through-bus stage returns to reset.
 
 Each reset must be asserted for at least 8 cycles of ``clk`` and 8 cycles of
-``hclk``. That covers the two-stage synchronizer into the other domain, which
-must see the reset to clear its end of each crossing, and the toggle
-acknowledge in flight, with margin.
+``hclk``. That covers the synchronizer of ``rst_n`` into ``hclk``, which must
+clear the fabric clock end of the command crossing before the core clock end
+is released, with margin.

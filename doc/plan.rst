@@ -820,11 +820,26 @@ and a gate where the register is gated. The hclk trunk is a clkbuf_16 at the
 south pin with two repeaters to each of two taps, and the tool builds its
 leaf trees.
 
-Resets and crossings are described in :doc:`interface`, section Resets.
-Configuration crosses from hclk to clk as a held register set with a request
-synchronized into clk, status and counters cross back the same way, and events
-cross as toggles. Every crossing path and asynchronous input is bounded by
-set_max_delay of 9.6 ns.
+What each reset does at the ports is given in :doc:`interface`, section
+Resets. rst_n clears the clk domain through its reset synchronizer in clk. It
+reaches hclk only through a two-stage synchronizer without a reset, whose
+output core_in_reset every hclk register takes on an hclk edge, and it clears
+no hclk register. hresetn clears only registers of the AHB side and reaches no
+clk register.
+
+A CTRL write sends its command as a toggle, synchronized into clk in two
+stages, with a copy of the configuration. The copy is loaded only while no
+command is crossing and is held until the acknowledge has returned, and no
+reset clears it, so whenever the core takes a command, it takes the
+configuration as it was written. Status and counters cross back as a held set
+with a toggle, and events as toggles. These toggles are synchronized into hclk
+in three stages, one more than core_in_reset, so a toggle that the core reset
+clears arrives only once core_in_reset is 1, and it is taken for no status set
+or event. Every crossing path and asynchronous input is bounded by
+set_max_delay of 9.6 ns. ``tb/formal/reset_reach.sh`` holds the RTL to these
+rules: each reset port and reset synchronizer output may reach only the
+register pins listed in ``tb/formal/reset_reach.allow``, and no register that
+the other clock reads as held data may have an asynchronous clear.
 
 Floorplan
 ---------
@@ -877,10 +892,7 @@ its west side, where both macros' port 0 control and address pins also need
 the vertical tracks. A routing lane of 40 um along that side holds no cells
 (a placement blockage over whole rows, from the row below u_coef_ram's
 keep-out to the row above u_wb_ram's), and the cells are placed at a target
-density of 0.50 (V5 of :doc:`design_review`). The synchronizer that takes
-hresetn into the core clock's crossings stands in a fence of 80 um above the
-hresetn pin, because its 9.6 ns bound leaves about 1.6 ns inside the block
-after the 5.0 ns input delay and hclk's insertion.
+density of 0.50 (V5 of :doc:`design_review`).
 
 The power grid has met1 rails, met4 vertical straps and met5 horizontal
 straps, and a macro grid joins each macro's met4 ring to the met5 straps.
