@@ -832,14 +832,17 @@ stages, with a copy of the configuration. The copy is loaded only while no
 command is crossing and is held until the acknowledge has returned, and no
 reset clears it, so whenever the core takes a command, it takes the
 configuration as it was written. Status and counters cross back as a held set
-with a toggle, and events as toggles. These toggles are synchronized into hclk
-in three stages, one more than core_in_reset, so a toggle that the core reset
-clears arrives only once core_in_reset is 1, and it is taken for no status set
-or event. Every crossing path and asynchronous input is bounded by
-set_max_delay of 9.6 ns. ``tb/formal/reset_reach.sh`` holds the RTL to these
-rules: each reset port and reset synchronizer output may reach only the
-register pins listed in ``tb/formal/reset_reach.allow``, and no register that
-the other clock reads as held data may have an asynchronous clear.
+with a toggle, and events as toggles. The held set is taken by a register that
+the core reset clears, so it stays unchanged while the core reset is asserted
+and a set that is crossing then still arrives whole. The status and event
+toggles are synchronized into hclk in three stages, one more than
+core_in_reset, so a toggle that the core reset clears arrives only once
+core_in_reset is 1, and it is taken for no status set or event. Every crossing
+path and asynchronous input is bounded by set_max_delay of 9.6 ns.
+``tb/formal/reset_reach.sh`` holds the RTL to these rules: each reset port and
+reset synchronizer output may reach only the register pins listed in
+``tb/formal/reset_reach.allow``, and no register that the other clock reads as
+held data may have an asynchronous clear.
 
 Floorplan
 ---------

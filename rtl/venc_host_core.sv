@@ -72,13 +72,19 @@ module venc_host_core (
     .q     (status_ack_sync)
   );
 
-  assign snap_take = (status_ack_sync == status_toggle);
-
+  // Take the set one cycle after the acknowledge matches
+  // The take is a register that the core reset clears, so the held set does
+  // not change while the core reset is asserted, and a set that was crossing
+  // when it came is still taken whole in hclk.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      snap_take <= 1'b0;
       status_toggle <= 1'b0;
-    end else if (snap_take) begin
-      status_toggle <= ~status_toggle;
+    end else begin
+      snap_take <= ~snap_take & (status_ack_sync == status_toggle);
+      if (snap_take) begin
+        status_toggle <= ~status_toggle;
+      end
     end
   end
 

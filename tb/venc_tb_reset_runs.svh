@@ -61,8 +61,30 @@
     note($sformatf("start %s the first hclk cycle after the core reset (%0d tries)", tries == 1 ? "taken in" : "refused in", tries));
   endtask
 
+  // Read the four counters
+  task automatic read_counters(output logic [31:0] value [4]);
+    for (int i = 0; i < 4; i++)
+      reg_read(REG_FRAMES_DONE + 12'(4 * i), value[i]);
+  endtask
+
+  // Check that the counters keep a copy no older than the one read before
+  // the core reset, and keep it while rst_n is asserted
+  task automatic check_counters_held(input logic [31:0] earlier [4]);
+    logic [31:0] held [4];
+    logic [31:0] again [4];
+    read_counters(held);
+    wait_hclk(10);
+    read_counters(again);
+    for (int i = 0; i < 4; i++)
+      if (held[i] < earlier[i] || again[i] !== held[i])
+        fail($sformatf("counter %h reads %0d and then %0d while rst_n is asserted, %0d before it", REG_FRAMES_DONE + 12'(4 * i),
+                       held[i], again[i], earlier[i]));
+    note($sformatf("counters held in the core reset: %0d frames, %0d coded MBs, %0d bytes", held[0], held[1], held[3]));
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] value;
+    logic [31:0] counters [4];
     int ticket;
     int start_waits;
     real start_time;
@@ -147,6 +169,26 @@
     end
     note($sformatf("core reset in each of %0d cycles of a CTRL start's crossing", start_waits + 4));
 
+    // Long resets in a P frame, with the counters read while each is asserted
+    // The resets fall three hclk cycles apart in the status handshake.
+    for (int shift = 0; shift < 4; shift++) begin
+      begin_encode(case_config[6]);
+      while (frames_finished() < 1 || src_sent < frame_beats + 48) begin
+        @(negedge clk);
+        check_progress();
+      end
+      wait_hclk(20);
+      reg_write(REG_IRQ_STATUS, 32'h3);
+      read_counters(counters);
+      wait_hclk(3 * shift);
+      core_reset_in_traffic(0, 0);
+      wait_hclk(3);
+      check_counters_held(counters);
+      core_reset_release_minimum();
+      check_core_quiet(200);
+      irq_forbidden = 0;
+    end
+
     // A full encode after all of that
     encode_case("small");
   endtask
@@ -203,10 +245,15 @@
     finish_encode();
 
     // Minimum host reset in each hclk cycle of a CTRL start's crossing
+    // Between them, cases small and crop hold every configuration field away
+    // from its reset value, so that a field taken after the reset shows.
     start_waits = ctrl_waits;
     for (int delay = 0; delay <= start_waits + 3; delay++)
       host_reset_in_start(delay);
-    note($sformatf("host reset in each of %0d cycles of a CTRL start's crossing", start_waits + 4));
+    load_case("crop");
+    for (int delay = 0; delay <= start_waits + 3; delay++)
+      host_reset_in_start(delay);
+    note($sformatf("host reset in each of %0d cycles of a CTRL start's crossing, cases small and crop", start_waits + 4));
   endtask
 
   // Assert hresetn inside a CTRL start's crossing, then check that the core
