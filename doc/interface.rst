@@ -544,10 +544,12 @@ directly, with no synchronizer, so a master can start a transfer in the first
    * - ``rst_n`` alone
      - The core stops at once and loses the frames in progress. ``src_ready``,
        ``ref_ready``, ``wb_valid`` and ``bs_valid`` are 0 while it is asserted.
-       The registers keep their values. While STATUS.core_in_reset is 1,
-       STATUS.busy reads 0, a CTRL write is refused, and a CTRL write that
-       waits for its acknowledge ends with an ERROR response. No frame_done is
-       raised for the lost frames.
+       The registers keep their values, except STATUS.config_error, which is
+       cleared, and the counters, which read 0 once the first copy after the
+       release arrives. While STATUS.core_in_reset is 1, STATUS.busy reads 0,
+       a CTRL write is refused, and a CTRL write that waits for its
+       acknowledge ends with an ERROR response. No frame_done is raised for
+       the lost frames.
    * - ``hresetn`` alone
      - The registers, ``irq`` and the slave return to their reset values. The
        core keeps encoding the frames it was started for. The slave sends a
@@ -557,11 +559,11 @@ directly, with no synchronizer, so a master can start a transfer in the first
        and a CTRL write after the release waits until that command's
        acknowledge has returned before it sends its own. A CTRL write cut
        short before that edge sends nothing. Events raised while ``hresetn``
-       is asserted, or in the first three ``clk`` cycles after its release,
-       are lost, and the counters show the next copy taken after the release.
+       is asserted, except in its last three ``hclk`` cycles, are lost, and
+       the counters show the first copy that arrives after the release.
        STATUS.busy and STATUS.config_error read 0 until that copy arrives,
-       which a read issued 8 or more ``hclk`` cycles after the release shows.
-       The through-bus keeps running.
+       which a read issued in the eighth ``hclk`` cycle after the release, or
+       later, shows. The through-bus keeps running.
    * - both
      - Everything but the through-bus stage returns to reset.
 

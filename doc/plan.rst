@@ -851,8 +851,8 @@ What each reset does at the ports is given in :doc:`interface`, section
 Resets. rst_n clears the clk domain through its reset synchronizer in clk. It
 reaches hclk only through a two-stage synchronizer without a reset, whose
 output core_in_reset every hclk register takes on an hclk edge, and it clears
-no hclk register. hresetn clears only registers of the AHB side and reaches no
-clk register.
+no hclk register asynchronously. hresetn clears only registers of the AHB side
+and reaches no clk register.
 
 A CTRL write sends its command as a toggle, synchronized into clk in two
 stages, with a copy of the configuration. The copy is loaded only while no
