@@ -48,7 +48,6 @@ proc extract_for_timing {name} {
     report_worst_slack -min
     report_tns
 }
-extract_for_timing 8_eco_${mode}_before
 
 # Repair slew, load and fanout with scan mode's case analysis lifted
 # The case analysis makes scan mode's net a constant, which the repair passes
@@ -248,6 +247,14 @@ proc mend_violations {name} {
     detailed_route -output_drc $report -verbose 1
     release_trunk
 }
+
+# Route again the nets of the route stage's violations before the first
+# extraction, which keeps no parasitics of a layout with a short (one was left
+# over u_bs_ram1 by the route of run f1)
+if {$mode eq "func"} {
+    mend_violations route
+}
+extract_for_timing 8_eco_${mode}_before
 
 # The last round sizes every path within 0.15 ns of its required time, and
 # resizes the input paths within 0.2 ns cell by cell (resize_input_paths).
