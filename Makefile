@@ -52,13 +52,13 @@ $(FLOW_DIR)/6_trunk_routed.odb: $(FLOW_DIR)/6_cts.odb flow/trunk.tcl flow/trunk_
 	$(call pnr_stage,trunk)
 $(FLOW_DIR)/6_trunk.odb: $(FLOW_DIR)/6_trunk_routed.odb flow/trunk_mend.tcl flow/trunk_eco.tcl flow/trunk_rule.tcl flow/trunk_reroute.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,trunk_mend)
-$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_trunk.odb flow/route.tcl flow/trunk_hold.tcl flow/trunk_rule.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_trunk.odb flow/route.tcl flow/mend.tcl flow/trunk_hold.tcl flow/trunk_rule.tcl tools/hooks/trunk_layers.tcl tools/hooks/route_options.tcl $(STAGE_COMMON)
 	$(call pnr_stage,route)
-$(FLOW_DIR)/8_eco_func.odb: $(FLOW_DIR)/7_route.odb flow/eco.tcl flow/trunk_hold.tcl flow/trunk_rule.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/8_eco_func.odb: $(FLOW_DIR)/7_route.odb flow/eco.tcl flow/mend.tcl flow/trunk_hold.tcl flow/trunk_rule.tcl $(STAGE_COMMON)
 	ECO_MODE=func $(call pnr_stage,eco,eco_func)
-$(FLOW_DIR)/8_eco_shift.odb: $(FLOW_DIR)/8_eco_func.odb flow/eco.tcl flow/trunk_hold.tcl constraints/venc_shift.sdc
+$(FLOW_DIR)/8_eco_shift.odb: $(FLOW_DIR)/8_eco_func.odb flow/eco.tcl flow/mend.tcl flow/trunk_hold.tcl constraints/venc_shift.sdc
 	ECO_MODE=shift $(call pnr_stage,eco,eco_shift)
-$(FLOW_DIR)/8_eco_size.odb: $(FLOW_DIR)/8_eco_shift.odb flow/eco.tcl flow/trunk_hold.tcl
+$(FLOW_DIR)/8_eco_size.odb: $(FLOW_DIR)/8_eco_shift.odb flow/eco.tcl flow/mend.tcl flow/trunk_hold.tcl
 	ECO_MODE=size $(call pnr_stage,eco,eco_size)
 $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco_size.odb flow/final.tcl $(STAGE_COMMON)
 	$(call pnr_stage,final)

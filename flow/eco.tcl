@@ -29,6 +29,7 @@ set_routing_layers -signal met1-met5 -clock met4-met5
 # router takes a layer range for each net
 source $flow_dir/clock_trunk.tcl
 source flow/trunk_hold.tcl
+source flow/mend.tcl
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)/trunk_layers.tcl
 }
@@ -48,6 +49,8 @@ proc extract_for_timing {name} {
     report_worst_slack -min
     report_tns
 }
+
+extract_for_timing 8_eco_${mode}_before
 
 # Repair slew, load and fanout with scan mode's case analysis lifted
 # The case analysis makes scan mode's net a constant, which the repair passes
@@ -183,79 +186,6 @@ proc size_round {name {port_delays 0} {margin 0.05}} {
     detailed_route -output_drc $flow_dir/reports/${name}_drc.rpt -verbose 1
     release_trunk
 }
-# Route again the nets that the last detailed route left with violations
-# The router can end a round with a violation that its own iterations did not
-# clear, such as a spacing at an SRAM pin. The wires of the nets that the
-# round's report names, and of the pins within 15 um of each violation, are
-# taken out, trunk nets aside, and the router routes them again on the
-# round's global routes; the first report is kept beside the new one.
-proc mend_violations {name} {
-    global flow_dir trunk_nets
-    set report $flow_dir/reports/${name}_drc.rpt
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set nets {}
-    set boxes {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*srcs:(.*)$} $line - sources]} {
-            foreach source [split [string trim $sources] " "] {
-                if {[string match net:* $source]} {
-                    lappend nets [string range $source 4 end]
-                }
-            }
-        } elseif {[regexp {bbox = \(([-0-9.]+), ?([-0-9.]+)\) - \(([-0-9.]+), ?([-0-9.]+)\)} $line - x1 y1 x2 y2]} {
-            lappend boxes [list $x1 $y1 $x2 $y2]
-        }
-    }
-    # With them go the nets of every pin within 15 um of a violation, such as
-    # the SRAM's pins beside the one whose way in broke the spacing, so that
-    # the router can take other ways into those pins
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    foreach box $boxes {
-        lassign [lmap v $box {expr {round($v * $dbu)}}] x1 y1 x2 y2
-        set reach [expr {15 * $dbu}]
-        foreach inst [$block getInsts] {
-            set ibox [$inst getBBox]
-            if {[$ibox xMax] < $x1 - $reach || [$ibox xMin] > $x2 + $reach || [$ibox yMax] < $y1 - $reach || [$ibox yMin] > $y2 + $reach} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                set pin [$iterm getBBox]
-                if {[$pin xMax] < $x1 - $reach || [$pin xMin] > $x2 + $reach || [$pin yMax] < $y1 - $reach || [$pin yMin] > $y2 + $reach} continue
-                lappend nets [$net getName]
-            }
-        }
-    }
-    set taken {}
-    foreach name_net [lsort -unique $nets] {
-        set net [$block findNet $name_net]
-        if {$net eq "NULL"} {
-            error "eco: net $name_net of $report not found"
-        }
-        if {$name_net in $trunk_nets || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        lappend taken $name_net
-    }
-    puts "eco: $name left [regexp -all {violation type} $text] router violations; [llength $taken] nets routed again: $taken"
-    if {![llength $taken]} {
-        return
-    }
-    file rename -force $report $flow_dir/reports/${name}_first_drc.rpt
-    hold_trunk
-    detailed_route -output_drc $report -verbose 1
-    release_trunk
-}
-
-# Route again the nets of the route stage's violations before the first
-# extraction, which keeps no parasitics of a layout with a short (one was left
-# over u_bs_ram1 by the route of run f1)
-if {$mode eq "func"} {
-    mend_violations route
-}
-extract_for_timing 8_eco_${mode}_before
-
 # The last round sizes every path within 0.15 ns of its required time, and
 # resizes the input paths within 0.2 ns cell by cell (resize_input_paths).
 # At 0.05 ns the flow ended at +0.001 ns on the layout of run f3 and the

@@ -10,6 +10,7 @@ set_routing_layers -signal met1-met5 -clock met4-met5
 # options from its hook
 source $flow_dir/clock_trunk.tcl
 source flow/trunk_hold.tcl
+source flow/mend.tcl
 set route_options {}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)/trunk_layers.tcl
@@ -48,6 +49,11 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 hold_trunk
 detailed_route -output_drc $flow_dir/reports/route_drc.rpt -verbose 1 {*}$route_options
 release_trunk
+
+# Route again the nets of any violation left, since the repair round's
+# extraction keeps no parasitics of a layout with a short (run f1 left one
+# over u_bs_ram1)
+mend_violations route
 report_worst_slack -max
 report_worst_slack -min
 
