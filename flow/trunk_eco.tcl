@@ -78,10 +78,6 @@ namespace eval trunk_eco {
     variable index
     variable straps4 {}
     variable log {}
-    # Boxes of a net's pieces on met2 and met3 that its route keeps off
-    variable piece_blocks
-    variable piece_along 1000
-    variable piece_across 3000
 }
 
 proc trunk_eco::say {line} {
@@ -591,23 +587,6 @@ proc trunk_eco::band_map {name} {
     return $made
 }
 
-# Close met2 and met3 over the boxes that the try gave a net's pieces
-proc trunk_eco::piece_map {name} {
-    variable piece_blocks
-    set made {}
-    if {![dict exists $piece_blocks $name]} {
-        return $made
-    }
-    set block [ord::get_db_block]
-    foreach layer_name {met2 met3} {
-        set layer [[ord::get_db_tech] findLayer $layer_name]
-        foreach box [dict get $piece_blocks $name] {
-            lappend made [odb::dbObstruction_create $block $layer {*}$box]
-        }
-    }
-    return $made
-}
-
 # Close met3 and met4 within macro_pin_reach of each SRAM pin in and near a
 # net's map, so that a trunk wire routed again leaves the SRAMs' pins their way in:
 # routed along an SRAM's pin edge on met4, a trunk net once left a data
@@ -717,7 +696,6 @@ proc trunk_eco::route {names pass with_columns with_maps margin} {
                 lappend made {*}[column_map $name]
             }
             lappend made {*}[band_map $name]
-            lappend made {*}[piece_map $name]
             lappend made {*}[macro_pin_map $name]
         }
         # met1 serves only the ways into the pins: routed from met1, the
@@ -766,35 +744,14 @@ proc trunk_eco::attempt {tag file_tag name entries with_columns with_band with_m
     set block [ord::get_db_block]
     read_floor
     build_index
-    variable piece_blocks
-    variable piece_along
-    variable piece_across
     set columns [dict create]
     set bands [dict create]
-    set piece_blocks [dict create]
     set reroute [list $name]
     set moved {}
     set acted {}
     foreach entry $entries {
         lassign $entry - piece
         if {$piece eq ""} continue
-        # Across a strap: the piece's net alone, no cell moved, with met2 and
-        # met3 closed over each of its pieces on those layers, so that the
-        # route crosses on met5 or elsewhere
-        if {$alone == 3} {
-            lassign $piece - layer x1 y1 x2 y2
-            if {$layer ni {met2 met3}} continue
-            if {$y1 == $y2} {
-                set box [list [expr {min($x1, $x2) - $piece_along}] [expr {$y1 - $piece_across}] \
-                    [expr {max($x1, $x2) + $piece_along}] [expr {$y1 + $piece_across}]]
-            } else {
-                set box [list [expr {$x1 - $piece_across}] [expr {min($y1, $y2) - $piece_along}] \
-                    [expr {$x1 + $piece_across}] [expr {max($y1, $y2) + $piece_along}]]
-            }
-            dict lappend piece_blocks $name $box
-            say "$tag: met2 and met3 closed over [describe $name $piece]"
-            continue
-        }
         lassign [piece_cells $name $piece] kind cells
         foreach cell $cells {
             if {$cell in $acted} continue
@@ -893,9 +850,6 @@ proc trunk_eco::attempt {tag file_tag name entries with_columns with_band with_m
             }
         }
     }
-    if {$alone == 3 && ![dict exists $piece_blocks $name]} {
-        return "no piece on met2 or met3 to close"
-    }
     set reroute [lsort -unique $reroute]
     if {$alone == 2} {
         # The piece's net is routed first, and the nets in its way after it
@@ -975,7 +929,7 @@ proc trunk_eco::run {} {
     foreach entry $todo {
         say "  [describe {*}$entry]"
     }
-    # Each pass tries each net with pieces in turn, in up to nine variants,
+    # Each pass tries each net with pieces in turn, in up to eight variants,
     # and keeps the first try that lowers the count with no piece on a net
     # that had none. A variant gives the pitch of a cell's own columns,
     # whether the route holds the columns, the output's band and the route
@@ -994,11 +948,7 @@ proc trunk_eco::run {} {
     #    on maps;
     # 8. no cell moved, and the other trunk nets whose metal stands in the
     #    way of the pin's column routed again after the piece's net, which
-    #    holds the column, on maps;
-    # 9. no cell moved, the piece's net alone on maps with met2 and met3
-    #    closed over its pieces on those layers: a net that crosses a met4
-    #    strap on met3, since its met5 at that height would come too near
-    #    another trunk net's met5, then crosses at another height.
+    #    holds the column, on maps.
     # A try fails where a net routed again is not whole, or where its metal
     # on met4 and met5 and other metal come nearer than the rule's spacing,
     # either being a trunk wire at the rule, as the trunk report counts.
@@ -1011,7 +961,6 @@ proc trunk_eco::run {} {
         3200 0 1 0 0 40000
         6400 1 0 1 1 40000
         6400 1 0 1 2 40000
-        6400 0 0 1 3 40000
     }
     set failed [dict create]
     set passes_run 0
