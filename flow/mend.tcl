@@ -62,5 +62,19 @@ proc mend_violations {name} {
     file rename -force $report $flow_dir/reports/${name}_first_drc.rpt
     hold_trunk
     detailed_route -output_drc $report -verbose 1
+
+    # Call the router again while a violation is left, up to three times
+    # A call goes on from the wires of the one before. On run f2 the two nets
+    # of a met5 short over u_bs_ram1, routed again, met at the same place.
+    set call 1
+    while {1} {
+        set file [open $report]
+        set left [regexp -all {violation type} [read $file]]
+        close $file
+        puts "eco: $name has $left router violations after call $call"
+        if {!$left || $call == 3} break
+        detailed_route -output_drc $report -verbose 1
+        incr call
+    }
     release_trunk
 }
