@@ -62,19 +62,54 @@ proc mend_violations {name} {
     file rename -force $report $flow_dir/reports/${name}_first_drc.rpt
     hold_trunk
     detailed_route -output_drc $report -verbose 1
-
-    # Call the router again while a violation is left, up to three times
-    # A call goes on from the wires of the one before. On run f2 the two nets
-    # of a met5 short over u_bs_ram1, routed again, met at the same place.
-    set call 1
-    while {1} {
-        set file [open $report]
-        set left [regexp -all {violation type} [read $file]]
-        close $file
-        puts "eco: $name has $left router violations after call $call"
-        if {!$left || $call == 3} break
-        detailed_route -output_drc $report -verbose 1
-        incr call
-    }
     release_trunk
+
+    # Close the layer of each violation that is left over its box, and route
+    # its nets again
+    # On run f2 two long repair nets over u_bs_ram1 shared one met5 track
+    # after the route, after a new route of both and after three more calls
+    # of the router: each time their global routes met in one gcell, where
+    # the router found no second track. Closed there, the layer leaves one
+    # of them to take another way.
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set left [regexp -all {violation type} $text]
+    puts "eco: $name has $left router violations after the first mend"
+    if {!$left} {
+        return
+    }
+    set closed {}
+    set again {}
+    foreach {- x1 y1 x2 y2 layer_name} [regexp -all -inline {bbox = \(([-0-9.]+), ?([-0-9.]+)\) - \(([-0-9.]+), ?([-0-9.]+)\) on Layer (\S+)} $text] {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        lappend closed [odb::dbObstruction_create $block $layer \
+            [expr {round(($x1 - 0.5) * $dbu)}] [expr {round(($y1 - 0.5) * $dbu)}] [expr {round(($x2 + 0.5) * $dbu)}] [expr {round(($y2 + 0.5) * $dbu)}]]
+    }
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line - sources]} {
+            foreach source [split [string trim $sources] " "] {
+                if {[string match net:* $source] && [string range $source 4 end] ni $trunk_nets} {
+                    lappend again [string range $source 4 end]
+                }
+            }
+        }
+    }
+    foreach name_net [lsort -unique $again] {
+        set net [$block findNet $name_net]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    file rename -force $report $flow_dir/reports/${name}_second_drc.rpt
+    hold_trunk
+    detailed_route -output_drc $report -verbose 1
+    release_trunk
+    foreach obstruction $closed {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set file [open $report]
+    set left [regexp -all {violation type} [read $file]]
+    close $file
+    puts "eco: $name has $left router violations with [llength $closed] places closed"
 }
