@@ -2,9 +2,11 @@
 #
 # After the trunk route, its redraw and tidy (flow/trunk_rule.tcl) and the
 # routes on maps (flow/trunk_reroute.tcl), a few trunk pieces may still lie
-# below met4 or at the minimum width for more than two rows. Each net with
-# such pieces is mended here at its places alone, with every other trunk net
-# held:
+# below met4 or at the minimum width for more than two rows, and a few places
+# may keep less than the rule's spacing between trunk metal and other trunk
+# metal or a strap, mostly where a tap's input and output meet on met5 at one
+# height. Each net with such pieces or places is mended here at them alone,
+# with every other trunk net held (a place counts as a piece of no length):
 # - A piece's pin is the pin of its net nearest one of its ends, within
 #   pin_reach. A piece with no pin so near lies where several trunk nets
 #   crowd: its pins are the inputs on its net, and the cells whose input on
@@ -459,6 +461,17 @@ proc trunk_eco::pieces {} {
             lappend result [list $name $piece]
         }
     }
+
+    # Add the places where a trunk wire and other trunk metal or a strap come
+    # nearer than the rule's spacing, as the trunk report counts them
+    foreach place [spacing_faults $trunk_nets] {
+        if {![regexp {^(\S+) and (\S+) on (met[45]) at \(([-0-9.]+), ([-0-9.]+)\)$} $place - name other layer x y]} {
+            error "trunk_eco: spacing place not read: $place"
+        }
+        set x [expr {round($x * 1000)}]
+        set y [expr {round($y * 1000)}]
+        lappend result [list $name [list near $layer $x $y $x $y $other]]
+    }
     return $result
 }
 
@@ -466,7 +479,10 @@ proc trunk_eco::describe {name piece} {
     if {$piece eq ""} {
         return "$name not routed"
     }
-    lassign $piece - layer x1 y1 x2 y2 rule
+    lassign $piece type layer x1 y1 x2 y2 rule
+    if {$type eq "near"} {
+        return "$name: $rule on $layer within the rule's spacing at ([um $x1], [um $y1])"
+    }
     set kind [expr {$layer in {met4 met5} ? "of $layer at minimum width" : "on $layer"}]
     return "$name: a [um [trunk_rule::length $piece]] um piece $kind at ([um [expr {min($x1, $x2)}]], [um [expr {min($y1, $y2)}]])"
 }
