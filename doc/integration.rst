@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``venc`` is a hard block of 3,279.34 x 2,535.04 um on sky130hd with two
+``venc`` is a hard block of 3,283.48 x 2,537.76 um on sky130hd with two
 clocks (``clk``, ``hclk``), one supply pair (``VDD``, ``VSS``), 703 signal
 pins on met2 and met3 at the die edges and a power grid whose met4 and met5
 straps end on the die edges. It uses every routing layer from li1 to met5.
@@ -10,12 +10,15 @@ rely on. The ports, registers and operation are specified in
 :doc:`interface`, and the budgets are derived in :doc:`plan`, section Sizes
 and margins.
 
-Unless a row says otherwise, the figures on this page come from the layout
-of release 1.2, built with nine SATD lanes from an empty build folder at
-commit c220525 for run rel12 (``make signoff`` with the release bars),
-through the make targets named with them (``runs/28_release_1_2.rst``).
-The layouts of releases 1.0 and 1.1 and the figures of their runs are in
-``runs/20_release_1_0.rst`` and ``runs/23_release_1_1.rst``.
+Unless a row says otherwise, the figures on this page come from the final
+layout of run f5, built with nine SATD lanes, and from its whole sign-off,
+run rec15 (``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` on run
+f5's build), through the make targets named with them. Figures of the flow
+alone name run f5. This layout is not released and the block is not signed
+off (section What is open). The last release is release 1.2, commit c220525,
+run rel12 (``runs/28_release_1_2.rst``). The layouts of releases 1.0 to 1.2
+and the figures of their runs are in ``runs/20_release_1_0.rst``,
+``runs/23_release_1_1.rst`` and ``runs/28_release_1_2.rst``.
 
 Views
 -----
@@ -80,12 +83,13 @@ The abstract
 The obstructions follow the block's own shapes on each layer, grown until
 neighbours merge, so a parent can route over the block only where the block
 leaves room. In practice there is little: the share of the die left open is
-42.1% on li1, 4.0% on met1, 19.4% on met2, 17.2% on met3, 20.7% on met4 and
-6.1% on met5 (``make views-check``), and that share is
+41.8% on li1, 3.8% on met1, 19.0% on met2, 16.3% on met3, 20.0% on met4 and
+6.5% on met5 (view check of run rec15's views), and that share is
 scattered. Route around the block. Each pin shape is cut out of the
 obstructions of its layer, because the grown shapes of the neighbouring pin
-wires covered the outer end of 187 edge pins, every ``cap_wr_in`` pin among
-them, in the abstract as written.
+wires cover the outer end of edge pins. Without the cut they covered 187 of
+them, every ``cap_wr_in`` pin among them, on the layout of run 10
+(``runs/11_handoff_views.rst``).
 
 The timing views
 ~~~~~~~~~~~~~~~~
@@ -98,22 +102,23 @@ itself. The clock insertion is inside the arcs. Read them as follows:
 
 * Time the parent with propagated clocks. With ideal clocks the timer takes
   the block's insertion back out of the setup arcs (reported as macro clock
-  tree delay), which made ``wb_ready`` 2.7 ns worse than the block's own
-  timing.
+  tree delay). On the layout of run 10 that made ``wb_ready`` 2.7 ns worse
+  than the block's own timing (``runs/11_handoff_views.rst``).
 * Derate the block instance's cell delays by 0.95 early and 1.05 late. The
   clock-to-output arcs are written without the on-chip variation that the
   block signs off with, while the setup and hold arcs include it. Without
-  the derate the parent's output slack was better than the block's own by
-  0.21 to 0.34 ns for setup at the aged slow corner and by 0.07 to 0.11 ns
-  for hold at the fast corner.
-* ``hresetn`` also reaches the core clock's reset synchronizer, a crossing
-  that the block bounds to 9.6 ns with ``set_max_delay`` and that no view
-  carries. Time ``hresetn`` against ``hclk`` only, and meet its 5.0 ns budget.
+  the derate the parent's output slack on the layout of run 10 was better
+  than the block's own by 0.21 to 0.34 ns for setup at the aged slow corner
+  and by 0.07 to 0.11 ns for hold at the fast corner.
+* ``hresetn`` reaches only ``hclk`` registers of the host interface, which
+  take it with recovery and removal checks, and no register of ``clk``. Time
+  it against ``hclk`` with the 5.0 ns budget of the AHB inputs.
 * Each view states a minimum period for each clock, which a parent's
   minimum-period check reads. It is the block's own worst internal setup in
   the functional mode with scan enable held low, the setting of sign-off.
   ``make views-check`` requires it to stay at least 25 ps under the clock's
-  period (9.566 ns for ``clk`` at the aged slow corner).
+  period (9.484 ns for ``clk`` and 8.143 ns for ``hclk`` at the aged slow
+  corner).
 
 ``constraints/venc_parent.sdc`` is a parent set up in this way, with the
 budgets of the specification. ``make views-check`` times it in OpenSTA from
@@ -129,11 +134,11 @@ own timing of the final DEF and SPEF with ``constraints/venc_func.sdc``:
      - Tolerance
    * - setup, aged slow corner
      - 673
-     - +0.016 ns (``cap_wr_in[78]``)
+     - +0.013 ns (``ahb_hwrite``)
      - 25 ps
    * - hold, fast corner
      - 673
-     - +0.013 ns (``cap_wr_in[15]``)
+     - +0.010 ns (``cap_wr_in[120]``)
      - 25 ps
 
 The tolerance covers the interpolation of the views' tables over input slew
@@ -169,20 +174,22 @@ compared with the rest:
      - Tolerance
    * - setup in scan shift, aged slow corner
      - 688
-     - +0.016 ns (``cap_wr_in[78]``)
+     - +0.013 ns (``ahb_hwrite``)
      - 25 ps
    * - hold in scan shift, fast corner
      - 688
-     - +0.013 ns (``cap_wr_in[15]``)
+     - +0.010 ns (``cap_wr_in[120]``)
      - 25 ps
 
-These figures are from ``make views-check`` in run rel12. The shift views
-were first written and checked on the layout of release 1.1 (run hv1,
+These figures are from the view check (``flow/scripts/views_check.sh``, which
+``make views-check`` runs) on the views that run rec15 wrote from the layout
+of run f5, and every comparison passed. The shift views were first written
+and checked on the layout of release 1.1 (run hv1,
 ``runs/24_shift_views.rst``). In the block's own shift timing the worst port
-setup slack is +24.49 ns (``scan_out[7]``) and the worst port hold slack
-+0.197 ns (``ref_data[22]``). The scan pins lie between +24.49 and +27.63 ns
-for setup and between +0.297 and +1.369 ns for hold. The shift views state
-minimum periods of 9.557 ns for ``clk`` and 9.778 ns for ``hclk`` at the aged
+setup slack is +25.23 ns (``bs_data[8]``) and the worst port hold slack
++0.185 ns (``ahb_haddr[11]``). The scan pins lie between +26.01 and +27.65 ns
+for setup and between +0.282 and +0.959 ns for hold. The shift views state
+minimum periods of 9.484 ns for ``clk`` and 8.143 ns for ``hclk`` at the aged
 slow corner, far under the 40 ns period.
 
 The SDCs
@@ -204,8 +211,9 @@ Clocks
 the south edge. The two clocks are asynchronous, and the block synchronizes
 everything that crosses between them. Each clock's trunk starts at its pin
 with a clkbuf_16. The block was timed with each clock pin driven by a
-sky130_fd_sc_hd__buf_4, which gave 0.13 ns of slew at the pin at the aged
-slow corner. Drive each pin from your own tree no weaker than that.
+sky130_fd_sc_hd__buf_4, which gave 0.11 to 0.12 ns of slew at the pins at
+the aged slow corner on the layout of run f5. Drive each pin from your own
+tree no weaker than that.
 
 The block's budgets count from the clock arrival at a reference register
 near the mean of its registers, the one that the SDCs name. The flops outside
@@ -213,7 +221,7 @@ that drive and capture the block's ports must therefore be clocked at that
 time. Balance your tree so that those flops see the reference register's
 arrival below (the middle of its early-to-late range), on top of whatever
 your tree takes to the block's pin. For ``hclk`` that register is clocked
-0.01 ns after the mean at the aged slow corner and less than 0.01 ns before
+0.03 ns after the mean at the aged slow corner and less than 0.01 ns after
 it at the fast corner.
 
 .. list-table::
@@ -225,39 +233,38 @@ it at the fast corner.
      - Reference register, early to late (ns)
    * - clk
      - aged slow
-     - 3.631
-     - 3.449 to 3.812
+     - 3.622
+     - 3.441 to 3.803
    * - clk
      - typical
-     - 1.842
-     - 1.750 to 1.934
+     - 1.838
+     - 1.746 to 1.930
    * - clk
      - fast
-     - 1.256
-     - 1.193 to 1.319
+     - 1.255
+     - 1.192 to 1.318
    * - hclk
      - aged slow
-     - 2.652
-     - 2.527 to 2.793
+     - 2.658
+     - 2.554 to 2.822
    * - hclk
      - typical
-     - 1.353
-     - 1.286 to 1.421
+     - 1.358
+     - 1.298 to 1.435
    * - hclk
      - fast
-     - 0.911
-     - 0.862 to 0.953
+     - 0.913
+     - 0.871 to 0.962
 
-These figures are from the final layout of run rel12, the aged slow and
-fast rows from ``make views-check`` and the typical rows from
-``flow/scripts/block_port_slack.tcl`` run alone at the typical corner, timed
-with the port drivers of ``constraints/venc_environment.sdc`` and the
-extracted wires of each corner. They count from the input of the buf_4 that
-drives the clock pin, which adds 0.11 ns at the aged slow corner. The early
-and late arrivals differ by the 5% on-chip variation. The block's budgets
-take the late arrival for setup and the early one for hold, so a parent that
-times its paths to the block must do the same, as
-``constraints/venc_parent.sdc`` does.
+These figures are from ``flow/scripts/block_port_slack.tcl``, the block
+timing that ``make views-check`` runs, on the final DEF of run f5 with the
+extracted wires of each corner from the views of run rec15 and the port
+drivers of ``constraints/venc_environment.sdc``. They count from the input
+of the buf_4 that drives the clock pin, which adds 0.10 ns at the aged
+slow corner. The early and late arrivals differ by the 5% on-chip
+variation. The block's budgets take the late arrival for setup and the
+early one for hold, so a parent that times its paths to the block must do
+the same, as ``constraints/venc_parent.sdc`` does.
 
 In scan shift both clocks run at 25 MHz with one waveform (period 40 ns,
 rising at 0).
@@ -265,14 +272,15 @@ rising at 0).
 Earliest and latest sinks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the aged slow corner every ``clk`` sink is clocked 3.029 to 4.329 ns
-after the pin and every ``hclk`` sink 2.244 to 3.426 ns after it, against
-the specification's 4.5 ns. ``make clock-report`` writes
-``build/flow/reports/clock_sinks.txt``, which sorts each clock's sinks by
-kind and gives the tree above the earliest and latest ones with the arrival
-at each cell. The trunk end is the tap, the last cell of the trunk above a
-sink. These figures are from the layout of release 1.2, run r12b, which
-run rel12 repeated.
+At the aged slow corner every ``clk`` sink is clocked 2.987 to 4.271 ns
+after the edge at the input of the pin's buf_4 and every ``hclk`` sink 2.245
+to 2.976 ns after it, against the specification's 4.5 ns. ``make
+clock-report`` writes ``build/flow/reports/clock_sinks.txt``, which sorts
+each clock's sinks by kind and gives the tree above the earliest and latest
+ones with the arrival at each cell. The trunk end is the tap, the last cell
+of the trunk above a sink. These figures are from ``make clock-report`` on
+the final layout of run f5, which reads the flow's own DEF and slow-corner
+SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -285,82 +293,82 @@ run rel12 repeated.
    * - clk
      - registers behind a clock gate
      - 18,684
-     - 3.276 to 4.329
-     - 0.541 to 1.151
+     - 3.338 to 4.271
+     - 0.544 to 1.187
    * - clk
      - registers without a clock gate
-     - 3,289
-     - 3.029 to 3.976
-     - 0.224 to 0.798
+     - 3,316
+     - 2.987 to 3.776
+     - 0.142 to 0.716
    * - clk
      - SRAM clock pins
      - 22
-     - 3.038 to 3.637
-     - 0.156 to 0.557
+     - 2.989 to 3.768
+     - 0.156 to 0.586
    * - clk
-     - port registers, 121 of them behind one or two delay buffers
-     - 264
-     - 3.541 to 3.898
-     - 0.533 to 0.930
+     - port registers, 106 of them behind one or two delay buffers
+     - 253
+     - 3.569 to 3.860
+     - 0.555 to 1.015
    * - hclk
      - through-bus registers, each behind a delay buffer
      - 178
-     - 2.508 to 2.689
-     - 0.864 to 1.044
+     - 2.495 to 2.611
+     - 0.855 to 0.970
    * - hclk
-     - registers at the AHB ports, 14 of them moved up their tree
-     - 281
-     - 2.434 to 3.048
-     - 0.353 to 0.967
+     - registers at the AHB ports and ``irq``
+     - 270
+     - 2.555 to 2.976
+     - 0.407 to 0.827
    * - hclk
-     - core reset synchronizer
-     - 2
-     - 2.854 to 3.426
-     - 0.773 to 1.344
+     - other registers of the host interface, the core reset synchronizer
+       among them
+     - 117
+     - 2.559 to 2.975
+     - 0.410 to 0.826
    * - hclk
      - scan lockup latch
      - 1
-     - 2.244
-     - 0.599
+     - 2.245
+     - 0.605
 
 In ``clk`` nearly half of the spread lies in the trunk, whose taps are
-reached from 2.634 to 3.214 ns, since the inverter stages above them drive
+reached from 2.629 to 3.206 ns, since the inverter stages above them drive
 branches of different lengths. The rest lies below the taps. A register
 without a clock gate is clocked through two inverters, and one behind a
 gate through the gate and then two inverters, so the gate's own delay comes
-on top (up to 0.59 ns). Since 84% of the ``clk`` sinks are behind a gate,
-their mean insertion (3.892 ns) sets the clock's (3.812 ns), while the ungated
-registers' mean is 3.369 ns. Every cell of both trees was built by the tree
-stage; no later repair put a buffer on a clock net.
+on top (0.54 ns on the latest path). Since 84% of the ``clk`` sinks are
+behind a gate, their mean insertion (3.878 ns) sets the clock's (3.802 ns),
+while the ungated registers' mean is 3.387 ns. Every cell of both trees was
+built by the tree stage, and no later repair put a buffer on a clock net.
 
 * The earliest ``clk`` sinks are registers without a gate on an early tap,
-  such as ``u_rate.u_fifo.mark_count`` at 3.029 ns on ``clk_tap_33_0``
-  (reached at 2.646 ns), whose two inverters drive eleven registers. The SRAM
-  clock pins have no gate either and come early, from 3.038 ns.
-* The latest ``clk`` sinks are registers of ``u_intra.i4_job_pred``, up to
-  4.329 ns, behind a copy of ``u_gate_job`` on ``clk_tap_26_0``, a late
-  tap (3.178 ns). The gate takes 0.59 ns and the two inverters below it,
-  which drive 18 registers, another 0.56 ns.
+  such as ``u_rate.u_fifo.write_ptr[9]`` at 2.987 ns on ``clk_tap_33_0``
+  (reached at 2.629 ns), below which two inverters drive it and 12 other
+  registers. The SRAM clock pins have no gate either and come early, from
+  2.989 ns.
+* The latest ``clk`` sinks are registers of ``u_intra.mb_left_c``, up to
+  4.271 ns, behind a copy of ``u_gate_nbr`` on ``clk_tap_25_1``, a late tap
+  (3.084 ns). The gate takes 0.54 ns and the two inverters below it another
+  0.65 ns. The last of them drives 22 registers.
 * The port registers set neither end. The port register balance of the tree
   and ECO stages delays each one clocked more than 0.3 ns before the mean,
-  so they lie from 3.541 to 3.898 ns, around the mean of 3.812 ns.
+  so they lie from 3.569 to 3.860 ns, around the mean of 3.802 ns.
 
 ``hclk`` has no clock gates and two taps, one at the through-bus in the
-centre (reached at 1.644 ns) and one for the host interface (2.081 ns).
+centre (reached at 1.641 ns) and one for the host interface (2.149 ns).
 
 * The earliest ``hclk`` sink is the scan lockup latch of chain 0
-  (``scan_lockup_0``, 2.244 ns), on the leaf tree of the through-bus tap.
+  (``scan_lockup_0``, 2.245 ns), on the leaf tree of the through-bus tap.
   It is no port register, so nothing delays it, while the 178 through-bus
-  registers on the same tap are each behind a clkbuf_4 and clocked 2.508 to
-  2.689 ns. The earliest AHB registers follow from 2.434 ns.
-* The latest ``hclk`` sink is the first stage of the core reset's
+  registers on the same tap are each behind a clkbuf_4 and clocked 2.495 to
+  2.611 ns. The earliest AHB registers follow from 2.555 ns.
+* The latest ``hclk`` sinks are on the leaf trees of the host interface
+  tap, which take 0.41 to 0.83 ns below it. The last is the AHB read data
+  register ``u_host.u_regs.ahb_hrdata[22]`` (2.976 ns), and the
+  configuration registers and the first stage of the core reset's
   synchronizer into ``hclk`` (``u_host.u_core_reset_hclk.sync_stage1``,
-  3.426 ns). It is no port register, since the balance leaves ``rst_n``
-  out, and it is the only register left under the two levels of clkbuf_16
-  that the tree builder put below the leaf root ``hclk_leaf_1_0`` (2.622,
-  3.135 and 3.426 ns), after the port register balance moved that leaf
-  tree's 14 AHB registers up to the leaf root behind a clkbuf_4 each. Those
-  registers come next, at 2.946 to 3.048 ns.
+  2.971 ns) end within 5 ps of it. No AHB register is behind a delay buffer.
 
 Your port budgets count from the reference register named earlier in this
 section, not from either end, so the spread inside the block does not change
@@ -466,17 +474,19 @@ edges, 61 of each on the west and east edges, listed in
 drop was analysed with all of them fed.
 
 The specification allows a static drop of 3% of the supply on each rail, and
-the drops of the levels add. The block's own drop, with 5 mW drawn by each
-SRAM, is 0.58% on ``VDD`` and 0.59% on ``VSS`` (run rel12, sign-off's ir
-check). That leaves 2.41% on each rail (43 mV at 1.8 V) to the
-chip's grid from its supply to the block's strap ends.
+the drops of the levels add. The block's own drop on the layout of run f5
+is not given here, because sign-off's ir check in run rec15 had not
+reported when these figures were taken. In release 1.2 (run rel12), with
+5 mW drawn by each SRAM, it was 0.58% on ``VDD`` and 0.59% on ``VSS``,
+which left 2.41% on each rail (43 mV at 1.8 V) to the chip's grid from its
+supply to the block's strap ends.
 
 Test
 ----
 
 Full scan has eight chains, through-bus flops included. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and ``venc_scan_chains.tsv`` gives the
-order of every chain.
+order of every chain. The lengths below are those of run f5.
 
 .. list-table::
    :header-rows: 1
@@ -485,13 +495,13 @@ order of every chain.
      - Length
      - Clocks
    * - 0
-     - 2,838 flops and a lockup latch
-     - 461 ``hclk`` flops, then a dlxtn lockup latch, then 2,377 ``clk`` flops
+     - 2,853 flops and a lockup latch
+     - 565 ``hclk`` flops, then a dlxtn lockup latch, then 2,288 ``clk`` flops
    * - 1
-     - 2,838 flops
+     - 2,853 flops
      - clk
    * - 2 to 7
-     - 2,837 flops each
+     - 2,852 flops each
      - clk
 
 To shift, hold ``scan_en`` and ``scan_mode`` at 1, hold ``rst_n`` and
@@ -499,18 +509,23 @@ To shift, hold ``scan_en`` and ``scan_mode`` at 1, hold ``rst_n`` and
 ``scan_mode`` also bypasses the core reset synchronizer, so the tester drives
 ``rst_n`` directly. In functional operation both test pins are
 held at 0. Time the chip's shift paths into and out of the block from the
-shift views (section The shift views). The scan shift simulation of the final netlist of run rel12
-shifted through all 22,698 flops with no mismatch (``tb/scan/run.sh``).
+shift views (section The shift views). No result of the scan shift
+simulation (``tb/scan/run.sh``) on the final netlist of run f5 is given
+here, because run rec15 had not reached it when these figures were taken.
 
 What is open
 ------------
 
-Nothing is listed in ``signoff/pending``. On the present layout (run rec13,
-``runs/30_record_1_3.rst``) the sign-off command passes and the trunk report
-shows no exception; the release run of this layout on a clean checkout has
-not been made yet, so the figures of this document, which name run rel12
-(release 1.2), were not refreshed from it. Release 1.2 left 6 trunk pieces on
-3 of 301 trunk nets, 100.6 um, which the trunk ECO of run 29 mended.
+The block is not signed off, and the layout of run f5 is not released.
+``signoff/pending`` lists the trunk report: on the final layout of run f5
+it shows 1 exception, a 5.52 um piece of met3 on ``clk_tap_26_1_net`` at
+(1361.1, 1556.2) um, below the trunk layers where the net crosses a met4
+strap. The trunk has 313 nets on this layout, against 301 in release 1.2.
+Run rec15 had not ended when this page was written, so no other failure of
+it is listed here.
+
+Release 1.2 (commit c220525, run rel12) is the last release. It left 6
+trunk pieces on 3 of its 301 trunk nets, 100.6 um in all.
 
 SRAM timing rests on the macros' typical-only Liberty, so every figure with
 an SRAM on its path is an estimate.
@@ -539,6 +554,6 @@ its own sign-off configuration with the same limits and a frozen table.
 
 After any ECO, run again ``make final gds views``, the whole sign-off
 (``make signoff``, which also runs the scan shift simulation, the four-state
-check, the clock and trunk reports and the routed equivalence), then
-``make views-check`` and ``make handoff-reports``, and hand over the new
-views together.
+check, the clock and trunk reports, the router's check of the trunk, the
+view check and the routed equivalence), then ``make handoff-reports``, and
+hand over the new views together.
