@@ -474,12 +474,15 @@ edges, 61 of each on the west and east edges, listed in
 drop was analysed with all of them fed.
 
 The specification allows a static drop of 3% of the supply on each rail, and
-the drops of the levels add. The block's own drop on the layout of run f5
-is not given here, because sign-off's ir check in run rec15 had not
-reported when these figures were taken. In release 1.2 (run rel12), with
-5 mW drawn by each SRAM, it was 0.58% on ``VDD`` and 0.59% on ``VSS``,
-which left 2.41% on each rail (43 mV at 1.8 V) to the chip's grid from its
-supply to the block's strap ends.
+the drops of the levels add. The block's own drop on the layout of run f5,
+with 5 mW drawn by each SRAM, is 1.71% on ``VDD`` (30.7 mV, worst at the
+supply pin of ``u_nbr_ram``), from the IR report of sign-off's ir check in
+run rec15 (``build/signoff/venc/ir/VDD.log``). That leaves 1.29% on
+``VDD`` (23 mV at 1.8 V) to the chip's grid from its supply to the block's
+strap ends. The ``VSS`` drop of this layout is not given here, because the
+ir check of run rec15 had not reported it when these figures were taken.
+In release 1.2 (run rel12) the drop was 0.58% on ``VDD`` and 0.59% on
+``VSS``.
 
 Test
 ----
@@ -521,8 +524,11 @@ The block is not signed off, and the layout of run f5 is not released.
 it shows 1 exception, a 5.52 um piece of met3 on ``clk_tap_26_1_net`` at
 (1361.1, 1556.2) um, below the trunk layers where the net crosses a met4
 strap. The trunk has 313 nets on this layout, against 301 in release 1.2.
-Run rec15 had not ended when this page was written, so no other failure of
-it is listed here.
+Run rec15 had not ended when this page was written. The checks of the
+sign-off command that had reported by then passed (lock, design, bench,
+size, coverage, structure, placement, equiv, antenna, crossings, rtl, lvs,
+power and grid), and the rest of its results, the project's own checks
+among them, are not listed here.
 
 Release 1.2 (commit c220525, run rel12) is the last release. It left 6
 trunk pieces on 3 of its 301 trunk nets, 100.6 um in all.
