@@ -527,8 +527,8 @@ strap. The trunk has 313 nets on this layout, against 301 in release 1.2.
 Run rec15 had not ended when this page was written. The checks of the
 sign-off command that had reported by then passed (lock, design, bench,
 size, coverage, structure, placement, equiv, antenna, crossings, rtl, lvs,
-power and grid), and the rest of its results, the project's own checks
-among them, are not listed here.
+power, grid, electrical, parasitics, slack and corners), and the rest of
+its results, the project's own checks among them, are not listed here.
 
 Release 1.2 (commit c220525, run rel12) is the last release. It left 6
 trunk pieces on 3 of its 301 trunk nets, 100.6 um in all.
