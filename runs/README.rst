@@ -40,6 +40,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 28  ``28_release_1_2.rst``              release       +0.18     0         +0.14     0           0          4,704,985
 29  ``29_trunk_eco.rst``                final         +0.08     0         +0.14     not read    0          4,705,586
 30  ``30_record_1_3.rst``                signoff       +0.17     0         +0.14     not read    0          4,705,586
+31  ``31_mended_rtl.rst``                signoff       +0.27     0         +0.14     0           0          4,730,111
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -96,8 +97,8 @@ runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
 shows the floorplan with its
 power grid (met4 vertical, met5 horizontal straps) from the power grid stage
 of run 02, and ``venc_layout.png``, ``venc_units.png``, ``venc_trunk.png`` and
-``venc_congestion.png`` the routed layout of run rec13 (run 30, ``make
-pictures`` and ``make picture``). ``trunk_place_tap13_15.png``,
+``venc_congestion.png`` the routed layout of run f5, recorded by run rec15
+(run 31, ``make pictures`` and ``make picture``). ``trunk_place_tap13_15.png``,
 ``trunk_place_tap14_3.png`` and ``trunk_place_east555.png`` show the three
 places of the trunk report's nine pieces on the trunk stage's DEF of run rel4,
 each with the trunk nets' cells, wires and pins over the cells and straps
@@ -110,6 +111,8 @@ from its trunk report). ``trunk_place_eco_*_before.png`` and
 ``trunk_place_eco_*_after.png`` show the three places of run 29 on the trunk
 stage's DEF of run rel12 and of run f3, whose trunk stage run f4 repeats
 (``make trunk-places`` with the windows in their captions).
-``signoff.csv`` holds the figures of run rec13, written by sign-off's
+``trunk_place_clk_tap_26_1_1321_1516.png`` shows the one place that the
+trunk report lists on run f5's trunk stage's DEF (``make trunk-places``).
+``signoff.csv`` holds the figures of run rec15, written by sign-off's
 ``--record``. Run 11 writes the hand-off views of run 10's layout
 and checks them.
