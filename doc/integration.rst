@@ -474,15 +474,11 @@ edges, 61 of each on the west and east edges, listed in
 drop was analysed with all of them fed.
 
 The specification allows a static drop of 3% of the supply on each rail, and
-the drops of the levels add. The block's own drop on the layout of run f5,
-with 5 mW drawn by each SRAM, is 1.71% on ``VDD`` (30.7 mV, worst at the
-supply pin of ``u_nbr_ram``), from the IR report of sign-off's ir check in
-run rec15 (``build/signoff/venc/ir/VDD.log``). That leaves 1.29% on
-``VDD`` (23 mV at 1.8 V) to the chip's grid from its supply to the block's
-strap ends. The ``VSS`` drop of this layout is not given here, because the
-ir check of run rec15 had not reported it when these figures were taken.
-In release 1.2 (run rel12) the drop was 0.58% on ``VDD`` and 0.59% on
-``VSS``.
+the drops of the levels add. The block's own drop on the layout of run f5
+is 0.60% on ``VDD`` and 0.60% on ``VSS`` (10.7 mV each, worst at the clock
+tree inverters near (1460, 931) um), from sign-off's ir check in run rec15.
+That leaves 2.4% (43 mV at 1.8 V) on each rail to the chip's grid from its
+supply to the block's strap ends.
 
 Test
 ----
