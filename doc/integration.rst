@@ -515,16 +515,17 @@ no mismatch (``tb/scan/run.sh``).
 What is open
 ------------
 
-The block is not signed off, and the layout of run f5 is not released.
-``signoff/pending`` lists the trunk report: on the final layout of run f5
-it shows 1 exception, a 5.52 um piece of met3 on ``clk_tap_26_1_net`` at
-(1361.1, 1556.2) um, below the trunk layers where the net crosses a met4
+The block is not signed off, and the layout of run f5 is not released. Run
+rec15 ended SIGNOFF FAIL with 28 checks passed and the goals check failed on
+the die area: 8,332,680 um2 against at most 8,320,000, because the core is
+sized from the synthesized cells and the mended RTL's cells grew by 0.8%.
+``signoff/pending`` lists it, and the trunk report: on the final layout of
+run f5 it shows 1 exception, a 5.52 um piece of met3 on ``clk_tap_26_1_net``
+at (1361.1, 1556.2) um, below the trunk layers where the net crosses a met4
 strap. The trunk has 313 nets on this layout, against 301 in release 1.2.
-Run rec15 had not ended when this page was written. The checks of the
-sign-off command that had reported by then passed (lock, design, bench,
-size, coverage, structure, placement, equiv, antenna, crossings, rtl, lvs,
-power, grid, electrical, parasitics, slack and corners), and the rest of
-its results, the project's own checks among them, are not listed here.
+The next layout holds the core at the outline of RTL freeze (trial run f6,
+3,279.34 x 2,535.04 um), so the die size, pins' positions and the timing
+figures of this page will change with it.
 
 Release 1.2 (commit c220525, run rel12) is the last release. It left 6
 trunk pieces on 3 of its 301 trunk nets, 100.6 um in all.

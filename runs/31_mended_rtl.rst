@@ -246,3 +246,35 @@ violation, a placed utilization of 56.9% (``make check-floorplan``) and 1
 trunk exception on 297 trunk nets (a 5.5 um piece of met3 on
 ``clk_tree_0_0_0_0_1_net`` at (818.3, 610.3) um). Its whole sign-off was not
 run, so the present flow still builds run f5.
+
+The project's checks that the same target ran::
+
+    scan: 22818 flops in 8 chains, 0 mismatches over 8256 shifts
+    xcheck: 20218 clk and 19442 hclk edges checked, 0 with an unknown control output
+    clock_report: clk: 22275 pins, latency 2.987 to 4.271 ns, mean 3.802, skew 1.285
+    clock_report: hclk: 566 pins, latency 2.245 to 2.976 ns, mean 2.791, skew 0.730
+    trunk_report: 313 trunk nets in build/flow/9_final.def, pieces of up to 5.44 um allowed (2 rows of 2.72 um)
+    trunk_report: 1 exceptions
+    trunk_check: PASS, no violation on a trunk net
+    views_check: build/views/venc_ss_100C_1v60.lib minimum period 9.484 ns for clk, period 9.615 ns
+    views_check: setup, aged slow corner: 673 ports compared, largest difference +0.013 ns at ahb_hwrite, tolerance 0.025 ns
+    views_check: hold, fast corner: 673 ports compared, largest difference +0.010 ns at cap_wr_in[120], tolerance 0.025 ns
+    views_check: PASS
+    equiv: verdict EQUIVALENT, exit 0:
+    equiv: PASS
+
+clk insertion at the aged slow corner ends 56 ps earlier than on the layout
+of run rec13 (4.327 ns), and hclk's latest sink falls from 3.430 to
+2.976 ns; that change was not traced to its cause. The target exited with status 1, from the sign-off
+command's goals check and the trunk report.
+
+Not checked
+-----------
+
+- The release run: neither layout of this record has one.
+- Run f6's whole sign-off, views and project checks other than the
+  floorplan check, the router's check of the trunk, the routed results and
+  the early sign-off, which passed.
+- Why ``clk_tap_26_1_net`` could not be routed whole in any ECO variant.
+- The reset crossings' timing at the ports rests on zero-delay simulation
+  and on reading the RTL; the synchronizers' own windows are not simulated.
