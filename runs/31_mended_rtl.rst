@@ -102,7 +102,7 @@ and from the stage named otherwise.
      - 32 pieces, 2 after
      - not reached
      - the route left one short on met5 over ``u_bs_ram1``, and the first
-       repair round's extraction stopped on it (RCX-0577)
+       repair round's extraction stopped on it
    * - f2
      - f1 and a ninth ECO variant; the route stage mends its violations
      - as f1 (same DEF checksum)
