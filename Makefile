@@ -35,7 +35,7 @@ $(NETLIST): $(RTL) design.json tools/synth.tcl flow/settings.tcl constraints/ven
 # Layout stages, each from the database of the one before
 STAGE_COMMON := flow/open.tcl flow/settings.tcl constraints/venc_func.sdc constraints/venc_environment.sdc $(LIB_DIR)/.done
 
-$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/pin_order.tcl flow/scan_map.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/config.mk flow/floorplan.tcl flow/pin_order.tcl flow/scan_map.tcl $(STAGE_COMMON)
 	mkdir -p $(FLOW_DIR)/logs
 	$(call pnr_stage,floorplan)
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl $(STAGE_COMMON)
