@@ -19,6 +19,9 @@
 #   net's met5 and the met5 straps. The cell's pins of different trunk nets
 #   take columns own_pitch apart, so that input and output can both leave on
 #   met5 at one height.
+# - A piece below met4 that crosses one met4 strap may instead move the
+#   cells whose inputs lie across the strap from the net's driver to the
+#   nearest site on the driver's side that passes the test (one variant).
 # - A cell whose site fails the test moves to the nearest site that passes,
 #   clear of fixed cells, of the other trunk cells by two sites and of the
 #   SRAMs, and is held FIRM while the cells round it are legalized. Every
@@ -395,8 +398,11 @@ proc trunk_eco::span_free {row_y x1 x2 self site} {
 }
 
 # The nearest site of a cell that passes the site test, as
-# {x y orient columns}, or {fail REASON} for its present site
-proc trunk_eco::nearest_site {inst exclude} {
+# {x y orient columns}, or {fail REASON} for its present site; side, if
+# given as {STRAP_X DIRECTION}, holds the cell east (1) or west (-1) of the
+# met4 strap at STRAP_X
+proc trunk_eco::nearest_site {inst exclude {side {}}} {
+    variable strap_clearance
     variable rows
     variable row_keys
     variable search_rows
@@ -431,6 +437,13 @@ proc trunk_eco::nearest_site {inst exclude} {
                 set cost [expr {$row_cost + abs($x - $x0)}]
                 if {$cost >= $best_cost} continue
                 if {$x < $sx1 || $x + $width > $sx2} continue
+                if {$side ne ""} {
+                    # Held whole to one side of a met4 strap, by the strap
+                    # clearance of a column
+                    lassign $side strap_x direction
+                    if {$direction > 0 && $x < $strap_x + $strap_clearance} continue
+                    if {$direction < 0 && $x + $width > $strap_x - $strap_clearance} continue
+                }
                 if {![span_free $row_y $x [expr {$x + $width}] [$inst getName] $site]} continue
                 if {![box_free $keep_out $x $row_y [expr {$x + $width}] [expr {$row_y + $height}]]} continue
                 set columns [site_columns $x $row_y $row_pins $exclude]
@@ -751,6 +764,81 @@ proc trunk_eco::whole {names} {
 }
 
 
+# Across a strap: a piece below met4 that crosses a met4 strap joins pins of
+# its net on both sides of the strap. Each cell whose input on the net lies
+# on the far side from the net's driver moves to the nearest site on the
+# driver's side that passes the site test, so that the net no longer crosses
+# the strap there; its own output net then crosses it instead, on the trunk
+# layers. Moved cells and the nets to route again are added to the caller's
+# lists.
+proc trunk_eco::across {tag name piece} {
+    variable straps4
+    variable fixed
+    variable columns
+    upvar acted acted moved moved reroute reroute
+    set block [ord::get_db_block]
+    lassign $piece type layer x1 y1 x2 y2
+    if {$type ne "seg" || $layer ni {met1 met2 met3} || $y1 != $y2} {
+        say "$tag: [describe $name $piece] is no horizontal piece below met4"
+        return
+    }
+    set low [expr {min($x1, $x2)}]
+    set high [expr {max($x1, $x2)}]
+    set crossed {}
+    foreach strap $straps4 {
+        if {$strap > $low && $strap < $high} {
+            lappend crossed $strap
+        }
+    }
+    if {[llength $crossed] != 1} {
+        say "$tag: [describe $name $piece] crosses [llength $crossed] met4 straps, not one"
+        return
+    }
+    set strap [lindex $crossed 0]
+    set net [$block findNet $name]
+    set driver_x ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [$iterm getBBox]
+            set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    if {$driver_x eq ""} {
+        say "$tag: $name has no driving pin among its cells"
+        return
+    }
+    set direction [expr {$driver_x > $strap ? 1 : -1}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [$iterm getBBox]
+        if {(([$box xMin] + [$box xMax]) / 2 - $strap) * $direction > 0} continue
+        set inst [$iterm getInst]
+        set cell [$inst getName]
+        if {$cell in $acted} continue
+        lappend acted $cell
+        set exclude [cell_nets $inst]
+        set site [nearest_site $inst $exclude [list $strap $direction]]
+        set box [$inst getBBox]
+        if {$site eq ""} {
+            say "$tag: $cell has no site across the met4 strap at x [um $strap] within the search that passes the site test"
+            continue
+        }
+        lassign $site x y orient cell_columns
+        say "$tag: $cell (input across the met4 strap at x [um $strap] from its driver, [describe $name $piece]); moved from ([um [$box xMin]], [um [$box yMin]]) to ([um $x], [um $y]) $orient, [um [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]] um"
+        $inst setPlacementStatus PLACED
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend moved $cell
+        lappend reroute {*}$exclude
+        dict lappend fixed $y [list $x [expr {$x + [$box getDX]}] $cell FIRM]
+        foreach column $cell_columns {
+            lassign $column column_net cx cy
+            dict lappend columns $column_net [list $cx $cy]
+        }
+    }
+}
+
 # One attempt at one net's pieces: act on their cells, route, redraw and
 # count. Returns the new list of pieces, or an error text for a failed try.
 proc trunk_eco::attempt {tag file_tag name entries with_columns with_band with_maps alone margin} {
@@ -768,6 +856,10 @@ proc trunk_eco::attempt {tag file_tag name entries with_columns with_band with_m
     foreach entry $entries {
         lassign $entry - piece
         if {$piece eq ""} continue
+        if {$alone == 3} {
+            across $tag $name $piece
+            continue
+        }
         lassign [piece_cells $name $piece] kind cells
         foreach cell $cells {
             if {$cell in $acted} continue
@@ -866,6 +958,9 @@ proc trunk_eco::attempt {tag file_tag name entries with_columns with_band with_m
             }
         }
     }
+    if {$alone == 3 && ![llength $moved]} {
+        return "no cell moved across a strap"
+    }
     set reroute [lsort -unique $reroute]
     if {$alone == 2} {
         # The piece's net is routed first, and the nets in its way after it
@@ -945,7 +1040,7 @@ proc trunk_eco::run {} {
     foreach entry $todo {
         say "  [describe {*}$entry]"
     }
-    # Each pass tries each net with pieces in turn, in up to eight variants,
+    # Each pass tries each net with pieces in turn, in up to nine variants,
     # and keeps the first try that lowers the count with no piece on a net
     # that had none. A variant gives the pitch of a cell's own columns,
     # whether the route holds the columns, the output's band and the route
@@ -964,7 +1059,10 @@ proc trunk_eco::run {} {
     #    on maps;
     # 8. no cell moved, and the other trunk nets whose metal stands in the
     #    way of the pin's column routed again after the piece's net, which
-    #    holds the column, on maps.
+    #    holds the column, on maps;
+    # 9. for a piece below met4 across one met4 strap, the net's cells whose
+    #    inputs lie across the strap from its driver move to the driver's
+    #    side (trunk_eco::across), columns held, on maps.
     # A try fails where a net routed again is not whole, or where its metal
     # on met4 and met5 and other metal come nearer than the rule's spacing,
     # either being a trunk wire at the rule, as the trunk report counts.
@@ -977,6 +1075,7 @@ proc trunk_eco::run {} {
         3200 0 1 0 0 40000
         6400 1 0 1 1 40000
         6400 1 0 1 2 40000
+        6400 1 0 1 3 40000
     }
     set failed [dict create]
     set passes_run 0
