@@ -220,17 +220,18 @@ covers it. Bench runs are named by their ``+test`` argument.
        met4 column and routes only the trunk nets that reach it, with every
        other trunk net held (``runs/29_trunk_eco.rst``), and which also
        takes each place within the rule's spacing between trunk nets as a
-       piece. On the layout of the mended RTL (run f5, 313 trunk nets) the
-       trunk report shows 1 exception, listed in ``signoff/pending``: a
-       5.52 um piece of met3 where ``clk_tap_26_1_net`` crosses a met4 strap
-       under another trunk net's met5 (``runs/31_mended_rtl.rst``).
+       piece. Where a piece below met4 crosses one met4 strap, the ECO may
+       also move the net's cells whose inputs lie across the strap from the
+       driver to the driver's side. On the layout of the mended RTL with the
+       core held at the outline of RTL freeze (run t9, 297 trunk nets) the
+       trunk report shows no exception (``runs/32_outline_held.rst``).
      - ``make trunk-report`` on the trunk stage's DEF and the final DEF:
        run 16 (33 pieces at eight lanes), run full11 (171 at nine), run
        full13 (78 with the redraw, 699 places within the rule's spacing) and
        run rel3 (9 with the reroute, no place), run r12b (6 with the
        trunk cells' sites, no place), run rec13 (none, with the ECO) and
        run rec15 (1 on the mended RTL, from 32 pieces and 17 places before
-       the ECO);
+       the ECO) and run rec16 (none, from 5 pieces before the ECO);
        ``make trunk-eco-fault`` for the ECO's site test on bad sites,
        ``make trunk-rule-fault`` for the
        redraw's and the reroute's guards, ``make trunk-check`` for the

@@ -41,6 +41,7 @@ Run Record                              Stage reached WNS (ns)  TNS (ns)  Hold (
 29  ``29_trunk_eco.rst``                final         +0.08     0         +0.14     not read    0          4,705,586
 30  ``30_record_1_3.rst``                signoff       +0.17     0         +0.14     not read    0          4,705,586
 31  ``31_mended_rtl.rst``                signoff       +0.27     0         +0.14     0           0          4,730,111
+32  ``32_outline_held.rst``             signoff       +0.27     0         +0.13     0           0          4,746,264
 === =================================== ============= ========= ========= ========= =========== ========== ==========
 
 Runs 03 to 05 were also timed by sign-off, whose figures their records
@@ -89,7 +90,12 @@ Run 29 is the trunk ECO (trials e1 to e12, flow runs f1 to f4), which
 leaves no trunk piece; its row gives run f4's flow figures. Run 30 is the
 whole sign-off of run f4's layout with ``--record`` (run rec13), whose
 sign-off figures its row gives. The GR overflow of runs 29 and 30 was not
-read from their logs.
+read from their logs. Run 31 is the layout of the mended RTL (run f5) and
+its whole sign-off (run rec15), which failed the goals check on the die
+area. Run 32 holds the core at the outline of RTL freeze and mends the last
+trunk piece (run t9); its whole sign-off (run rec16) passed every check but
+the goals check's pending row of the die area, under which nothing failed.
+Rows 31 and 32 give the sign-off figures of runs rec15 and rec16.
 Area is the design area
 of cells, taps and SRAMs in the final stage. The core is 7,967,867 um2 in
 runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
@@ -97,8 +103,8 @@ runs 01 and 02, 7,983,578 um2 (3,221.84 x 2,477.92 um) in run 04 and
 shows the floorplan with its
 power grid (met4 vertical, met5 horizontal straps) from the power grid stage
 of run 02, and ``venc_layout.png``, ``venc_units.png``, ``venc_trunk.png`` and
-``venc_congestion.png`` the routed layout of run f5, recorded by run rec15
-(run 31, ``make pictures`` and ``make picture``). ``trunk_place_tap13_15.png``,
+``venc_congestion.png`` the routed layout of run t9, recorded by run rec16
+(run 32, ``make pictures`` and ``make picture``). ``trunk_place_tap13_15.png``,
 ``trunk_place_tap14_3.png`` and ``trunk_place_east555.png`` show the three
 places of the trunk report's nine pieces on the trunk stage's DEF of run rel4,
 each with the trunk nets' cells, wires and pins over the cells and straps
@@ -107,12 +113,16 @@ give), and ``trunk_place_clk_tap_11_1_1474_574.png``,
 ``trunk_place_clk_tap_15_1_1287_1028.png`` and
 ``trunk_place_clk_tree_1_1_1_0_0_2596_1405.png`` the three places of the six
 pieces of run s2 (``make trunk-places`` on its trunk stage's DEF, windows
-from its trunk report). ``trunk_place_eco_*_before.png`` and
-``trunk_place_eco_*_after.png`` show the three places of run 29 on the trunk
+from its trunk report). ``trunk_place_eco_tap_11_1_*.png``,
+``trunk_place_eco_tap_15_1_*.png`` and ``trunk_place_eco_tree_1_1_1_0_0_*.png``
+(before and after) show the three places of run 29 on the trunk
 stage's DEF of run rel12 and of run f3, whose trunk stage run f4 repeats
 (``make trunk-places`` with the windows in their captions).
 ``trunk_place_clk_tap_26_1_1321_1516.png`` shows the one place that the
 trunk report lists on run f5's trunk stage's DEF (``make trunk-places``).
-``signoff.csv`` holds the figures of run rec15, written by sign-off's
+``trunk_place_eco_tree_0_0_0_0_1_before.png`` and
+``trunk_place_eco_tree_0_0_0_0_1_after.png`` show the place of run 32's
+last piece on the trunk stage's DEF of run f6 and of run t9.
+``signoff.csv`` holds the figures of run rec16, written by sign-off's
 ``--record``. Run 11 writes the hand-off views of run 10's layout
 and checks them.
