@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``venc`` is a hard block of 3,283.48 x 2,537.76 um on sky130hd with two
+``venc`` is a hard block of 3,279.34 x 2,535.04 um on sky130hd with two
 clocks (``clk``, ``hclk``), one supply pair (``VDD``, ``VSS``), 703 signal
 pins on met2 and met3 at the die edges and a power grid whose met4 and met5
 straps end on the die edges. It uses every routing layer from li1 to met5.
@@ -11,13 +11,13 @@ rely on. The ports, registers and operation are specified in
 and margins.
 
 Unless a row says otherwise, the figures on this page come from the final
-layout of run f5, built with nine SATD lanes, and from its whole sign-off,
-run rec15 (``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` on run
-f5's build), through the make targets named with them. Figures of the flow
-alone name run f5. This layout is not released and the block is not signed
-off (section What is open). The last release is release 1.2, commit c220525,
-run rel12 (``runs/28_release_1_2.rst``). The layouts of releases 1.0 to 1.2
-and the figures of their runs are in ``runs/20_release_1_0.rst``,
+layout of run t9, built with nine SATD lanes, and from its whole sign-off,
+run rec16 (``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` on run
+t9's build), through the make targets named with them. Figures of the flow
+alone name run t9. This layout is release 1.3, commit 13dc113: its release
+run rel16 rebuilt it from an empty build folder, the same final DEF, and
+ended SIGNOFF PASS (``runs/32_outline_held.rst``). The layouts of releases
+1.0 to 1.2 and the figures of their runs are in ``runs/20_release_1_0.rst``,
 ``runs/23_release_1_1.rst`` and ``runs/28_release_1_2.rst``.
 
 Views
@@ -83,8 +83,8 @@ The abstract
 The obstructions follow the block's own shapes on each layer, grown until
 neighbours merge, so a parent can route over the block only where the block
 leaves room. In practice there is little: the share of the die left open is
-41.8% on li1, 3.8% on met1, 19.0% on met2, 16.3% on met3, 20.0% on met4 and
-6.5% on met5 (view check of run rec15's views), and that share is
+41.9% on li1, 3.8% on met1, 19.1% on met2, 16.3% on met3, 19.9% on met4 and
+6.4% on met5 (view check of run rec16's views), and that share is
 scattered. Route around the block. Each pin shape is cut out of the
 obstructions of its layer, because the grown shapes of the neighbouring pin
 wires cover the outer end of edge pins. Without the cut they covered 187 of
@@ -117,7 +117,7 @@ itself. The clock insertion is inside the arcs. Read them as follows:
   minimum-period check reads. It is the block's own worst internal setup in
   the functional mode with scan enable held low, the setting of sign-off.
   ``make views-check`` requires it to stay at least 25 ps under the clock's
-  period (9.484 ns for ``clk`` and 8.143 ns for ``hclk`` at the aged slow
+  period (9.471 ns for ``clk`` and 7.817 ns for ``hclk`` at the aged slow
   corner).
 
 ``constraints/venc_parent.sdc`` is a parent set up in this way, with the
@@ -134,11 +134,11 @@ own timing of the final DEF and SPEF with ``constraints/venc_func.sdc``:
      - Tolerance
    * - setup, aged slow corner
      - 673
-     - +0.013 ns (``ahb_hwrite``)
+     - +0.014 ns (``cap_wr_in[124]``)
      - 25 ps
    * - hold, fast corner
      - 673
-     - +0.010 ns (``cap_wr_in[120]``)
+     - +0.009 ns (``cap_wr_in[93]``)
      - 25 ps
 
 The tolerance covers the interpolation of the views' tables over input slew
@@ -174,22 +174,22 @@ compared with the rest:
      - Tolerance
    * - setup in scan shift, aged slow corner
      - 688
-     - +0.013 ns (``ahb_hwrite``)
+     - +0.014 ns (``cap_wr_in[124]``)
      - 25 ps
    * - hold in scan shift, fast corner
      - 688
-     - +0.010 ns (``cap_wr_in[120]``)
+     - +0.009 ns (``cap_wr_in[93]``)
      - 25 ps
 
 These figures are from the view check (``flow/scripts/views_check.sh``, which
-``make views-check`` runs) on the views that run rec15 wrote from the layout
-of run f5, and every comparison passed. The shift views were first written
+``make views-check`` runs) on the views that run rec16 wrote from the layout
+of run t9, and every comparison passed. The shift views were first written
 and checked on the layout of release 1.1 (run hv1,
 ``runs/24_shift_views.rst``). In the block's own shift timing the worst port
-setup slack is +25.23 ns (``bs_data[8]``) and the worst port hold slack
-+0.185 ns (``ahb_haddr[11]``). The scan pins lie between +26.01 and +27.65 ns
-for setup and between +0.282 and +0.959 ns for hold. The shift views state
-minimum periods of 9.484 ns for ``clk`` and 8.143 ns for ``hclk`` at the aged
+setup slack is +25.39 ns (``wb_data[11]``) and the worst port hold slack
++0.158 ns (``ahb_haddr[8]``). The scan pins lie between +25.73 and +27.49 ns
+for setup and between +0.353 and +1.085 ns for hold. The shift views state
+minimum periods of 9.471 ns for ``clk`` and 7.817 ns for ``hclk`` at the aged
 slow corner, far under the 40 ns period.
 
 The SDCs
@@ -211,9 +211,10 @@ Clocks
 the south edge. The two clocks are asynchronous, and the block synchronizes
 everything that crosses between them. Each clock's trunk starts at its pin
 with a clkbuf_16. The block was timed with each clock pin driven by a
-sky130_fd_sc_hd__buf_4, which gave 0.11 to 0.12 ns of slew at the pins at
-the aged slow corner on the layout of run f5. Drive each pin from your own
-tree no weaker than that.
+sky130_fd_sc_hd__buf_4, which gave 0.12 ns of rising slew at the pins
+(0.123 ns at ``clk``, 0.117 ns at ``hclk``) at the aged slow corner, on the
+final DEF of run t9 with run rec16's slow-corner wires. Drive each pin from
+your own tree no weaker than that.
 
 The block's budgets count from the clock arrival at a reference register
 near the mean of its registers, the one that the SDCs name. The flops outside
@@ -233,32 +234,32 @@ it at the fast corner.
      - Reference register, early to late (ns)
    * - clk
      - aged slow
-     - 3.622
-     - 3.441 to 3.803
+     - 3.637
+     - 3.455 to 3.819
    * - clk
      - typical
-     - 1.838
-     - 1.746 to 1.930
+     - 1.846
+     - 1.754 to 1.939
    * - clk
      - fast
-     - 1.255
-     - 1.192 to 1.318
+     - 1.260
+     - 1.197 to 1.323
    * - hclk
      - aged slow
-     - 2.658
-     - 2.554 to 2.822
+     - 2.652
+     - 2.544 to 2.811
    * - hclk
      - typical
-     - 1.358
-     - 1.298 to 1.435
+     - 1.354
+     - 1.294 to 1.430
    * - hclk
      - fast
-     - 0.913
-     - 0.871 to 0.962
+     - 0.911
+     - 0.868 to 0.959
 
 These figures are from ``flow/scripts/block_port_slack.tcl``, the block
-timing that ``make views-check`` runs, on the final DEF of run f5 with the
-extracted wires of each corner from the views of run rec15 and the port
+timing that ``make views-check`` runs, on the final DEF of run t9 with the
+extracted wires of each corner from the views of run rec16 and the port
 drivers of ``constraints/venc_environment.sdc``. They count from the input
 of the buf_4 that drives the clock pin, which adds 0.10 ns at the aged
 slow corner. The early and late arrivals differ by the 5% on-chip
@@ -272,15 +273,15 @@ rising at 0).
 Earliest and latest sinks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the aged slow corner every ``clk`` sink is clocked 2.987 to 4.271 ns
-after the edge at the input of the pin's buf_4 and every ``hclk`` sink 2.245
-to 2.976 ns after it, against the specification's 4.5 ns. ``make
+At the aged slow corner every ``clk`` sink is clocked 2.960 to 4.326 ns
+after the edge at the input of the pin's buf_4 and every ``hclk`` sink 2.244
+to 2.974 ns after it, against the specification's 4.5 ns. ``make
 clock-report`` writes ``build/flow/reports/clock_sinks.txt``, which sorts
 each clock's sinks by kind and gives the tree above the earliest and latest
 ones with the arrival at each cell. The trunk end is the tap, the last cell
 of the trunk above a sink. These figures are from ``make clock-report`` on
-the final layout of run f5, which reads the flow's own DEF and slow-corner
-SPEF.
+the final layout of run t9 in run rec16, which reads the flow's own DEF and
+slow-corner SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -293,82 +294,84 @@ SPEF.
    * - clk
      - registers behind a clock gate
      - 18,684
-     - 3.338 to 4.271
-     - 0.544 to 1.187
+     - 3.377 to 4.326
+     - 0.539 to 1.190
    * - clk
      - registers without a clock gate
      - 3,316
-     - 2.987 to 3.776
-     - 0.142 to 0.716
+     - 2.960 to 3.768
+     - 0.175 to 0.691
    * - clk
      - SRAM clock pins
      - 22
-     - 2.989 to 3.768
-     - 0.156 to 0.586
+     - 3.002 to 3.600
+     - 0.156 to 0.577
    * - clk
      - port registers, 106 of them behind one or two delay buffers
      - 253
-     - 3.569 to 3.860
-     - 0.555 to 1.015
+     - 3.587 to 3.994
+     - 0.563 to 0.945
    * - hclk
      - through-bus registers, each behind a delay buffer
      - 178
-     - 2.495 to 2.611
-     - 0.855 to 0.970
+     - 2.491 to 2.656
+     - 0.848 to 1.013
    * - hclk
      - registers at the AHB ports and ``irq``
      - 270
-     - 2.555 to 2.976
-     - 0.407 to 0.827
+     - 2.531 to 2.974
+     - 0.397 to 0.841
    * - hclk
      - other registers of the host interface, the core reset synchronizer
        among them
      - 117
-     - 2.559 to 2.975
-     - 0.410 to 0.826
+     - 2.531 to 2.940
+     - 0.397 to 0.806
    * - hclk
      - scan lockup latch
      - 1
-     - 2.245
-     - 0.605
+     - 2.244
+     - 0.601
 
-In ``clk`` nearly half of the spread lies in the trunk, whose taps are
-reached from 2.629 to 3.206 ns, since the inverter stages above them drive
+In ``clk`` about two fifths of the spread lies in the trunk, whose taps are
+reached from 2.651 to 3.180 ns, since the inverter stages above them drive
 branches of different lengths. The rest lies below the taps. A register
 without a clock gate is clocked through two inverters, and one behind a
 gate through the gate and then two inverters, so the gate's own delay comes
-on top (0.54 ns on the latest path). Since 84% of the ``clk`` sinks are
-behind a gate, their mean insertion (3.878 ns) sets the clock's (3.802 ns),
-while the ungated registers' mean is 3.387 ns. Every cell of both trees was
+on top (0.57 ns on the latest path). Since 84% of the ``clk`` sinks are
+behind a gate, their mean insertion (3.901 ns) sets the clock's (3.818 ns),
+while the ungated registers' mean is 3.363 ns. Every cell of both trees was
 built by the tree stage, and no later repair put a buffer on a clock net.
 
 * The earliest ``clk`` sinks are registers without a gate on an early tap,
-  such as ``u_rate.u_fifo.write_ptr[9]`` at 2.987 ns on ``clk_tap_33_0``
-  (reached at 2.629 ns), below which two inverters drive it and 12 other
+  such as ``u_intra.g_lane[4].extra[8]`` at 2.960 ns on ``clk_tap_5_0``
+  (reached at 2.785 ns), below which two inverters drive it and 2 other
   registers. The SRAM clock pins have no gate either and come early, from
-  2.989 ns.
-* The latest ``clk`` sinks are registers of ``u_intra.mb_left_c``, up to
-  4.271 ns, behind a copy of ``u_gate_nbr`` on ``clk_tap_25_1``, a late tap
-  (3.084 ns). The gate takes 0.54 ns and the two inverters below it another
-  0.65 ns. The last of them drives 22 registers.
+  3.002 ns.
+* The latest ``clk`` sinks are writeback registers of
+  ``u_recon.u_wb_writer``, up to 4.326 ns, behind the clock gate of their
+  entry on ``clk_tap_26_2``, a late tap (3.136 ns). The gate takes 0.57 ns
+  and the two inverters below it another 0.62 ns. The last of them drives
+  17 registers. Registers of ``u_intra`` behind copies of ``u_gate_nbr`` on
+  ``clk_tap_24_1`` (3.180 ns) end within 9 ps of them.
 * The port registers set neither end. The port register balance of the tree
   and ECO stages delays each one clocked more than 0.3 ns before the mean,
-  so they lie from 3.569 to 3.860 ns, around the mean of 3.802 ns.
+  so they lie from 3.587 to 3.994 ns, around the mean of 3.818 ns.
 
 ``hclk`` has no clock gates and two taps, one at the through-bus in the
-centre (reached at 1.641 ns) and one for the host interface (2.149 ns).
+centre (reached at 1.643 ns) and one for the host interface (2.134 ns).
 
 * The earliest ``hclk`` sink is the scan lockup latch of chain 0
-  (``scan_lockup_0``, 2.245 ns), on the leaf tree of the through-bus tap.
+  (``scan_lockup_0``, 2.244 ns), on the leaf tree of the through-bus tap.
   It is no port register, so nothing delays it, while the 178 through-bus
-  registers on the same tap are each behind a clkbuf_4 and clocked 2.495 to
-  2.611 ns. The earliest AHB registers follow from 2.555 ns.
+  registers on the same tap are each behind a clkbuf_4 and clocked 2.491 to
+  2.656 ns. The earliest AHB registers follow from 2.531 ns.
 * The latest ``hclk`` sinks are on the leaf trees of the host interface
-  tap, which take 0.41 to 0.83 ns below it. The last is the AHB read data
-  register ``u_host.u_regs.ahb_hrdata[22]`` (2.976 ns), and the
-  configuration registers and the first stage of the core reset's
-  synchronizer into ``hclk`` (``u_host.u_core_reset_hclk.sync_stage1``,
-  2.971 ns) end within 5 ps of it. No AHB register is behind a delay buffer.
+  tap, which take 0.40 to 0.84 ns below it. The last is the AHB read data
+  register ``u_host.u_regs.ahb_hrdata[13]`` (2.974 ns). The host
+  interface's registers that drive or take no port, the core reset's
+  synchronizer into ``hclk`` among them, end at 2.940 ns. No AHB register
+  is behind a delay buffer.
 
 Your port budgets count from the reference register named earlier in this
 section, not from either end, so the spread inside the block does not change
@@ -474,9 +477,9 @@ edges, 61 of each on the west and east edges, listed in
 drop was analysed with all of them fed.
 
 The specification allows a static drop of 3% of the supply on each rail, and
-the drops of the levels add. The block's own drop on the layout of run f5
-is 0.60% on ``VDD`` and 0.60% on ``VSS`` (10.7 mV each, worst at the clock
-tree inverters near (1460, 931) um), from sign-off's ir check in run rec15.
+the drops of the levels add. The block's own drop on the layout of run t9
+is 0.59% on ``VDD`` and 0.59% on ``VSS`` (10.6 mV each, worst at the clock
+tree inverters near (1431, 942) um), from sign-off's ir check in run rec16.
 That leaves 2.4% (43 mV at 1.8 V) on each rail to the chip's grid from its
 supply to the block's strap ends.
 
@@ -485,7 +488,7 @@ Test
 
 Full scan has eight chains, through-bus flops included. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and ``venc_scan_chains.tsv`` gives the
-order of every chain. The lengths below are those of run f5.
+order of every chain. The lengths below are those of run t9.
 
 .. list-table::
    :header-rows: 1
@@ -509,26 +512,17 @@ To shift, hold ``scan_en`` and ``scan_mode`` at 1, hold ``rst_n`` and
 ``rst_n`` directly. In functional operation both test pins are
 held at 0. Time the chip's shift paths into and out of the block from the
 shift views (section The shift views). The scan shift simulation of the
-final netlist of run f5 in run rec15 shifted through all 22,818 flops with
+final netlist of run t9 in run rec16 shifted through all 22,818 flops with
 no mismatch (``tb/scan/run.sh``).
 
 What is open
 ------------
 
-The block is not signed off, and the layout of run f5 is not released. Run
-rec15 ended SIGNOFF FAIL with 28 checks passed and the goals check failed on
-the die area: 8,332,680 um2 against at most 8,320,000, because the core is
-sized from the synthesized cells and the mended RTL's cells grew by 0.8%.
-``signoff/pending`` lists it, and the trunk report: on the final layout of
-run f5 it shows 1 exception, a 5.52 um piece of met3 on ``clk_tap_26_1_net``
-at (1361.1, 1556.2) um, below the trunk layers where the net crosses a met4
-strap. The trunk has 313 nets on this layout, against 301 in release 1.2.
-The next layout holds the core at the outline of RTL freeze (trial run f6,
-3,279.34 x 2,535.04 um), so the die size, pins' positions and the timing
-figures of this page will change with it.
-
-Release 1.2 (commit c220525, run rel12) is the last release. It left 6
-trunk pieces on 3 of its 301 trunk nets, 100.6 um in all.
+Nothing is open in ``signoff/pending``. Release run rel16 passed every
+check of sign-off, and the trunk report lists no exception on the 297 trunk
+nets of run t9, on the trunk stage's and the final DEF
+(``doc/handoff/trunk_report.txt``). The trunk of release 1.2 had 301 nets
+and 6 pieces off its rule, 100.6 um in all.
 
 SRAM timing rests on the macros' typical-only Liberty, so every figure with
 an SRAM on its path is an estimate.

@@ -815,7 +815,10 @@ that reach a moved cell are routed again, from met2 up, on the same maps,
 away from the SRAMs' pins, with every other trunk net held. A try is kept
 only where the nets are whole, keep the rule's spacing, and the count of
 pieces falls with no piece on a clean net; else the cells and wires go back
-and the next variant of the route is tried.
+and the next variant of the route is tried. Where a piece below met4 crosses
+one met4 strap, the last variant moves each cell whose input lies across
+the strap from the net's driver to the nearest site on the driver's side
+that passes the test, so that the net no longer crosses the strap there.
 
 The signal route and the routed repairs route around the trunk's wires and
 leave them as they are, so the trunk at the final stage is the one of the
@@ -881,8 +884,10 @@ Ten 512 x 32 macros of 683.1 x 416.5 um and one 256 x 32 macro of 479.8 x
 the size of their scan twins, and with about 0.08 mm2 of taps the core is
 (1.32 + 0.08 + 3.04) / 0.55 = 8.07 mm2, 3,239 x 2,492 um, and the die
 3,279 x 2,535 um (8.31 mm2) with the core about 20 um inside it (run 18). The floorplan
-stage takes these sizes from the netlist it reads, so the outline follows the
-scanned netlist at RTL freeze.
+stage holds the core at that area, the outline of RTL freeze
+(``CORE_AREA_UM2`` in ``flow/config.mk``), so the outline stays as the cells
+change: the mended RTL's cells are 0.8% larger, and cells, taps and SRAMs fill 56.9% of the core
+once placed (run t9, ``runs/32_outline_held.rst``).
 
 ::
 

@@ -165,6 +165,30 @@ register of ``u_recon.u_wb_writer`` behind its clock gate on
 ``clk_tap_26_2``, a late tap (3.136 ns), and stays 0.17 ns under the
 specification's 4.5 ns.
 
+Release run
+-----------
+
+Commit 13dc113 holds run rec16's ``runs/signoff.csv`` and the emptied
+``signoff/pending``; its flow sources are those of run t9. Run rel16 is
+``make signoff THREADS=8 SIGNOFF_ARGS="--release -j 8"`` on a clean clone of
+that commit with an empty build folder. Its flow from synthesis wrote the
+same trunk stage DEF and the same final DEF as run t9 (sha256 ``1b345d58...``
+and ``6384f52f...``), and it ended::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS venc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.272 ns, hold +0.131 ns, 8,313,258 um2 of die and 222.5 mW, as
+in run rec16. The project's checks that the target ran after it gave the
+lines of run rec16 (scan 0 mismatches, xcheck PASS, the same clock report,
+trunk report 0 exceptions on both DEFs, trunk_check PASS, views_check PASS
+with the same differences, equiv PASS), and the target exited with status
+0. Release 1.3 is commit 13dc113.
+
+Run ci8 is ``.ci/run`` in a clean clone of commit fead949 with an empty
+``HOME``: 14 of 14 steps passed, and its flow wrote the same final DEF.
+
 Not checked
 -----------
 
